@@ -1,0 +1,122 @@
+Aberaeron-TFA design review
+===========================
+
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan,
+timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. Each row below is a fault
+that a case showed, with the fix that the plan and the specification now carry. Rows R-1 to R-10 come from the first review of
+the plan; rows R-11 to R-15 from a second reading of the plan against the requirements. The last column names the test or run
+that covers the row; a run that has not been made yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-1
+     - With ``res_ready`` registered at its pin, a beat taken at edge k+1 is seen by the output register only one cycle later,
+       so every beat is sent twice, or lost when ready drops.
+     - serious
+     - ``res_ready`` is the one unregistered input. It drives the output register's load enable and the FIFO read pointer
+       through at most two gate levels.
+     - testbench run ``ready`` (ready random every cycle, each beat once and in order); slack of the ``res_ready`` paths in
+       the hazard-path report (not run yet)
+   * - R-2
+     - The host holds ``res_ready`` low, the next point converges, the lanes stop, and a phase accumulator under the lane
+       enable stops the drive, which then holds a DC level and restarts with a phase step.
+     - serious
+     - The phase accumulator and the drive advance at every frame arrival, outside ``lane_en``. Each frame is stored with its
+       phase, and the reference generator works from the stored phase.
+     - testbench run ``stall`` (drive checked at every arrival through a long result stall, overruns counted)
+   * - R-3
+     - A ``cfg_clk`` reset in mid-transfer clears the held address and data while the core's synchronizer already holds the
+       request, so a core register is written with cleared or changing data. A core reset does the same to read data.
+     - serious
+     - The held crossing registers (address, write data and direction in ``cfg_clk``, read data in ``clk``) have no reset. Only
+       the request and acknowledge levels and the synchronizers are reset. The interface states the outcome of each reset in
+       each phase of a transfer.
+     - testbench runs ``reset_core``, ``reset_cfg`` and ``reset_both`` (every cycle of a transfer, minimum length, access in
+       the first cycle after release)
+   * - R-4
+     - An 18-bit unsigned coefficient on the signed 18-bit multiplier port: 0x30000 (0.75) multiplies as -0.25 and the section
+       diverges.
+     - serious
+     - The coefficient is a 17-bit unsigned fraction (Q0.17), zero-extended into the signed operand.
+     - testbench run ``fullscale`` (coefficient 0x1FFFF and full-scale samples, bit-exact against the model)
+   * - R-5
+     - The sizing rule can choose a lane count that the floorplan cannot hold: 5 lanes adds a 784 um SRAM that fits no row and
+       gains no throughput; 3 lanes falls below the converter rate.
+     - serious
+     - The rule is kept as the requirements give it, with its consequences stated. Any count other than 4 redraws the
+       floorplan and is reviewed before the outline is fixed.
+     - synthesis run record ``runs/synth-lanes.rst`` (counts at 3 to 6 lanes and the choice)
+   * - R-6
+     - Two state SRAMs side by side need a core at least 1,610 um wide, which at 53% and 1.5:1 needs 594,000 um2 of standard
+       cells. With less, the SRAMs do not fit once the outline is frozen.
+     - serious
+     - The threshold is stated. Below it, each edge holds one state SRAM and one table, and lanes 1 and 3 stand back to back in
+       the spine's east half.
+     - floorplan stage (fails on overlapping or out-of-core macros) and the first placement's run record
+   * - R-7
+     - A 0.4 ns SRAM clock lead used two thirds of the 0.6 ns skew budget and bought nothing, since the read path has about
+       1 ns of slack with no lead.
+     - minor
+     - No useful skew on the macros. Their clock pins are balanced like registers and counted in the skew.
+     - skew measurement over flop, clock-gate and SRAM clock pins (not run yet: needs the clock tree)
+   * - R-8
+     - The SRAM figures were optimistic: clock-to-output is 5.24 to 5.45 ns at realistic slew and load, and the 394 timed macro
+       inputs need about 800 hold buffers, not 1,500.
+     - minor
+     - Figures corrected. Read data goes straight into a register at the macro pins.
+     - placed and routed timing at both corners (placed slow corner only so far)
+   * - R-9
+     - Interpolation reaches +1.0: entry 255 (131,070) plus its difference (2) at a fraction of 0.75 rounds to 0x20000, which
+       reads as -1.0.
+     - minor
+     - The interpolated value saturates at +0x1FFFF and -0x1FFFF, in the model and the RTL.
+     - testbench run ``peaks`` (peak phases of every harmonic, bit-exact)
+   * - R-10
+     - A per-harmonic window of 8 steps cannot hold mix, section 1 and section 2 in sequence with a three-stage multiplier.
+     - minor
+     - The harmonics are interleaved, and the schedule is fixed in the plan's lane schedule table.
+     - testbench run ``workload`` (bit-exact over the sustained workload)
+   * - R-11
+     - A channel trips its limit and the drive ramps to zero, but the sweep runs on. The responses decay, the estimates
+       converge, points are marked valid on noise, and the compressor raises the gain at each point. Clearing the abort then
+       restarts the drive at full gain into a shaker that has just tripped.
+     - serious
+     - An abort stops the sweep, discards the current point and sets the gain to zero. Clearing it leaves the drive at zero
+       until a new sweep is started.
+     - testbench run ``abort`` (no valid record after an abort, samples 0 after the clear)
+   * - R-12
+     - The abort changes ``drv_data`` within the latency, but a DAC interface that loads on ``drv_valid`` keeps the old sample
+       until the next frame, about 130 cycles later, or for good if the converters stop.
+     - serious
+     - The abort raises ``drv_valid`` with the first ramp sample, whatever the frame timing, and a core-clock counter paces the
+       later steps. The latency is measured to ``drv_valid``, ``drv_abort`` and the sample together.
+     - testbench run ``abort``
+   * - R-13
+     - With 32-bit states, coefficient 4 and a 60 LSB sine, the first section's update is 0.47 state LSB and rounds to 0: the
+       state never leaves zero and the channel reports H = 0, or a zero divisor on the reference channel.
+     - serious
+     - States carry 17 more fraction bits (49 bits). I and Q are stored in separate 64-bit words, which at four lanes fills the
+       64x64 SRAM with 32 accesses per channel, every SRAM slot of the schedule. The lane multiplier is 50 x 18.
+     - model check of the first update (``model/test_model.py``); a bit-exact small-signal testbench case is not written yet
+   * - R-14
+     - After a point change the filter states still hold the previous point's settled values. Two cascaded sections move the
+       output by only a^2 D in the first frame after a step D, so a frame-to-frame convergence test passes at once and the new
+       point is reported with the old point's transfer function.
+     - serious
+     - A point is first tested ``DWELL_SETTLE`` processed frames after it takes effect, and estimates are compared
+       ``DWELL_SPACING`` frames apart, both set by software from the coefficient.
+     - testbench run ``settle``
+   * - R-15
+     - A point whose second harmonic settles above its limit, or a channel that never converges, never passes the test. No
+       record is written, the sweep never advances, and the shaker is driven at resonance indefinitely.
+     - serious
+     - A point ends unconverged after ``DWELL_MAX`` frame arrivals. Its records carry ``TIMEOUT`` with ``VALID`` clear, and the
+       sweep advances.
+     - testbench run ``timeout``

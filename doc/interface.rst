@@ -1,0 +1,485 @@
+Aberaeron-TFA interface
+=======================
+
+This page gives everything that is seen at the ports of ``tfa_top`` and in its registers. The arithmetic behind the values is
+given in the plan (``doc/plan.rst``), under "Number formats and arithmetic".
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 137.5 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - north
+     - configuration clock, 50 MHz, asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - configuration reset, active low
+   * - ``smp_data``
+     - in
+     - 96
+     - clk
+     - west
+     - four 24-bit two's-complement samples, channel 4s in bits 23:0, 4s+1 in 47:24, 4s+2 in 71:48, 4s+3 in 95:72
+   * - ``smp_slot``
+     - in
+     - 2
+     - clk
+     - west
+     - slot tag s of the beat
+   * - ``smp_valid``
+     - in
+     - 1
+     - clk
+     - west
+     - beat valid; there is no backpressure
+   * - ``drv_data``
+     - out
+     - 24
+     - clk
+     - east
+     - drive sample, two's complement, held between ``drv_valid`` pulses
+   * - ``drv_valid``
+     - out
+     - 1
+     - clk
+     - east
+     - one-cycle pulse with each new drive sample
+   * - ``drv_abort``
+     - out
+     - 1
+     - clk
+     - east
+     - abort state, rises with the first ramp sample
+   * - ``res_data``
+     - out
+     - 64
+     - clk
+     - east
+     - result record beat
+   * - ``res_valid``
+     - out
+     - 1
+     - clk
+     - east
+     - beat valid
+   * - ``res_last``
+     - out
+     - 1
+     - clk
+     - east
+     - last beat of a record
+   * - ``res_ready``
+     - in
+     - 1
+     - clk
+     - east
+     - host ready
+   * - ``reg_req``
+     - in
+     - 1
+     - cfg_clk
+     - north
+     - register request level
+   * - ``reg_we``
+     - in
+     - 1
+     - cfg_clk
+     - north
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 8
+     - cfg_clk
+     - north
+     - register word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - cfg_clk
+     - north
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - cfg_clk
+     - north
+     - acknowledge level
+   * - ``reg_rdata``
+     - out
+     - 32
+     - cfg_clk
+     - north
+     - read data, valid while ``reg_ack`` is high after a read
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - south
+     - scan shift enable, 0 in functional use
+   * - ``test_mode``
+     - in
+     - 1
+     - both
+     - south
+     - tester owns both resets, 0 in functional use
+   * - ``scan_in``
+     - in
+     - 8
+     - both
+     - south
+     - scan chain inputs (chains 0 to 6 in ``clk``, chain 7 in ``cfg_clk``)
+   * - ``scan_out``
+     - out
+     - 8
+     - both
+     - south
+     - scan chain outputs; tied low in the RTL and connected by scan insertion
+
+Every input except ``res_ready`` is registered before any logic, and every output comes straight from a flip-flop.
+``res_ready`` drives the output register's load enable and the record FIFO's read pointer directly.
+
+Sample beats
+------------
+
+A beat is taken in every cycle in which ``smp_valid`` is high at the rising edge of ``clk``. A frame is the four beats of one
+sample instant, in slot order 0, 1, 2, 3, and it arrives with its slot-3 beat. Beats may come in consecutive cycles or with any gap.
+At the converters' 1.024 MS/s a frame arrives about every 134.3 cycles, and the block keeps up with one frame every 128 cycles.
+
+The input stage expects the slots in order. A beat whose slot differs from the expected one sets ``STATUS.SLOT_ERROR``, and the
+frame that it belongs to is dropped without counting an overrun. The expected slot then follows the beat that was received.
+
+A beat is an overrun when its slot of the frame store is still held by the lanes. The whole frame is then dropped: later beats of
+it are not stored, and on its slot-3 beat ``OVERRUN_COUNT`` counts one and ``STATUS.OVERRUN`` is set.
+
+Every slot-3 beat is a frame arrival, whether its frame is kept or dropped. At each arrival the phase accumulator advances and one
+drive sample is produced, so the drive stays phase-continuous through stalls and overruns. Frames are processed in arrival order.
+
+Drive output
+------------
+
+Each frame arrival gives one drive sample: ``drv_data`` takes the new value and ``drv_valid`` is high for one cycle, 10 cycles
+after the cycle in which the slot-3 beat is at the pins. The value is the gain-scaled sine of the phase at that arrival (plan,
+"Sine source"). While no sweep runs, the gain is zero and the samples are 0.
+
+Each beat is compared with the 16 channel limits at the pins' register. When any channel of a beat has ``|x| > LIMIT[ch]``,
+the abort takes effect 6 cycles after the cycle in which that beat is at the west pins, whatever the frame timing, lane state,
+stall or sweep state: ``drv_abort`` rises, ``drv_valid`` pulses and ``drv_data`` holds the first ramp sample. The ramp moves the
+last output sample toward zero by ``RAMP_STEP`` (a value within ``RAMP_STEP`` of zero becomes 0). The later steps follow every
+``RAMP_PERIOD`` cycles of ``clk``, each with a ``drv_valid`` pulse, until a step gives 0; then the output holds 0 with no further
+pulses. While ``drv_abort`` is high, frame arrivals give no drive samples.
+
+An abort also stops the sweep: the current point is discarded with no records, no later point is marked valid, and the gain is set
+to zero. Records of a point captured before the abort are still sent. Writing ``CONTROL.ABORT_CLEAR`` lowers ``drv_abort``; frame
+arrivals then give samples again, which are 0 because the gain stays zero until software starts a new sweep. Over-limit beats
+while ``drv_abort`` is high change nothing. A beat over its limit in the same cycle as an ``ABORT_CLEAR`` write starts a new abort.
+
+Result records
+--------------
+
+Each captured point gives 16 records, channel 0 first. A record is two beats on ``res_data``; a beat is transferred at a rising
+edge of ``clk`` with ``res_valid`` and ``res_ready`` both high. While ``res_valid`` is high and ``res_ready`` low, ``res_data``,
+``res_last`` and ``res_valid`` hold.
+
+.. list-table:: Header beat (``res_last`` = 0)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 7:0
+     - ``POINT``
+     - sweep point index
+   * - 11:8
+     - ``CHANNEL``
+     - channel 0 to 15
+   * - 15:12
+     -
+     - 0
+   * - 23:16
+     - ``EXP``
+     - shared exponent, two's complement
+   * - 24
+     - ``VALID``
+     - the point converged with its harmonics under limit
+   * - 25
+     - ``TIMEOUT``
+     - the point was ended by ``DWELL_MAX``
+   * - 26
+     - ``REF_ZERO``
+     - the reference channel's estimate was zero; ``RE`` and ``IM`` are 0
+   * - 31:27
+     -
+     - 0
+   * - 47:32
+     - ``GAIN``
+     - drive gain used during the point
+   * - 63:48
+     - ``FRAMES``
+     - frames of the point processed up to its decision, saturating at 0xFFFF
+
+.. list-table:: Data beat (``res_last`` = 1)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 63:32
+     - ``RE``
+     - real part, two's complement
+   * - 31:0
+     - ``IM``
+     - imaginary part, two's complement
+
+The transfer function of the record's channel against the reference channel is ``(RE + j IM) * 2^EXP``.
+
+Register port
+-------------
+
+Transfers use a four-phase handshake on ``cfg_clk``. The host sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises
+``reg_req``, and holds all four until ``reg_ack`` is high. After a read, ``reg_rdata`` is valid while ``reg_ack`` is high. The
+host then lowers ``reg_req`` and waits for ``reg_ack`` to fall before the next request. The request is synchronized into ``clk``,
+the access is made in the core, and the acknowledge returns through a synchronizer. A transfer takes about 6 ``cfg_clk`` cycles
+plus 3 ``clk`` cycles, longer for a table access that waits for the tables.
+
+Registers are 32 bits wide at word addresses. Unused bits read 0 and ignore writes. Addresses not listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - addr
+     - name
+     - access
+     - reset
+     - description
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x54464101
+     - block identifier
+   * - 0x01
+     - ``CONTROL``
+     - W, R
+     - 0
+     - bit 0 ``START``, bit 1 ``STOP``, bit 2 ``ABORT_CLEAR`` (write 1 to act, read 0); bit 4 ``COMP_EN`` (read and write)
+   * - 0x02
+     - ``STATUS``
+     - R, W1C
+     - 0
+     - bit 0 ``RUNNING``, bit 1 ``ABORTED`` (read only); sticky, cleared by writing 1: bit 2 ``DONE``, bit 3 ``OVERRUN``,
+       bit 4 ``SLOT_ERROR``, bit 5 ``TIMEOUT``
+   * - 0x03
+     - ``OVERRUN_COUNT``
+     - R, W
+     - 0
+     - dropped frames, 16 bits, saturating; any write clears it
+   * - 0x04
+     - ``POINT``
+     - R
+     - 0
+     - index of the current sweep point
+   * - 0x05
+     - ``START_POINT``
+     - R, W
+     - 0
+     - bits 7:0, first point of a sweep
+   * - 0x06
+     - ``CHANNELS``
+     - R, W
+     - 0
+     - bits 3:0 reference channel, bits 11:8 control channel
+   * - 0x07
+     - ``GAIN``
+     - R
+     - 0
+     - current drive gain, bits 15:0
+   * - 0x08
+     - ``GAIN_START``
+     - R, W
+     - 0x1000
+     - gain of a sweep's first point, bits 15:0
+   * - 0x09
+     - ``GAIN_MAX``
+     - R, W
+     - 0x8000
+     - largest gain the compressor sets, bits 15:0
+   * - 0x0A
+     - ``COMP_TARGET``
+     - R, W
+     - 0x100000
+     - control channel level that the compressor aims at, bits 23:0
+   * - 0x0B
+     - ``RAMP_STEP``
+     - R, W
+     - 0x001000
+     - abort ramp step, bits 22:0; 0 acts as 1
+   * - 0x0C
+     - ``RAMP_PERIOD``
+     - R, W
+     - 16
+     - cycles of ``clk`` between ramp steps, bits 15:0; 0 acts as 1
+   * - 0x0D
+     - ``DWELL_SETTLE``
+     - R, W
+     - 16
+     - processed frames of a point before its first test, bits 15:0; 0 acts as 1
+   * - 0x0E
+     - ``DWELL_SPACING``
+     - R, W
+     - 16
+     - processed frames between tests, bits 15:0; 0 acts as 1
+   * - 0x0F
+     - ``DWELL_MAX``
+     - R, W
+     - 0xFFFF
+     - frame arrivals after which a point ends unconverged, bits 15:0; 0 acts as 1
+   * - 0x10
+     - ``CONV_TOL``
+     - R, W
+     - 16
+     - convergence tolerance, bits 15:0
+   * - 0x11
+     - ``HARM_LIMIT2``
+     - R, W
+     - 0xFFFF
+     - limit of harmonic 2 against the fundamental, bits 15:0, unsigned with 12 fraction bits
+   * - 0x12
+     - ``HARM_LIMIT3``
+     - R, W
+     - 0xFFFF
+     - as ``HARM_LIMIT2``, harmonic 3
+   * - 0x13
+     - ``HARM_LIMIT4``
+     - R, W
+     - 0xFFFF
+     - as ``HARM_LIMIT2``, harmonic 4
+   * - 0x14
+     - ``TABLE_ADDR``
+     - R, W
+     - 0
+     - bits 7:0 entry index, bit 8 table (0 quarter-wave, 1 sweep points)
+   * - 0x15
+     - ``TABLE_DATA_HI``
+     - R, W
+     - 0
+     - bits 15:0: bits 47:32 of the next sweep word written, or of the last sweep word read
+   * - 0x16
+     - ``TABLE_DATA``
+     - R, W
+     - 
+     - a write stores the entry at ``TABLE_ADDR`` (``{TABLE_DATA_HI, wdata}`` for the sweep table); a read returns bits 31:0
+       of the entry and loads bits 47:32 into ``TABLE_DATA_HI``; either then increments the index (255 wraps to 0)
+   * - 0x20 to 0x2F
+     - ``LIMIT0`` to ``LIMIT15``
+     - R, W
+     - 0xFFFFFF
+     - abort limit of channel 0 to 15, bits 23:0, unsigned magnitude
+
+The quarter-wave table entry holds the sine sample in bits 17:0 (unsigned) and the difference to the next entry in bits 31:18
+(unsigned). The sweep word holds the frequency word in bits 29:0, the coefficient in bits 46:30 and the end-of-sweep bit in bit 47.
+Neither table has a reset value, so both must be loaded before a sweep starts.
+
+Sweep control
+-------------
+
+``START`` loads point ``START_POINT`` from the sweep table. The point takes effect at the next frame arrival: from that arrival on,
+frames carry the point's coefficient, the drive uses ``GAIN_START``, and the phase advances by the point's frequency word.
+``RUNNING`` is set. ``START`` while a sweep runs restarts it at ``START_POINT`` and discards the current point.
+
+The dwell controller tests each point as the plan describes. When a point is decided (captured valid, or ended by
+``DWELL_MAX``), its 16 records are queued, and the next point (index plus one, 255 wraps to 0) takes effect at the second frame
+arrival after the decided frame's arrival. If the decided point has its end-of-sweep bit set, the sweep ends instead: at that
+arrival the gain becomes zero, ``RUNNING`` clears and ``DONE`` is set. ``STOP`` ends the sweep at the next arrival in the same way,
+without setting ``DONE`` and without records for the current point.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - hardware sets a sticky ``STATUS`` bit in the cycle a W1C write clears it
+     - the bit stays set
+   * - an overrun in the cycle ``OVERRUN_COUNT`` is written
+     - the count becomes 1
+   * - ``START`` and ``STOP`` in one write
+     - ``STOP`` wins
+   * - ``START`` while an abort is active
+     - ignored until ``ABORT_CLEAR``
+   * - ``START`` or ``STOP`` while a decided point's records are being sent
+     - the records are completed
+   * - an over-limit beat during a point change
+     - the abort wins: the new point does not take effect and the gain is zero
+   * - an over-limit beat in the cycle of a ``START`` write
+     - the abort wins and the sweep does not start
+   * - register write to ``GAIN_START``, ``DWELL_*``, ``CONV_TOL``, ``HARM_LIMIT*``, ``CHANNELS`` or ``COMP_TARGET`` during a sweep
+     - used from the next cycle on; a test already in progress uses whichever value it read, so the order is free
+   * - table write or read while a sweep runs
+     - the sine source and the sweep sequencer have priority and the access waits a few cycles; reference values computed
+       during a quarter-wave write use the old or the new entry, so the order is free. A sweep word read at a point change
+       after the write's acknowledge sees the new word
+   * - ``LIMIT`` write while beats arrive
+     - a beat is compared with the old or the new limit, so the order is free
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-flop reset synchronizer of their own clock. The minimum
+assertion length is 3 cycles of the domain's clock, with that clock running; ``rst_n`` must also be held for 3 cycles of ``clk``
+after power-up. With ``test_mode`` high, the synchronizers are bypassed and the tester owns both resets.
+
+A reset of ``rst_n`` alone returns every core register, the sweep, the frame store, the abort state, the record FIFO and the
+result stream to their reset values, and then clears the filter states (64 cycles after release, during which frames are stored
+but not processed). The table contents are kept. The configuration side keeps its state. Sample beats are taken from the third
+``clk`` edge after ``rst_n`` rises, and the record stream has ``res_valid`` low throughout the reset.
+
+A reset of ``cfg_rst_n`` alone returns the configuration side's request and acknowledge levels and its synchronizers to
+reset; the core keeps every register and goes on. While it is low ``reg_ack`` is 0 and requests are ignored.
+
+.. list-table:: Reset during a register transfer
+   :header-rows: 1
+
+   * - phase of the transfer
+     - reset of ``cfg_rst_n`` alone
+     - reset of ``rst_n`` alone
+   * - request not yet seen by the core
+     - the transfer is lost; no write lands
+     - the core ignores it during reset and acts on it after release if the host still holds ``reg_req``: the write lands once
+   * - core has acted, acknowledge not yet returned
+     - the write has landed once; the core drops its acknowledge when it sees the request low
+     - the write's effect is cleared by the reset; if the host still holds ``reg_req`` the core acts again after release,
+       so the write lands once
+   * - acknowledge returned, host lowering ``reg_req``
+     - nothing more lands; the next request waits until the core's acknowledge is low
+     - nothing more lands
+
+The address, write data and direction are held in ``cfg_clk`` registers without reset, and the read data in ``clk`` registers
+without reset, so neither reset can turn a transfer into a write of cleared or changing data. After either reset the host may
+start a transfer in the first ``cfg_clk`` cycle after ``cfg_rst_n`` is high; the core answers once its own reset has ended.
