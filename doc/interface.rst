@@ -432,7 +432,7 @@ Where requests meet
    * - ``START`` and ``STOP`` in one write
      - ``STOP`` wins
    * - ``START`` while an abort is active
-     - ignored until ``ABORT_CLEAR``
+     - ignored; ``START`` in the same write as ``ABORT_CLEAR`` is taken after the clear
    * - ``START`` or ``STOP`` while a decided point's records are being sent
      - the records are completed
    * - an over-limit beat during a point change
@@ -471,14 +471,18 @@ reset; the core keeps every register and goes on. While it is low ``reg_ack`` is
      - reset of ``rst_n`` alone
    * - request not yet seen by the core
      - the transfer is lost; no write lands
-     - the core ignores it during reset and acts on it after release if the host still holds ``reg_req``: the write lands once
+     - the core acknowledges the request after its reset without an access: no write lands, and read data is undefined
    * - core has acted, acknowledge not yet returned
      - the write has landed once; the core drops its acknowledge when it sees the request low
-     - the write's effect is cleared by the reset; if the host still holds ``reg_req`` the core acts again after release,
-       so the write lands once
+     - the reset clears the write's effect on the registers (a table entry written stays written); the core acknowledges the
+       request after its reset without a second access
    * - acknowledge returned, host lowering ``reg_req``
      - nothing more lands; the next request waits until the core's acknowledge is low
      - nothing more lands
+
+A request that is already high when the core's reset ends is stale: the core acknowledges it without an access, so a
+transfer that meets a core reset lands once or not at all and the host never waits for ever. Software must set the core's
+registers again after a core reset in any case, since they return to their reset values.
 
 The address, write data and direction are held in ``cfg_clk`` registers without reset, and the read data in ``clk`` registers
 without reset, so neither reset can turn a transfer into a write of cleared or changing data. After either reset the host may
