@@ -1,0 +1,63 @@
+comma := ,
+GATESYN := gatesyn
+LAYPNR := laypnr
+POPPY := poppy
+EQCHECK := eqcheck
+
+# synthesis
+# $(call gatesyn_synth,FOLDER,LANES[,modules])
+gatesyn_synth = mkdir -p $(1) && rm -f $(1)/$(TOP).v && \
+	( $(GATESYN) --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1; status=$$?; \
+	grep -E '^(ERROR|Warning|Note: \[(FLOW-04|PROOF))' $(1)/synth.log; exit $$status )
+
+# timing of a netlist without wires, slow corner
+# $(call timing_synth,NETLIST,REPORT)
+timing_synth = NETLIST=$(1) $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit tools/synth_timing.tcl > $(2).log 2>&1 && mv $(2).log $(2)
+
+# equivalence with the RTL
+# The scan outputs are tied low in the RTL and driven by the chains after scan insertion, so both sides
+# lose them. An x or undriven net that the reference's findings name may take any value (golden_x:
+# dont_care), and open_x.txt lists them. eqcheck refuses inputs reached through a link or lying in its
+# working folder, so it runs in the resolved folder with its inputs in in/.
+EQCHECK_LIBS = $(LIB_SLOW) $(SRAM_LIBS_SLOW)
+EQCHECK_WALL_S := 3600
+
+# $(call eqcheck_inputs,FOLDER,NETLIST,STAGES)
+eqcheck_inputs = rm -rf $(1) && mkdir -p $(1)/in && \
+	$(GATESYN) ref --top $(TOP) -G LANES=$(LANES) $(addprefix -D ,$(RTL_DEFINES)) \
+	    $(addprefix --lib ,$(LIB_SLOW) $(SRAM_LIBS_SLOW)) --remove-port scan_out \
+	    --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 && \
+	$(PYTHON) tools/strip_ports.py --port scan_out $(2) > $(1)/in/netlist.v && \
+	cp -r $(3) $(1)/in/stages && \
+	{ grep -E '^(x|undriven|full_case|parallel_case) ' $(1)/in/ref.findings > $(1)/open_x.txt || true; } && \
+	golden_x=$$(if [ -s $(1)/open_x.txt ]; then echo dont_care; else echo free; fi) && \
+	sed -e "s|@GOLDEN_X@|$$golden_x|g" -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(subst $() ,$(comma) ,$(strip $(EQCHECK_LIBS)))|g' -e 's|@WALL@|$(EQCHECK_WALL_S)|g' \
+	    -e 's|@THREADS@|$(THREADS)|g' tools/eqcheck.yaml > $(1)/job.yaml
+
+# $(call eqcheck_run,FOLDER)
+eqcheck_run = ( cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	status=$$?; tail -n 5 eqcheck.log; exit $$status )
+
+# placement stages: floorplan, macros and pins, scan swap, power grid, global placement, scan stitch
+# each reads the previous stage's database from PLACE_DIR and its settings from the environment
+PNR_STAGE = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
+PNR_FLOORPLAN = $(PNR_STAGE) flow/floorplan.tcl
+PNR_MACROS_PINS = $(PNR_STAGE) flow/macros_pins.tcl
+PNR_SCAN_SWAP = $(PNR_STAGE) flow/scan_swap.tcl
+PNR_POWER_GRID = $(PNR_STAGE) flow/power_grid.tcl
+PNR_GLOBAL_PLACE = $(PNR_STAGE) flow/global_place.tcl
+PNR_SCAN_STITCH = $(PNR_STAGE) flow/scan_stitch.tcl
+POST_GLOBAL_PLACE_TCL = tools/place_hooks.tcl
+# a constraint that matches nothing, as the stage logs word it
+PNR_SDC_UNMATCHED = STA-[0-9]+\].*(not found|does nothing)
+
+# back-end stages: repair after placement, clock tree, routing, final views
+PNR_REPAIR_PLACE = $(PNR_STAGE) flow/repair_place.tcl
+PNR_CLOCK_TREE = $(PNR_STAGE) flow/clock_tree.tcl
+PNR_ROUTE = $(PNR_STAGE) flow/route.tcl
+PNR_FINISH = $(PNR_STAGE) flow/finish.tcl
+
+# own checks: scan shift on the layout's netlist and reset from the unknown state, in four states with the
+# kit's cell models and no timing
+# $(call poppy_sim,FILE_LIST,TOP,PLUSARGS)
+poppy_sim = $(POPPY) sim -f $(1) --top $(2) --threads $(CHECK_THREADS) -nospecify -DFUNCTIONAL $(3)
