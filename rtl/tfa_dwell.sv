@@ -65,6 +65,8 @@ module tfa_dwell #(
     logic                fund_q_clk;
     logic [49*LANES-1:0] fund_i;
     logic [49*LANES-1:0] fund_q;
+    logic [49*8-1:0]     fund_i_wide;
+    logic [49*8-1:0]     fund_q_wide;
     logic                engine_busy;
     logic                engine_phase;
     logic [2:0]          engine_lane;
@@ -227,8 +229,11 @@ module tfa_dwell #(
         end
     end
 
-    assign engine_i = fund_i[49*engine_lane +: 49];
-    assign engine_q = fund_q[49*engine_lane +: 49];
+    // widened to every value of engine_lane, so that no index falls outside the vector
+    assign fund_i_wide = {{(49*(8-LANES)){1'b0}}, fund_i};
+    assign fund_q_wide = {{(49*(8-LANES)){1'b0}}, fund_q};
+    assign engine_i = fund_i_wide[49*engine_lane +: 49];
+    assign engine_q = fund_q_wide[49*engine_lane +: 49];
     assign spread = (engine_i[47:31] ^ {17{engine_i[48]}}) | (engine_q[47:31] ^ {17{engine_q[48]}});
 
     always_comb begin
