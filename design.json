@@ -72,7 +72,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/stages.mk",
     "sdc": [
       "constraints/func.sdc"
     ]

@@ -1,0 +1,156 @@
+BUILD := build
+TOP := tfa_top
+LANES := 4
+THREADS := 8
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+RTL_DEFINES := SYNTHESIS
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+NETLIST := $(BUILD)/synth/$(TOP).v
+STAMPS := $(BUILD)/stamps
+PDK_ROOT ?= /opt/pdk
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+LIB_TYP := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+LIB_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+SRAM_LIBS_SLOW := $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+SRAM_LIBS_TYP := $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+SRAM_LIBS_FAST := $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+CLOCK_GATE_CELL := sg13g2_slgcp_1
+SIGNOFF_SDC_DIR := /opt/signoff
+SIGNOFF_CONFIG := signoff/tfa.toml
+PYTHON := python3
+
+export BUILD TOP LANES THREADS RTL_FILES RTL_DEFINES SDC_FUNC SDC_SHIFT NETLIST STAMPS PDK_ROOT KIT
+export LIB_SLOW LIB_TYP LIB_FAST SRAM_MACROS SRAM_LIBS_SLOW SRAM_LIBS_TYP SRAM_LIBS_FAST
+export TECH_LEF CELL_LEF SRAM_LEFS CLOCK_GATE_CELL SIGNOFF_SDC_DIR SIGNOFF_CONFIG
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+# content stamps
+# $(STAMPS)/NAME.sum changes only when the files in NAME_INPUTS or the words in NAME_WORDS change, so a
+# stage that depends on it reruns on new content and not on a newer date
+.SECONDEXPANSION:
+$(STAMPS)/%.sum: $$($$*_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(subst ','\'',$($*_WORDS))'; sha256sum $($*_INPUTS) /dev/null; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+
+.PHONY: FORCE
+FORCE:
+
+include tools/tools.mk
+-include flow/stages.mk
+
+# synthesis
+synth_INPUTS = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(LIB_SLOW) $(SRAM_LIBS_SLOW) \
+	$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
+synth_WORDS = $(TOP) $(LANES) $(THREADS) $(RTL_DEFINES) $(value gatesyn_synth)
+
+$(NETLIST): $(STAMPS)/synth.sum
+	$(call gatesyn_synth,$(@D),$(LANES))
+
+$(BUILD)/synth/area.txt: $(NETLIST) tools/cell_area.py
+	$(PYTHON) tools/cell_area.py --netlist $< --top $(TOP) --lib $(LIB_SLOW) --lib $(SRAM_LIBS_SLOW) > $@
+
+$(BUILD)/synth/timing.txt: $(NETLIST) $(SDC_FUNC) tools/synth_timing.tcl
+	$(call timing_synth,$(NETLIST),$@)
+
+# cells by unit, from a build that keeps the modules apart
+$(BUILD)/synth/modules/modules.txt: $(STAMPS)/synth.sum
+	$(call gatesyn_synth,$(@D),$(LANES),modules)
+
+.PHONY: synth synth-area synth-timing synth-modules
+synth: $(NETLIST) $(BUILD)/synth/area.txt
+synth-area: $(BUILD)/synth/area.txt
+	@cat $<
+synth-timing: $(BUILD)/synth/timing.txt
+	@grep -E '^(as synth|wide nets|worst|wns|tns|hazard)' $<
+synth-modules: $(BUILD)/synth/modules/modules.txt
+	@grep -E '^(=== |.* cells$$)' $< | paste - -
+
+# lane count study
+LANE_COUNTS := 3 4 5 6
+lanes_INPUTS = $(synth_INPUTS)
+lanes_WORDS = $(synth_WORDS) $(LANE_COUNTS)
+
+.PRECIOUS: $(BUILD)/synth/lanes/%/$(TOP).v
+
+$(BUILD)/synth/lanes/%/$(TOP).v: $(STAMPS)/lanes.sum
+	$(call gatesyn_synth,$(@D),$*)
+
+$(BUILD)/synth/lanes/%/area.txt: $(BUILD)/synth/lanes/%/$(TOP).v tools/cell_area.py
+	$(PYTHON) tools/cell_area.py --netlist $< --top $(TOP) --lib $(LIB_SLOW) --lib $(SRAM_LIBS_SLOW) > $@
+
+$(BUILD)/synth/lanes/summary.txt: $(foreach count,$(LANE_COUNTS),$(BUILD)/synth/lanes/$(count)/area.txt)
+	for count in $(LANE_COUNTS); do \
+	    printf 'lanes %s ' $$count; \
+	    grep -E '^summary' $(BUILD)/synth/lanes/$$count/area.txt; \
+	done > $@
+
+.PHONY: lanes
+lanes: $(BUILD)/synth/lanes/summary.txt
+	@cat $<
+
+# equivalence of the synthesized netlist with the RTL
+eqcheck_INPUTS = $(NETLIST) $(RTL_FILES) tools/eqcheck.yaml tools/strip_ports.py
+eqcheck_WORDS = $(TOP) $(LANES) $(RTL_DEFINES) $(EQCHECK_LIBS) $(EQCHECK_WALL_S) $(value eqcheck_inputs) $(value eqcheck_run)
+
+$(BUILD)/synth/eqcheck/passed: $(STAMPS)/eqcheck.sum
+	$(call eqcheck_inputs,$(@D),$(NETLIST),$(BUILD)/synth/stages)
+	$(call eqcheck_run,$(@D))
+	touch $@
+
+# a netlist with one gate changed must fail the proof
+$(BUILD)/synth/eqcheck-fault/caught: $(STAMPS)/eqcheck.sum tools/break_netlist.py
+	$(PYTHON) tools/break_netlist.py $(NETLIST) > $(BUILD)/synth/broken.v
+	$(call eqcheck_inputs,$(@D),$(BUILD)/synth/broken.v,$(BUILD)/synth/stages)
+	status=0; $(call eqcheck_run,$(@D)) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "eqcheck gave $$status on a broken netlist, 1 expected"; exit 1; fi
+	touch $@
+
+.PHONY: eqcheck eqcheck-fault
+eqcheck: $(BUILD)/synth/eqcheck/passed
+eqcheck-fault: $(BUILD)/synth/eqcheck-fault/caught
+
+# equivalence of the placed and stitched netlist with the RTL
+ifdef PLACE_DIR
+PLACED_NETLIST ?= $(PLACE_DIR)/6_scan_stitch.v
+eqcheck_place_INPUTS = $(PLACED_NETLIST) $(RTL_FILES) tools/eqcheck.yaml tools/strip_ports.py
+eqcheck_place_WORDS = $(eqcheck_WORDS)
+
+$(BUILD)/synth/eqcheck-place/passed: $(STAMPS)/eqcheck_place.sum
+	$(call eqcheck_inputs,$(@D),$(PLACED_NETLIST),$(BUILD)/synth/stages)
+	$(call eqcheck_run,$(@D))
+	touch $@
+
+.PHONY: eqcheck-place
+eqcheck-place: $(BUILD)/synth/eqcheck-place/passed
+endif
+
+# constraints against the limits, before placement
+.PHONY: early-synth
+early-synth: $(NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(NETLIST) --out $(BUILD)/synth/early
+
+# sources, bench and lock
+.PHONY: check-rtl
+check-rtl:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/rtl
+
+# continuous integration, to which flow/stages.mk adds its stages
+CI_TARGETS += check-rtl synth eqcheck early-synth
+
+.PHONY: ci
+ci: $(CI_TARGETS)
+
+.PHONY: clean-synth
+clean-synth:
+	rm -rf $(BUILD)/synth $(STAMPS)/synth.sum $(STAMPS)/lanes.sum $(STAMPS)/eqcheck.sum

@@ -1,0 +1,164 @@
+foreach lef $::env(PLACE_LEFS) {
+  read_lef $lef
+}
+
+# cells and SRAMs of each corner; the scenes pick their libraries by file
+foreach corner $::env(PNR_CORNERS) {
+  set name [string toupper $corner]
+  set libraries($corner) [concat $::env(LIB_$name) $::env(SRAM_LIBS_$name)]
+  foreach lib $libraries($corner) {
+    read_liberty $lib
+  }
+}
+
+read_db $::env(STAGE_INPUT)
+
+# one scene per mode and corner; a later call reads the constraints again, as after the clock tree
+proc constrain {modes {parasitics 0}} {
+  foreach mode $modes {
+    set_mode $mode
+    foreach corner $::env(PNR_CORNERS) {
+      set scene ${mode}_$corner
+      if {$scene ni $::scenes} {
+        set options [list -mode $mode -liberty $::libraries($corner)]
+        if {$parasitics} {
+          lappend options -spef $corner
+        }
+        define_scene $scene {*}$options
+        lappend ::scenes $scene
+      }
+    }
+    read_sdc -mode $mode $::env(SDC_[string toupper $mode])
+  }
+  set_mode [lindex $modes 0]
+}
+set scenes {}
+
+proc wires {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_extraction_rules_file $::env(RCX_RULES)
+  set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal $layers -clock $layers
+}
+
+proc bar_cells {} {
+  set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_antennanp
+    sg13g2_decap_* sg13g2_fill_*}
+  # repairs would otherwise buffer nets against crosstalk, which no limit asks for and which crowds the routes
+  set_signoff_parts -noise_cures 0
+}
+
+# slack of every scene, then the limits
+proc report_stage {name} {
+  set file $::env(STAGE_DIR)/reports/$name.slack.rpt
+  set out [open $file w]
+  foreach scene $::scenes {
+    set figures {}
+    foreach side {max min} {
+      set found [sta::find_scene $scene]
+      lappend figures [sta::time_sta_ui [sta::worst_slack_scene $found $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $found $side]]
+    }
+    puts $out [format "%-12s setup %7.3f tns %9.3f hold %7.3f tns %9.3f" $scene {*}$figures]
+  }
+  close $out
+  report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 \
+    > $::env(STAGE_DIR)/reports/$name.setup.rpt
+  report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 \
+    > $::env(STAGE_DIR)/reports/$name.hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(STAGE_DIR)/reports/$name.drv.rpt
+  with_output_to_variable area {report_design_area}
+  set out [open $file a]
+  puts $out $area
+  close $out
+  puts [exec cat $file]
+}
+
+# the library's fanout limit, on clock, tie and scan nets too; diodes count as load, not fanout
+proc check_fanout {} {
+  set crowded {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] != "CORE_ANTENNACELL"} {
+        incr loads
+      }
+    }
+    if {$loads > $::env(MAX_FANOUT)} {
+      lappend crowded "[$net getName] ($loads)"
+    }
+  }
+  if {$crowded != {}} {
+    error "nets over $::env(MAX_FANOUT) loads: [lrange $crowded 0 20]"
+  }
+}
+
+# clock arrival (midway between early and late) at flops, SRAMs and clock gates, and the slowest clock edge
+# at a flop or SRAM
+proc report_clock_sinks {file} {
+  set out [open $file w]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set head "($name ^) r "
+    set groups [dict create flops {} srams {} gates {}]
+    foreach pin [all_registers -clock $name -clock_pins] {
+      if {[string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} {
+        dict lappend groups srams $pin
+      } else {
+        dict lappend groups flops $pin
+      }
+    }
+    foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+      set pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+      if {$name in [get_name [get_property $pin clocks]]} {
+        dict lappend groups gates $pin
+      }
+    }
+    foreach scene $::scenes {
+      set line [format "%-8s %-12s" $name $scene]
+      set all {}
+      set slew 0
+      dict for {group pins} $groups {
+        set times {}
+        foreach pin $pins {
+          with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+          set at [string first $head $text]
+          if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+            lappend times [expr {($early + $late) / 2}]
+          }
+          if {$group != "gates"} {
+            with_output_to_variable text {report_slews -scenes $scene -digits 4 $pin}
+            foreach value [regexp -all -inline {[0-9.]+:[0-9.]+} $text] {
+              set slew [expr {max($slew, [lindex [split $value :] 1])}]
+            }
+          }
+        }
+        if {$times == {}} {
+          continue
+        }
+        set low [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        append line [format " %s %d %.3f-%.3f" $group [llength $times] $low $high]
+        dict set all $group [list $low $high]
+      }
+      set registers [concat {*}[dict values [dict remove $all gates]]]
+      append line [format " | skew %.3f" [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]]
+      if {[dict exists $all gates]} {
+        set every [concat {*}[dict values $all]]
+        append line [format " with gates %.3f" [expr {[tcl::mathfunc::max {*}$every] - [tcl::mathfunc::min {*}$every]}]]
+      }
+      append line [format " | slew %.3f" $slew]
+      puts $out $line
+    }
+  }
+  close $out
+  puts [exec cat $file]
+}
+
+proc save_stage {name} {
+  write_db $::env(STAGE_DIR)/$name.odb
+  write_def $::env(STAGE_DIR)/$name.def
+}

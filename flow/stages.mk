@@ -1,0 +1,473 @@
+# placement stages: floorplan, macros and pins, scan swap, power grid, global placement, scan stitch
+PLACE_DIR := $(BUILD)/place
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SYNTH_AREA := $(BUILD)/synth/area.txt
+
+# the layout uses the platform's technology and cell LEFs, which sign-off reads
+PLACE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+PLACE_LIBS := $(LIB_SLOW) $(SRAM_LIBS_SLOW)
+
+# floorplan
+PLACE_UTILIZATION := 0.53
+PLACE_ASPECT := 1.5
+PLACE_INSET := 20
+PLACE_HALO := 10
+PLACE_MIN_CHANNEL := 30
+MIN_ROUTING_LAYER := Metal2
+MAX_ROUTING_LAYER := Metal5
+
+# global placement
+PLACE_DENSITY := 0.60
+PLACE_TIMING_DRIVEN := 1
+
+# scan
+SYNC_FIRST_STAGE := *stage1_q*
+
+PLACE_SETTINGS := PLACE_UTILIZATION PLACE_ASPECT PLACE_INSET PLACE_HALO PLACE_MIN_CHANNEL MIN_ROUTING_LAYER \
+	MAX_ROUTING_LAYER PLACE_DENSITY PLACE_TIMING_DRIVEN SYNC_FIRST_STAGE
+PLACE_ENV = PLACE_DIR=$(PLACE_DIR) DESIGN_NAME=$(TOP) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FUNC) \
+	PLATFORM_DIR=$(PLATFORM_DIR) PLACE_LEFS='$(PLACE_LEFS)' PLACE_LIBS='$(PLACE_LIBS)' \
+	FLOORPLAN_TCL=$(PLACE_DIR)/floorplan_geometry.tcl POST_GLOBAL_PLACE_TCL=$(POST_GLOBAL_PLACE_TCL) \
+	$(foreach name,$(PLACE_SETTINGS),$(name)='$($(name))')
+
+# $(call place_stage,COMMAND,STAGE)
+place_stage = @echo "$(2): $(1)"; $(PLACE_ENV) $(1) > $(PLACE_DIR)/$(2).log 2>&1 || { tail -n 20 $(PLACE_DIR)/$(2).log; exit 1; }
+
+# a constraint that matches nothing stops the flow
+sdc_matched = @! grep -E '$(PNR_SDC_UNMATCHED)' $(PLACE_DIR)/$(1).log
+
+# floorplan: geometry from the netlist, the LEFs and the synthesis area report
+floorplan_INPUTS = $(NETLIST) $(SYNTH_AREA) flow/floorplan.py flow/floorplan.tcl flow/views.tcl $(PLACE_LEFS) \
+	$(PLACE_LIBS)
+floorplan_WORDS = $(TOP) $(LANES) $(foreach name,$(PLACE_SETTINGS),$($(name))) $(PNR_FLOORPLAN)
+
+$(PLACE_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sum
+	mkdir -p $(PLACE_DIR)/reports
+	$(PYTHON) flow/floorplan.py --netlist $(NETLIST) --top $(TOP) --lanes $(LANES) --area-report $(SYNTH_AREA) \
+	    $(addprefix --lef ,$(PLACE_LEFS)) --utilization $(PLACE_UTILIZATION) --aspect $(PLACE_ASPECT) \
+	    --inset $(PLACE_INSET) --halo $(PLACE_HALO) --min-channel $(PLACE_MIN_CHANNEL) \
+	    --json $(PLACE_DIR)/floorplan_geometry.json --tcl $(PLACE_DIR)/floorplan_geometry.tcl \
+	    | tee $(PLACE_DIR)/reports/1_floorplan.txt
+	$(call place_stage,$(PNR_FLOORPLAN),1_floorplan)
+
+# macros, keep-outs and pins
+macros_pins_INPUTS = $(PLACE_DIR)/1_floorplan.odb $(PLACE_DIR)/floorplan_geometry.tcl flow/macros_pins.tcl
+macros_pins_WORDS = $(PNR_MACROS_PINS)
+
+$(PLACE_DIR)/2_macros_pins.odb: $(STAMPS)/macros_pins.sum
+	$(call place_stage,$(PNR_MACROS_PINS),2_macros_pins)
+
+# every flop to its scan twin, scan pins held low
+scan_swap_INPUTS = $(PLACE_DIR)/2_macros_pins.odb flow/scan_swap.tcl
+scan_swap_WORDS = $(PNR_SCAN_SWAP)
+
+$(PLACE_DIR)/3_scan_swap.odb: $(STAMPS)/scan_swap.sum
+	$(call place_stage,$(PNR_SCAN_SWAP),3_scan_swap)
+	grep -E '^scan swap' $(PLACE_DIR)/3_scan_swap.log
+
+# power grid
+power_grid_INPUTS = $(PLACE_DIR)/3_scan_swap.odb flow/power_grid.tcl
+power_grid_WORDS = $(PNR_POWER_GRID)
+
+$(PLACE_DIR)/4_power_grid.odb: $(STAMPS)/power_grid.sum
+	$(call place_stage,$(PNR_POWER_GRID),4_power_grid)
+
+# global placement and its timing at the slow corner
+global_place_INPUTS = $(PLACE_DIR)/4_power_grid.odb $(SDC_FUNC) flow/global_place.tcl $(POST_GLOBAL_PLACE_TCL)
+global_place_WORDS = $(PLACE_DENSITY) $(PLACE_TIMING_DRIVEN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
+	$(PNR_GLOBAL_PLACE)
+
+$(PLACE_DIR)/5_global_place.odb: $(STAMPS)/global_place.sum
+	$(call place_stage,$(PNR_GLOBAL_PLACE),5_global_place)
+	$(call sdc_matched,5_global_place)
+	cat $(PLACE_DIR)/reports/5_global_place.slack.rpt
+
+# scan chains by location
+scan_stitch_INPUTS = $(PLACE_DIR)/5_global_place.odb $(SDC_FUNC) flow/scan_stitch.tcl
+scan_stitch_WORDS = $(SYNC_FIRST_STAGE) $(PNR_SCAN_STITCH)
+
+$(PLACE_DIR)/6_scan_stitch.odb: $(STAMPS)/scan_stitch.sum
+	$(call place_stage,$(PNR_SCAN_STITCH),6_scan_stitch)
+	$(call sdc_matched,6_scan_stitch)
+	grep -E '^chain ' $(PLACE_DIR)/6_scan_stitch.log
+
+$(PLACE_DIR)/%.def: $(PLACE_DIR)/%.odb ;
+$(PLACE_DIR)/floorplan_geometry.tcl: $(PLACE_DIR)/1_floorplan.odb ;
+
+.PHONY: floorplan place
+floorplan: $(PLACE_DIR)/2_macros_pins.odb
+place: $(PLACE_DIR)/6_scan_stitch.odb
+
+# floorplan and scan targets on the placed design
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py $(addprefix --lef ,$(PLACE_LEFS)) \
+	$(foreach name,PLACE_UTILIZATION PLACE_ASPECT PLACE_INSET PLACE_HALO PLACE_MIN_CHANNEL MIN_ROUTING_LAYER \
+	    MAX_ROUTING_LAYER,--setting $(name)=$($(name))) --first-stage '$(SYNC_FIRST_STAGE)'
+FLOORPLAN_DEFS = --floorplan-def $(PLACE_DIR)/1_floorplan.def --placed-def $(PLACE_DIR)/6_scan_stitch.def
+
+.PHONY: check-floorplan check-floorplan-selftest
+check-floorplan: $(PLACE_DIR)/1_floorplan.def $(PLACE_DIR)/6_scan_stitch.def
+	$(CHECK_FLOORPLAN) $(FLOORPLAN_DEFS)
+
+# each planted fault must fail the check in its own group
+FLOORPLAN_FAULTS := orientation:orientation pin_side:pins halo:keep-outs chain_link:chains chain_end:chains \
+	top_metal2:routing-layers core_rows:utilization settings:settings
+
+check-floorplan-selftest: $(PLACE_DIR)/1_floorplan.def $(PLACE_DIR)/6_scan_stitch.def
+	@for pair in $(FLOORPLAN_FAULTS); do \
+	    fault=$${pair%%:*}; group=$${pair#*:}; folder=$(PLACE_DIR)/selftest/$$fault; \
+	    $(PYTHON) scripts/break_floorplan.py --fault $$fault $(FLOORPLAN_DEFS) --out $$folder; \
+	    extra=; if [ $$fault = settings ]; then extra='--setting PLACE_HALO=5'; fi; \
+	    if $(CHECK_FLOORPLAN) $$extra --floorplan-def $$folder/floorplan.def --placed-def $$folder/placed.def \
+	        > $$folder/check.log 2>&1; then \
+	        echo "check_floorplan passed the planted fault $$fault"; exit 1; \
+	    fi; \
+	    if ! grep -q "^MISS $$group:" $$folder/check.log; then \
+	        echo "check_floorplan failed on $$fault without a $$group miss:"; cat $$folder/check.log; exit 1; \
+	    fi; \
+	    echo "fault $$fault: $$(grep -m1 "^MISS $$group:" $$folder/check.log)"; \
+	done
+
+# constraints and taps of the placed design against the limits
+.PHONY: early-place
+early-place: $(PLACE_DIR)/6_scan_stitch.def
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(PLACE_DIR)/early
+
+# picture of the placed design for the documents
+PICTURE_WIDTH := 900
+
+$(PLACE_DIR)/layout.png: $(PLACE_DIR)/6_scan_stitch.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLACE_LEFS='$(PLACE_LEFS)' PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
+	test -s $@
+
+.PHONY: layout-picture
+layout-picture: $(PLACE_DIR)/layout.png
+	test $$(stat -c %s $<) -lt 307200
+	cp $< doc/layout.png
+
+.PHONY: clean-place
+clean-place:
+	rm -rf $(PLACE_DIR) $(foreach stage,floorplan macros_pins scan_swap power_grid global_place scan_stitch, \
+	    $(STAMPS)/$(stage).sum)
+
+# back end: repair after placement, clock tree, routing, final views and GDS; each stage reads the last one's database
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
+RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+REPAIR_CORNERS := slow fast
+FINAL_CORNERS := slow typ fast
+
+# repair after placement
+MAX_FANOUT := 8
+TIE_MAX_FANOUT := 8
+SLEW_MARGIN := 10
+CAP_MARGIN := 10
+
+# clock tree and timing repair
+CTS_CLUSTER_SIZE := 8
+CTS_MAX_SKEW := 0.25
+CTS_MAX_SLEW := 0.15
+SETUP_SLACK_MARGIN := 0.0
+HOLD_SLACK_MARGIN := 0.15
+
+# routing
+ROUTING_LAYER_ADJUSTMENT := 0.3
+ROUTE_MIN_SLACK := -0.1
+ANTENNA_CELL := sg13g2_antennanp
+ANTENNA_MARGIN := 10
+FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+DETAILED_ROUTE_ITERATIONS := 64
+
+# final views; the extraction rules are nominal, so the slow and fast corners scale their capacitance by the
+# spread of the kit's other rule sets
+RC_SCALE_SLOW := 1.12
+RC_SCALE_TYP := 1
+RC_SCALE_FAST := 0.88
+
+# GDS; the SRAMs hold empty placeholder cells
+GDS_FILES := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+GDS_TECH := $(PLATFORM_DIR)/sg13g2.lyt
+GDS_MAP := $(PLATFORM_DIR)/sg13g2.map
+
+BACKEND_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MAX_FANOUT TIE_MAX_FANOUT SLEW_MARGIN CAP_MARGIN \
+	CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_MAX_SLEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ROUTING_LAYER_ADJUSTMENT \
+	ROUTE_MIN_SLACK ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS DETAILED_ROUTE_ITERATIONS RC_SCALE_SLOW RC_SCALE_TYP \
+	RC_SCALE_FAST
+BACKEND_ENV = DESIGN_NAME=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_LEFS='$(PLACE_LEFS)' RCX_RULES=$(RCX_RULES) \
+	$(foreach name,$(BACKEND_SETTINGS),$(name)='$($(name))')
+BACKEND_INPUTS = flow/corners.tcl $(SDC_FUNC) $(SDC_SHIFT) $(PLACE_LEFS) $(LIB_SLOW) $(LIB_TYP) $(LIB_FAST) \
+	$(SRAM_LIBS_SLOW) $(SRAM_LIBS_TYP) $(SRAM_LIBS_FAST)
+BACKEND_WORDS = $(TOP) $(RCX_RULES) $(foreach name,$(BACKEND_SETTINGS),$($(name)))
+
+# $(call backend_stage,COMMAND,FOLDER,STAGE,INPUT,CORNERS)
+backend_stage = @echo "$(3): $(1)"; mkdir -p $(2); \
+	STAGE_INPUT=$(4) STAGE_DIR=$(2) PNR_CORNERS='$(5)' $(BACKEND_ENV) $(1) > $(2)/$(3).log 2>&1 || \
+	{ tail -n 20 $(2)/$(3).log; exit 1; }; \
+	! grep -E '$(PNR_SDC_UNMATCHED)' $(2)/$(3).log
+
+# ports buffered, ties shared within the fanout limit, scan_en tree, limits
+repair_place_INPUTS = $(PLACE_DIR)/6_scan_stitch.odb flow/repair_place.tcl $(BACKEND_INPUTS)
+repair_place_WORDS = $(BACKEND_WORDS) $(REPAIR_CORNERS) $(PNR_REPAIR_PLACE)
+
+$(CTS_DIR)/7_repair_place.odb: $(STAMPS)/repair_place.sum
+	$(call backend_stage,$(PNR_REPAIR_PLACE),$(CTS_DIR),7_repair_place,$(PLACE_DIR)/6_scan_stitch.odb,$(REPAIR_CORNERS))
+
+# clock trees, then setup and hold in both modes at both corners
+clock_tree_INPUTS = $(CTS_DIR)/7_repair_place.odb flow/clock_tree.tcl $(BACKEND_INPUTS)
+clock_tree_WORDS = $(BACKEND_WORDS) $(REPAIR_CORNERS) $(PNR_CLOCK_TREE)
+
+$(CTS_DIR)/8_clock_tree.odb: $(STAMPS)/clock_tree.sum
+	$(call backend_stage,$(PNR_CLOCK_TREE),$(CTS_DIR),8_clock_tree,$(CTS_DIR)/7_repair_place.odb,$(REPAIR_CORNERS))
+	cat $(CTS_DIR)/reports/8_clock_tree.sinks.rpt $(CTS_DIR)/reports/8_clock_tree.slack.rpt
+
+# global route and repair, antennas, fillers, detailed route
+route_INPUTS = $(CTS_DIR)/8_clock_tree.odb flow/route.tcl $(BACKEND_INPUTS)
+route_WORDS = $(BACKEND_WORDS) $(REPAIR_CORNERS) $(PNR_ROUTE)
+
+$(ROUTE_DIR)/10_detail_route.odb: $(STAMPS)/route.sum
+	$(call backend_stage,$(PNR_ROUTE),$(ROUTE_DIR),10_detail_route,$(CTS_DIR)/8_clock_tree.odb,$(REPAIR_CORNERS))
+	cat $(ROUTE_DIR)/reports/9_global_route.slack.rpt $(ROUTE_DIR)/reports/10_detail_route.route.rpt
+
+# database, DEF and netlist for sign-off, parasitics and timing of each corner
+finish_INPUTS = $(ROUTE_DIR)/10_detail_route.odb flow/finish.tcl $(BACKEND_INPUTS)
+finish_WORDS = $(BACKEND_WORDS) $(FINAL_CORNERS) $(PNR_FINISH)
+
+$(FINAL_DIR)/$(TOP).odb: $(STAMPS)/finish.sum
+	$(call backend_stage,$(PNR_FINISH),$(FINAL_DIR),11_final,$(ROUTE_DIR)/10_detail_route.odb,$(FINAL_CORNERS))
+	cat $(FINAL_DIR)/reports/11_final.sinks.rpt $(FINAL_DIR)/reports/11_final.slack.rpt
+
+$(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v: $(FINAL_DIR)/$(TOP).odb ;
+
+# unconstrained endpoints, unclocked registers and loops fail the final views, which stay for a look
+$(FINAL_DIR)/constrained: $(FINAL_DIR)/$(TOP).odb
+	@for mode in func shift; do \
+	    report=$(FINAL_DIR)/reports/11_check_setup.$$mode.rpt; \
+	    if [ ! -f $$report ]; then echo "$$report missing"; exit 1; fi; \
+	    if [ -s $$report ]; then echo "$$mode constraints leave gaps:"; cat $$report; exit 1; fi; \
+	done
+	touch $@
+$(CTS_DIR)/%.def: $(CTS_DIR)/%.odb ;
+$(ROUTE_DIR)/%.def: $(ROUTE_DIR)/%.odb ;
+
+# layout of every cell and SRAM merged into the routed DEF
+gds_INPUTS = $(FINAL_DIR)/$(TOP).def flow/gds.py $(PLACE_LEFS) $(GDS_FILES) $(GDS_TECH) $(GDS_MAP)
+gds_WORDS = $(GDS_ALLOW_EMPTY)
+
+$(FINAL_DIR)/$(TOP).gds: $(STAMPS)/gds.sum
+	$(PYTHON) flow/gds.py --def $(FINAL_DIR)/$(TOP).def $(addprefix --lef ,$(PLACE_LEFS)) --tech $(GDS_TECH) \
+	    --map $(GDS_MAP) $(addprefix --gds ,$(GDS_FILES)) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ \
+	    > $(FINAL_DIR)/gds.log 2>&1 || { cat $(FINAL_DIR)/gds.log; exit 1; }
+
+.PHONY: cts route final gds clean-backend
+cts: $(CTS_DIR)/8_clock_tree.odb
+route: $(ROUTE_DIR)/10_detail_route.odb
+final: $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/constrained
+gds: $(FINAL_DIR)/$(TOP).gds
+
+clean-backend:
+	rm -rf $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(foreach stage,repair_place clock_tree route finish gds, \
+	    $(STAMPS)/$(stage).sum)
+
+# own checks on the final layout: scan shift, clock skew and slew, top metals, reset from the unknown state and
+# the hazard-path slack report; CHECK_ON=place runs them on the placed design, with its netlist written from
+# the DEF, the top metals read from the DEF, parasitics estimated and ideal clocks in the slack report
+CHECK_DIR := $(BUILD)/checks
+CHECK_ON ?= final
+CHECK_THREADS := 4
+CHECK_LEFS := $(PLACE_LEFS)
+CHECK_SET_RC := $(PLATFORM_DIR)/setRC.tcl
+CHECK_MAP := $(PLATFORM_DIR)/sg13g2.map
+SCAN_CHAINS := $(PLACE_DIR)/reports/6_scan_chains.txt
+ifeq ($(CHECK_ON),place)
+CHECK_DEF := $(PLACE_DIR)/6_scan_stitch.def
+CHECK_NETLIST := $(CHECK_DIR)/place/$(TOP).v
+CHECK_LAYOUT := $(PLACE_DIR)/6_scan_stitch.def
+CHECK_CLOCKS := ideal
+SPEF_slow :=
+SPEF_fast :=
+else
+CHECK_DEF := $(BUILD)/final/$(TOP).def
+CHECK_NETLIST := $(BUILD)/final/$(TOP).v
+CHECK_LAYOUT := $(BUILD)/final/$(TOP).gds
+CHECK_CLOCKS := propagated
+SPEF_slow := $(BUILD)/final/$(TOP).slow.spef
+SPEF_fast := $(BUILD)/final/$(TOP).fast.spef
+endif
+CHECK_OUT := $(CHECK_DIR)/$(CHECK_ON)
+CHECK_CORNERS := slow fast
+CHECK_MODES := func shift
+CHECK_LIBS_slow := $(LIB_SLOW) $(SRAM_LIBS_SLOW)
+CHECK_LIBS_fast := $(LIB_FAST) $(SRAM_LIBS_FAST)
+CHECK_SDC_func := $(SDC_FUNC)
+CHECK_SDC_shift := $(SDC_SHIFT)
+CHECK_PNR = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
+CHECK_ENV = CHECK_LEFS='$(CHECK_LEFS)' CHECK_DEF=$(CHECK_DEF) CHECK_SET_RC=$(CHECK_SET_RC)
+KIT_CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+$(CHECK_DIR)/place/$(TOP).v: $(PLACE_DIR)/6_scan_stitch.def scripts/write_netlist.tcl
+	mkdir -p $(@D)
+	CHECK_LEFS='$(CHECK_LEFS)' CHECK_DEF=$< CHECK_NETLIST_OUT=$@ $(CHECK_PNR) scripts/write_netlist.tcl > $@.log 2>&1
+
+# scan shift: a pattern flushed through every chain, compared at the scan outputs after each chain's length
+.PHONY: check-scan-shift check-scan-shift-selftest
+check-scan-shift: $(CHECK_NETLIST) $(SCAN_CHAINS)
+	mkdir -p $(CHECK_OUT)/scan
+	$(PYTHON) scripts/scan_shift.py stimulus --chains $(SCAN_CHAINS) --stimulus $(CHECK_OUT)/scan/stimulus.txt \
+	    --cycles $(CHECK_OUT)/scan/cycles.txt
+	$(PYTHON) scripts/scan_shift.py models --cells $(KIT_CELL_MODELS) --out $(CHECK_OUT)/scan/cells.v
+	printf '%s\n' $(CHECK_OUT)/scan/cells.v $(KIT_MODELS) $(CHECK_NETLIST) tests/scan_shift_tb.v \
+	    > $(CHECK_OUT)/scan/files.f
+	$(call poppy_sim,$(CHECK_OUT)/scan/files.f,scan_shift_tb,+stimulus=$(CHECK_OUT)/scan/stimulus.txt \
+	    +response=$(CHECK_OUT)/scan/response.txt +cycles=$$(cat $(CHECK_OUT)/scan/cycles.txt)) \
+	    > $(CHECK_OUT)/scan/sim.log 2>&1 || { tail -n 20 $(CHECK_OUT)/scan/sim.log; exit 1; }
+	$(PYTHON) scripts/scan_shift.py compare --chains $(SCAN_CHAINS) --response $(CHECK_OUT)/scan/response.txt
+
+# one flop left out of chain 3, then chain 3 held low in its middle: each must fail chain 3 alone
+check-scan-shift-selftest: $(CHECK_NETLIST) $(SCAN_CHAINS)
+	@for fault in scan_skip scan_open; do \
+	    folder=$(CHECK_OUT)/selftest/$$fault; mkdir -p $$folder; \
+	    $(PYTHON) scripts/netlist_faults.py --netlist $(CHECK_NETLIST) --fault $$fault --chains $(SCAN_CHAINS) \
+	        --chain 3 --out $$folder/$(TOP).v; \
+	    if $(MAKE) --no-print-directory check-scan-shift CHECK_NETLIST=$$folder/$(TOP).v CHECK_OUT=$$folder \
+	        > $$folder/check.log 2>&1; then \
+	        echo "scan shift passed the planted fault $$fault"; exit 1; \
+	    fi; \
+	    if ! grep -q '^FAIL scan shift: 1 of 8' $$folder/check.log || ! grep -qE '^ +3 .* FAIL' $$folder/check.log; then \
+	        echo "scan shift failed on $$fault without failing chain 3 alone:"; cat $$folder/check.log; exit 1; \
+	    fi; \
+	    echo "fault $$fault: $$(grep -E '^ +3 .* FAIL' $$folder/check.log)"; \
+	done
+
+# clock skew over the core clock's registers, SRAMs and gates, and slew along every clock tree against the SDC
+SKEW_LIMIT_NS := 0.6
+SKEW_MODES := func
+CLOCK_GATE_PATTERN := sg13g2_*lgcp_*
+
+# $(call clock_run,CORNER,MODE)
+clock_run = $(CHECK_ENV) CHECK_LIBS='$(CHECK_LIBS_$(1))' CHECK_CORNER=$(1) CHECK_MODE=$(2) \
+	CHECK_SDC='$(CHECK_SDC_$(2))' CHECK_SPEF='$(SPEF_$(1))' CHECK_OUT=$(CHECK_OUT)/clock SKEW_CLOCK=clk \
+	SKEW_LIMIT_NS=$(SKEW_LIMIT_NS) SKEW_MODES='$(SKEW_MODES)' CLOCK_GATE_PATTERN='$(CLOCK_GATE_PATTERN)' \
+	$(CHECK_PNR) scripts/clock_skew.tcl > $(CHECK_OUT)/clock/$(1).$(2).log 2>&1
+
+.PHONY: check-clock-skew check-clock-skew-selftest
+check-clock-skew: $(CHECK_DEF)
+	mkdir -p $(CHECK_OUT)/clock
+	@status=0; \
+	$(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),\
+	    $(call clock_run,$(corner),$(mode)) || status=1; \
+	    grep -vE '^(\[(INFO|WARNING)|OpenROAD|Features|This program|license|\s*$$)' \
+	        $(CHECK_OUT)/clock/$(corner).$(mode).log || true;)) \
+	exit $$status
+
+# a register clocked late through delay cells must fail the skew, and a clock-path slew limit of 10 ps added
+# to both SDCs must fail the slew
+check-clock-skew-selftest: $(CHECK_DEF)
+	@folder=$(CHECK_OUT)/selftest/late_clock; mkdir -p $$folder; \
+	CHECK_LEFS='$(CHECK_LEFS)' CHECK_DEF=$(CHECK_DEF) DELAY_CELL=sg13g2_dlygate4sd3_1 DELAY_COUNT=12 \
+	    DELAY_PATTERN='u_dwell.snap_a*' BROKEN_DEF=$$folder/$(TOP).def \
+	    $(CHECK_PNR) scripts/break_clock.tcl > $$folder/break.log 2>&1 || { cat $$folder/break.log; exit 1; }; \
+	if $(MAKE) --no-print-directory check-clock-skew CHECK_DEF=$$folder/$(TOP).def CHECK_OUT=$$folder CHECK_MODES=func \
+	    > $$folder/check.log 2>&1; then \
+	    echo "clock skew passed a register clocked late"; exit 1; \
+	fi; \
+	planted=$$(sed -n 's/^planted: \([^ ]*\) .*/\1/p' $$folder/break.log); \
+	if [ $$(grep -cF "at $$planted/CLK" $$folder/check.log) -ne 2 ] || ! grep -qE '^  FAIL skew' $$folder/check.log; then \
+	    echo "clock skew failed without $$planted as the latest pin at both corners:"; cat $$folder/check.log; exit 1; \
+	fi; \
+	echo "fault late_clock: $$(grep -E '^  FAIL skew' $$folder/check.log | tr '\n' ' ')"
+	@folder=$(CHECK_OUT)/selftest/slew_limit; mkdir -p $$folder; \
+	for mode in $(CHECK_MODES); do \
+	    sdc=$$folder/$$mode.sdc; \
+	    case $$mode in func) cp $(SDC_FUNC) $$sdc;; shift) cp $(SDC_SHIFT) $$sdc;; esac; \
+	    echo 'set_max_transition -clock_path 0.01 [all_clocks]' >> $$sdc; \
+	done; \
+	if $(MAKE) --no-print-directory check-clock-skew CHECK_OUT=$$folder CHECK_SDC_func=$$folder/func.sdc \
+	    CHECK_SDC_shift=$$folder/shift.sdc SKEW_LIMIT_NS=1000 > $$folder/check.log 2>&1; then \
+	    echo "clock slew passed a limit of 10 ps"; exit 1; \
+	fi; \
+	if [ $$(grep -cE '^  FAIL slew' $$folder/check.log) -ne 8 ]; then \
+	    echo "clock slew did not fail every clock at every corner and mode:"; cat $$folder/check.log; exit 1; \
+	fi; \
+	echo "fault slew_limit: $$(grep -cE '^  FAIL slew' $$folder/check.log) clock, corner and mode runs over"
+
+# top metals: nothing on TopMetal2, and the wide-line space on TopMetal1 and TopMetal2
+TOP_METAL_READ = $(if $(filter %.def,$(CHECK_LAYOUT)),$(addprefix --lef ,$(CHECK_LEFS)) --map $(CHECK_MAP))
+
+.PHONY: check-top-metals check-top-metals-selftest
+check-top-metals: $(CHECK_LAYOUT)
+	$(PYTHON) scripts/top_metals.py check --layout $(CHECK_LAYOUT) --top $(TOP) $(TOP_METAL_READ)
+
+# one TopMetal2 shape, then two 6 um TopMetal1 lines 4 um apart over 60 um: each must fail its own line
+check-top-metals-selftest: $(CHECK_LAYOUT)
+	@for pair in topmetal2:'FAIL topmetal2' wide:'FAIL topmetal1 wide lines'; do \
+	    fault=$${pair%%:*}; expected=$${pair#*:}; folder=$(CHECK_OUT)/selftest/$$fault; mkdir -p $$folder; \
+	    $(PYTHON) scripts/top_metals.py plant --layout $(CHECK_LAYOUT) --top $(TOP) $(TOP_METAL_READ) \
+	        --fault $$fault --out $$folder/$(TOP).gds; \
+	    if $(PYTHON) scripts/top_metals.py check --layout $$folder/$(TOP).gds --top $(TOP) > $$folder/check.log 2>&1; then \
+	        echo "top metals passed the planted fault $$fault"; exit 1; \
+	    fi; \
+	    grep -q "^$$expected" $$folder/check.log || { cat $$folder/check.log; exit 1; }; \
+	    echo "fault $$fault: $$(grep "^$$expected" $$folder/check.log)"; \
+	done
+
+# reset from the unknown state: the synthesized netlist, both resets at their minimum length, clocks running
+RESET_NETLIST := $(NETLIST)
+RESET_OUT := $(CHECK_DIR)/reset
+
+.PHONY: check-reset check-reset-selftest
+check-reset: $(RESET_NETLIST)
+	mkdir -p $(RESET_OUT)
+	printf '%s\n' $(KIT_CELL_MODELS) $(KIT_MODELS) $(RESET_NETLIST) tests/reset_x_tb.v > $(RESET_OUT)/files.f
+	@status=0; $(call poppy_sim,$(RESET_OUT)/files.f,reset_x_tb,) > $(RESET_OUT)/sim.log 2>&1 || status=$$?; \
+	grep -vE '^ +Time:' $(RESET_OUT)/sim.log || true; exit $$status
+
+# the drv_abort register without its reset must show drv_abort unknown
+check-reset-selftest: $(RESET_NETLIST)
+	@folder=$(RESET_OUT)/selftest/reset_drop; mkdir -p $$folder; \
+	$(PYTHON) scripts/netlist_faults.py --netlist $(RESET_NETLIST) --fault reset_drop --port drv_abort \
+	    --out $$folder/$(TOP).v; \
+	if $(MAKE) --no-print-directory check-reset RESET_NETLIST=$$folder/$(TOP).v RESET_OUT=$$folder \
+	    > $$folder/check.log 2>&1; then \
+	    echo "reset check passed a register without reset"; exit 1; \
+	fi; \
+	grep -q '^ERROR: drv_abort unknown' $$folder/check.log || { cat $$folder/check.log; exit 1; }; \
+	echo "fault reset_drop: $$(grep '^ERROR: drv_abort' $$folder/check.log)"
+
+# worst slack of the hazard paths at both corners, written to the documents
+HAZARD_RST := doc/hazard_paths.rst
+
+# $(call hazard_run,CORNER,DELAY)
+hazard_run = $(CHECK_ENV) CHECK_LIBS='$(CHECK_LIBS_$(1))' CHECK_CORNER=$(1) HAZARD_DELAY=$(2) \
+	CHECK_SDC='$(SDC_FUNC)' CHECK_SPEF='$(SPEF_$(1))' CHECK_CLOCKS=$(CHECK_CLOCKS) \
+	HAZARD_TSV=$(CHECK_OUT)/hazard/$(1).tsv $(CHECK_PNR) scripts/hazard_paths.tcl \
+	> $(CHECK_OUT)/hazard/$(1).log 2>&1 || { tail -n 20 $(CHECK_OUT)/hazard/$(1).log; exit 1; }
+
+.PHONY: check-hazard-paths check-hazard-paths-selftest
+check-hazard-paths: $(CHECK_DEF)
+	mkdir -p $(CHECK_OUT)/hazard
+	$(call hazard_run,slow,max)
+	$(call hazard_run,fast,min)
+	$(PYTHON) scripts/hazard_paths.py --setup $(CHECK_OUT)/hazard/slow.tsv --hold $(CHECK_OUT)/hazard/fast.tsv \
+	    --clocks $(CHECK_CLOCKS) --out $(HAZARD_RST)
+
+# the lane_en register renamed, so that its group finds no path
+check-hazard-paths-selftest: $(CHECK_DEF)
+	@folder=$(CHECK_OUT)/selftest/lane_en_missing; mkdir -p $$folder; \
+	sed 's/u_frame_ctrl\.lane_en\$$/u_frame_ctrl.lane_enable_copy$$/g' $(CHECK_DEF) > $$folder/$(TOP).def; \
+	if $(MAKE) --no-print-directory check-hazard-paths CHECK_DEF=$$folder/$(TOP).def CHECK_OUT=$$folder \
+	    HAZARD_RST=$$folder/hazard_paths.rst > $$folder/check.log 2>&1; then \
+	    echo "hazard paths passed without a lane_en register"; exit 1; \
+	fi; \
+	grep -q '^FAIL hazard paths: lane_en' $$folder/check.log || { cat $$folder/check.log; exit 1; }; \
+	echo "fault lane_en_missing: $$(grep -m1 '^FAIL hazard paths: lane_en' $$folder/check.log)"
+
+.PHONY: checks checks-selftest
+checks: check-scan-shift check-clock-skew check-top-metals check-reset check-hazard-paths
+checks-selftest: check-scan-shift-selftest check-clock-skew-selftest check-top-metals-selftest check-reset-selftest \
+	check-hazard-paths-selftest

@@ -1,0 +1,5 @@
+foreach lef $::env(CHECK_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+write_verilog $::env(CHECK_NETLIST_OUT)
