@@ -63,23 +63,26 @@ module tfa_results #(
     assign load = res_ready | !res_valid;
     assign pop = load & !empty;
 
+    // res_last is a control output, so it is reset and forced low while the fifo is empty
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_ptr <= '0;
             res_valid <= 1'b0;
+            res_last <= 1'b0;
         end else begin
             if (pop) begin
                 read_ptr <= read_ptr + 1'b1;
             end
             if (load) begin
                 res_valid <= !empty;
+                res_last <= !empty & entry[read_ptr[AW-1:0]][64];
             end
         end
     end
 
     always_ff @(posedge clk) begin
         if (load) begin
-            {res_last, res_data} <= entry[read_ptr[AW-1:0]];
+            res_data <= entry[read_ptr[AW-1:0]][63:0];
         end
     end
 
