@@ -38,7 +38,7 @@ eqcheck_inputs = rm -rf $(1) && mkdir -p $(1)/in && \
 eqcheck_run = ( cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	status=$$?; tail -n 5 eqcheck.log; exit $$status )
 
-# placement stages: floorplan, macros and pins, scan swap, power grid, global placement, scan stitch
+# placement stages: floorplan, macros and pins, scan swap, power grid, global placement, scan stitch, clock gate split
 # each reads the previous stage's database from PLACE_DIR and its settings from the environment
 PNR_STAGE = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
 PNR_FLOORPLAN = $(PNR_STAGE) flow/floorplan.tcl
@@ -47,6 +47,7 @@ PNR_SCAN_SWAP = $(PNR_STAGE) flow/scan_swap.tcl
 PNR_POWER_GRID = $(PNR_STAGE) flow/power_grid.tcl
 PNR_GLOBAL_PLACE = $(PNR_STAGE) flow/global_place.tcl
 PNR_SCAN_STITCH = $(PNR_STAGE) flow/scan_stitch.tcl
+PNR_SPLIT_CLOCK_GATES = $(PNR_STAGE) flow/split_clock_gates.tcl
 POST_GLOBAL_PLACE_TCL = tools/place_hooks.tcl
 # a constraint that matches nothing, as the stage logs word it
 PNR_SDC_UNMATCHED = STA-[0-9]+\].*(not found|does nothing)
