@@ -62,20 +62,19 @@ set_max_delay -ignore_clock_latency $release -from $resets
 # a reset pin changes at any time, so hold against either clock means nothing
 set_false_path -hold -from $resets
 
-# scan ports
-# the scan pins reach the chains only once they are stitched, and have no path to bound before that
-set chain_heads [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}]]
-if {[llength $chain_heads]} {
-    # the scan pins are held still in functional use and carry data only in shift, which times them at the
-    # pins, so here they are bounded like asynchronous pins to one core period
-    set_max_delay -ignore_clock_latency $release -from [get_ports {scan_in[*]}]
-    # same bound on the chain outputs
-    set_max_delay -ignore_clock_latency $release -to [get_ports {scan_out[*]}]
-    # the scan pins are still in functional use, so hold means nothing here
-    set_false_path -hold -from [get_ports {scan_in[*]}]
-    # the scan pins are still in functional use, so hold means nothing here
-    set_false_path -hold -to [get_ports {scan_out[*]}]
-}
+# scan ports, still in functional use
+# chains 0 to 6 are clocked by clk and chain 7 by cfg_clk; the pins carry no data here, so they get a
+# 1 ns budget against their own clock and are checked like any other port
+set core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core -max 1.0 $core_scan
+set_input_delay {*}$core -min 0.0 $core_scan
+set_input_delay {*}$config -max 1.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$config -min 0.0 [get_ports {scan_in[7]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core -max 1.0 $core_scan_out
+set_output_delay {*}$core -min 0.0 $core_scan_out
+set_output_delay {*}$config -max 1.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$config -min 0.0 [get_ports {scan_out[7]}]
 
 # crossings between clk and cfg_clk
 set crossing 7.2727

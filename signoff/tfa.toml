@@ -29,3 +29,41 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan and global placement"
+
+# the scan pins carry no data in functional use; they are timed against their chain's clock with a 1 ns budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# crossings between clk and cfg_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.xfer_req", "u_regs.xfer_ack"]
+reason = "request and acknowledge levels of the four-phase register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.xfer_rdata"]
+to = ["u_reg_port.reg_rdata"]
+reason = "read data held in clk from before the acknowledge rises until the request falls; captured when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.xfer_addr", "u_reg_port.xfer_wdata", "u_reg_port.xfer_we"]
+reason = "address, write data and direction held in cfg_clk while the request is high; used only after the synchronized request rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.stage1_q", "u_cfg_reset_sync.stage2_q"]
+modes = ["func"]
+reason = "configuration reset pin, asserted asynchronously and released through its reset synchronizer"
