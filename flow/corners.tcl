@@ -14,6 +14,7 @@ foreach corner $::env(PNR_CORNERS) {
 read_db $::env(STAGE_INPUT)
 
 # one scene per mode and corner; a later call reads the constraints again, as after the clock tree
+set scenes {}
 proc constrain {modes {parasitics 0}} {
   foreach mode $modes {
     set_mode $mode
@@ -32,7 +33,6 @@ proc constrain {modes {parasitics 0}} {
   }
   set_mode [lindex $modes 0]
 }
-set scenes {}
 
 proc wires {} {
   source $::env(PLATFORM_DIR)/setRC.tcl

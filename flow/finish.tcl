@@ -17,13 +17,13 @@ foreach corner $::env(PNR_CORNERS) {
   set scale $::env(RC_SCALE_[string toupper $corner])
   set in [open $nominal]
   set out [open $final/$top.$corner.spef w]
-  while {[gets $in line] >= 0} {
-    if {[string match {\*C_UNIT *} $line]} {
-      puts $out [string map [list " 1 PF" " $scale PF"] $line]
-      break
-    }
+  while {[gets $in line] >= 0 && ![string match {\*C_UNIT *} $line]} {
     puts $out $line
   }
+  if {$line != "*C_UNIT 1 PF"} {
+    error "$nominal gives capacitance as '$line', not in pF"
+  }
+  puts $out "*C_UNIT $scale PF"
   fcopy $in $out
   close $in
   close $out

@@ -1,4 +1,4 @@
-# placement stages: floorplan, macros and pins, scan swap, power grid, global placement, scan stitch
+# placement stages: floorplan, macros and pins, scan swap, power grid, global placement, scan stitch, clock gate split
 PLACE_DIR := $(BUILD)/place
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -92,28 +92,42 @@ $(PLACE_DIR)/6_scan_stitch.odb: $(STAMPS)/scan_stitch.sum
 	$(call sdc_matched,6_scan_stitch)
 	grep -E '^chain ' $(PLACE_DIR)/6_scan_stitch.log
 
+# clock gates over this many sinks are copied, one copy for each group of nearby sinks, so that the tree puts
+# one buffer level at most below a gate and the gate's clock pin does not lead its flops by more than that
+CLOCK_GATE_MAX_SINKS := 32
+CLOCK_GATE_SPLIT_PORTS := clk
+
+split_clock_gates_INPUTS = $(PLACE_DIR)/6_scan_stitch.odb $(SDC_FUNC) flow/split_clock_gates.tcl
+split_clock_gates_WORDS = $(CLOCK_GATE_CELL) $(CLOCK_GATE_MAX_SINKS) $(CLOCK_GATE_SPLIT_PORTS) $(PNR_SPLIT_CLOCK_GATES)
+
+$(PLACE_DIR)/6_1_split_clock_gates.odb: $(STAMPS)/split_clock_gates.sum
+	$(call place_stage,CLOCK_GATE_MAX_SINKS=$(CLOCK_GATE_MAX_SINKS) CLOCK_GATE_SPLIT_PORTS='$(CLOCK_GATE_SPLIT_PORTS)' \
+	    $(PNR_SPLIT_CLOCK_GATES),6_1_split_clock_gates)
+	$(call sdc_matched,6_1_split_clock_gates)
+	grep -E '^clock gates' $(PLACE_DIR)/6_1_split_clock_gates.log
+
 $(PLACE_DIR)/%.def: $(PLACE_DIR)/%.odb ;
 $(PLACE_DIR)/floorplan_geometry.tcl: $(PLACE_DIR)/1_floorplan.odb ;
 
 .PHONY: floorplan place
 floorplan: $(PLACE_DIR)/2_macros_pins.odb
-place: $(PLACE_DIR)/6_scan_stitch.odb
+place: $(PLACE_DIR)/6_1_split_clock_gates.odb
 
 # floorplan and scan targets on the placed design
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py $(addprefix --lef ,$(PLACE_LEFS)) \
 	$(foreach name,PLACE_UTILIZATION PLACE_ASPECT PLACE_INSET PLACE_HALO PLACE_MIN_CHANNEL MIN_ROUTING_LAYER \
 	    MAX_ROUTING_LAYER,--setting $(name)=$($(name))) --first-stage '$(SYNC_FIRST_STAGE)'
-FLOORPLAN_DEFS = --floorplan-def $(PLACE_DIR)/1_floorplan.def --placed-def $(PLACE_DIR)/6_scan_stitch.def
+FLOORPLAN_DEFS = --floorplan-def $(PLACE_DIR)/1_floorplan.def --placed-def $(PLACE_DIR)/6_1_split_clock_gates.def
 
 .PHONY: check-floorplan check-floorplan-selftest
-check-floorplan: $(PLACE_DIR)/1_floorplan.def $(PLACE_DIR)/6_scan_stitch.def
+check-floorplan: $(PLACE_DIR)/1_floorplan.def $(PLACE_DIR)/6_1_split_clock_gates.def
 	$(CHECK_FLOORPLAN) $(FLOORPLAN_DEFS)
 
 # each planted fault must fail the check in its own group
 FLOORPLAN_FAULTS := orientation:orientation pin_side:pins halo:keep-outs chain_link:chains chain_end:chains \
 	top_metal2:routing-layers core_rows:utilization settings:settings
 
-check-floorplan-selftest: $(PLACE_DIR)/1_floorplan.def $(PLACE_DIR)/6_scan_stitch.def
+check-floorplan-selftest: $(PLACE_DIR)/1_floorplan.def $(PLACE_DIR)/6_1_split_clock_gates.def
 	@for pair in $(FLOORPLAN_FAULTS); do \
 	    fault=$${pair%%:*}; group=$${pair#*:}; folder=$(PLACE_DIR)/selftest/$$fault; \
 	    $(PYTHON) scripts/break_floorplan.py --fault $$fault $(FLOORPLAN_DEFS) --out $$folder; \
@@ -130,13 +144,13 @@ check-floorplan-selftest: $(PLACE_DIR)/1_floorplan.def $(PLACE_DIR)/6_scan_stitc
 
 # constraints and taps of the placed design against the limits
 .PHONY: early-place
-early-place: $(PLACE_DIR)/6_scan_stitch.def
+early-place: $(PLACE_DIR)/6_1_split_clock_gates.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(PLACE_DIR)/early
 
 # picture of the placed design for the documents
 PICTURE_WIDTH := 900
 
-$(PLACE_DIR)/layout.png: $(PLACE_DIR)/6_scan_stitch.def flow/picture.tcl
+$(PLACE_DIR)/layout.png: $(PLACE_DIR)/6_1_split_clock_gates.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLACE_LEFS='$(PLACE_LEFS)' PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
 	test -s $@
@@ -148,7 +162,8 @@ layout-picture: $(PLACE_DIR)/layout.png
 
 .PHONY: clean-place
 clean-place:
-	rm -rf $(PLACE_DIR) $(foreach stage,floorplan macros_pins scan_swap power_grid global_place scan_stitch, \
+	rm -rf $(PLACE_DIR) $(foreach stage,floorplan macros_pins scan_swap power_grid global_place scan_stitch \
+	    split_clock_gates, \
 	    $(STAMPS)/$(stage).sum)
 
 # back end: repair after placement, clock tree, routing, final views and GDS; each stage reads the last one's database
@@ -170,7 +185,7 @@ CTS_CLUSTER_SIZE := 8
 CTS_MAX_SKEW := 0.25
 CTS_MAX_SLEW := 0.15
 SETUP_SLACK_MARGIN := 0.0
-HOLD_SLACK_MARGIN := 0.15
+HOLD_SLACK_MARGIN := 0.1
 
 # routing
 ROUTING_LAYER_ADJUSTMENT := 0.3
@@ -209,11 +224,11 @@ backend_stage = @echo "$(3): $(1)"; mkdir -p $(2); \
 	! grep -E '$(PNR_SDC_UNMATCHED)' $(2)/$(3).log
 
 # ports buffered, ties shared within the fanout limit, scan_en tree, limits
-repair_place_INPUTS = $(PLACE_DIR)/6_scan_stitch.odb flow/repair_place.tcl $(BACKEND_INPUTS)
+repair_place_INPUTS = $(PLACE_DIR)/6_1_split_clock_gates.odb flow/repair_place.tcl $(BACKEND_INPUTS)
 repair_place_WORDS = $(BACKEND_WORDS) $(REPAIR_CORNERS) $(PNR_REPAIR_PLACE)
 
 $(CTS_DIR)/7_repair_place.odb: $(STAMPS)/repair_place.sum
-	$(call backend_stage,$(PNR_REPAIR_PLACE),$(CTS_DIR),7_repair_place,$(PLACE_DIR)/6_scan_stitch.odb,$(REPAIR_CORNERS))
+	$(call backend_stage,$(PNR_REPAIR_PLACE),$(CTS_DIR),7_repair_place,$(PLACE_DIR)/6_1_split_clock_gates.odb,$(REPAIR_CORNERS))
 
 # clock trees, then setup and hold in both modes at both corners
 clock_tree_INPUTS = $(CTS_DIR)/7_repair_place.odb flow/clock_tree.tcl $(BACKEND_INPUTS)
@@ -249,6 +264,7 @@ $(FINAL_DIR)/constrained: $(FINAL_DIR)/$(TOP).odb
 	    if [ -s $$report ]; then echo "$$mode constraints leave gaps:"; cat $$report; exit 1; fi; \
 	done
 	touch $@
+
 $(CTS_DIR)/%.def: $(CTS_DIR)/%.odb ;
 $(ROUTE_DIR)/%.def: $(ROUTE_DIR)/%.odb ;
 
@@ -274,6 +290,8 @@ clean-backend:
 # own checks on the final layout: scan shift, clock skew and slew, top metals, reset from the unknown state and
 # the hazard-path slack report; CHECK_ON=place runs them on the placed design, with its netlist written from
 # the DEF, the top metals read from the DEF, parasitics estimated and ideal clocks in the slack report
+# the checks read the layout where it lies and build nothing, so that a check never starts the flow; a missing
+# input fails the check
 CHECK_DIR := $(BUILD)/checks
 CHECK_ON ?= final
 CHECK_THREADS := 4
@@ -281,20 +299,21 @@ CHECK_LEFS := $(PLACE_LEFS)
 CHECK_SET_RC := $(PLATFORM_DIR)/setRC.tcl
 CHECK_MAP := $(PLATFORM_DIR)/sg13g2.map
 SCAN_CHAINS := $(PLACE_DIR)/reports/6_scan_chains.txt
+PLACE_NETLIST := $(CHECK_DIR)/place/$(TOP).v
 ifeq ($(CHECK_ON),place)
 CHECK_DEF := $(PLACE_DIR)/6_scan_stitch.def
-CHECK_NETLIST := $(CHECK_DIR)/place/$(TOP).v
+CHECK_NETLIST := $(PLACE_NETLIST)
 CHECK_LAYOUT := $(PLACE_DIR)/6_scan_stitch.def
 CHECK_CLOCKS := ideal
 SPEF_slow :=
 SPEF_fast :=
 else
-CHECK_DEF := $(BUILD)/final/$(TOP).def
-CHECK_NETLIST := $(BUILD)/final/$(TOP).v
-CHECK_LAYOUT := $(BUILD)/final/$(TOP).gds
+CHECK_DEF := $(FINAL_DIR)/$(TOP).def
+CHECK_NETLIST := $(FINAL_DIR)/$(TOP).v
+CHECK_LAYOUT := $(FINAL_DIR)/$(TOP).gds
 CHECK_CLOCKS := propagated
-SPEF_slow := $(BUILD)/final/$(TOP).slow.spef
-SPEF_fast := $(BUILD)/final/$(TOP).fast.spef
+SPEF_slow := $(FINAL_DIR)/$(TOP).slow.spef
+SPEF_fast := $(FINAL_DIR)/$(TOP).fast.spef
 endif
 CHECK_OUT := $(CHECK_DIR)/$(CHECK_ON)
 CHECK_CORNERS := slow fast
@@ -310,13 +329,17 @@ KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-$(CHECK_DIR)/place/$(TOP).v: $(PLACE_DIR)/6_scan_stitch.def scripts/write_netlist.tcl
-	mkdir -p $(@D)
-	CHECK_LEFS='$(CHECK_LEFS)' CHECK_DEF=$< CHECK_NETLIST_OUT=$@ $(CHECK_PNR) scripts/write_netlist.tcl > $@.log 2>&1
+# $(call check_inputs,FILES)
+check_inputs = @for file in $(1); do test -s $$file || { echo "FAIL: $$file missing"; exit 1; }; done
 
 # scan shift: a pattern flushed through every chain, compared at the scan outputs after each chain's length
 .PHONY: check-scan-shift check-scan-shift-selftest
-check-scan-shift: $(CHECK_NETLIST) $(SCAN_CHAINS)
+check-scan-shift:
+	$(if $(filter $(PLACE_NETLIST),$(CHECK_NETLIST)),$(call check_inputs,$(CHECK_DEF)))
+	$(if $(filter $(PLACE_NETLIST),$(CHECK_NETLIST)),mkdir -p $(CHECK_DIR)/place && CHECK_LEFS='$(CHECK_LEFS)' \
+	    CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST_OUT=$(PLACE_NETLIST) $(CHECK_PNR) scripts/write_netlist.tcl \
+	    > $(PLACE_NETLIST).log 2>&1)
+	$(call check_inputs,$(CHECK_NETLIST) $(SCAN_CHAINS))
 	mkdir -p $(CHECK_OUT)/scan
 	$(PYTHON) scripts/scan_shift.py stimulus --chains $(SCAN_CHAINS) --stimulus $(CHECK_OUT)/scan/stimulus.txt \
 	    --cycles $(CHECK_OUT)/scan/cycles.txt
@@ -329,7 +352,7 @@ check-scan-shift: $(CHECK_NETLIST) $(SCAN_CHAINS)
 	$(PYTHON) scripts/scan_shift.py compare --chains $(SCAN_CHAINS) --response $(CHECK_OUT)/scan/response.txt
 
 # one flop left out of chain 3, then chain 3 held low in its middle: each must fail chain 3 alone
-check-scan-shift-selftest: $(CHECK_NETLIST) $(SCAN_CHAINS)
+check-scan-shift-selftest: check-scan-shift
 	@for fault in scan_skip scan_open; do \
 	    folder=$(CHECK_OUT)/selftest/$$fault; mkdir -p $$folder; \
 	    $(PYTHON) scripts/netlist_faults.py --netlist $(CHECK_NETLIST) --fault $$fault --chains $(SCAN_CHAINS) \
@@ -356,7 +379,8 @@ clock_run = $(CHECK_ENV) CHECK_LIBS='$(CHECK_LIBS_$(1))' CHECK_CORNER=$(1) CHECK
 	$(CHECK_PNR) scripts/clock_skew.tcl > $(CHECK_OUT)/clock/$(1).$(2).log 2>&1
 
 .PHONY: check-clock-skew check-clock-skew-selftest
-check-clock-skew: $(CHECK_DEF)
+check-clock-skew:
+	$(call check_inputs,$(CHECK_DEF) $(SPEF_slow) $(SPEF_fast))
 	mkdir -p $(CHECK_OUT)/clock
 	@status=0; \
 	$(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),\
@@ -367,7 +391,8 @@ check-clock-skew: $(CHECK_DEF)
 
 # a register clocked late through delay cells must fail the skew, and a clock-path slew limit of 10 ps added
 # to both SDCs must fail the slew
-check-clock-skew-selftest: $(CHECK_DEF)
+check-clock-skew-selftest:
+	$(call check_inputs,$(CHECK_DEF))
 	@folder=$(CHECK_OUT)/selftest/late_clock; mkdir -p $$folder; \
 	CHECK_LEFS='$(CHECK_LEFS)' CHECK_DEF=$(CHECK_DEF) DELAY_CELL=sg13g2_dlygate4sd3_1 DELAY_COUNT=12 \
 	    DELAY_PATTERN='u_dwell.snap_a*' BROKEN_DEF=$$folder/$(TOP).def \
@@ -400,11 +425,13 @@ check-clock-skew-selftest: $(CHECK_DEF)
 TOP_METAL_READ = $(if $(filter %.def,$(CHECK_LAYOUT)),$(addprefix --lef ,$(CHECK_LEFS)) --map $(CHECK_MAP))
 
 .PHONY: check-top-metals check-top-metals-selftest
-check-top-metals: $(CHECK_LAYOUT)
+check-top-metals:
+	$(call check_inputs,$(CHECK_LAYOUT))
 	$(PYTHON) scripts/top_metals.py check --layout $(CHECK_LAYOUT) --top $(TOP) $(TOP_METAL_READ)
 
 # one TopMetal2 shape, then two 6 um TopMetal1 lines 4 um apart over 60 um: each must fail its own line
-check-top-metals-selftest: $(CHECK_LAYOUT)
+check-top-metals-selftest:
+	$(call check_inputs,$(CHECK_LAYOUT))
 	@for pair in topmetal2:'FAIL topmetal2' wide:'FAIL topmetal1 wide lines'; do \
 	    fault=$${pair%%:*}; expected=$${pair#*:}; folder=$(CHECK_OUT)/selftest/$$fault; mkdir -p $$folder; \
 	    $(PYTHON) scripts/top_metals.py plant --layout $(CHECK_LAYOUT) --top $(TOP) $(TOP_METAL_READ) \
@@ -421,14 +448,16 @@ RESET_NETLIST := $(NETLIST)
 RESET_OUT := $(CHECK_DIR)/reset
 
 .PHONY: check-reset check-reset-selftest
-check-reset: $(RESET_NETLIST)
+check-reset:
+	$(call check_inputs,$(RESET_NETLIST))
 	mkdir -p $(RESET_OUT)
 	printf '%s\n' $(KIT_CELL_MODELS) $(KIT_MODELS) $(RESET_NETLIST) tests/reset_x_tb.v > $(RESET_OUT)/files.f
 	@status=0; $(call poppy_sim,$(RESET_OUT)/files.f,reset_x_tb,) > $(RESET_OUT)/sim.log 2>&1 || status=$$?; \
 	grep -vE '^ +Time:' $(RESET_OUT)/sim.log || true; exit $$status
 
 # the drv_abort register without its reset must show drv_abort unknown
-check-reset-selftest: $(RESET_NETLIST)
+check-reset-selftest:
+	$(call check_inputs,$(RESET_NETLIST))
 	@folder=$(RESET_OUT)/selftest/reset_drop; mkdir -p $$folder; \
 	$(PYTHON) scripts/netlist_faults.py --netlist $(RESET_NETLIST) --fault reset_drop --port drv_abort \
 	    --out $$folder/$(TOP).v; \
@@ -449,7 +478,8 @@ hazard_run = $(CHECK_ENV) CHECK_LIBS='$(CHECK_LIBS_$(1))' CHECK_CORNER=$(1) HAZA
 	> $(CHECK_OUT)/hazard/$(1).log 2>&1 || { tail -n 20 $(CHECK_OUT)/hazard/$(1).log; exit 1; }
 
 .PHONY: check-hazard-paths check-hazard-paths-selftest
-check-hazard-paths: $(CHECK_DEF)
+check-hazard-paths:
+	$(call check_inputs,$(CHECK_DEF) $(SPEF_slow) $(SPEF_fast))
 	mkdir -p $(CHECK_OUT)/hazard
 	$(call hazard_run,slow,max)
 	$(call hazard_run,fast,min)
@@ -457,7 +487,8 @@ check-hazard-paths: $(CHECK_DEF)
 	    --clocks $(CHECK_CLOCKS) --out $(HAZARD_RST)
 
 # the lane_en register renamed, so that its group finds no path
-check-hazard-paths-selftest: $(CHECK_DEF)
+check-hazard-paths-selftest:
+	$(call check_inputs,$(CHECK_DEF))
 	@folder=$(CHECK_OUT)/selftest/lane_en_missing; mkdir -p $$folder; \
 	sed 's/u_frame_ctrl\.lane_en\$$/u_frame_ctrl.lane_enable_copy$$/g' $(CHECK_DEF) > $$folder/$(TOP).def; \
 	if $(MAKE) --no-print-directory check-hazard-paths CHECK_DEF=$$folder/$(TOP).def CHECK_OUT=$$folder \

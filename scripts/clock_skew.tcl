@@ -89,6 +89,24 @@ proc arrival {pin} {
   return $value
 }
 
+# earliest and latest clock arrival over some pins
+proc arrival_span {pins} {
+  set span {}
+  foreach pin $pins {
+    set value [arrival $pin]
+    if {$span == {}} {
+      set span [list $value [get_full_name $pin] $value [get_full_name $pin]]
+    } elseif {$value < [lindex $span 0]} {
+      lset span 0 $value
+      lset span 1 [get_full_name $pin]
+    } elseif {$value > [lindex $span 2]} {
+      lset span 2 $value
+      lset span 3 [get_full_name $pin]
+    }
+  }
+  return $span
+}
+
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set port [get_full_name [lindex [get_property $clock sources] 0]]
@@ -97,48 +115,45 @@ foreach clock [all_clocks] {
   # skew over registers, SRAMs and clock gates of the core clock
   if {$name == $skew_clock && $mode in $::env(SKEW_MODES)} {
     set srams 0
-    set latest {}
-    set earliest {}
-    foreach pin [concat $sinks $gates] {
-      set value [arrival $pin]
-      if {$latest == {} || $value > [lindex $latest 0]} {
-        set latest [list $value [get_full_name $pin]]
-      }
-      if {$earliest == {} || $value < [lindex $earliest 0]} {
-        set earliest [list $value [get_full_name $pin]]
-      }
+    foreach pin $sinks {
       if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
         incr srams
       }
     }
-    if {$earliest == {}} {
+    puts [format "skew %s %s %s: %d register, %d SRAM and %d gate clock pins" $corner $mode $name \
+      [expr {[llength $sinks] - $srams}] $srams [llength $gates]]
+    set span {}
+    foreach {part pins} [list "registers and SRAMs" $sinks "clock gates" $gates "all" [concat $sinks $gates]] {
+      set span [arrival_span $pins]
+      if {$span == {}} {
+        continue
+      }
+      lassign $span earliest earliest_pin latest latest_pin
+      puts [format "  %-19s %.3f to %.3f ns, spread %.3f ns" $part $earliest $latest [expr {$latest - $earliest}]]
+    }
+    if {$span == {}} {
       puts "FAIL skew $corner $mode: no clock pins reached from $port"
       incr failures
       continue
     }
-    set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+    lassign $span earliest earliest_pin latest latest_pin
+    set skew [expr {$latest - $earliest}]
     set verdict [expr {$skew <= $skew_limit ? "pass" : "FAIL"}]
     if {$verdict != "pass"} {
       incr failures
     }
-    puts [format "skew %s %s %s: %d register, %d SRAM and %d gate clock pins" $corner $mode $name \
-      [expr {[llength $sinks] - $srams}] $srams [llength $gates]]
-    puts [format "  earliest %.3f ns at %s" {*}$earliest]
-    puts [format "  latest   %.3f ns at %s" {*}$latest]
+    puts [format "  earliest %.3f ns at %s" $earliest $earliest_pin]
+    puts [format "  latest   %.3f ns at %s" $latest $latest_pin]
     puts [format "  %s skew %s %s %s %.3f ns, limit %.3f ns" $verdict $corner $mode $name $skew $skew_limit]
   }
 }
 
-# slew at every pin of each limited clock tree
+# slew at every clock-tree pin, judged where the SDC limits it
 if {[dict size $slew_limits] == 0} {
   puts "slew $corner $mode: the SDC sets no clock-path transition limit"
 }
-dict for {name limit} $slew_limits {
-  if {![info exists tree($name)]} {
-    puts "FAIL slew $corner $mode $name: clock not found"
-    incr failures
-    continue
-  }
+foreach name [lsort [array names tree]] {
+  set limit [expr {[dict exists $slew_limits $name] ? [dict get $slew_limits $name] : ""}]
   set worst {0 -}
   set over 0
   foreach pin $tree($name) {
@@ -146,12 +161,17 @@ dict for {name limit} $slew_limits {
     if {$slew > [lindex $worst 0]} {
       set worst [list $slew [get_full_name $pin]]
     }
-    if {$slew > $limit} {
+    if {$limit != "" && $slew > $limit} {
       incr over
       if {$over <= 10} {
         puts [format "  over: %.3f ns at %s" $slew [get_full_name $pin]]
       }
     }
+  }
+  if {$limit == ""} {
+    puts [format "  slew %s %s %s: %d clock-tree pins, worst %.3f ns at %s, no limit" $corner $mode $name \
+      [llength $tree($name)] {*}$worst]
+    continue
   }
   set verdict [expr {$over == 0 ? "pass" : "FAIL"}]
   if {$over} {
@@ -159,6 +179,12 @@ dict for {name limit} $slew_limits {
   }
   puts [format "  %s slew %s %s %s: %d clock-tree pins, worst %.3f ns at %s, limit %.3f ns, %d over" $verdict \
     $corner $mode $name [llength $tree($name)] {*}$worst $limit $over]
+}
+dict for {name limit} $slew_limits {
+  if {![info exists tree($name)]} {
+    puts "FAIL slew $corner $mode $name: clock not found"
+    incr failures
+  }
 }
 
 if {$failures} {

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
 from pathlib import Path
 
@@ -32,6 +33,13 @@ def cell(row):
     if row["status"] != "ok":
         return row["status"]
     return row["slack"]
+
+
+def parasitics_text(setup, hold):
+    setup, hold = (re.sub(r"^from (\S+)$", r"from ``\1``", text) for text in (setup, hold))
+    if setup == hold:
+        return f"with parasitics {setup}"
+    return f"with parasitics {setup} for setup and {hold} for hold"
 
 
 def main():
@@ -83,9 +91,9 @@ def main():
         "setup slack at the slow corner and the worst hold slack at the fast corner over every path of the group, in",
         "the functional mode.",
         "",
-        f"The figures come from ``{note(setup_notes, 'def')}``, timed with ``constraints/func.sdc`` and {args.clocks}",
-        f"clocks, with parasitics {note(setup_notes, 'parasitics')} for setup and {note(hold_notes, 'parasitics')}",
-        "for hold.",
+        f"The figures are written by ``make check-hazard-paths`` from ``{note(setup_notes, 'def')}``, timed with",
+        f"``constraints/func.sdc`` and {args.clocks} clocks,",
+        f"{parasitics_text(note(setup_notes, 'parasitics'), note(hold_notes, 'parasitics'))}.",
     ]
     if args.clocks != "propagated" or "estimated" in setup_notes[0]:
         lines += [

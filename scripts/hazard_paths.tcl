@@ -46,7 +46,7 @@ proc hop {group name from to} {
   }
   set options [list -from $from -path_delay $delay -endpoint_path_count 1 -group_path_count 1000000 \
     -unique_paths_to_endpoint]
-  if {$to != ""} {
+  if {$to != "all"} {
     if {[llength $to] == 0} {
       puts $output [join [list $group $name $corner $delay none 0 - - "no endpoint found"] "\t"]
       return
@@ -73,10 +73,10 @@ proc hop {group name from to} {
 
 # lane enable to every load
 set lane_enable [registers {^u_frame_ctrl\.lane_en(\$|_reg|\[|$)}]
-hop lane_en "lane_en register to its loads" $lane_enable ""
+hop lane_en "lane_en register to its loads" $lane_enable all
 
 # broadcast operand to the lanes' entry registers
-hop broadcast "u_sine bcast_op to the lane registers" [registers {^u_sine\.bcast_op\[}] \
+hop broadcast "bcast_op register to the lane registers" [registers {^u_sine\.bcast_op\[}] \
   [registers {^g_lane\[[0-9]+\]\.u_lane\.}]
 
 # abort stages, west pins to east pins
@@ -94,6 +94,6 @@ for {set i 0} {$i < [llength $stages] - 2} {incr i 2} {
 }
 
 # host ready to its loads
-hop res_ready "res_ready to its loads" [get_ports res_ready] ""
+hop res_ready "res_ready to its loads" [get_ports res_ready] all
 
 close $output

@@ -5,8 +5,10 @@ import sys
 from pathlib import Path
 
 PREFIX = "0011"
+PREFIX_PAST_CHAIN = 8
 MARKER = "1111000010100111"
 CHAINS = 8
+BENCH_DEPTH = 65536
 
 
 def read_chains(path):
@@ -27,9 +29,11 @@ def read_chains(path):
 def chain_streams(lengths):
     longest = max(lengths.values())
     cycles = 2 * longest + len(MARKER) + 64
+    if cycles > BENCH_DEPTH:
+        sys.exit(f"FAIL: {cycles} shift cycles, the testbench holds {BENCH_DEPTH}")
     streams = {}
     for chain, length in lengths.items():
-        head = (PREFIX * (length // len(PREFIX) + 3))[:length + 8]
+        head = (PREFIX * (length // len(PREFIX) + 3))[:length + PREFIX_PAST_CHAIN]
         bits = head + MARKER
         streams[chain] = bits + "0" * (cycles - len(bits))
     return streams, cycles
@@ -87,7 +91,7 @@ def compare(args):
         sent = streams[chain]
         length = lengths[chain]
         # a shift counts only where the marker has come out whole
-        marker_end = length + 8 + len(MARKER)
+        marker_end = length + PREFIX_PAST_CHAIN + len(MARKER)
         measured = [shift for shift in range(1, cycles + 2 - marker_end)
                     if all(observed[t] == sent[t - shift] for t in range(shift, cycles + 1))]
         exact = bool(measured) and measured[0] == length
@@ -96,7 +100,7 @@ def compare(args):
         elif measured:
             result = f"FAIL: pattern arrives after {measured[0]} cycles"
         else:
-            first = next((t for t in range(length, cycles + 1) if observed[t] != sent[t - length]), None)
+            first = next((t for t in range(length, cycles + 1) if observed[t] != sent[t - length]), cycles)
             result = f"FAIL: broken, scan_out[{chain}] first differs at cycle {first} ({observed[first]!r})"
         if not exact:
             failures += 1

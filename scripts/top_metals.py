@@ -103,6 +103,13 @@ def check(args):
         failures += 1
     else:
         print("pass topmetal2: no shape on TopMetal2")
+    shapes, count = region(layout, top, TOPMETAL2, 0)
+    _, pairs = wide_line_violations(shapes, dbu, width, run, space)
+    if pairs.count():
+        print(f"FAIL topmetal2 wide lines (TM2.bR): {pairs.count()} places under {space:g} um")
+        failures += 1
+    else:
+        print(f"pass topmetal2 wide lines (TM2.bR): none under {space:g} um among {count} shapes")
 
     # TopMetal1 straps and rings
     shapes, count = region(layout, top, *TOPMETAL1)

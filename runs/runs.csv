@@ -1,0 +1,23 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
+route1,repair_place,0.693,0.000,-0.559,,,1562601,7615d51-dirty
+route1,clock_tree,1.001,0.000,0.099,,,1591016,7615d51-dirty
+route1,global_route,0.955,0.000,0.100,0,,1594866,7615d51-dirty
+route1,detail_route,,,,,0,1594877,7615d51-dirty
+route1,final,0.853,0.000,0.049,,0,1594877,7615d51-dirty
+route2,repair_place,0.693,0.000,-0.559,,,1562601,7615d51-dirty
+route2,clock_tree,1.035,0.000,0.150,,,1630300,7615d51-dirty
+route2,global_route,0.822,0.000,0.150,0,,1641407,7615d51-dirty
+route2,detail_route,,,,,0,1641413,7615d51-dirty
+route2,final,0.737,0.000,0.075,,0,1641413,7615d51-dirty
+route3,repair_place,0.493,0.000,-0.580,,,1563014,4561f00-dirty
+route3,clock_tree,0.878,0.000,0.100,,,1595432,4561f00-dirty
+route3,global_route,0.755,0.000,0.100,0,,1600126,4561f00-dirty
+route3,detail_route,,,,,0,1600131,4561f00-dirty
+route3,final,0.662,0.000,0.062,,0,1600131,4561f00-dirty
+route3,signoff_slack,0.763,0.000,0.055,,,,4561f00-dirty
+route3-slew,clock_tree,0.875,0.000,0.098,,,1592175,4561f00-dirty
+route3-slew,global_route,0.778,0.000,0.100,0,,1597116,4561f00-dirty
+route3-slew,final,0.404,0.000,0.049,,0,1597116,4561f00-dirty
+route3-hold,clock_tree,0.878,0.000,0.149,,,1634322,4561f00-dirty
+route3-hold,global_route,0.714,0.000,0.150,0,,1639823,4561f00-dirty
+route3-hold,final,0.601,0.000,0.090,,0,1639829,4561f00-dirty
