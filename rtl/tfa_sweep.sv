@@ -18,6 +18,7 @@ module tfa_sweep (
     output logic [16:0] coef,
     output logic [3:0]  gen,
     output logic [15:0] gain,
+    output logic [15:0] gain_now,
     output logic        expired,
     output logic [7:0]  arrno,
     output logic        running,
@@ -123,6 +124,9 @@ module tfa_sweep (
             gain = point_gain;
         end
     end
+
+    // gain in effect, for the GAIN register
+    assign gain_now = point_gain;
 
     // sweep state
     always_ff @(posedge clk or negedge rst_n) begin

@@ -132,6 +132,7 @@ module tfa_top #(
   logic [16:0] coef;
   logic [3:0]  gen;
   logic [15:0] gain;
+  logic [15:0] gain_now;
   logic        expired;
   logic [7:0]  arrno;
   logic        running;
@@ -237,7 +238,7 @@ module tfa_top #(
     .running          (running),
     .aborted          (aborted),
     .point            (point),
-    .gain             (gain),
+    .gain             (gain_now),
     .done_pulse       (done_pulse),
     .overrun_pulse    (overrun_pulse),
     .slot_error_pulse (slot_error_pulse),
@@ -404,6 +405,7 @@ module tfa_top #(
     .coef           (coef),
     .gen            (gen),
     .gain           (gain),
+    .gain_now       (gain_now),
     .expired        (expired),
     .arrno          (arrno),
     .running        (running),
