@@ -60,7 +60,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=abort +seed=1",
+      "+test=ready +seed=2",
+      "+test=stall +seed=3",
+      "+test=reset_core +seed=4",
+      "+test=reset_cfg +seed=5",
+      "+test=reset_both +seed=6",
+      "+test=fullscale",
+      "+test=peaks",
+      "+test=tables",
+      "+test=timeout",
+      "+test=settle"
     ]
   },
   "spec": "doc/plan.rst",
