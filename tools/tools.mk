@@ -5,8 +5,8 @@ POPPY := poppy
 EQCHECK := eqcheck
 
 # synthesis
-# $(call gatesyn_synth,FOLDER,LANES[,modules])
-gatesyn_synth = mkdir -p $(1) && rm -f $(1)/$(TOP).v && \
+# $(call synthesize,FOLDER,LANES[,modules])
+synthesize = mkdir -p $(1) && rm -f $(1)/$(TOP).v && \
 	( $(GATESYN) --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1; status=$$?; \
 	grep -E '^(ERROR|Warning|Note: \[(FLOW-04|PROOF))' $(1)/synth.log; exit $$status )
 
@@ -21,9 +21,11 @@ timing_synth = NETLIST=$(1) $(LAYPNR) -no_init -no_splash -threads $(THREADS) -e
 # working folder, so it runs in the resolved folder with its inputs in in/.
 EQCHECK_LIBS = $(LIB_SLOW) $(SRAM_LIBS_SLOW)
 EQCHECK_WALL_S := 3600
+EQUIV_JOB := tools/eqcheck.yaml
+EQUIV_SETTINGS = $(EQCHECK_LIBS) $(EQCHECK_WALL_S)
 
-# $(call eqcheck_inputs,FOLDER,NETLIST,STAGES)
-eqcheck_inputs = rm -rf $(1) && mkdir -p $(1)/in && \
+# $(call equivalence_inputs,FOLDER,NETLIST,STAGES)
+equivalence_inputs = rm -rf $(1) && mkdir -p $(1)/in && \
 	$(GATESYN) ref --top $(TOP) -G LANES=$(LANES) $(addprefix -D ,$(RTL_DEFINES)) \
 	    $(addprefix --lib ,$(LIB_SLOW) $(SRAM_LIBS_SLOW)) --remove-port scan_out \
 	    --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 && \
@@ -34,8 +36,8 @@ eqcheck_inputs = rm -rf $(1) && mkdir -p $(1)/in && \
 	sed -e "s|@GOLDEN_X@|$$golden_x|g" -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(subst $() ,$(comma) ,$(strip $(EQCHECK_LIBS)))|g' -e 's|@WALL@|$(EQCHECK_WALL_S)|g' \
 	    -e 's|@THREADS@|$(THREADS)|g' tools/eqcheck.yaml > $(1)/job.yaml
 
-# $(call eqcheck_run,FOLDER)
-eqcheck_run = ( cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+# $(call equivalence_run,FOLDER)
+equivalence_run = ( cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	status=$$?; tail -n 5 eqcheck.log; exit $$status )
 
 # placement stages: floorplan, macros and pins, scan swap, power grid, global placement, scan stitch, clock gate split
@@ -60,5 +62,5 @@ PNR_FINISH = $(PNR_STAGE) flow/finish.tcl
 
 # own checks: scan shift on the layout's netlist and reset from the unknown state, in four states with the
 # kit's cell models and no timing
-# $(call poppy_sim,FILE_LIST,TOP,PLUSARGS)
-poppy_sim = $(POPPY) sim -f $(1) --top $(2) --threads $(CHECK_THREADS) -nospecify -DFUNCTIONAL $(3)
+# $(call simulate,FILE_LIST,TOP,PLUSARGS)
+simulate = $(POPPY) sim -f $(1) --top $(2) --threads $(CHECK_THREADS) -nospecify -DFUNCTIONAL $(3)
