@@ -52,10 +52,10 @@ include tools/tools.mk
 # synthesis
 synth_INPUTS = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(LIB_SLOW) $(SRAM_LIBS_SLOW) \
 	$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
-synth_WORDS = $(TOP) $(LANES) $(THREADS) $(RTL_DEFINES) $(value gatesyn_synth)
+synth_WORDS = $(TOP) $(LANES) $(THREADS) $(RTL_DEFINES) $(value synthesize)
 
 $(NETLIST): $(STAMPS)/synth.sum
-	$(call gatesyn_synth,$(@D),$(LANES))
+	$(call synthesize,$(@D),$(LANES))
 
 $(BUILD)/synth/area.txt: $(NETLIST) tools/cell_area.py
 	$(PYTHON) tools/cell_area.py --netlist $< --top $(TOP) --lib $(LIB_SLOW) --lib $(SRAM_LIBS_SLOW) > $@
@@ -65,7 +65,7 @@ $(BUILD)/synth/timing.txt: $(NETLIST) $(SDC_FUNC) tools/synth_timing.tcl
 
 # cells by unit, from a build that keeps the modules apart
 $(BUILD)/synth/modules/modules.txt: $(STAMPS)/synth.sum
-	$(call gatesyn_synth,$(@D),$(LANES),modules)
+	$(call synthesize,$(@D),$(LANES),modules)
 
 .PHONY: synth synth-area synth-timing synth-modules
 synth: $(NETLIST) $(BUILD)/synth/area.txt
@@ -84,7 +84,7 @@ lanes_WORDS = $(synth_WORDS) $(LANE_COUNTS)
 .PRECIOUS: $(BUILD)/synth/lanes/%/$(TOP).v
 
 $(BUILD)/synth/lanes/%/$(TOP).v: $(STAMPS)/lanes.sum
-	$(call gatesyn_synth,$(@D),$*)
+	$(call synthesize,$(@D),$*)
 
 $(BUILD)/synth/lanes/%/area.txt: $(BUILD)/synth/lanes/%/$(TOP).v tools/cell_area.py
 	$(PYTHON) tools/cell_area.py --netlist $< --top $(TOP) --lib $(LIB_SLOW) --lib $(SRAM_LIBS_SLOW) > $@
@@ -100,39 +100,39 @@ lanes: $(BUILD)/synth/lanes/summary.txt
 	@cat $<
 
 # equivalence of the synthesized netlist with the RTL
-eqcheck_INPUTS = $(NETLIST) $(RTL_FILES) tools/eqcheck.yaml tools/strip_ports.py
-eqcheck_WORDS = $(TOP) $(LANES) $(RTL_DEFINES) $(EQCHECK_LIBS) $(EQCHECK_WALL_S) $(value eqcheck_inputs) $(value eqcheck_run)
+equiv_INPUTS = $(NETLIST) $(RTL_FILES) $(EQUIV_JOB) tools/strip_ports.py
+equiv_WORDS = $(TOP) $(LANES) $(RTL_DEFINES) $(EQUIV_SETTINGS) $(value equivalence_inputs) $(value equivalence_run)
 
-$(BUILD)/synth/eqcheck/passed: $(STAMPS)/eqcheck.sum
-	$(call eqcheck_inputs,$(@D),$(NETLIST),$(BUILD)/synth/stages)
-	$(call eqcheck_run,$(@D))
+$(BUILD)/synth/equiv/passed: $(STAMPS)/equiv.sum
+	$(call equivalence_inputs,$(@D),$(NETLIST),$(BUILD)/synth/stages)
+	$(call equivalence_run,$(@D))
 	touch $@
 
 # a netlist with one gate changed must fail the proof
-$(BUILD)/synth/eqcheck-fault/caught: $(STAMPS)/eqcheck.sum tools/break_netlist.py
+$(BUILD)/synth/equiv-fault/caught: $(STAMPS)/equiv.sum tools/break_netlist.py
 	$(PYTHON) tools/break_netlist.py $(NETLIST) > $(BUILD)/synth/broken.v
-	$(call eqcheck_inputs,$(@D),$(BUILD)/synth/broken.v,$(BUILD)/synth/stages)
-	status=0; $(call eqcheck_run,$(@D)) || status=$$?; \
-	if [ $$status -ne 1 ]; then echo "eqcheck gave $$status on a broken netlist, 1 expected"; exit 1; fi
+	$(call equivalence_inputs,$(@D),$(BUILD)/synth/broken.v,$(BUILD)/synth/stages)
+	status=0; $(call equivalence_run,$(@D)) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the equivalence check gave $$status on a broken netlist, 1 expected"; exit 1; fi
 	touch $@
 
-.PHONY: eqcheck eqcheck-fault
-eqcheck: $(BUILD)/synth/eqcheck/passed
-eqcheck-fault: $(BUILD)/synth/eqcheck-fault/caught
+.PHONY: equiv equiv-fault
+equiv: $(BUILD)/synth/equiv/passed
+equiv-fault: $(BUILD)/synth/equiv-fault/caught
 
 # equivalence of the placed and stitched netlist with the RTL
 ifdef PLACE_DIR
 PLACED_NETLIST ?= $(PLACE_DIR)/6_scan_stitch.v
-eqcheck_place_INPUTS = $(PLACED_NETLIST) $(RTL_FILES) tools/eqcheck.yaml tools/strip_ports.py
-eqcheck_place_WORDS = $(eqcheck_WORDS)
+equiv_place_INPUTS = $(PLACED_NETLIST) $(RTL_FILES) $(EQUIV_JOB) tools/strip_ports.py
+equiv_place_WORDS = $(equiv_WORDS)
 
-$(BUILD)/synth/eqcheck-place/passed: $(STAMPS)/eqcheck_place.sum
-	$(call eqcheck_inputs,$(@D),$(PLACED_NETLIST),$(BUILD)/synth/stages)
-	$(call eqcheck_run,$(@D))
+$(BUILD)/synth/equiv-place/passed: $(STAMPS)/equiv_place.sum
+	$(call equivalence_inputs,$(@D),$(PLACED_NETLIST),$(BUILD)/synth/stages)
+	$(call equivalence_run,$(@D))
 	touch $@
 
-.PHONY: eqcheck-place
-eqcheck-place: $(BUILD)/synth/eqcheck-place/passed
+.PHONY: equiv-place
+equiv-place: $(BUILD)/synth/equiv-place/passed
 endif
 
 # constraints against the limits, before placement
@@ -143,14 +143,21 @@ early-synth: $(NETLIST)
 # sources, bench and lock
 .PHONY: check-rtl
 check-rtl:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/rtl
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/rtl
+
+# reference model: self-checks, and the committed cases equal a fresh run of the generator
+.PHONY: check-model
+check-model:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/gen_cases.py
+	git diff --exit-code -- tests/cases
 
 # continuous integration, to which flow/stages.mk adds its stages
-CI_TARGETS += check-rtl synth eqcheck early-synth
+CI_TARGETS += check-model check-rtl synth equiv early-synth
 
 .PHONY: ci
 ci: $(CI_TARGETS)
 
 .PHONY: clean-synth
 clean-synth:
-	rm -rf $(BUILD)/synth $(STAMPS)/synth.sum $(STAMPS)/lanes.sum $(STAMPS)/eqcheck.sum
+	rm -rf $(BUILD)/synth $(STAMPS)/synth.sum $(STAMPS)/lanes.sum $(STAMPS)/equiv.sum

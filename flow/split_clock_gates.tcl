@@ -5,22 +5,31 @@ set block [ord::get_db_block]
 set gate_cell $::env(CLOCK_GATE_CELL)
 set max_sinks $::env(CLOCK_GATE_MAX_SINKS)
 set clock_ports $::env(CLOCK_GATE_SPLIT_PORTS)
+set max_span [expr {round($::env(CLOCK_GATE_MAX_SPAN) * [$block getDbUnitsPerMicron])}]
 
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# split a list of {pin x y} into the given number of parts of nearly equal size, each time across the
-# longer side of the bounding box
-proc bisect {sinks parts} {
-  if {$parts == 1} {
-    return [list $sinks]
-  }
+# width and height of the box around a list of {pin x y}
+proc extent {sinks} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# split a list of {pin x y} into the given number of parts of nearly equal size, each time across the
+# longer side of the box; a part whose box still measures more than the span limit, width plus height, is halved
+proc bisect {sinks parts} {
+  lassign [extent $sinks] width height
+  if {$parts == 1} {
+    if {[llength $sinks] == 1 || $width + $height <= $::max_span} {
+      return [list $sinks]
+    }
+    set parts 2
+  }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $axis $sinks]
   set low_parts [expr {$parts / 2}]
@@ -73,7 +82,8 @@ foreach name [lsort [dict keys $gates]] {
       lappend sinks [list $iterm {*}[centre [$iterm getInst]]]
     }
   }
-  if {[llength $sinks] <= $max_sinks} {
+  lassign [extent $sinks] width height
+  if {[llength $sinks] <= $max_sinks && $width + $height <= $max_span} {
     continue
   }
   if {[llength [$net getBTerms]]} {
@@ -109,16 +119,15 @@ foreach name [lsort [dict keys $gates]] {
     set ys [lmap sink $part {lindex $sink 2}]
     place_at $cell [expr {[tcl::mathop::+ {*}$xs] / [llength $part]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $part]}]
     set largest [expr {max($largest, [llength $part])}]
-    set span [expr {max($span, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    set span [expr {max($span, [tcl::mathop::+ {*}[extent $part]])}]
   }
   puts $report [format "%-56s %6d %6d %8d %10.0f" $name [llength $sinks] [llength $parts] $largest \
     [expr {double($span) / [$block getDbUnitsPerMicron]}]]
   incr split
 }
 close $report
-puts [format "clock gates: %d on %s, %d over %d sinks split, %d copies added, %d on other clocks left" \
-  [dict size $gates] $clock_ports $split $max_sinks $copies $others]
+puts [format "clock gates: %d on %s, %d over %d sinks or %s um split, %d copies added, %d on other clocks left" \
+  [dict size $gates] $clock_ports $split $max_sinks $::env(CLOCK_GATE_MAX_SPAN) $copies $others]
 
 global_connect
 detailed_placement

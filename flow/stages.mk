@@ -92,17 +92,19 @@ $(PLACE_DIR)/6_scan_stitch.odb: $(STAMPS)/scan_stitch.sum
 	$(call sdc_matched,6_scan_stitch)
 	grep -E '^chain ' $(PLACE_DIR)/6_scan_stitch.log
 
-# clock gates over this many sinks are copied, one copy for each group of nearby sinks, so that the tree puts
-# one buffer level at most below a gate and the gate's clock pin does not lead its flops by more than that
-CLOCK_GATE_MAX_SINKS := 32
+# clock gates of the core clock are copied until each copy drives a group of nearby sinks, no more than one
+# leaf of the tree, so that the tree puts a single buffer below each gate (span in um, width plus height)
 CLOCK_GATE_SPLIT_PORTS := clk
+CLOCK_GATE_MAX_SINKS := 8
+CLOCK_GATE_MAX_SPAN := 200
+CLOCK_GATE_SETTINGS := CLOCK_GATE_SPLIT_PORTS CLOCK_GATE_MAX_SINKS CLOCK_GATE_MAX_SPAN
+CLOCK_GATE_ENV = $(foreach name,$(CLOCK_GATE_SETTINGS),$(name)='$($(name))')
 
 split_clock_gates_INPUTS = $(PLACE_DIR)/6_scan_stitch.odb $(SDC_FUNC) flow/split_clock_gates.tcl
-split_clock_gates_WORDS = $(CLOCK_GATE_CELL) $(CLOCK_GATE_MAX_SINKS) $(CLOCK_GATE_SPLIT_PORTS) $(PNR_SPLIT_CLOCK_GATES)
+split_clock_gates_WORDS = $(CLOCK_GATE_CELL) $(foreach name,$(CLOCK_GATE_SETTINGS),$($(name))) $(PNR_SPLIT_CLOCK_GATES)
 
 $(PLACE_DIR)/6_1_split_clock_gates.odb: $(STAMPS)/split_clock_gates.sum
-	$(call place_stage,CLOCK_GATE_MAX_SINKS=$(CLOCK_GATE_MAX_SINKS) CLOCK_GATE_SPLIT_PORTS='$(CLOCK_GATE_SPLIT_PORTS)' \
-	    $(PNR_SPLIT_CLOCK_GATES),6_1_split_clock_gates)
+	$(call place_stage,$(CLOCK_GATE_ENV) $(PNR_SPLIT_CLOCK_GATES),6_1_split_clock_gates)
 	$(call sdc_matched,6_1_split_clock_gates)
 	grep -E '^clock gates' $(PLACE_DIR)/6_1_split_clock_gates.log
 
@@ -301,9 +303,9 @@ CHECK_MAP := $(PLATFORM_DIR)/sg13g2.map
 SCAN_CHAINS := $(PLACE_DIR)/reports/6_scan_chains.txt
 PLACE_NETLIST := $(CHECK_DIR)/place/$(TOP).v
 ifeq ($(CHECK_ON),place)
-CHECK_DEF := $(PLACE_DIR)/6_scan_stitch.def
+CHECK_DEF := $(PLACE_DIR)/6_1_split_clock_gates.def
 CHECK_NETLIST := $(PLACE_NETLIST)
-CHECK_LAYOUT := $(PLACE_DIR)/6_scan_stitch.def
+CHECK_LAYOUT := $(PLACE_DIR)/6_1_split_clock_gates.def
 CHECK_CLOCKS := ideal
 SPEF_slow :=
 SPEF_fast :=
@@ -346,7 +348,7 @@ check-scan-shift:
 	$(PYTHON) scripts/scan_shift.py models --cells $(KIT_CELL_MODELS) --out $(CHECK_OUT)/scan/cells.v
 	printf '%s\n' $(CHECK_OUT)/scan/cells.v $(KIT_MODELS) $(CHECK_NETLIST) tests/scan_shift_tb.v \
 	    > $(CHECK_OUT)/scan/files.f
-	$(call poppy_sim,$(CHECK_OUT)/scan/files.f,scan_shift_tb,+stimulus=$(CHECK_OUT)/scan/stimulus.txt \
+	$(call simulate,$(CHECK_OUT)/scan/files.f,scan_shift_tb,+stimulus=$(CHECK_OUT)/scan/stimulus.txt \
 	    +response=$(CHECK_OUT)/scan/response.txt +cycles=$$(cat $(CHECK_OUT)/scan/cycles.txt)) \
 	    > $(CHECK_OUT)/scan/sim.log 2>&1 || { tail -n 20 $(CHECK_OUT)/scan/sim.log; exit 1; }
 	$(PYTHON) scripts/scan_shift.py compare --chains $(SCAN_CHAINS) --response $(CHECK_OUT)/scan/response.txt
@@ -452,7 +454,7 @@ check-reset:
 	$(call check_inputs,$(RESET_NETLIST))
 	mkdir -p $(RESET_OUT)
 	printf '%s\n' $(KIT_CELL_MODELS) $(KIT_MODELS) $(RESET_NETLIST) tests/reset_x_tb.v > $(RESET_OUT)/files.f
-	@status=0; $(call poppy_sim,$(RESET_OUT)/files.f,reset_x_tb,) > $(RESET_OUT)/sim.log 2>&1 || status=$$?; \
+	@status=0; $(call simulate,$(RESET_OUT)/files.f,reset_x_tb,) > $(RESET_OUT)/sim.log 2>&1 || status=$$?; \
 	grep -vE '^ +Time:' $(RESET_OUT)/sim.log || true; exit $$status
 
 # the drv_abort register without its reset must show drv_abort unknown
@@ -502,3 +504,20 @@ check-hazard-paths-selftest:
 checks: check-scan-shift check-clock-skew check-top-metals check-reset check-hazard-paths
 checks-selftest: check-scan-shift-selftest check-clock-skew-selftest check-top-metals-selftest check-reset-selftest \
 	check-hazard-paths-selftest
+
+# netlist of the stitched placement, for the equivalence proof in CI
+$(PLACE_DIR)/6_scan_stitch.v: $(PLACE_DIR)/6_scan_stitch.odb scripts/write_netlist.tcl
+	CHECK_LEFS='$(PLACE_LEFS)' CHECK_DEF=$(PLACE_DIR)/6_scan_stitch.def CHECK_NETLIST_OUT=$@ \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit scripts/write_netlist.tcl > $@.log 2>&1
+
+# continuous integration: placement with scan, its own checks, the early sign-off and the proof of the stitched netlist
+CI_TARGETS += place check-floorplan check-floorplan-selftest early-place equiv-place
+
+# whole sign-off: the flow to GDS, the project's own checks and the sign-off command; every part runs, and the
+# target fails if any of them failed
+.PHONY: signoff
+signoff: gds
+	@status=0; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full $(SIGNOFF_ARGS) || status=1; \
+	exit $$status

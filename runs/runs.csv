@@ -21,3 +21,4 @@ route3-slew,final,0.404,0.000,0.049,,0,1597116,4561f00-dirty
 route3-hold,clock_tree,0.878,0.000,0.149,,,1634322,4561f00-dirty
 route3-hold,global_route,0.714,0.000,0.150,0,,1639823,4561f00-dirty
 route3-hold,final,0.601,0.000,0.090,,0,1639829,4561f00-dirty
+gates-span200,final,0.513,0.000,0.061,,0,1644853,3d597fe-dirty
