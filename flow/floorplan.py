@@ -171,6 +171,8 @@ def main():
     parser.add_argument("--lanes", type=int, default=4)
     parser.add_argument("--utilization", type=float, default=0.53)
     parser.add_argument("--aspect", type=float, default=1.5)
+    parser.add_argument("--core-width", type=float, default=0.0)
+    parser.add_argument("--core-height", type=float, default=0.0)
     parser.add_argument("--inset", type=float, default=20.0)
     parser.add_argument("--halo", type=float, default=10.0)
     parser.add_argument("--min-channel", type=float, default=30.0)
@@ -217,6 +219,11 @@ def main():
     core_target = (scan_area + macro_area) / args.utilization
     core_w = snap(math.sqrt(args.aspect * core_target), site_w)
     core_h = snap(core_w / args.aspect, site_h)
+
+    # the outline fixed at RTL freeze replaces the one that the area gives
+    if args.core_width and args.core_height:
+        core_w = snap(args.core_width, site_w)
+        core_h = snap(args.core_height, site_h)
     # the core origin lies on the site grid and the die keeps exactly the inset around it
     inset = args.inset
     rows = round(core_h / site_h)

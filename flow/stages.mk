@@ -10,6 +10,9 @@ PLACE_LIBS := $(LIB_SLOW) $(SRAM_LIBS_SLOW)
 
 # floorplan
 PLACE_UTILIZATION := 0.53
+# outline fixed at RTL freeze: the core that 53% gave for the frozen RTL's synthesized area with scan flops
+PLACE_CORE_WIDTH := 2068.80
+PLACE_CORE_HEIGHT := 1379.70
 PLACE_ASPECT := 1.5
 PLACE_INSET := 20
 PLACE_HALO := 10
@@ -24,7 +27,7 @@ PLACE_TIMING_DRIVEN := 1
 # scan
 SYNC_FIRST_STAGE := *stage1_q*
 
-PLACE_SETTINGS := PLACE_UTILIZATION PLACE_ASPECT PLACE_INSET PLACE_HALO PLACE_MIN_CHANNEL MIN_ROUTING_LAYER \
+PLACE_SETTINGS := PLACE_UTILIZATION PLACE_CORE_WIDTH PLACE_CORE_HEIGHT PLACE_ASPECT PLACE_INSET PLACE_HALO PLACE_MIN_CHANNEL MIN_ROUTING_LAYER \
 	MAX_ROUTING_LAYER PLACE_DENSITY PLACE_TIMING_DRIVEN SYNC_FIRST_STAGE
 PLACE_ENV = PLACE_DIR=$(PLACE_DIR) DESIGN_NAME=$(TOP) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FUNC) \
 	PLATFORM_DIR=$(PLATFORM_DIR) PLACE_LEFS='$(PLACE_LEFS)' PLACE_LIBS='$(PLACE_LIBS)' \
@@ -47,6 +50,7 @@ $(PLACE_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sum
 	$(PYTHON) flow/floorplan.py --netlist $(NETLIST) --top $(TOP) --lanes $(LANES) --area-report $(SYNTH_AREA) \
 	    $(addprefix --lef ,$(PLACE_LEFS)) --utilization $(PLACE_UTILIZATION) --aspect $(PLACE_ASPECT) \
 	    --inset $(PLACE_INSET) --halo $(PLACE_HALO) --min-channel $(PLACE_MIN_CHANNEL) \
+	    --core-width $(PLACE_CORE_WIDTH) --core-height $(PLACE_CORE_HEIGHT) \
 	    --json $(PLACE_DIR)/floorplan_geometry.json --tcl $(PLACE_DIR)/floorplan_geometry.tcl \
 	    | tee $(PLACE_DIR)/reports/1_floorplan.txt
 	$(call place_stage,$(PNR_FLOORPLAN),1_floorplan)
