@@ -684,6 +684,99 @@ def make_settle():
     return case
 
 
+def control_levels(model, control):
+    second = model.states[1][control]
+    return [tm.mag(second[2 * h] >> 17, second[2 * h + 1] >> 17) for h in range(4)]
+
+
+def make_bounds():
+    # Two sweeps with the control channel in the last lane window, whose 4th harmonic is the last estimate ahead
+    # of a frame's tests. That level moves from frame to frame with the fundamental's images, and in the first
+    # sweep HARM_LIMIT4 lies between its levels at the point's second test and at the frame before. In the second, COMP_TARGET puts the compressor's
+    # numerator just under its denominator, so that the next gain lands just below 2^16 and the saturation
+    # compare rests on the numerator's lower bits.
+    control = 13
+    first = 0x70
+    gain_start = 0x0400
+    settle = 30
+    spacing = 7
+
+    # a frequency word of a seventh of a turn, so that the image terms repeat at every test
+    words = [sweep_word(frequency_word(1, 7), 0xC000, True), sweep_word(frequency_word(1, 7), 0xC000),
+             sweep_word(frequency_word(1, 7), 0xC000, True)]
+
+    def build(limit, target):
+        case = Case("bounds")
+        channels = workload_channels()
+        channels[control] = Channel(delay=1, gain=512)
+        setup_common(case, quarter_table())
+        case.load_sweep(first, words)
+        case.settings([
+            (tm.REG_CHANNELS, control << 8),
+            (tm.REG_GAIN_START, gain_start),
+            (tm.REG_GAIN_MAX, 0xFFFF),
+            (tm.REG_DWELL_SETTLE, settle),
+            (tm.REG_DWELL_SPACING, spacing),
+            (tm.REG_DWELL_MAX, settle + 2 * spacing),
+            (tm.REG_CONV_TOL, 0xFFFF),
+            (tm.REG_HARM_LIMIT4, limit),
+            (tm.REG_START_POINT, first),
+        ])
+        case.frames(channels, 1)
+        case.write(tm.REG_CONTROL, tm.CONTROL_START)
+        levels = []
+        while case.model.running or case.model.pending is not None:
+            case.frames(channels, 1)
+            levels.append(control_levels(case.model, control))
+            assert case.model.arrivals < 200, "bounds: sweep does not end"
+        case.idle(DECISION_GAP)
+
+        case.settings([
+            (tm.REG_HARM_LIMIT4, 0xFFFF),
+            (tm.REG_DWELL_SETTLE, 16),
+            (tm.REG_DWELL_MAX, 16 + spacing),
+            (tm.REG_COMP_TARGET, target),
+            (tm.REG_START_POINT, first + 1),
+        ])
+        case.write(tm.REG_CONTROL, tm.CONTROL_COMP_EN | tm.CONTROL_START)
+        run_sweep(case, channels, 2, 300)
+        final_reads(case, tm.STATUS_DONE | tm.STATUS_TIMEOUT)
+        case.read(tm.REG_GAIN, 0)
+        return case, levels
+
+    # the smallest HARM_LIMIT4 that passes one of the two levels and fails the other
+    _, levels = build(0xFFFF, 0x20000)
+    test = settle + spacing
+    fundamental = levels[test - 1][0]
+    passing, failing = sorted((levels[test - 1][3], levels[test - 2][3]))
+    limit = -(-passing * 4096 // fundamental)
+    assert failing * 4096 > limit * fundamental, "bounds: the 4th harmonic holds still at the test"
+    captured = levels[test - 1][3] == passing
+
+    # numerator G * COMP_TARGET * 2^8 less than 2^24 under the denominator mag * 2^r, with its bit 24 clear
+    case, _ = build(limit, 0x20000)
+    a, b, shift = case.model.decisions[1]["pairs"][control]
+    denominator = tm.mag(a, b) << shift
+    step = gain_start << 8
+    targets = [target for target in range(max(1, (denominator - (1 << 24)) // step), denominator // step + 1)
+               if denominator - (1 << 24) <= target * step < denominator and not (target * step) & (1 << 24)]
+    assert targets, "bounds: no COMP_TARGET puts the numerator under the denominator"
+    target = targets[0]
+    case, _ = build(limit, target)
+    case.check(full_rate=False)
+
+    model = case.model
+    decisions = model.decisions
+    numerator = gain_start * target << 8
+    gains = [record["gain"] for record in decode_records(model.records)[::16]]
+    outcome = (True, test) if captured else (False, settle + 2 * spacing)
+    assert [(decision["valid"], decision["frames"]) for decision in decisions[:2]] == [outcome, (True, 16 + spacing)]
+    assert len(decisions) == 3 and decisions[2]["frames"] == 16 + spacing
+    assert denominator - (1 << 24) <= numerator < denominator
+    assert gains[2] == tm.rne_div(numerator << 16, denominator) < 0xFFFF
+    return case
+
+
 def make_drive_only():
     case = Case("drive_only")
     channels = workload_channels()
@@ -705,7 +798,7 @@ def make_drive_only():
 
 
 CASES = [make_workload, make_short, make_fullscale, make_peaks, make_tables, make_timeout, make_settle,
-         make_drive_only]
+         make_drive_only, make_bounds]
 
 
 def main():

@@ -11,7 +11,7 @@ import gen_cases
 import tfa_model as tm
 
 CASE_DIR = gen_cases.CASE_DIR
-CASE_NAMES = ["workload", "short", "fullscale", "peaks", "tables", "timeout", "settle", "drive_only"]
+CASE_NAMES = ["workload", "short", "fullscale", "peaks", "tables", "timeout", "settle", "drive_only", "bounds"]
 
 
 def test_rne_ties_to_even():

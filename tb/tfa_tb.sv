@@ -401,6 +401,7 @@ module tfa_tb;
     model_phase = 30'h0;
     model_freq = 30'h0;
     model_gain = 16'h0;
+    point_coefficient = 17'h0;
     phase_known = 1'b1;
     freq_known = 1'b1;
     start_pending = 1'b0;
@@ -1773,6 +1774,8 @@ module tfa_tb;
       arrival_pins.delete();
       case_overrun_reads = 0;
       case_overrun_nonzero = 1'b0;
+      model_valid_points = 0;
+      model_timeout_points = 0;
       ready_pattern_on = random_ready;
       if (random_ready) fork
         ready_pattern();
@@ -2088,6 +2091,70 @@ module tfa_tb;
     if (points_received != 1) fail($sformatf("STOP: %0d points of records, expected 1", points_received));
   endtask
 
+  // time from the last rising edge of clk to a later instant, modulo the period as applied
+  realtime clk_rise_time = 0.0;
+  realtime clk_rise_period = 0.0;
+
+  always @(posedge clk) begin
+    clk_rise_period = $realtime - clk_rise_time;
+    clk_rise_time = $realtime;
+  end
+
+  function automatic real clk_phase(input realtime at);
+    real since;
+    since = at - clk_rise_time;
+    return since - clk_rise_period * $floor(since / clk_rise_period);
+  endfunction
+
+  // START written while a frame arrives, the arrival one cycle later in each trial, from just before the start
+  // pulse to just after the point's word is back. The point takes effect at that arrival or at the next with its
+  // own word and end bit, so every sweep gives the same two points (0x60, then 0x61, which ends the sweep).
+  task automatic start_arrival_trials(input int first_offset, input int last_offset);
+    bit [31:0] unused;
+    bit completed;
+    int beats_before;
+    core_reset_pulse(3);
+    send_idle(70);
+    record_mode = RecordZero;
+    input_mode = 0;
+    track_enable = 1'b0;
+    zero_channels = 16'h0;
+    load_sweep(8'h60, 2, 1'b0, 30'h0, 8'h61);
+    reg_write(RegDwellSettle, 1);
+    reg_write(RegDwellSpacing, 2);
+    reg_write(RegDwellMax, 1);
+    reg_write(RegGainStart, 0);
+    reg_write(RegStartPoint, 8'h60);
+    traffic_mode = 1'b1;
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      beats_before = records_received;
+
+      // the request rises at a falling edge of cfg_clk early in a clk period, so that the start pulse keeps one
+      // distance to it in every trial
+      do @(posedge cfg_clk); while (clk_phase($realtime + CfgPeriod / 2.0) >= clk_rise_period / 4.0);
+      fork
+        reg_access(1'b1, RegControl, CtlStart, unused, completed, 1'b0, 1'b1);
+        begin
+          @(request_raised);
+          repeat (offset) @(posedge clk);
+          send_frame();
+          send_idle(random_range(126, 136) - 4);
+        end
+      join
+      send_frames(6, 130, 140);
+      pins_quiet();
+      wait_records(beats_before + 64, 5_000);
+      send_idle(200);
+      if (records_received != beats_before + 64 || points_received != 2)
+        fail($sformatf("START with an arrival %0d cycles after the request: %0d points of records, expected 2 (60 and 61)",
+                       offset, points_received));
+      status_expect(StDone | StTimeout, StRunning | StDone | StTimeout, $sformatf("two points, arrival offset %0d", offset));
+      reg_write(RegStatus, StDone | StTimeout);
+      running_expected = 1'b0;
+    end
+    traffic_mode = 1'b0;
+  endtask
+
   // channel, kind, slot-3 offset, limit variant and sign of every abort trial
   int trial_channel [18] = '{0, 5, 10, 15, 4, 9, 14, 3, 8, 13, 2, 7, 12, 1, 6, 11, 9, 0};
   int trial_kind [18] = '{AbPlain, AbChange, AbStall, AbMidRamp, AbChange, AbOverrun, AbPlain, AbChange, AbIdle,
@@ -2109,6 +2176,7 @@ module tfa_tb;
     foreach (trial_channel[t]) abort_trial(trial_channel[t], trial_kind[t], trial_delta[t], trial_variant[t], trial_negative[t]);
     sweep_end_trial(8'h5F);
     stop_trial();
+    start_arrival_trials(1, 7);
     table_traffic_trial();
 
     if (abort_latency.size() == 0) begin
@@ -2863,7 +2931,7 @@ module tfa_tb;
     void'($value$plusargs("period_ns=%f", clk_period));
     rng_state = rng_state ^ (32'(seed) * 32'h9E37_79B9);
     if (rng_state == 32'h0) rng_state = 32'h1;
-    names = test_name == "ready" ? "short" : test_name;
+    names = test_name == "ready" ? "short" : test_name == "timeout" ? "timeout,bounds" : test_name;
     void'($value$plusargs("cases=%s", names));
     $display("tfa_tb: test %s, seed %0d, clk period %0.4f ns", test_name, seed, clk_period);
     if (test_name == "abort") run_abort();
