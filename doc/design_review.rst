@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through it: a
 timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. Each row below is a fault
 that a case showed, with the fix that the plan and the specification now carry. Rows R-1 to R-10 come from the first review of
 the plan; rows R-11 to R-15 from a second reading of the plan against the requirements. The last column names the test or run
-that covers the row; a run that has not been made yet says so.
+that covers the row.
 
 .. list-table::
    :header-rows: 1
@@ -22,8 +22,8 @@ that covers the row; a run that has not been made yet says so.
      - serious
      - ``res_ready`` is the one unregistered input. It drives the output register's load enable and the FIFO read pointer
        through at most two gate levels.
-     - testbench run ``ready`` (ready random every cycle, each beat once and in order); slack of the ``res_ready`` paths in
-       the hazard-path report (not run yet)
+     - testbench run ``ready`` (ready random every cycle, each beat once and in order); slack of the ``res_ready`` paths at
+       both corners in ``doc/hazard_paths.rst``
    * - R-2
      - The host holds ``res_ready`` low, the next point converges, the lanes stop, and a phase accumulator under the lane
        enable stops the drive, which then holds a DC level and restarts with a phase step.
@@ -65,13 +65,13 @@ that covers the row; a run that has not been made yet says so.
        1 ns of slack with no lead.
      - minor
      - No useful skew on the macros. Their clock pins are balanced like registers and counted in the skew.
-     - skew measurement over flop, clock-gate and SRAM clock pins (not run yet: needs the clock tree)
+     - ``make check-clock-skew`` over flop, clock-gate and SRAM clock pins on the routed layout
    * - R-8
      - The SRAM figures were optimistic: clock-to-output is 5.24 to 5.45 ns at realistic slew and load, and the 394 timed macro
        inputs need about 800 hold buffers, not 1,500.
      - minor
      - Figures corrected. Read data goes straight into a register at the macro pins.
-     - placed and routed timing at both corners (placed slow corner only so far)
+     - routed timing at both corners in the sign-off command's slack check
    * - R-9
      - Interpolation reaches +1.0: entry 255 (131,070) plus its difference (2) at a fraction of 0.75 rounds to 0x20000, which
        reads as -1.0.

@@ -57,6 +57,17 @@ def test_sections():
     assert tm.sat(1 << 48, 49) == (1 << 48) - 1 and tm.sat(-(1 << 49), 49) == -(1 << 48)
 
 
+def test_small_signal_moves_the_state():
+    # coefficient 4 (about 5 Hz at 1.024 MS/s) and a 60 LSB sine: with 17 fraction bits the first update moves the
+    # state, where a 32-bit state (the same update on the value without its fraction bits) rounds it to 0
+    target = tm.mix(60, 0x1FFFF)
+    first = tm.section(0, target, 4)
+    assert first == tm.rne(target * 4, 17) and first > 60000
+    assert tm.rne((target >> 17) * 4, 17) == 0
+    second = tm.section(first, target, 4)
+    assert second > first
+
+
 def test_reduction_and_mag():
     assert tm.reduce_pair(1 << 40, 0) == (1 << 30, 0, 10)
     assert tm.reduce_pair(-(1 << 40), 5) == (-(1 << 31), 0, 9)
