@@ -22,3 +22,9 @@ route3-hold,clock_tree,0.878,0.000,0.149,,,1634322,4561f00-dirty
 route3-hold,global_route,0.714,0.000,0.150,0,,1639823,4561f00-dirty
 route3-hold,final,0.601,0.000,0.090,,0,1639829,4561f00-dirty
 gates-span200,final,0.513,0.000,0.061,,0,1644853,3d597fe-dirty
+freeze,global_place,-0.477,-1.020,-0.480,,,,843a9c7
+freeze,repair_place,0.734,0.000,-0.484,,,1617417,843a9c7
+freeze,clock_tree,0.855,0.000,0.100,,,1646517,843a9c7
+freeze,global_route,0.789,0.000,0.100,0,,1648189,843a9c7
+freeze,final,0.650,0.000,0.055,,0,1648189,843a9c7
+freeze,signoff,0.887,0.000,0.061,,0,1648189,843a9c7
