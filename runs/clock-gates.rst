@@ -230,6 +230,6 @@ Equivalence of the split netlist is not proved. The project's equivalence job, r
 Verilog against the RTL of ``4561f00``, ended without an answer: the latch of each copy can power up apart from the
 original's, and the proof asked for a reset. The same job on the placement without the split passed. Reading the clock
 gates as enables, and allowing copied gates as well, still gave no answer, and a run with both resets held for two
-cycles had not finished after 30 minutes and was stopped. ``eqcheck-place`` reads ``6_scan_stitch.v`` and so does not
+cycles had not finished after 30 minutes and was stopped. ``equiv-place`` reads ``6_scan_stitch.v`` and so does not
 cover the split. Sign-off was not run on this layout, neither its equivalence nor its clock checks. The checks run with
 ``CHECK_ON=place`` still read ``6_scan_stitch.def``, the placement before the split.

@@ -2,7 +2,7 @@ First synthesis at four lanes
 =============================
 
 The RTL whose sources hash to ``95ea4fc97de7`` was synthesized at ``LANES`` = 4 by ``make synth``, timed by ``make
-synth-timing``, proved against the RTL by ``make eqcheck`` and held to the limits by ``make early-synth``. Cell counts and
+synth-timing``, proved against the RTL by ``make equiv`` and held to the limits by ``make early-synth``. Cell counts and
 the lane study are in ``synth-lanes.rst``.
 
 Synthesis
@@ -23,7 +23,7 @@ instances are kept by ``set_dont_touch``.
 Timing at the slow corner
 -------------------------
 
-``tools/synth_timing.tcl`` times the netlist in laypnr with ``constraints/func.sdc``, ideal clocks and no wires. As
+``tools/synth_timing.tcl`` times the netlist in the layout tool with ``constraints/func.sdc``, ideal clocks and no wires. As
 synthesized, wide nets are single cells, and the synchronized core reset drives 1,163 pins from one ``sg13g2_buf_4`` with a
 9.6 ns slew. That net sets the worst slack of -3.064 ns (TNS -3,567 ns), on recovery checks and on the clock-gate enables
 that it reaches. With the wide nets buffered in the session (``repair_design``, 662 buffers in 295 nets) no setup path
@@ -69,7 +69,7 @@ Equivalence
 -----------
 
 The first proof, with ``golden_x: free``, ended after six minutes as ``INCONCLUSIVE (exit 2): golden-x``. The reference's
-findings (``build/synth/eqcheck/open_x.txt``) name x at ``u_dwell.engine_i`` and ``u_dwell.engine_q``, the reads past the
+findings (``build/synth/equiv/open_x.txt``) name x at ``u_dwell.engine_i`` and ``u_dwell.engine_q``, the reads past the
 end above, and a constant in ``tfa_top``. Such an x may take any value in the netlist, so the job now sets ``golden_x:
 dont_care`` whenever the findings name x, an undriven net or a case pragma, and keeps ``free`` otherwise::
 
@@ -78,7 +78,7 @@ dont_care`` whenever the findings name x, an undriven net or a case pragma, and 
     dont_care (an x in the golden may be any value); control_rule: off (glitches on clocks and resets are not looked for);
     boxes, compared at their pins alone: 6
 
-It takes 10 s and 1.3 GB. ``make eqcheck-fault`` proves a copy in which the gate before ``drv_valid``'s flip-flop is
+It takes 10 s and 1.3 GB. ``make equiv-fault`` proves a copy in which the gate before ``drv_valid``'s flip-flop is
 changed from ``sg13g2_nand2_1`` into ``sg13g2_nor2_1``, and passes only on exit code 1::
 
     diagnosis: suspect: _066859_ (sg13g2_nor2_1) net _023498_, should be the golden's u_drive.valid_next; a change here can mend all
@@ -88,8 +88,8 @@ That takes 62 s. A first fault, a gate taken 100 places into the netlist, gave `
 minutes, and was still open after 25 minutes with both resets named, since no trace from reset reached it. The fault now
 sits one register from a port.
 
-The same job, run by ``make eqcheck-place PLACED_NETLIST=...`` on the placed and stitched design
-(``build/place/6_scan_stitch.odb`` written as Verilog by laypnr's ``write_verilog``), was also EQUIVALENT, in 8 s.
+The same job, run by ``make equiv-place PLACED_NETLIST=...`` on the placed and stitched design
+(``build/place/6_scan_stitch.odb`` written as Verilog by the layout tool's ``write_verilog``), was also EQUIVALENT, in 8 s.
 
 Constraints
 -----------
