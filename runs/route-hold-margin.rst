@@ -8,12 +8,9 @@ keep more of it, together with the lower slew aim of ``route-clock-slew.rst``.
 
 It took 4,439 hold buffers after the tree and 676 on the global routes, against 964 and 145 in ``route1``. Most of them
 went onto scan paths, where one flop's output drives the next flop's scan input and the fast-corner hold slack sits
-between 0.10 and 0.15 ns on thousands of such paths:
+between 0.10 and 0.15 ns on thousands of such paths.
 
-.. code-block:: text
-
-    [INFO RSZ-0032] Inserted 4439 hold buffers.     (route2, clock tree)
-    [INFO RSZ-0032] Inserted 676 hold buffers.      (route2, global route)
+The repair's own counts are kept in ``tools/log-excerpts.rst``.
 
 ``route3-hold`` repeats the comparison on the placement of ``route3``:
 

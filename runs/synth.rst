@@ -8,12 +8,8 @@ the lane study are in ``synth-lanes.rst``.
 Synthesis
 ---------
 
-Synthesis ends with these notes in ``build/synth/synth.log``::
-
-    Note: [PROOF-001] self-check: proved, each step from the design as read to the netlist
-    Note: [FLOW-040] 55588 cells, 12061 of them registers, area 1335765.2; the clock of 7.27 ns is met with 0.06 ns
-    to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
-    Note: [FLOW-046] the latest path runs from u_dwell.mod_bit[1]$_DFFE_PP0P_/Q to u_dwell.test_next$_DFFE_PP0P_/D
+Synthesis ends with its self-check proved and its estimate meeting the clock by 0.06 ns; the notes are kept in
+``tools/log-excerpts.rst``.
 
 Two warnings point at the RTL: ``tfa_dwell.sv`` reads ``fund_i`` and ``fund_q`` at ``49 * engine_lane``, which can pass the
 end of the 196-bit vectors (SV-276), so simulation gives x there and the netlist any value. The 506 register bits that
@@ -68,28 +64,21 @@ most of their margin to the 2 mm of the core.
 Equivalence
 -----------
 
-The first proof, with ``golden_x: free``, ended after six minutes as ``INCONCLUSIVE (exit 2): golden-x``. The reference's
+The first proof, with ``golden_x: free``, ended after six minutes with no answer. The reference's
 findings (``build/synth/equiv/open_x.txt``) name x at ``u_dwell.engine_i`` and ``u_dwell.engine_q``, the reads past the
 end above, and a constant in ``tfa_top``. Such an x may take any value in the netlist, so the job now sets ``golden_x:
-dont_care`` whenever the findings name x, an undriven net or a case pragma, and keeps ``free`` otherwise::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired
-    one to one), assuming inputs held at constants: scan_en=0; the golden powers up in whatever state serves; golden_x:
-    dont_care (an x in the golden may be any value); control_rule: off (glitches on clocks and resets are not looked for);
-    boxes, compared at their pins alone: 6
+dont_care`` whenever the findings name x, an undriven net or a case pragma, and keeps ``free`` otherwise. The proof then
+passed (verdict line in ``tools/log-excerpts.rst``).
 
 It takes 10 s and 1.3 GB. ``make equiv-fault`` proves a copy in which the gate before ``drv_valid``'s flip-flop is
-changed from ``sg13g2_nand2_1`` into ``sg13g2_nor2_1``, and passes only on exit code 1::
+changed from ``sg13g2_nand2_1`` into ``sg13g2_nor2_1``, and passes only when the proof finds the netlists unequal.
 
-    diagnosis: suspect: _066859_ (sg13g2_nor2_1) net _023498_, should be the golden's u_drive.valid_next; a change here can mend all
-    Verdict: NOT-EQUIVALENT (exit 1)
-
-That takes 62 s. A first fault, a gate taken 100 places into the netlist, gave ``INCONCLUSIVE (exit 2)`` after ten
+That takes 62 s. A first fault, a gate taken 100 places into the netlist, gave no answer after ten
 minutes, and was still open after 25 minutes with both resets named, since no trace from reset reached it. The fault now
 sits one register from a port.
 
 The same job, run by ``make equiv-place PLACED_NETLIST=...`` on the placed and stitched design
-(``build/place/6_scan_stitch.odb`` written as Verilog by the layout tool's ``write_verilog``), was also EQUIVALENT, in 8 s.
+(``build/place/6_scan_stitch.odb`` written as Verilog by the layout tool's ``write_verilog``), was also proved equal, in 8 s.
 
 Constraints
 -----------
