@@ -417,6 +417,12 @@ arrival after the decided frame's arrival. If the decided point has its end-of-s
 arrival the gain becomes zero, ``RUNNING`` clears and ``DONE`` is set. ``STOP`` ends the sweep at the next arrival in the same way,
 without setting ``DONE`` and without records for the current point.
 
+``POINT``, ``GAIN`` and ``RUNNING`` change at the arrival at which a point takes effect or the sweep ends. After the end of a
+sweep, a ``STOP`` or an abort, ``POINT`` keeps the last index, ``GAIN`` reads 0, and the frequency word and coefficient stay
+those of the last point, so the phase keeps advancing by the last frequency word and the lanes keep filtering every frame.
+A frame's tests run once all its estimates have left the lanes, which for the last lane window happens in the first steps of
+the next frame.
+
 Where requests meet
 -------------------
 
@@ -447,6 +453,12 @@ Where requests meet
        after the write's acknowledge sees the new word
    * - ``LIMIT`` write while beats arrive
      - a beat is compared with the old or the new limit, so the order is free
+   * - ``GAIN_MAX``, ``COMP_TARGET`` or ``COMP_EN`` written within 64 cycles after a decision
+     - the compressor uses the values in force at the decision
+   * - a quarter-wave ``TABLE_DATA`` read
+     - ``TABLE_DATA_HI`` keeps its value
+   * - a frame with both a slot error and an overrun
+     - it counts as a slot error only
 
 Resets
 ------
