@@ -2,7 +2,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size 33,000 cells at four lanes; ceiling set at twice that
+# planned size about 33,000 cells at four lanes; ceiling set at twice that
 cells = 66000
 
 [limits]
@@ -84,3 +84,9 @@ max = 8
 figure = "abort_cycles_spread"
 value = "bench_max_abort_cycles - bench_min_abort_cycles"
 max = 0
+
+# outline fixed at RTL freeze: die 2108.80 x 1419.70 um (core 2068.80 x 1379.70 um at 53%, 20 um inset)
+[[goal]]
+figure = "die_area_um2"
+min = 2993800
+max = 2993900
