@@ -40,6 +40,27 @@ equivalence_inputs = rm -rf $(1) && mkdir -p $(1)/in && \
 equivalence_run = ( cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	status=$$?; tail -n 5 eqcheck.log; exit $$status )
 
+# equivalence of the netlist after the clock gate split with the stitched netlist
+# Flip-flops pair by name and scan_en stays free, because the split changes neither. Each copy of a clock
+# gate is taken to power up with the latch state of its original (cloned_gates: allow). That holds only while
+# every gate drives rising-edge clock pins alone, so check_gate_sinks.py runs first (README.rst gives the reason).
+EQUIV_SPLIT_JOB := tools/eqcheck-split.yaml
+EQUIV_SPLIT_THREADS := 4
+EQUIV_SPLIT_WALL_S := 1800
+EQUIV_SPLIT_SETTINGS = $(EQCHECK_LIBS) $(EQUIV_SPLIT_THREADS) $(EQUIV_SPLIT_WALL_S)
+
+# the log of equivalence_run, and the words of its diagnosis before a cell that a change can explain
+EQUIV_LOG := eqcheck.log
+EQUIV_SUSPECT := diagnosis: suspect:
+
+# $(call split_equivalence_inputs,FOLDER,STITCHED,SPLIT)
+split_equivalence_inputs = rm -rf $(1) && mkdir -p $(1)/in && \
+	$(PYTHON) tools/check_gate_sinks.py $(addprefix --lib ,$(EQCHECK_LIBS)) --gate-cell $(CLOCK_GATE_CELL) $(3) \
+	    | tee $(1)/gate_sinks.txt && \
+	cp $(2) $(1)/in/stitched.v && cp $(3) $(1)/in/netlist.v && \
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(subst $() ,$(comma) ,$(strip $(EQCHECK_LIBS)))|g' \
+	    -e 's|@WALL@|$(EQUIV_SPLIT_WALL_S)|g' -e 's|@THREADS@|$(EQUIV_SPLIT_THREADS)|g' $(EQUIV_SPLIT_JOB) > $(1)/job.yaml
+
 # placement stages: floorplan, macros and pins, scan swap, power grid, global placement, scan stitch, clock gate split
 # each reads the previous stage's database from PLACE_DIR and its settings from the environment
 PNR_STAGE = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
@@ -64,3 +85,9 @@ PNR_FINISH = $(PNR_STAGE) flow/finish.tcl
 # kit's cell models and no timing
 # $(call simulate,FILE_LIST,TOP,PLUSARGS)
 simulate = $(POPPY) sim -f $(1) --top $(2) --threads $(CHECK_THREADS) -nospecify -DFUNCTIONAL $(3)
+
+# hand-off views of the final layout: abstract, timing model of one corner, constraints of both modes
+PNR_VIEW = $(LAYPNR) -no_init -no_splash -threads $(VIEWS_THREADS) -exit
+PNR_ABSTRACT = $(PNR_VIEW) flow/abstract.tcl
+PNR_TIMING_MODEL = $(PNR_VIEW) flow/timing_model.tcl
+PNR_WRITE_SDC = $(PNR_VIEW) flow/write_sdc.tcl
