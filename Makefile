@@ -133,6 +133,55 @@ $(BUILD)/synth/equiv-place/passed: $(STAMPS)/equiv_place.sum
 
 .PHONY: equiv-place
 equiv-place: $(BUILD)/synth/equiv-place/passed
+
+# equivalence of the netlist after the clock gate split with the stitched netlist
+SPLIT_NETS := $(BUILD)/synth/equiv-split-nets
+SPLIT_STITCHED := $(SPLIT_NETS)/6_scan_stitch.v
+SPLIT_NETLIST := $(SPLIT_NETS)/6_1_split_clock_gates.v
+equiv_split_INPUTS = $(SPLIT_STITCHED) $(SPLIT_NETLIST) $(EQUIV_SPLIT_JOB) tools/check_gate_sinks.py
+equiv_split_WORDS = $(TOP) $(CLOCK_GATE_CELL) $(EQUIV_SPLIT_SETTINGS) $(value split_equivalence_inputs) \
+	$(value equivalence_run)
+
+$(SPLIT_NETS)/%.v: $(PLACE_DIR)/%.def scripts/write_netlist.tcl
+	mkdir -p $(@D)
+	CHECK_LEFS='$(PLACE_LEFS)' CHECK_DEF=$< CHECK_NETLIST_OUT=$@ \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit scripts/write_netlist.tcl > $@.log 2>&1
+
+$(BUILD)/synth/equiv-split/passed: $(STAMPS)/equiv_split.sum
+	$(call split_equivalence_inputs,$(@D),$(SPLIT_STITCHED),$(SPLIT_NETLIST))
+	$(call equivalence_run,$(@D))
+	touch $@
+
+# each planted fault must fail, and the failure must name the cell that was changed: the proof for a wrong
+# enable or swapped inputs, the sink check for a gate that drives a data pin
+SPLIT_FAULTS := copy_enable swap_inputs copy_to_data
+
+$(BUILD)/synth/equiv-split-fault/caught: $(STAMPS)/equiv_split.sum tools/break_split.py
+	@mkdir -p $(@D)
+	@for fault in $(SPLIT_FAULTS); do \
+	    folder=$(@D)/$$fault; \
+	    $(PYTHON) tools/break_split.py --fault $$fault $(SPLIT_NETLIST) > $(@D)/$$fault.v 2> $(@D)/$$fault.txt; \
+	    cell=$$(sed -n '1s/: .*//p' $(@D)/$$fault.txt); \
+	    status=0; \
+	    { $(call split_equivalence_inputs,$$folder,$(SPLIT_STITCHED),$(@D)/$$fault.v) && \
+	      $(call equivalence_run,$$folder); } > $(@D)/$$fault.log 2>&1 || status=$$?; \
+	    case $$fault in \
+	    copy_to_data) pattern="drives $$cell/D "; found=$$folder/gate_sinks.txt;; \
+	    *) pattern="$(EQUIV_SUSPECT) $$cell "; found=$$folder/$(EQUIV_LOG);; \
+	    esac; \
+	    if [ $$status -eq 0 ]; then echo "fault $$fault: passed"; exit 1; fi; \
+	    if ! grep -q -F -- "$$pattern" $$found; then \
+	        echo "fault $$fault: exit $$status without naming $$cell"; tail -n 5 $(@D)/$$fault.log; exit 1; \
+	    fi; \
+	    echo "fault $$fault (exit $$status): $$(grep -m1 -F -- "$$pattern" $$found | sed 's/^.*\] //')"; \
+	done
+	touch $@
+
+.PHONY: equiv-split equiv-split-fault
+equiv-split: $(BUILD)/synth/equiv-split/passed
+equiv-split-fault: $(BUILD)/synth/equiv-split-fault/caught
+
+CI_TARGETS += equiv-split equiv-split-fault
 endif
 
 # constraints against the limits, before placement
