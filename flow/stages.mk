@@ -474,35 +474,70 @@ check-reset-selftest:
 	grep -q '^ERROR: drv_abort unknown' $$folder/check.log || { cat $$folder/check.log; exit 1; }; \
 	echo "fault reset_drop: $$(grep '^ERROR: drv_abort' $$folder/check.log)"
 
-# worst slack of the hazard paths at both corners, written to the documents
+# worst setup and hold slack of the hazard paths at both corners, written to the documents; the check fails on a
+# negative slack and on any exception of the functional mode that covers these paths
 HAZARD_RST := doc/hazard_paths.rst
+HAZARD_SDC := $(SDC_FUNC)
+HAZARD_CUT_PERIOD := 6.2727
 
-# $(call hazard_run,CORNER,DELAY)
-hazard_run = $(CHECK_ENV) CHECK_LIBS='$(CHECK_LIBS_$(1))' CHECK_CORNER=$(1) HAZARD_DELAY=$(2) \
-	CHECK_SDC='$(SDC_FUNC)' CHECK_SPEF='$(SPEF_$(1))' CHECK_CLOCKS=$(CHECK_CLOCKS) \
-	HAZARD_TSV=$(CHECK_OUT)/hazard/$(1).tsv $(CHECK_PNR) scripts/hazard_paths.tcl \
-	> $(CHECK_OUT)/hazard/$(1).log 2>&1 || { tail -n 20 $(CHECK_OUT)/hazard/$(1).log; exit 1; }
+# $(call hazard_run,CORNER)
+hazard_run = $(CHECK_ENV) CHECK_LIBS='$(CHECK_LIBS_$(1))' CHECK_CORNER=$(1) CHECK_SDC='$(HAZARD_SDC)' \
+	CHECK_SPEF='$(SPEF_$(1))' CHECK_CLOCKS=$(CHECK_CLOCKS) HAZARD_TSV=$(CHECK_OUT)/hazard/$(1).tsv \
+	$(CHECK_PNR) scripts/hazard_paths.tcl > $(CHECK_OUT)/hazard/$(1).log 2>&1 \
+	|| { tail -n 20 $(CHECK_OUT)/hazard/$(1).log; exit 1; }
 
 .PHONY: check-hazard-paths check-hazard-paths-selftest
 check-hazard-paths:
-	$(call check_inputs,$(CHECK_DEF) $(SPEF_slow) $(SPEF_fast))
+	$(call check_inputs,$(CHECK_DEF) $(SPEF_slow) $(SPEF_fast) $(HAZARD_SDC))
 	mkdir -p $(CHECK_OUT)/hazard
-	$(call hazard_run,slow,max)
-	$(call hazard_run,fast,min)
-	$(PYTHON) scripts/hazard_paths.py --setup $(CHECK_OUT)/hazard/slow.tsv --hold $(CHECK_OUT)/hazard/fast.tsv \
-	    --clocks $(CHECK_CLOCKS) --out $(HAZARD_RST)
+	rm -f $(CHECK_OUT)/hazard/slow.tsv $(CHECK_OUT)/hazard/fast.tsv
+	$(call hazard_run,slow)
+	$(call hazard_run,fast)
+	$(PYTHON) scripts/hazard_paths.py --timing $(CHECK_OUT)/hazard/slow.tsv $(CHECK_OUT)/hazard/fast.tsv \
+	    --out $(HAZARD_RST)
 
-# the lane_en register renamed, so that its group finds no path
+# $(call hazard_fault,FAULT,SETTINGS): the check must fail with the fault's expected line, and every FAIL line
+# must match its allowed pattern
+hazard_fault = if $(MAKE) --no-print-directory check-hazard-paths CHECK_OUT=$$folder \
+	    HAZARD_RST=$$folder/hazard_paths.rst $(2) > $$folder/check.log 2>&1; then \
+	    echo "hazard paths passed the planted fault $(1)"; exit 1; \
+	fi; \
+	if ! grep -qE '$(hazard_expected_$(1))' $$folder/check.log \
+	    || grep '^FAIL' $$folder/check.log | grep -qvE '$(hazard_allowed_$(1))'; then \
+	    echo "hazard paths failed on $(1) for another reason:"; cat $$folder/check.log; exit 1; \
+	fi; \
+	echo "fault $(1): $$(grep -m1 -E '$(hazard_expected_$(1))' $$folder/check.log)"
+hazard_expected_lane_en_missing = ^FAIL hazard paths: lane_en, .*: no startpoint found$$
+hazard_allowed_lane_en_missing = ^FAIL hazard paths: lane_en,
+hazard_expected_lane_en_multicycle = ^FAIL hazard paths: lane_en, [^:]*, slow: covered by set_multicycle_path -setup
+hazard_allowed_lane_en_multicycle = ^FAIL hazard paths: lane_en,
+hazard_expected_abort_through = ^FAIL hazard paths: abort, mid-die to east, slow: covered by set_false_path -hold
+hazard_allowed_abort_through = ^FAIL hazard paths: abort, mid-die to east,
+hazard_expected_period_cut = ^FAIL hazard paths: [^:]*, setup slow: negative slack -
+hazard_allowed_period_cut = ^FAIL hazard paths: [^:]*, setup (slow|fast): negative slack -
+
+# the lane_en register renamed, so that its group finds no path; a multicycle path from that register, then a
+# hold false path through the mid-die stage's output, each appended to a copy of the SDC; the clk period cut by
+# 1 ns, so that the abort pipeline's first hop misses setup
 check-hazard-paths-selftest:
-	$(call check_inputs,$(CHECK_DEF))
+	$(call check_inputs,$(CHECK_DEF) $(HAZARD_SDC))
 	@folder=$(CHECK_OUT)/selftest/lane_en_missing; mkdir -p $$folder; \
 	sed 's/u_frame_ctrl\.lane_en\$$/u_frame_ctrl.lane_enable_copy$$/g' $(CHECK_DEF) > $$folder/$(TOP).def; \
-	if $(MAKE) --no-print-directory check-hazard-paths CHECK_DEF=$$folder/$(TOP).def CHECK_OUT=$$folder \
-	    HAZARD_RST=$$folder/hazard_paths.rst > $$folder/check.log 2>&1; then \
-	    echo "hazard paths passed without a lane_en register"; exit 1; \
-	fi; \
-	grep -q '^FAIL hazard paths: lane_en' $$folder/check.log || { cat $$folder/check.log; exit 1; }; \
-	echo "fault lane_en_missing: $$(grep -m1 '^FAIL hazard paths: lane_en' $$folder/check.log)"
+	$(call hazard_fault,lane_en_missing,CHECK_DEF=$$folder/$(TOP).def)
+	@folder=$(CHECK_OUT)/selftest/lane_en_multicycle; mkdir -p $$folder; \
+	cp $(HAZARD_SDC) $$folder/func.sdc; \
+	printf '%s\n' 'set_multicycle_path -setup 2 -from [get_cells {u_frame_ctrl.lane_en$$*}]' \
+	    'set_multicycle_path -hold 1 -from [get_cells {u_frame_ctrl.lane_en$$*}]' >> $$folder/func.sdc; \
+	$(call hazard_fault,lane_en_multicycle,HAZARD_SDC=$$folder/func.sdc)
+	@folder=$(CHECK_OUT)/selftest/abort_through; mkdir -p $$folder; \
+	cp $(HAZARD_SDC) $$folder/func.sdc; \
+	echo 'set_false_path -hold -through [get_nets {u_abort.middle_hit}]' >> $$folder/func.sdc; \
+	$(call hazard_fault,abort_through,HAZARD_SDC=$$folder/func.sdc)
+	@folder=$(CHECK_OUT)/selftest/period_cut; mkdir -p $$folder; \
+	sed 's/^\(create_clock -name clk -period \)[0-9.]*/\1$(HAZARD_CUT_PERIOD)/' $(HAZARD_SDC) > $$folder/func.sdc; \
+	grep -q '^create_clock -name clk -period $(HAZARD_CUT_PERIOD) ' $$folder/func.sdc \
+	    || { echo "clk period not cut in $$folder/func.sdc"; exit 1; }; \
+	$(call hazard_fault,period_cut,HAZARD_SDC=$$folder/func.sdc)
 
 .PHONY: checks checks-selftest
 checks: check-scan-shift check-clock-skew check-top-metals check-reset check-hazard-paths

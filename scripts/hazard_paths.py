@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 import argparse
-import re
 import sys
+import textwrap
 from pathlib import Path
 
 GROUPS = {
@@ -10,20 +10,31 @@ GROUPS = {
     "abort": "abort pipeline",
     "res_ready": "host ready",
 }
-FIELDS = ["group", "hop", "corner", "delay", "slack", "endpoints", "startpoint", "endpoint", "status"]
+CORNERS = ["slow", "fast"]
+CHECKS = ["setup", "hold"]
+FIELDS = {
+    "note": ["key", "value"],
+    "slack": ["group", "hop", "corner", "check", "slack", "endpoints", "startpoint", "endpoint", "status"],
+    "covers": ["group", "hop", "corner", "exception"],
+    "differs": ["group", "hop", "corner", "check", "changed", "endpoints"],
+    "cut": ["group", "hop", "corner", "from_pin", "to_pin", "reason"],
+    "listed": ["corner", "exception"],
+    "checked": ["corner", "exceptions", "disables", "disabled_edges"],
+    "undecided": ["corner", "message"],
+}
 
 
 def read(path):
-    notes = []
-    rows = []
+    rows = {kind: [] for kind in FIELDS}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
-        if line.startswith("#"):
-            notes.append(line[1:].strip())
-            continue
-        values = line.split("\t")
-        if len(values) != len(FIELDS):
-            sys.exit(f"FAIL {path}:{number}: unparsed line: {line}")
-        rows.append(dict(zip(FIELDS, values)))
+        kind, *values = line.split("\t")
+        if kind not in FIELDS or len(values) != len(FIELDS[kind]):
+            sys.exit(f"FAIL hazard paths: {path}:{number}: unparsed line: {line}")
+        rows[kind].append(dict(zip(FIELDS[kind], values)))
+    notes = {row["key"]: row["value"] for row in rows["note"]}
+    for key in ("corner", "def", "sdc", "clocks", "parasitics"):
+        if key not in notes:
+            sys.exit(f"FAIL hazard paths: {path}: no {key} note")
     return notes, rows
 
 
@@ -35,49 +46,90 @@ def cell(row):
     return row["slack"]
 
 
-def parasitics_text(setup, hold):
-    setup, hold = (re.sub(r"^from (\S+)$", r"from ``\1``", text) for text in (setup, hold))
-    if setup == hold:
-        return f"with parasitics {setup}"
-    return f"with parasitics {setup} for setup and {hold} for hold"
+def endpoints_by_corner(rows):
+    names = {corner: row["endpoint"] for corner, row in rows.items() if row and row["status"] == "ok"}
+    if not names:
+        return "none"
+    if len(set(names.values())) == 1:
+        return f"``{next(iter(names.values()))}``"
+    return ", ".join(f"``{name}`` ({corner})" for corner, name in names.items())
+
+
+def wrap(text):
+    return textwrap.fill(text, width=115, break_long_words=False, break_on_hyphens=False)
+
+
+def parasitics_text(notes):
+    sources = {corner: note["parasitics"] for corner, note in notes.items()}
+    if all(text.startswith("from ") for text in sources.values()):
+        return " ".join(f"The {corner} corner reads the {corner} libraries and ``{text[5:]}``." for corner, text in
+                        sources.items())
+    return ("Each corner reads its own libraries, with parasitics "
+            + " and ".join(f"{text} at the {corner} corner" for corner, text in sources.items()) + ".")
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--setup", required=True, help="paths of the slow corner, late")
-    parser.add_argument("--hold", required=True, help="paths of the fast corner, early")
-    parser.add_argument("--clocks", required=True, help="ideal or propagated")
+    parser.add_argument("--timing", nargs="+", required=True, help="timing tables, one for each corner")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    setup_notes, setup = read(args.setup)
-    hold_notes, hold = read(args.hold)
+    notes = {}
+    rows = {kind: [] for kind in FIELDS}
+    for path in args.timing:
+        corner_notes, corner_rows = read(path)
+        corner = corner_notes["corner"]
+        if corner in notes:
+            sys.exit(f"FAIL hazard paths: corner {corner} timed twice")
+        notes[corner] = corner_notes
+        for kind, found in corner_rows.items():
+            rows[kind] += found
+
+    failures = []
+    for corner in CORNERS:
+        if corner not in notes:
+            failures.append(f"{corner}: corner not timed")
     hops = []
-    for row in setup + hold:
+    for row in rows["slack"]:
         key = (row["group"], row["hop"])
         if key not in hops:
             hops.append(key)
-    late = {(row["group"], row["hop"]): row for row in setup}
-    early = {(row["group"], row["hop"]): row for row in hold}
-
-    failures = []
+    slack = {(row["group"], row["hop"], row["corner"], row["check"]): row for row in rows["slack"]}
     for group in GROUPS:
         if not any(key[0] == group for key in hops):
             failures.append(f"{group}: no hop timed")
-    for key in hops:
-        for corner, table in (("setup", late), ("hold", early)):
-            row = table.get(key)
-            if row is None or row["status"] != "ok":
-                failures.append(f"{key[0]}, {key[1]}, {corner}: {cell(row)}")
-            elif float(row["slack"]) < 0:
-                print(f"negative {corner} slack: {key[0]}, {key[1]}: {row['slack']} ns at {row['endpoint']}")
+    for group, hop in hops:
+        for corner in CORNERS:
+            for check in CHECKS:
+                row = slack.get((group, hop, corner, check))
+                if row is None or row["status"] != "ok":
+                    failures.append(f"{group}, {hop}, {check} {corner}: {cell(row)}")
+                elif float(row["slack"]) < 0:
+                    failures.append(f"{group}, {hop}, {check} {corner}: negative slack {row['slack']} ns at "
+                                    f"{row['endpoint']}")
 
-    def note(notes, part):
-        if not notes or ", def " not in notes[0]:
-            sys.exit("FAIL hazard paths: the timing runs left no description line")
-        layout = notes[0].split(", def ")[-1]
-        return layout if part == "def" else notes[0].split("parasitics ")[-1].split(", def ")[0]
+    # exceptions
+    checked = {row["corner"]: row for row in rows["checked"]}
+    for row in rows["undecided"]:
+        failures.append(f"{row['corner']}: exception test undecided: {row['message']}")
+    for corner in notes:
+        if corner not in checked:
+            failures.append(f"{corner}: exception test did not finish")
+    for row in rows["covers"]:
+        failures.append(f"{row['group']}, {row['hop']}, {row['corner']}: covered by {row['exception']}")
+    for row in rows["cut"]:
+        failures.append(f"{row['group']}, {row['hop']}, {row['corner']}: arc {row['from_pin']} to {row['to_pin']} "
+                        f"disabled by {row['reason']}")
+    for row in rows["differs"]:
+        failures.append(f"{row['group']}, {row['hop']}, {row['check']} {row['corner']}: {row['changed']} of "
+                        f"{row['endpoints']} endpoints time differently without the exceptions")
 
+    first = notes.get("slow") or next(iter(notes.values()))
+    timing = (f"The figures are written by ``make check-hazard-paths`` from ``{first['def']}``, timed with "
+              f"``{first['sdc']}`` and {first['clocks']} clocks in one session for each corner. "
+              f"{parasitics_text(notes)}")
+    if first["clocks"] != "propagated" or any("estimated" in note["parasitics"] for note in notes.values()):
+        timing += " They are estimates made before the clock tree and routing, and the final layout replaces them."
     lines = [
         "Hazard path slack",
         "=================",
@@ -85,21 +137,13 @@ def main():
         ".. Generated by ``make check-hazard-paths`` (``scripts/hazard_paths.py`` and ``scripts/hazard_paths.tcl``).",
         "   Rerun that target instead of editing this file.",
         "",
-        "The lane enable, the broadcast operand and the abort pipeline carry no timing exception, so each must close in",
-        "one cycle of ``clk`` (7.2727 ns). ``res_ready`` is listed with them because it reaches the result output",
-        "register's load enable and the record FIFO's read pointer through two gate levels. Each row gives the worst",
-        "setup slack at the slow corner and the worst hold slack at the fast corner over every path of the group, in",
-        "the functional mode.",
+        wrap("The lane enable, the broadcast operand and the abort pipeline carry no timing exception, so each must "
+             "close in one cycle of ``clk`` (7.2727 ns). ``res_ready`` is listed with them because it reaches the "
+             "result output register's load enable and the record FIFO's read pointer through two gate levels. Each "
+             "row gives the worst setup and hold slack over every path of the group at the slow and the fast "
+             "corner, in the functional mode."),
         "",
-        f"The figures are written by ``make check-hazard-paths`` from ``{note(setup_notes, 'def')}``, timed with",
-        f"``constraints/func.sdc`` and {args.clocks} clocks,",
-        f"{parasitics_text(note(setup_notes, 'parasitics'), note(hold_notes, 'parasitics'))}.",
-    ]
-    if args.clocks != "propagated" or "estimated" in setup_notes[0]:
-        lines += [
-            "They are estimates made before the clock tree and routing, and the final layout replaces them.",
-        ]
-    lines += [
+        wrap(timing),
         "",
         ".. list-table::",
         "   :header-rows: 1",
@@ -108,33 +152,67 @@ def main():
         "     - paths",
         "     - endpoints",
         "     - setup slow (ns)",
+        "     - hold slow (ns)",
+        "     - setup fast (ns)",
         "     - hold fast (ns)",
         "     - worst setup endpoint",
+        "     - worst hold endpoint",
     ]
     for group, hop in hops:
-        row = late.get((group, hop))
-        endpoints = row["endpoints"] if row and row["status"] == "ok" else "0"
-        endpoint = row["endpoint"] if row and row["status"] == "ok" else "none"
+        counts = sorted({row["endpoints"] for key, row in slack.items() if key[:2] == (group, hop)
+                         and row["status"] == "ok"})
         lines += [
             f"   * - {GROUPS.get(group, group)}",
             f"     - {hop}",
-            f"     - {endpoints}",
-            f"     - {cell(row)}",
-            f"     - {cell(early.get((group, hop)))}",
-            f"     - ``{endpoint}``",
+            f"     - {' or '.join(counts) if counts else '0'}",
         ]
+        lines += [f"     - {cell(slack.get((group, hop, corner, check)))}" for corner in CORNERS for check in CHECKS]
+        for check in CHECKS:
+            worst = {corner: slack.get((group, hop, corner, check)) for corner in CORNERS}
+            lines += [f"     - {endpoints_by_corner(worst)}"]
+
+    listed = []
+    for row in rows["listed"]:
+        if row["exception"] not in listed:
+            listed.append(row["exception"])
+    lines += [
+        "",
+        "Exceptions",
+        "----------",
+        "",
+        wrap("After the SDC is read, the constraints that the timer holds are written back and read again, and every "
+             "false path, multicycle path, maximum or minimum delay, clock group and port delay on an inner pin among "
+             "them is tested against each group. An exception covers a group when its ``-from`` can name a startpoint "
+             "of the group or its clock, its ``-to`` an endpoint or its clock, and each ``-through`` a pin between "
+             "them. The pins between are traced from the startpoints to the endpoints without regard to the "
+             "constraints. Arcs disabled by case "
+             "analysis, by ``set_disable_timing`` or to break a loop are tested against the same pins. Any other "
+             "command in the written constraints leaves the test undecided, which fails the check. Every group is "
+             "then timed again with the exceptions, disabled arcs and clock groups removed, and each endpoint must "
+             "show the same slack as before. Case analysis stays, since it sets the mode."),
+        "",
+    ]
+    if listed:
+        lines += ["The timer held these exceptions:", ""] + [f"- ``{text}``" for text in listed] + [""]
     if failures:
-        lines += ["", "Groups without a timed path:", ""] + [f"- {failure}" for failure in failures]
+        lines += ["The check failed:", ""] + [f"- {failure}" for failure in failures]
+    elif listed:
+        lines += [wrap("None of them covers a group, no disabled arc lies inside one, and no endpoint changed when "
+                       "they were removed.")]
+    else:
+        lines += [wrap("The timer held no exception, and no disabled arc lies inside a group.")]
     Path(args.out).write_text("\n".join(lines) + "\n")
 
     print(f"wrote {args.out}")
     for group, hop in hops:
-        print(f"  {group:10} {hop:42} setup {cell(late.get((group, hop))):>10}  hold {cell(early.get((group, hop))):>10}")
+        figures = "  ".join(f"{check} {corner} {cell(slack.get((group, hop, corner, check))):>8}"
+                            for corner in CORNERS for check in CHECKS)
+        print(f"  {group:10} {hop:42} {figures}")
     if failures:
         for failure in failures:
             print(f"FAIL hazard paths: {failure}")
         sys.exit(1)
-    print("PASS hazard paths: every group timed at both corners")
+    print("PASS hazard paths: every group timed at both corners, no slack negative, no exception on them")
 
 
 if __name__ == "__main__":
