@@ -552,11 +552,217 @@ $(PLACE_DIR)/6_scan_stitch.v: $(PLACE_DIR)/6_scan_stitch.odb scripts/write_netli
 # continuous integration: placement with scan, its own checks, the early sign-off and the proof of the stitched netlist
 CI_TARGETS += place check-floorplan check-floorplan-selftest early-place equiv-place
 
-# whole sign-off: the flow to GDS, the project's own checks and the sign-off command; every part runs, and the
-# target fails if any of them failed
+# whole sign-off: the flow to GDS, the hand-off views, the project's own checks and the sign-off command, which
+# compares the committed views with the ones just built; every part runs, and the target fails if any of them failed
 .PHONY: signoff
 signoff: gds
 	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
+
+# hand-off views
+# the final layout's GDS, netlist and parasitics, an abstract, a timing model at the slow and at the fast corner
+# and the constraints of both modes, each read back by the tool that takes it in
+VIEWS_DIR := $(BUILD)/views
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEWS_COMMITTED := views
+VIEWS_THREADS := 4
+VIEW_LEF := $(VIEWS_DIR)/$(TOP).lef
+VIEW_CORNERS := slow fast
+VIEW_NAME_slow := $(TOP)_slow_1p08V_125C
+VIEW_NAME_fast := $(TOP)_fast_1p32V_m40C
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEW_NAME_$(corner)).lib)
+VIEW_SDCS := $(VIEWS_DIR)/$(TOP).func.sdc $(VIEWS_DIR)/$(TOP).shift.sdc
+VIEW_SPEFS := $(foreach corner,$(FINAL_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).spef)
+VIEW_COPIES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEW_SPEFS)
+VIEW_ENV = DESIGN_NAME=$(TOP) PLACE_LEFS='$(PLACE_LEFS)' STAGE_INPUT=$(FINAL_DIR)/$(TOP).odb VIEW_WORK=$(VIEWS_WORK)
+
+$(foreach corner,$(FINAL_CORNERS),$(FINAL_DIR)/$(TOP).$(corner).spef): $(FINAL_DIR)/$(TOP).odb ;
+
+# GDS, netlist and parasitics as signed off
+$(VIEW_COPIES): $(VIEWS_DIR)/%: $(FINAL_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# abstract: pins as placed, supply pins on TopMetal1, every used layer closed, TopMetal2 free
+VIEW_SUPPLY_LAYER := TopMetal1
+VIEW_OPEN_LAYER := TopMetal2
+VIEW_OBS_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+view_abstract_INPUTS = $(FINAL_DIR)/$(TOP).odb flow/abstract.tcl $(PLACE_LEFS)
+view_abstract_WORDS = $(PNR_ABSTRACT)
+
+$(VIEW_LEF): $(STAMPS)/view_abstract.sum
+	@echo "abstract: $(PNR_ABSTRACT)"; mkdir -p $(VIEWS_WORK)
+	@$(VIEW_ENV) VIEW_DATABASE=$(FINAL_DIR)/$(TOP).odb VIEW_LEF=$@ $(PNR_ABSTRACT) > $(VIEWS_WORK)/abstract.log 2>&1 || \
+	    { tail -n 20 $(VIEWS_WORK)/abstract.log; exit 1; }
+
+# timing models, one corner a session, from the functional constraints without the input drivers, which the
+# model would otherwise count into every arc
+$(VIEWS_WORK)/func.model.sdc: $(SDC_FUNC)
+	mkdir -p $(@D)
+	sed '/^set_driving_cell /d' $< > $@
+	! grep -n set_driving_cell $@
+
+VIEW_COMPARE_PORTS := smp_data[0] res_ready reg_wdata[0] drv_data[0] res_data[0] reg_rdata[0]
+VIEW_COMPARE_TOLERANCE_PS := 10
+VIEW_LIBS_slow := $(LIB_SLOW) $(SRAM_LIBS_SLOW)
+VIEW_LIBS_fast := $(LIB_FAST) $(SRAM_LIBS_FAST)
+view_model_inputs = $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).$(1).spef $(VIEWS_WORK)/func.model.sdc \
+	flow/timing_model.tcl flow/corners.tcl $(PLACE_LEFS) $(VIEW_LIBS_$(1))
+view_model_slow_INPUTS = $(call view_model_inputs,slow)
+view_model_slow_WORDS = $(VIEW_NAME_slow) $(VIEW_COMPARE_PORTS) $(PNR_TIMING_MODEL)
+view_model_fast_INPUTS = $(call view_model_inputs,fast)
+view_model_fast_WORDS = $(VIEW_NAME_fast) $(VIEW_COMPARE_PORTS) $(PNR_TIMING_MODEL)
+
+# $(call timing_model,CORNER)
+timing_model = @echo "timing model $(1): $(PNR_TIMING_MODEL)"; \
+	$(VIEW_ENV) PNR_CORNERS=$(1) SDC_FUNC=$(VIEWS_WORK)/func.model.sdc VIEW_SPEF=$(FINAL_DIR)/$(TOP).$(1).spef \
+	    VIEW_NAME=$(VIEW_NAME_$(1)) VIEW_LIB=$@ VIEW_COMPARE_PORTS='$(VIEW_COMPARE_PORTS)' \
+	    $(PNR_TIMING_MODEL) > $(VIEWS_WORK)/model_$(1).log 2>&1 || { tail -n 20 $(VIEWS_WORK)/model_$(1).log; exit 1; }; \
+	grep -E '^(\[WARNING|nominal)' $(VIEWS_WORK)/model_$(1).log || true
+
+$(VIEWS_DIR)/$(VIEW_NAME_slow).lib: $(STAMPS)/view_model_slow.sum
+	$(call timing_model,slow)
+
+$(VIEWS_DIR)/$(VIEW_NAME_fast).lib: $(STAMPS)/view_model_fast.sum
+	$(call timing_model,fast)
+
+$(VIEWS_WORK)/block_%.json: $(VIEWS_DIR)/$$(VIEW_NAME_$$*).lib ;
+
+# constraints of both modes with every corner loaded, written out with the port budgets resolved
+view_sdc_INPUTS = $(FINAL_DIR)/$(TOP).odb $(foreach corner,$(FINAL_CORNERS),$(FINAL_DIR)/$(TOP).$(corner).spef) \
+	$(SDC_FUNC) $(SDC_SHIFT) flow/write_sdc.tcl flow/corners.tcl $(PLACE_LEFS) $(LIB_SLOW) $(LIB_TYP) $(LIB_FAST) \
+	$(SRAM_LIBS_SLOW) $(SRAM_LIBS_TYP) $(SRAM_LIBS_FAST)
+view_sdc_WORDS = $(FINAL_CORNERS) $(PNR_WRITE_SDC)
+
+$(VIEWS_DIR)/$(TOP).func.sdc: $(STAMPS)/view_sdc.sum
+	@echo "constraints: $(PNR_WRITE_SDC)"; mkdir -p $(VIEWS_WORK)
+	@$(VIEW_ENV) PNR_CORNERS='$(FINAL_CORNERS)' VIEW_SDC_FUNC=$@ VIEW_SDC_SHIFT=$(VIEWS_DIR)/$(TOP).shift.sdc \
+	    VIEW_SPEFS='$(foreach corner,$(FINAL_CORNERS),$(FINAL_DIR)/$(TOP).$(corner).spef)' \
+	    $(PNR_WRITE_SDC) > $(VIEWS_WORK)/sdc.log 2>&1 || { tail -n 20 $(VIEWS_WORK)/sdc.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP).shift.sdc: $(VIEWS_DIR)/$(TOP).func.sdc ;
+
+# read-backs: the abstract with the kit's technology LEF in openroad, the GDS placed through the abstract in
+# KLayout, each model and each set of constraints on the final netlist, with the parasitics of every corner, in
+# the static timer; a read-back fails on its own faults and on any warning or error of the tool
+VIEW_OPENROAD = openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit
+VIEW_STA = sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit
+VIEW_CLOCK_PORTS := clk cfg_clk
+VIEW_CASE_PORTS := scan_en test_mode
+VIEW_RESET_PORTS := rst_n cfg_rst_n
+VIEW_READS := $(VIEWS_WORK)/lef.read $(VIEWS_WORK)/gds.read \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/lib_$(corner).read) $(VIEWS_WORK)/sdc_func.read \
+	$(VIEWS_WORK)/sdc_shift.read
+
+# $(call view_read,COMMAND,LOG)
+view_read = { $(1) > $(2) 2>&1 && ! grep -qiE '^\[?(warning|error)' $(2); } || \
+	{ grep -iE '^(FAIL|\[?(warning|error))' $(2) | head -n 20; echo "read-back failed: $(2)"; false; }
+
+# $(call read_lef,LEF)
+read_lef = DESIGN_NAME=$(TOP) VIEW_TECH_LEF=$(TECH_LEF) VIEW_LEF=$(1) VIEW_DEF=$(FINAL_DIR)/$(TOP).def \
+	PLACE_CORE_WIDTH=$(PLACE_CORE_WIDTH) PLACE_CORE_HEIGHT=$(PLACE_CORE_HEIGHT) PLACE_INSET=$(PLACE_INSET) \
+	VIEW_SUPPLY_LAYER=$(VIEW_SUPPLY_LAYER) VIEW_OPEN_LAYER=$(VIEW_OPEN_LAYER) VIEW_OBS_LAYERS='$(VIEW_OBS_LAYERS)' \
+	$(VIEW_OPENROAD) scripts/read_lef_view.tcl
+
+# $(call read_gds,LEF,WORK)
+read_gds = $(PYTHON) scripts/read_gds_view.py --top $(TOP) --tech-lef $(TECH_LEF) --lef $(1) \
+	--gds $(VIEWS_DIR)/$(TOP).gds --work $(2)
+
+# $(call read_lib,LIB,LIBRARY,WORK)
+read_lib = DESIGN_NAME=$(TOP) VIEW_LIB=$(1) VIEW_LIB_NAME=$(2) VIEW_DEF=$(FINAL_DIR)/$(TOP).def VIEW_WORK=$(3) \
+	VIEW_CLOCK_PORTS='$(VIEW_CLOCK_PORTS)' VIEW_CASE_PORTS='$(VIEW_CASE_PORTS)' VIEW_RESET_PORTS='$(VIEW_RESET_PORTS)' \
+	$(VIEW_STA) scripts/read_liberty_view.tcl
+
+# $(call read_sdc,SDC,SPEFS)
+read_sdc = DESIGN_NAME=$(TOP) VIEW_LIBS='$(LIB_SLOW) $(SRAM_LIBS_SLOW)' VIEW_NETLIST=$(VIEWS_DIR)/$(TOP).v \
+	VIEW_SPEFS='$(2)' VIEW_SDC=$(1) $(VIEW_STA) scripts/read_sdc_view.tcl
+
+$(VIEWS_WORK)/lef.read: $(VIEW_LEF) $(FINAL_DIR)/$(TOP).def scripts/read_lef_view.tcl scripts/def_pins.tcl
+	@$(call view_read,$(call read_lef,$<),$(@:.read=.log))
+	@grep -E '^lef ' $(@:.read=.log)
+	touch $@
+
+$(VIEWS_WORK)/gds.read: $(VIEW_LEF) $(VIEWS_DIR)/$(TOP).gds scripts/read_gds_view.py
+	@$(call view_read,$(call read_gds,$<,$(VIEWS_WORK)),$(@:.read=.log))
+	@grep -E '^gds ' $(@:.read=.log)
+	touch $@
+
+$(VIEWS_WORK)/lib_%.read: $(VIEWS_DIR)/$$(VIEW_NAME_$$*).lib $(FINAL_DIR)/$(TOP).def scripts/read_liberty_view.tcl \
+	    scripts/def_pins.tcl
+	@$(call view_read,$(call read_lib,$<,$(VIEW_NAME_$*),$(VIEWS_WORK)),$(@:.read=.log))
+	@grep -E '^lib ' $(@:.read=.log)
+	touch $@
+
+# the parasitics are read once, with the functional constraints
+$(VIEWS_WORK)/sdc_func.read: $(VIEWS_DIR)/$(TOP).func.sdc $(VIEWS_DIR)/$(TOP).v $(VIEW_SPEFS) scripts/read_sdc_view.tcl
+	@$(call view_read,$(call read_sdc,$<,$(VIEW_SPEFS)),$(@:.read=.log))
+	@grep -E '^(sdc|spef) ' $(@:.read=.log)
+	touch $@
+
+$(VIEWS_WORK)/sdc_shift.read: $(VIEWS_DIR)/$(TOP).shift.sdc $(VIEWS_DIR)/$(TOP).v scripts/read_sdc_view.tcl
+	@$(call view_read,$(call read_sdc,$<,),$(@:.read=.log))
+	@grep -E '^sdc ' $(@:.read=.log)
+	touch $@
+
+# each model's figures for a few ports beside the block's own timing of the same paths
+$(VIEWS_DIR)/compare.rst: $(VIEW_LIBS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/block_$(corner).json) \
+	    $(VIEWS_DIR)/$(TOP).func.sdc scripts/compare_views.py
+	$(PYTHON) scripts/compare_views.py --top $(TOP) --sdc $(VIEWS_DIR)/$(TOP).func.sdc \
+	    $(foreach corner,$(VIEW_CORNERS),--corner $(corner)=$(VIEWS_DIR)/$(VIEW_NAME_$(corner)).lib=$(VIEWS_WORK)/block_$(corner).json) \
+	    --ports $(foreach port,$(VIEW_COMPARE_PORTS),'$(port)') --tolerance-ps $(VIEW_COMPARE_TOLERANCE_PS) --out $@
+
+# each planted fault must fail its read-back with its own message
+# $(call view_fault,NAME,COMMAND,LOG,MESSAGE)
+view_fault = if $(call view_read,$(2),$(3)) > /dev/null; then echo "fault $(1): the read-back passed"; exit 1; fi; \
+	grep -qE -- '$(4)' $(3) || { echo "fault $(1): failed without '$(4)'"; cat $(3); exit 1; }; \
+	echo "fault $(1): $$(grep -m1 -E -- '$(4)' $(3))"
+
+VIEW_FAULTS = $(VIEWS_WORK)/selftest
+
+views-selftest: $(VIEW_READS) $(VIEWS_DIR)/compare.rst
+	@rm -rf $(VIEW_FAULTS); mkdir -p $(VIEW_FAULTS)
+	@sed 's/^\(  SIZE \)[^ ]* BY/\12000 BY/' $(VIEW_LEF) > $(VIEW_FAULTS)/size.lef; \
+	$(call view_fault,lef_size,$(call read_lef,$(VIEW_FAULTS)/size.lef),$(VIEW_FAULTS)/size.log,^FAIL lef: size)
+	@sed '/^  OBS$$/a\    LAYER TopMetal2 ;\n     RECT  0 0 10 10 ;' $(VIEW_LEF) > $(VIEW_FAULTS)/topmetal2.lef; \
+	$(call view_fault,lef_topmetal2,$(call read_lef,$(VIEW_FAULTS)/topmetal2.lef),$(VIEW_FAULTS)/topmetal2.log,^FAIL lef: obstructions)
+	@sed '/^  PIN cfg_clk$$/,/^  END cfg_clk$$/s/RECT .*/RECT  1000 1000 1000.2 1000.72 ;/' $(VIEW_LEF) \
+	    > $(VIEW_FAULTS)/off_edge.lef; \
+	$(call view_fault,lef_off_edge,$(call read_lef,$(VIEW_FAULTS)/off_edge.lef),$(VIEW_FAULTS)/off_edge.log,^FAIL lef: pin cfg_clk)
+	@sed '/^  PIN res_ready$$/,/^  END res_ready$$/d' $(VIEW_LEF) > $(VIEW_FAULTS)/missing.lef; \
+	$(call view_fault,lef_missing,$(call read_lef,$(VIEW_FAULTS)/missing.lef),$(VIEW_FAULTS)/missing.log,^FAIL lef: DEF pin res_ready)
+	@sed 's/^\(  FOREIGN $(TOP) \)\([^ ]*\) \([^ ]*\) ;/\1-\2 -\3 ;/' $(VIEW_LEF) > $(VIEW_FAULTS)/foreign.lef; \
+	$(call view_fault,lef_foreign,$(call read_lef,$(VIEW_FAULTS)/foreign.lef),$(VIEW_FAULTS)/foreign.log,^FAIL lef: FOREIGN); \
+	$(call view_fault,gds_foreign,$(call read_gds,$(VIEW_FAULTS)/foreign.lef,$(VIEW_FAULTS)),$(VIEW_FAULTS)/gds.log,^FAIL gds: N)
+	@lib=$(VIEWS_DIR)/$(VIEW_NAME_slow).lib; \
+	sed '0,/timing_type : hold_rising/s//timing_type : setup_rising/' $$lib > $(VIEW_FAULTS)/arc.lib; \
+	$(call view_fault,lib_arc,$(call read_lib,$(VIEW_FAULTS)/arc.lib,$(VIEW_NAME_slow),$(VIEW_FAULTS)),$(VIEW_FAULTS)/arc.log,^FAIL lib: pin \S+ has arcs); \
+	sed 's/pin("res_ready")/pin("res_ready_x")/' $$lib > $(VIEW_FAULTS)/pin.lib; \
+	$(call view_fault,lib_pin,$(call read_lib,$(VIEW_FAULTS)/pin.lib,$(VIEW_NAME_slow),$(VIEW_FAULTS)),$(VIEW_FAULTS)/pin.log,^FAIL lib: DEF pin res_ready); \
+	head -c 400000 $$lib > $(VIEW_FAULTS)/cut.lib; \
+	$(call view_fault,lib_cut,$(call read_lib,$(VIEW_FAULTS)/cut.lib,$(VIEW_NAME_slow),$(VIEW_FAULTS)),$(VIEW_FAULTS)/cut.log,^Error)
+	@{ cat $(VIEWS_DIR)/$(TOP).func.sdc; echo 'set_load 0.01 [get_ports {no_such_port}]'; } > $(VIEW_FAULTS)/port.sdc; \
+	$(call view_fault,sdc_port,$(call read_sdc,$(VIEW_FAULTS)/port.sdc,),$(VIEW_FAULTS)/port.log,^Warning.*no_such_port); \
+	{ cat $(VIEWS_DIR)/$(TOP).func.sdc; echo 'source $(SIGNOFF_SDC_DIR)/sdc.tcl'; } > $(VIEW_FAULTS)/source.sdc; \
+	$(call view_fault,sdc_source,$(call read_sdc,$(VIEW_FAULTS)/source.sdc,),$(VIEW_FAULTS)/source.log,the command source)
+	@if $(PYTHON) scripts/compare_views.py --top $(TOP) --sdc $(VIEWS_DIR)/$(TOP).func.sdc \
+	    --corner slow=$(VIEWS_DIR)/$(VIEW_NAME_fast).lib=$(VIEWS_WORK)/block_slow.json \
+	    --ports $(foreach port,$(VIEW_COMPARE_PORTS),'$(port)') --tolerance-ps $(VIEW_COMPARE_TOLERANCE_PS) \
+	    --out $(VIEW_FAULTS)/compare.rst > $(VIEW_FAULTS)/compare.log 2>&1; then \
+	    echo "fault compare_corner: the comparison passed"; exit 1; \
+	fi; \
+	echo "fault compare_corner: $$(grep -m1 '^FAIL compare' $(VIEW_FAULTS)/compare.log)"
+
+.PHONY: views views-commit views-selftest clean-views
+views: $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_COPIES) $(VIEW_READS) $(VIEWS_DIR)/compare.rst
+
+# the abstract and the timing models are committed; sign-off compares them with the ones just built
+views-commit: views
+	mkdir -p $(VIEWS_COMMITTED)
+	rm -f $(VIEWS_COMMITTED)/*.lef $(VIEWS_COMMITTED)/*.lib
+	cp $(VIEW_LEF) $(VIEW_LIBS) $(VIEWS_COMMITTED)/
+
+clean-views:
+	rm -rf $(VIEWS_DIR) $(foreach stage,view_abstract view_model_slow view_model_fast view_sdc,$(STAMPS)/$(stage).sum)

@@ -7,6 +7,15 @@ synth = "build/synth/tfa_top.v"
 def = "build/final/tfa_top.def"
 gds = "build/final/tfa_top.gds"
 
+# hand-off views, committed by make views-commit and built again by make views
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
