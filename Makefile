@@ -210,3 +210,59 @@ ci: $(CI_TARGETS)
 .PHONY: clean-synth
 clean-synth:
 	rm -rf $(BUILD)/synth $(STAMPS)/synth.sum $(STAMPS)/lanes.sum $(STAMPS)/equiv.sum
+
+# integration manual: pins, outline and straps from the final DEF, clock insertion delay at both corners, from the
+# layout where it lies
+INTEGRATION_DIR := $(BUILD)/integration
+INTEGRATION_DEF := $(BUILD)/final/$(TOP).def
+INTEGRATION_CORNERS := slow fast
+INTEGRATION_LIBS_slow := $(LIB_SLOW) $(SRAM_LIBS_SLOW)
+INTEGRATION_LIBS_fast := $(LIB_FAST) $(SRAM_LIBS_FAST)
+
+.PHONY: integration-figures
+integration-figures:
+	@for file in $(INTEGRATION_DEF) $(foreach corner,$(INTEGRATION_CORNERS),$(BUILD)/final/$(TOP).$(corner).spef); do \
+	    test -s $$file || { echo "FAIL: $$file missing"; exit 1; }; \
+	done
+	test -n '$(PLACE_LEFS)' || { echo "FAIL: no LEFs of the layout"; exit 1; }
+	mkdir -p $(INTEGRATION_DIR)
+	$(PYTHON) scripts/pin_table.py $(INTEGRATION_DEF) > $(INTEGRATION_DIR)/pin_table.txt
+	cat $(INTEGRATION_DIR)/pin_table.txt
+	@for corner in $(INTEGRATION_CORNERS); do \
+	    case $$corner in slow) libs='$(INTEGRATION_LIBS_slow)';; fast) libs='$(INTEGRATION_LIBS_fast)';; esac; \
+	    INSERTION_LEFS='$(PLACE_LEFS)' INSERTION_LIBS="$$libs" INSERTION_DEF=$(INTEGRATION_DEF) \
+	        INSERTION_SDC=$(SDC_FUNC) INSERTION_SPEF=$(BUILD)/final/$(TOP).$$corner.spef INSERTION_CORNER=$$corner \
+	        INSERTION_GATE_PATTERN='sg13g2_*lgcp_*' INSERTION_REPORT=$(INTEGRATION_DIR)/clock_insertion.$$corner.txt \
+	        openroad -no_init -no_splash -threads 4 -exit scripts/clock_insertion.tcl \
+	        > $(INTEGRATION_DIR)/clock_insertion.$$corner.log 2>&1 || \
+	        { tail -n 20 $(INTEGRATION_DIR)/clock_insertion.$$corner.log; exit 1; }; \
+	    cat $(INTEGRATION_DIR)/clock_insertion.$$corner.txt; \
+	done
+
+# setup, hold and clock to output of one pin per interface, from the Liberty views
+INTEGRATION_VIEWS := $(BUILD)/views
+INTEGRATION_INPUTS := smp_data[0] clk res_ready clk reg_wdata[0] cfg_clk
+INTEGRATION_OUTPUTS := drv_data[0] clk res_data[0] clk reg_rdata[0] cfg_clk
+INTEGRATION_VIEW_slow := $(INTEGRATION_VIEWS)/$(TOP)_slow_1p08V_125C.lib
+INTEGRATION_VIEW_fast := $(INTEGRATION_VIEWS)/$(TOP)_fast_1p32V_m40C.lib
+
+.PHONY: integration-liberty
+integration-liberty:
+	@for file in $(INTEGRATION_VIEWS)/$(TOP).lef $(INTEGRATION_VIEW_slow) $(INTEGRATION_VIEW_fast); do \
+	    test -s $$file || { echo "FAIL: $$file missing (make views)"; exit 1; }; \
+	done
+	mkdir -p $(INTEGRATION_DIR)
+	@for corner in $(INTEGRATION_CORNERS); do \
+	    case $$corner in \
+	        slow) cells=$(LIB_SLOW); view=$(INTEGRATION_VIEW_slow);; \
+	        fast) cells=$(LIB_FAST); view=$(INTEGRATION_VIEW_fast);; \
+	    esac; \
+	    PORTS_LEFS='$(TECH_LEF) $(INTEGRATION_VIEWS)/$(TOP).lef' PORTS_CELL_LIB=$$cells PORTS_BLOCK_LIB=$$view \
+	        PORTS_TOP=$(TOP) PORTS_CORNER=$$corner PORTS_OUT_DIR=$(INTEGRATION_DIR) \
+	        PORTS_REPORT=$(INTEGRATION_DIR)/liberty_ports.$$corner.txt PORTS_SDC=$(SDC_FUNC) \
+	        PORTS_INPUTS='$(INTEGRATION_INPUTS)' PORTS_OUTPUTS='$(INTEGRATION_OUTPUTS)' \
+	        openroad -no_init -no_splash -threads 4 -exit scripts/liberty_ports.tcl \
+	        > $(INTEGRATION_DIR)/liberty_ports.$$corner.log 2>&1 || \
+	        { tail -n 20 $(INTEGRATION_DIR)/liberty_ports.$$corner.log; exit 1; }; \
+	    cat $(INTEGRATION_DIR)/liberty_ports.$$corner.txt; \
+	done

@@ -1,0 +1,602 @@
+Aberaeron-TFA integration
+=========================
+
+``tfa_top`` is one flat hard macro in IHP SG13G2 with a single supply pair, ``VDD`` and ``VSS``. It contains 12,061
+flip-flops and six SRAMs (four 64x64 state memories, the 256x32 quarter-wave table and the 256x48 sweep table). It runs
+on the core clock ``clk`` at 137.5 MHz and the unrelated configuration clock ``cfg_clk`` at 50 MHz, and routes its
+signals on Metal1 to Metal5 with its supply straps and pins on TopMetal1. TopMetal2 is left to the chip. The ports, the
+register map and the reset rules are in ``doc/interface.rst``, and the function is in ``doc/plan.rst``.
+
+The layout figures come from the final layout of the sign-off run ``runs/signoff-3.rst`` (``make signoff`` in a clean
+checkout of commit ``95c63ba``). Pins, outline and straps are read from ``build/final/tfa_top.def`` by
+``scripts/pin_table.py``, and the clock insertion delays by ``scripts/clock_insertion.tcl``. Both run under
+``make integration-figures``, and ``scripts/liberty_ports.tcl`` runs under ``make integration-liberty``. All three write
+to ``build/integration/``. Power, IR drop and the sign-off clock figures are those of the sign-off report of that run.
+
+``make views`` writes the hand-off views of the final layout to ``build/views/`` and reads each back with the tool
+that consumes it: the GDS (with the SRAM layouts merged), the LEF, the Liberty views of the slow and the fast corner,
+the netlist, the parasitics of each corner (``tfa_top.{slow,typ,fast}.spef``) and the constraints of both modes
+(``tfa_top.func.sdc``, ``tfa_top.shift.sdc``). The LEF and the two Liberty views are also committed in ``views/``, and
+the sign-off command compares them with the ones just built. The constraints in ``constraints/`` source the sign-off
+command's SDC helper (``at_mean_arrival``) and read only where that command is installed. The written-out copies in
+``build/views/`` give every delay as a number against a named reference pin and need no helper.
+
+Outline and origin
+------------------
+
+The layout's coordinates do not start at the die corner. The die's lower-left corner lies at (0.16, 2.68) um, and the
+positions below are measured from that corner unless they are marked as layout coordinates. The table is read from the
+final DEF by ``scripts/pin_table.py`` (``make integration-figures``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - layout coordinates (um)
+     - size (um)
+   * - die
+     - (0.16, 2.68) to (2108.96, 1422.38)
+     - 2108.80 x 1419.70
+   * - core (rows)
+     - (20.16, 22.68) to (2088.96, 1402.38)
+     - 2068.80 x 1379.70, inset 20.00 on each side
+   * - rows
+     - site ``CoreSite`` 0.48 x 3.78, rows from y = 22.68
+     - 365 row positions
+   * - Metal1 to Metal5 tracks
+     - x = 0.48 n, y = 0.42 n
+     - pitch 0.48 (x) and 0.42 (y) on each layer
+   * - TopMetal1 tracks
+     - x = 1.80 + 2.28 n, y = 4.32 + 2.28 n
+     - pitch 2.28
+
+The LEF (``build/views/tfa_top.lef``) has no ``ORIGIN`` statement, and its origin is the die's lower-left corner. It
+gives ``SIZE 2108.8 BY 1419.7``, and its pin and obstruction shapes are measured from the die corner, as the positions
+in this manual are. The obstructions cover the whole block on Metal1 to TopMetal1. The GDS cell ``tfa_top`` keeps the
+layout's coordinates, so its origin lies 0.16 um west and 2.68 um south of the LEF origin, and the LEF's ``FOREIGN``
+statement carries that offset as ``FOREIGN tfa_top 0.16 2.68``. ``make views`` places the GDS through the LEF in
+KLayout in the orientations N, FS, S and FN and checks that it lands on the outline each time. Readers differ in the
+sign they give this offset, so the chip's own flow should repeat that check once.
+
+The rows start at whole multiples of the site width and the row height, and the Metal1 to Metal5 tracks at whole
+multiples of their pitches, all counted from the layout's (0, 0). The chip keeps the block's rows and tracks on its own
+grid when it places the block unrotated (orientation N) at x = 0.16 + 0.48 i and y = 2.68 + 3.78 j um from the chip's
+row origin, for whole numbers i and j, which puts the layout's (0, 0) on the chip's site and row grid. Both offsets lie
+on the 0.005 um manufacturing grid. A mirrored or rotated placement moves the pins to other edges than
+``doc/interface.rst`` gives and is not foreseen.
+
+Signal pins
+-----------
+
+The table is printed by ``scripts/pin_table.py`` (``make integration-figures``) from the final DEF. Every signal pin is
+one rectangle of 0.20 x 0.72 um that touches the die edge, on Metal2 on the north and south edges and on Metal3 on the
+west and east edges. The exact shapes are in the LEF. Positions are pin centres along the edge, from the die's west edge
+for the north and south edges and from its south edge for the west and east edges. The first position of a bus is that
+of bit 0. Because the pins are spread along the edge and then put on the routing tracks, the pitch of a bus varies
+within the range given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - first (um)
+     - last (um)
+     - pitch (um)
+     - count
+   * - west
+     - Metal3
+     - ``smp_data[95:0]``
+     - 92.24
+     - 1289.24
+     - 12.18 to 13.02
+     - 96
+   * - west
+     - Metal3
+     - ``smp_slot[1:0]``
+     - 1301.84
+     - 1314.86
+     - 13.02
+     - 2
+   * - west
+     - Metal3
+     - ``smp_valid``
+     - 1327.04
+     -
+     -
+     - 1
+   * - north
+     - Metal2
+     - ``reg_rdata[31:0]``
+     - 817.28
+     - 1010.72
+     - 6.24
+     - 32
+   * - north
+     - Metal2
+     - ``reg_ack``, ``reg_req``, ``cfg_rst_n``, ``cfg_clk``, ``reg_we``, in this order
+     - 1016.96
+     - 1041.92
+     - 6.24
+     - 5
+   * - north
+     - Metal2
+     - ``reg_addr[7:0]``
+     - 1048.16
+     - 1091.84
+     - 6.24
+     - 8
+   * - north
+     - Metal2
+     - ``reg_wdata[31:0]``
+     - 1098.08
+     - 1291.52
+     - 6.24
+     - 32
+   * - east
+     - Metal3
+     - ``drv_data[23:0]``
+     - 111.14
+     - 410.60
+     - 12.60 to 13.44
+     - 24
+   * - east
+     - Metal3
+     - ``drv_valid``, ``drv_abort``, ``res_ready``, ``res_valid``, ``res_last``, in this order
+     - 423.62
+     - 475.28
+     - 12.60 to 13.44
+     - 5
+   * - east
+     - Metal3
+     - ``res_data[63:0]``
+     - 488.72
+     - 1308.56
+     - 12.60 to 13.44
+     - 64
+   * - south
+     - Metal2
+     - ``scan_in[7:0]``
+     - 864.32
+     - 1004.00
+     - 19.68 to 20.16
+     - 8
+   * - south
+     - Metal2
+     - ``scan_en``, ``test_mode``, ``rst_n``, ``clk``, in this order
+     - 1024.16
+     - 1084.16
+     - 19.68 to 20.16
+     - 4
+   * - south
+     - Metal2
+     - ``scan_out[7:0]``
+     - 1104.32
+     - 1244.00
+     - 19.68 to 20.16
+     - 8
+
+``clk`` lies at 1084.16 um on the south edge and ``cfg_clk`` at 1035.68 um on the north edge. The block uses Metal1 to
+Metal5 for signals and TopMetal1 for its supply over the whole die. The chip routes across it on TopMetal2 only.
+
+Supply
+------
+
+The block has one supply net pair. The SRAM supply pins ``VDD!`` and ``VDDARRAY!`` connect to ``VDD`` and ``VSS!`` to
+``VSS`` inside the block, and the array and periphery supplies cannot be separated from outside. The grid is built by
+``flow/power_grid.tcl``, and the figures below are read from the final DEF by ``scripts/pin_table.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes
+     - width (um)
+     - pitch per net (um)
+     - direction
+   * - Metal1
+     - rails along the rows, ``VDD`` and ``VSS`` alternating
+     - 0.44
+     - 7.56 (3.78 between the two nets)
+     - horizontal
+   * - Metal5
+     - core straps, 18 per net
+     - 1.20
+     - 75.60
+     - horizontal
+   * - Metal5
+     - straps over the SRAMs, crossing their Metal4 supply pins
+     - 2.00
+     - 10.00 within each SRAM
+     - horizontal
+   * - Metal5 and TopMetal1
+     - ring inside the 20 um margin, Metal5 on the north and south sides, TopMetal1 on the west and east sides
+     - 4.00
+     -
+     - both
+   * - TopMetal1
+     - core straps, 27 ``VDD`` and 28 ``VSS``, which are the block's supply pins
+     - 3.00
+     - 75.60 (37.80 between the two nets)
+     - vertical
+
+The supply pins are all the TopMetal1 shapes of the block, as the table below gives. They run north to south between
+6.00 and 1413.70 um from the die's south edge (the ``VSS`` ring side from 12.00 to 1407.70 um). They end inside the die
+outline and are reached from above through TopVia2, not by abutment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - shapes
+     - width (um)
+     - centres from the die's west edge (um)
+   * - ``VDD``
+     - 27 straps and 2 ring sides, 29 pin shapes
+     - 3.00 and 4.00
+     - straps 76.70 to 2042.30 every 75.60, ring 8.00 and 2100.80
+   * - ``VSS``
+     - 28 straps and 2 ring sides, 30 pin shapes
+     - 3.00 and 4.00
+     - straps 38.90 to 2080.10 every 75.60, ring 14.00 and 2094.80
+
+The static IR drop of the sign-off run is 0.045% on ``VDD`` (0.544 mV) and 0.045% on ``VSS`` (0.539 mV) against the
+specification's 3% per rail, at the typical corner (1.20 V) with the power of the workload run below (54.5 mW, 45 mA on
+each rail). That analysis holds each TopMetal1 pin shape at the ideal supply voltage over its whole area, as if the chip
+fed each pin shape along its whole length with no resistance. The figure covers the block's own grid below its pins and
+nothing above them.
+
+The chip must provide:
+
+- TopMetal2 straps, running east to west, that cross all ``VDD`` and ``VSS`` pin shapes, with TopVia2 at each
+  crossing. A 3.00 um pin takes one column of TopVia2 (0.9 um vias with 0.5 um enclosure in both metals).
+- A strap pitch, via count and feed from the pads or bumps that keep the chip's own drop to the block's pins within the
+  chip's budget. The block uses almost none of the 3%, but the drop along the TopMetal2 straps and through TopVia2 was
+  not analysed, because the chip's pad and bump positions are not known.
+
+TopMetal2 is reserved for the chip, and the block holds no shape on it (``make check-top-metals`` in the sign-off run).
+The kit's wide-line space on TopMetal2 (rule TM2.bR, 5 um between two lines where one is wider than 5 um and they run
+side by side for more than 50 um) is left to the chip, whose lines are the only ones on TopMetal2 over the block.
+
+Clocks
+------
+
+Both clock pins are plain inputs that feed the block's own trees. The two clocks are unrelated, and the crossings
+between them is handled inside the block (``doc/plan.rst``, "Clocks and resets"). The chip must not time paths between
+them. The constraints drive each input, the clocks included, from an ``sg13g2_buf_4``.
+
+The insertion delay is the arrival of the rising edge at each register and SRAM clock pin, midway between its early and
+late arrival. It is measured by ``scripts/clock_insertion.tcl`` (``make integration-figures``, openroad with 4 threads)
+on ``build/final/tfa_top.def`` with ``constraints/func.sdc``, propagated clocks and the SPEF of each corner. The clock
+gates are not counted as sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - count
+     - slow min / mean / max (ns)
+     - fast min / mean / max (ns)
+   * - ``clk``
+     - registers
+     - 11,939
+     - 1.207 / 1.279 / 1.347
+     - 0.492 / 0.532 / 0.579
+   * - ``clk``
+     - SRAM clock pins
+     - 6
+     - 1.097 / 1.113 / 1.133
+     - 0.446 / 0.455 / 0.468
+   * - ``cfg_clk``
+     - registers
+     - 122
+     - 0.743 / 0.757 / 0.767
+     - 0.295 / 0.304 / 0.309
+
+Slow is 1.08 V and 125 C with the slow SPEF, and fast is 1.32 V and -40 C with the fast SPEF. The sign-off command
+extracts its own parasitics and gives a mean clock arrival at the registers of 1.309 ns slow and 0.586 ns fast for
+``clk``, and 0.754 ns slow and 0.309 ns fast for ``cfg_clk`` (report of the run of ``runs/signoff-3.rst``). Its skew
+over the registers, SRAMs and clock gates of ``clk`` is 0.470 ns slow and 0.230 ns fast (``make check-clock-skew``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - first cell
+     - capacitance, slow (fF)
+     - capacitance, fast (fF)
+   * - ``clk``
+     - one ``sg13g2_buf_8``
+     - 14.5 to 15.8
+     - 14.0 to 15.7
+   * - ``cfg_clk``
+     - five buffers (``sg13g2_buf_2``, ``_4`` and ``_16``)
+     - 83.6 to 88.9
+     - 74.7 to 81.3
+
+The capacitance is the pin and wire load of the clock net at the port (``make integration-figures``).
+
+Port timing
+-----------
+
+The specification's budgets are set in ``constraints/func.sdc`` and ``constraints/shift.sdc``. Each budget counts from
+the mean clock arrival at the block's own registers. A chip that meets the budgets therefore brings its clock to the
+block's clock pin earlier than to its own registers by the block's mean insertion delay (table above). In ``func`` the
+outputs carry 10 fF, the result stream 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget outside the block, ``func``
+   * - ``smp_data``, ``smp_slot``, ``smp_valid``
+     - ``clk``
+     - input 3.3 ns
+   * - ``drv_data``, ``drv_valid``, ``drv_abort``
+     - ``clk``
+     - output 2.9 ns
+   * - ``res_data``, ``res_valid``, ``res_last``, ``res_ready``
+     - ``clk``
+     - 4.0 ns each way
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - ``cfg_clk``
+     - 10 ns each way
+   * - ``scan_in``, ``scan_out``
+     - chain's clock (chain 7 ``cfg_clk``, the others ``clk``)
+     - 1.0 ns each way
+   * - ``rst_n``, ``cfg_rst_n``
+     - none
+     - 7.2727 ns from the pin to its reset synchronizer, no hold check
+   * - every port in ``shift`` (both clocks at 25 MHz)
+     - the port's clock
+     - 10 ns each way
+
+The Liberty views (``build/views/tfa_top_slow_1p08V_125C.lib`` and ``tfa_top_fast_1p32V_m40C.lib``, built from the final
+layout and its slow and fast SPEF) give the timing of the ports against the clock edge at the block's clock pin. The
+figures below are read from them by ``scripts/liberty_ports.tcl`` (``make integration-liberty``), which instantiates the
+Liberty cell once under the clocks, drivers and loads of ``constraints/func.sdc`` and removes the derate. One pin stands
+for each interface.
+
+The margin is what is left beyond the budget when the chip's clock reaches the block's clock pin earlier than its own
+registers by the block's mean insertion delay ``L`` (1.279 ns slow and 0.532 ns fast for ``clk``, 0.757 ns and 0.304 ns
+for ``cfg_clk``) and the chip applies the constraints' uncertainty (0.22 ns setup, 0.05 ns hold). The period is
+``T`` and the budget ``B``.
+
+- An input with setup ``s`` and hold ``h`` has ``T - 0.22 - s - L - B`` for setup and ``L - h - 0.05`` for hold.
+- An output with clock-to-output ``c`` (late) and ``e`` (early) has ``L + T - 0.22 - c - B`` for setup and
+  ``e - L - 0.05`` for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - clock
+     - budget (ns)
+     - Liberty, slow (ns)
+     - Liberty, fast (ns)
+     - margin setup, slow / fast (ns)
+     - margin hold, slow / fast (ns)
+   * - ``smp_data[0]``
+     - ``clk``
+     - 3.3 in
+     - setup -0.344, hold 0.688
+     - setup -0.171, hold 0.316
+     - 2.82 / 3.39
+     - 0.54 / 0.17
+   * - ``res_ready``
+     - ``clk``
+     - 4.0 in
+     - setup 0.365, hold 0.712
+     - setup 0.145, hold 0.307
+     - 1.41 / 2.38
+     - 0.52 / 0.18
+   * - ``reg_wdata[0]``
+     - ``cfg_clk``
+     - 10 in
+     - setup 0.074, hold 0.158
+     - setup 0.025, hold 0.064
+     - 8.95 / 9.45
+     - 0.55 / 0.19
+   * - ``drv_data[0]``
+     - ``clk``
+     - 2.9 out
+     - clock to output 3.281 late, 3.019 early
+     - clock to output 1.243 late, 1.133 early
+     - 2.15 / 3.44
+     - 1.69 / 0.55
+   * - ``res_data[0]``
+     - ``clk``
+     - 4.0 out
+     - clock to output 2.272 late, 2.139 early
+     - clock to output 0.906 late, 0.843 early
+     - 2.06 / 2.68
+     - 0.81 / 0.26
+   * - ``reg_rdata[0]``
+     - ``cfg_clk``
+     - 10 out
+     - clock to output 1.366 late, 1.317 early
+     - clock to output 0.549 late, 0.524 early
+     - 9.17 / 9.54
+     - 0.51 / 0.17
+
+All margins are positive, and the views meet the specification's budgets at these pins at both corners. The margins
+leave out the 5% derate that the chip applies to the view's arcs, which takes up to 0.16 ns from the slowest
+clock-to-output (``drv_data`` at the slow corner). The smallest hold margins (0.17 to 0.19 ns at the fast corner) hold
+only while the chip's clock at the block's pin leads its own registers by the block's mean insertion delay, as the
+budgets assume.
+
+Resets
+------
+
+The reset rules are given in ``doc/interface.rst`` ("Resets"), including the minimum assertion length, the power-up hold
+of ``rst_n`` and the behaviour of a reset during a register transfer. Because each reset is synchronized inside the
+block, the chip may assert and release both without reference to either clock, in either order.
+
+After power-up the chip holds both resets for the interface's minimum, releases them, and then loads both tables and the
+registers over the register port before the first sweep (``doc/interface.rst``, "Register port").
+
+Scan and test
+-------------
+
+Every flip-flop is a scan flip-flop, stitched by location into eight chains. ``scan_en`` selects shift in the scan
+flip-flops and opens the test enable of the clock gates, which keeps the gated clocks running while shifting.
+``test_mode`` bypasses both reset synchronizers. Both must be 0 in functional use, and both are 1 in the ``shift`` mode,
+in which both clocks run at 25 MHz. The chain lengths below are counted in ``build/place/reports/6_scan_chains.txt`` of
+the sign-off run, which lists each chain in order from ``scan_in`` to ``scan_out``. The ``scan_out`` pins follow the
+last flip-flop of their chain and toggle in functional use as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flip-flops
+     - ports
+   * - 0 to 3
+     - ``clk``
+     - 1,706 each
+     - ``scan_in[n]``, ``scan_out[n]``
+   * - 4 to 6
+     - ``clk``
+     - 1,705 each
+     - ``scan_in[n]``, ``scan_out[n]``
+   * - 7
+     - ``cfg_clk``
+     - 122
+     - ``scan_in[7]``, ``scan_out[7]``
+
+The sign-off run's scan check (``make check-scan-shift``) flushed a pattern through all eight chains of the final
+netlist (12,061 flip-flops, 3,492 shift cycles) and passed. No test patterns were generated and no fault coverage is
+known. Capture with ``test_mode`` high and ``scan_en`` low is in neither constraint mode and was not timed.
+
+The SRAMs have no test access from the block's pins. The wrappers (``rtl/tfa_sram_64x64.sv``,
+``rtl/tfa_sram_256x32.sv``, ``rtl/tfa_sram_256x48.sv``) tie the macros' pins as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM pin
+     - tied to
+   * - ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``
+     - 0
+   * - ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``
+     - all 0
+   * - ``A_BM`` (bit mask of the functional port)
+     - all 1, all bits written
+   * - ``A_DLY``
+     - 1
+
+The two tables can be written and read back through the register port (``TABLE_ADDR`` and ``TABLE_DATA``). The four
+state memories are reached only by the lanes, and their contents show only in the result records.
+
+Power
+-----
+
+The sign-off power figure is 54.53 mW at the typical corner (1.20 V, 25 C) in ``func``, with all pins annotated from
+the activity of the final netlist in the testbench's ``workload`` run (sign-off run, ``runs/signoff-3.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power (mW)
+   * - clock network
+     - 15.55
+   * - sequential cells
+     - 24.81
+   * - combinational cells
+     - 7.02
+   * - SRAMs
+     - 7.14
+   * - total (internal 40.64, switching 13.87, leakage 0.02)
+     - 54.53
+
+The ``workload`` run (seed 1) runs ``clk`` at 7.2727 ns and ``cfg_clk`` at 20 ns for 218.5 us (30,046 ``clk`` cycles,
+11.9 uJ). It loads the tables and registers, then sends 116 frames without a gap at one frame every 128 cycles, the
+block's full rate and faster than the converters' one frame every 134.3 cycles, and ends with 4 valid points and 64
+records. The frames span about 14,800 of the 30,046 cycles. In the rest of the run (reset, set-up and the end of the
+run) the lanes are idle and gated. The figure is an average over the whole run, and the power while frames stream is
+higher. That streaming power was not measured. The activity comes from a simulation without cell delays and leaves
+glitch power out.
+
+Estimates
+---------
+
+The following figures rest on an abstract or typical-only model and are estimates.
+
+- SRAM layout. The kit's SRAM GDS files leave four corner, edge and connection cells of the bit array empty
+  (``RM_IHPSG13_1P_BITKIT_16x2_CORNER``, ``_EDGE_TB``, ``_LE_con_corner`` and ``_LE_con_edge_lr``). ``flow/gds.py``
+  admits them through ``GDS_ALLOW_EMPTY`` in ``flow/stages.mk``, and ``build/final/tfa_top.gds`` is not a complete mask
+  layout of the six SRAMs. DRC and LVS treat the SRAMs as black boxes, and their insides were not checked.
+- SRAM timing corners. The kit's fast SRAM views are characterized at 1.32 V and -55 C, while the fast standard cells
+  are at 1.32 V and -40 C. The fast corner combines the two and does not model the SRAMs' hold and clock-to-output at
+  -40 C exactly.
+- Parasitic corners. The extraction rules are nominal only. The slow and fast SPEF scale the nominal capacitance by 1.12
+  and 0.88 (``RC_SCALE_SLOW`` and ``RC_SCALE_FAST`` in ``flow/stages.mk``) and keep the nominal resistance. The slow and
+  fast wire delays are therefore a spread around the nominal extraction, not extractions at the kit's RC corners.
+- Power and IR drop. Both are at the typical corner only, from zero-delay activity, and the IR drop assumes the ideal
+  feed described under "Supply".
+- Metal density. The sign-off DRC did not check density, and the block holds no metal fill. Density and fill over the
+  block are left to the chip's tape-out flow.
+
+Liberty against the block's timing
+----------------------------------
+
+The Liberty views are written from the routed block in the functional mode, one corner to a session, with that
+corner's parasitics, propagated clocks and the constraints without input drivers, because a driver would be counted
+into every arc. The table compares, at six ports, each view's figure with the block's own timing of the same path in
+that session (``build/views/compare.rst``, written by ``make views``, which fails on a difference over 10 ps). Setup and
+hold leave out the clock uncertainty, which the views leave to the chip's clocks. Setup and hold in the views include
+the block's 5% derates, and clock to output carries none, so the chip derates those arcs as it does any cell's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - arc
+     - slow, Liberty / block (ns)
+     - fast, Liberty / block (ns)
+   * - ``smp_data[0]``
+     - setup (``clk``)
+     - -0.3329 / -0.3323
+     - -0.1687 / -0.1686
+   * - ``smp_data[0]``
+     - hold (``clk``)
+     - 0.6714 / 0.6703
+     - 0.3120 / 0.3120
+   * - ``res_ready``
+     - setup (``clk``)
+     - 0.3713 / 0.3718
+     - 0.1462 / 0.1465
+   * - ``res_ready``
+     - hold (``clk``)
+     - 0.7046 / 0.7046
+     - 0.3047 / 0.3046
+   * - ``reg_wdata[0]``
+     - setup (``cfg_clk``)
+     - 0.1393 / 0.1348
+     - 0.0451 / 0.0437
+   * - ``reg_wdata[0]``
+     - hold (``cfg_clk``)
+     - 0.0825 / 0.0825
+     - 0.0393 / 0.0394
+   * - ``drv_data[0]``
+     - clock to output, late / early (``clk``)
+     - 3.2505 / 3.2495, 2.9893 / 2.9895
+     - 1.2347 / 1.2343, 1.1249 / 1.1253
+   * - ``res_data[0]``
+     - clock to output, late / early (``clk``)
+     - 2.2419 / 2.2419, 2.1101 / 2.1105
+     - 0.8978 / 0.8973, 0.8343 / 0.8342
+   * - ``reg_rdata[0]``
+     - clock to output, late / early (``cfg_clk``)
+     - 1.2833 / 1.2819, 1.2371 / 1.2368
+     - 0.5258 / 0.5251, 0.5024 / 0.5025
+
+The largest difference is 4.5 ps (``reg_wdata[0]`` setup at the slow corner). In ``func`` the views give ``scan_en``
+and ``test_mode`` no arcs, because both are held at 0 by case analysis, and ``rst_n`` and ``cfg_rst_n`` setup arcs only.
+No view of the ``shift`` mode or of the typical corner is made. The slow view gives a minimum period of 6.62 ns for
+``clk``. ``test_mode`` presents 0.239 pF at its pin, ``scan_en`` 0.07 pF and ``cfg_clk`` 0.08 pF.
