@@ -104,7 +104,8 @@ that covers the row.
      - serious
      - States carry 17 more fraction bits (49 bits). I and Q are stored in separate 64-bit words, which at four lanes fills the
        64x64 SRAM with 32 accesses per channel, every SRAM slot of the schedule. The lane multiplier is 50 x 18.
-     - model check of the first update (``model/test_model.py``); a bit-exact small-signal testbench case is not written yet
+     - testbench run ``fullscale``, case ``small`` (coefficient 4 on 60 LSB sines, then coefficient 1 on 1 LSB sines from
+       cleared states, records bit-exact against the model); model check of the first update (``model/test_model.py``)
    * - R-14
      - After a point change the filter states still hold the previous point's settled values. Two cascaded sections move the
        output by only a^2 D in the first frame after a step D, so a frame-to-frame convergence test passes at once and the new

@@ -175,7 +175,8 @@ The input stage expects the slots in order. A beat whose slot differs from the e
 frame that it belongs to is dropped without counting an overrun. The expected slot then follows the beat that was received.
 
 A beat is an overrun when its slot of the frame store is still held by the lanes. The whole frame is then dropped: later beats of
-it are not stored, and on its slot-3 beat ``OVERRUN_COUNT`` counts one and ``STATUS.OVERRUN`` is set.
+it are not stored, and on its slot-3 beat ``OVERRUN_COUNT`` counts one and ``STATUS.OVERRUN`` is set. At 0xFFFF the count
+holds, and every further dropped frame still sets ``STATUS.OVERRUN``.
 
 Every slot-3 beat is a frame arrival, whether its frame is kept or dropped. At each arrival the phase accumulator advances and one
 drive sample is produced, so the drive stays phase-continuous through stalls and overruns. Frames are processed in arrival order.
@@ -196,8 +197,10 @@ pulses. While ``drv_abort`` is high, frame arrivals give no drive samples.
 
 An abort also stops the sweep: the current point is discarded with no records, no later point is marked valid, and the gain is set
 to zero. Records of a point captured before the abort are still sent. Writing ``CONTROL.ABORT_CLEAR`` lowers ``drv_abort``; frame
-arrivals then give samples again, which are 0 because the gain stays zero until software starts a new sweep. Over-limit beats
-while ``drv_abort`` is high change nothing. A beat over its limit in the same cycle as an ``ABORT_CLEAR`` write starts a new abort.
+arrivals then give samples again, which are 0 because the gain stays zero until software starts a new sweep. A clear during the
+ramp ends it: no step follows once ``drv_abort`` is low, and ``drv_data`` holds the last step until the next arrival gives its
+sample. Over-limit beats while ``drv_abort`` is high change nothing, during the ramp or after it. A beat over its limit in the
+same cycle as an ``ABORT_CLEAR`` write starts a new abort.
 
 Result records
 --------------

@@ -141,7 +141,9 @@ clear them.
 
 With 17 fraction bits, the smallest coefficient still moves the state. At coefficient 4 (about 5 Hz of bandwidth at 1.024 MS/s)
 and a 60 LSB sine, the mixer output peaks at 15,360 x 2^17 state LSBs and the first update is about 61,000 LSBs, where a
-32-bit state would round it to 0 and report H = 0.
+32-bit state would round it to 0 and report H = 0. At coefficient 1 the smallest signal level is 1 LSB: a 1 LSB sample
+against a reference of 0x1FFFF gives 33,554,176 state LSBs at the mixer and a first update of 256 LSBs. The second section
+moves once the first has passed 2^16 LSBs, which takes a 1 LSB sine several hundred frames.
 
 Lane schedule
 -------------

@@ -777,6 +777,71 @@ def make_bounds():
     return case
 
 
+def make_small():
+    # Two points from cleared states. The first runs coefficient 4 on 60 LSB sines (channels 0 to 7); the second runs
+    # coefficient 1 on 1 LSB sines (channels 8 to 15, silent until it takes effect, so their states start at 0). At
+    # coefficient 1 the second section moves only once the first has passed 2^16 state LSBs, which takes a 1 LSB
+    # sine several hundred frames, so the second point ends by DWELL_MAX after 500.
+    case = Case("small")
+
+    def on_coefficient(coefficient, channel):
+        def pattern(model, number):
+            if model.point is None or model.point.coefficient != coefficient:
+                return 0
+            return channel.sample(model, number)
+        return Channel(pattern=pattern)
+
+    channels = [Channel(delay=1, gain=60), Channel(delay=2, gain=60), Channel(delay=3, gain=-60),
+                Channel(delay=4, gain=60), Channel(delay=1, gain=45), Channel(delay=2, gain=75),
+                Channel(delay=3, gain=60), Channel(delay=4, gain=-60)]
+    channels += [on_coefficient(1, Channel(delay=delay, gain=gain))
+                 for delay, gain in ((1, 1), (2, 1), (3, 1), (4, -1), (1, -1), (2, -1), (3, 1), (4, 1))]
+    setup_common(case, quarter_table())
+    first = 0x50
+    words = [sweep_word(frequency_word(1, 7, 0x2B3), 4), sweep_word(frequency_word(3, 13, 0x800000), 1, True)]
+    case.load_sweep(first, words)
+    case.settings([
+        (tm.REG_CHANNELS, 0x000),
+        (tm.REG_GAIN_START, 0x0100),
+        (tm.REG_DWELL_SETTLE, 0xFFFF),
+        (tm.REG_DWELL_MAX, 40),
+        (tm.REG_START_POINT, first),
+    ])
+    case.frames(channels, 1)
+    case.write(tm.REG_CONTROL, tm.CONTROL_START)
+    while not case.model.decisions:
+        case.frames(channels, 1)
+    case.frames(channels, 2)
+    assert case.model.point.coefficient == 1 and case.model.point.frames == 1
+    case.write(tm.REG_CHANNELS, 0x008)
+    case.write(tm.REG_DWELL_MAX, 500)
+    run_sweep(case, channels, 2, 700)
+    final_reads(case, tm.STATUS_DONE | tm.STATUS_TIMEOUT)
+    case.check(full_rate=False)
+
+    model = case.model
+    decisions = model.decisions
+    assert [(decision["valid"], decision["frames"]) for decision in decisions] == [(False, 40), (False, 500)]
+    levels = [0] * tm.CHANNELS
+    for command in case.commands:
+        if command >> 120 == tm.COMMAND_BEAT:
+            slot = (command >> 96) & 3
+            for lane in range(4):
+                channel = 4 * slot + lane
+                levels[channel] = max(levels[channel], abs(tm.signed(command >> (24 * lane), 24)))
+    assert levels[:8] == [60, 60, 60, 60, 45, 75, 60, 60] and levels[8:] == [1] * 8
+    records = decode_records(model.records)
+    assert not any(record["ref_zero"] for record in records)
+    assert all(record["value"] != 0 for record in records[:8]) and all(record["value"] == 0 for record in records[8:16])
+    assert all(record["value"] != 0 for record in records[24:32])
+
+    # every 1 LSB channel's estimate has left 0, which a state without the 17 extra fraction bits never does
+    for channel in range(8, 16):
+        a, b, shift = decisions[1]["pairs"][channel]
+        assert (a or b) and shift == 0 and max(abs(a), abs(b)) < 1 << 10
+    return case
+
+
 def make_drive_only():
     case = Case("drive_only")
     channels = workload_channels()
@@ -798,7 +863,7 @@ def make_drive_only():
 
 
 CASES = [make_workload, make_short, make_fullscale, make_peaks, make_tables, make_timeout, make_settle,
-         make_drive_only, make_bounds]
+         make_drive_only, make_bounds, make_small]
 
 
 def main():

@@ -11,7 +11,7 @@ import gen_cases
 import tfa_model as tm
 
 CASE_DIR = gen_cases.CASE_DIR
-CASE_NAMES = ["workload", "short", "fullscale", "peaks", "tables", "timeout", "settle", "drive_only", "bounds"]
+CASE_NAMES = ["workload", "short", "fullscale", "peaks", "tables", "timeout", "settle", "drive_only", "bounds", "small"]
 
 
 def test_rne_ties_to_even():
@@ -66,6 +66,12 @@ def test_small_signal_moves_the_state():
     assert tm.rne((target >> 17) * 4, 17) == 0
     second = tm.section(first, target, 4)
     assert second > first
+
+    # coefficient 1 and a 1 LSB sample at the reference's peak: 256 LSBs in the 49-bit state, 0 in a 32-bit one
+    target = tm.mix(1, 0x1FFFF)
+    assert target == 33554176 and tm.section(0, target, 1) == 256
+    assert tm.rne((target >> 17) * 1, 17) == 0
+    assert tm.section(0, tm.mix(1, 257), 1) == 1 and tm.section(0, tm.mix(1, 256), 1) == 0
 
 
 def test_reduction_and_mag():

@@ -331,6 +331,7 @@ module tfa_tb;
   int          ramp_period = 1;
   bit          clear_window = 1'b0;
   bit          clear_seen = 1'b0;
+  int          ramp_trips = 0;
   longint      measure_pin = -1;
   bit [23:0]   previous_drive = 24'h0;
   bit          previous_abort = 1'b0;
@@ -537,6 +538,7 @@ module tfa_tb;
     if (over) begin
       trip_queue.push_back(pin);
       if (!aborted && measure_pin < 0) measure_pin = pin;
+      if (aborted && ramp_active) ramp_trips++;
     end
     if (slot != expected_slot) begin
       slot_error_expected = 1'b1;
@@ -884,8 +886,12 @@ module tfa_tb;
       states_known = !model_on;
     end else if (aborted) begin
       if (clear_window) begin
-        if (drv_abort === 1'b0) clear_seen = 1'b1;
-        else if (clear_seen) fail("drv_abort rose again during ABORT_CLEAR");
+        if (drv_abort === 1'b0) begin
+          clear_seen = 1'b1;
+          ramp_active = 1'b0;
+        end else if (clear_seen) begin
+          fail("drv_abort rose again during ABORT_CLEAR");
+        end
       end else if (drv_abort !== 1'b1) begin
         fail("drv_abort fell without ABORT_CLEAR");
       end
@@ -1808,6 +1814,7 @@ module tfa_tb;
   localparam int AbMidRamp = 4;
   localparam int AbIdle = 5;
   localparam int AbStartStop = 6;
+  localparam int AbClearRamp = 7;
 
   int abort_limits [16];
 
@@ -1856,6 +1863,8 @@ module tfa_tb;
     int gain;
     int gain_max;
     int step;
+    int period;
+    int trips;
     int periods [6] = '{1, 2, 3, 0, 5, 16};
     int frames;
     bit comp;
@@ -1882,10 +1891,12 @@ module tfa_tb;
     gain_max = random_range(16'h0100, 16'hFFFF);
     comp = (kind == AbPlain || kind == AbChange) && variant != 4 && random_word() % 2 == 1;
     step = variant == 4 ? 0 : ((comp && gain_max > gain ? gain_max : gain) * 128) / random_range(3, 24) + 1;
+    period = periods[random_range(0, 5)];
+    if (kind == AbMidRamp || kind == AbClearRamp) period = 16;
     reg_write(RegGainStart, gain);
     reg_write(RegGainMax, gain_max);
     reg_write(RegRampStep, step);
-    reg_write(RegRampPeriod, periods[random_range(0, 5)]);
+    reg_write(RegRampPeriod, period);
     reg_write(RegDwellSettle, 2);
     reg_write(RegDwellSpacing, 1);
     reg_write(RegChannels, {20'h0, 4'(random_word()), 4'h0, 4'(random_word())});
@@ -1954,6 +1965,10 @@ module tfa_tb;
         if (variant == 0) send_at_limit_frame();
         else send_frame();
         send_idle(random_range(126, 136) - 4);
+
+        // a ramp of about 8 to 24 steps of 16 cycles from the last sample, so that a second over-limit beat or
+        // ABORT_CLEAR meets it
+        if (kind == AbMidRamp || kind == AbClearRamp) reg_write(RegRampStep, magnitude_of(drv_data) / random_range(8, 24) + 1);
         send_over_limit_frame(channel, negative, 0);
       end
     endcase
@@ -1962,23 +1977,41 @@ module tfa_tb;
     send_idle(12);
     if (!aborted) fail($sformatf("no abort for channel %0d", channel));
     if (kind == AbMidRamp) begin
+      trips = ramp_trips;
       send_idle(random_range(0, 20));
       send_over_limit_frame(channel, !negative, 0);
+      send_idle(8);
+      if (ramp_trips == trips) fail("the second over-limit beat did not meet the ramp");
     end
-    frames = 0;
-    while (ramp_active && frames < 400) begin
-      send_frames(1, 40, 60);
-      frames++;
-    end
-    wait_ramp_done(40_000);
-    send_frames(2, 130, 140);
-    status_expect(32'h0, StRunning, "while aborted");
-    reg_expect(RegGain, 32'h0, 32'hFFFF, "GAIN after an abort");
+    if (kind == AbClearRamp) begin
+      // the clear ends the ramp, and the output holds its last step until an arrival gives a sample of 0
+      send_idle(random_range(0, 40));
+      if (!ramp_active) fail("the ramp ended ahead of ABORT_CLEAR");
+      abort_clear();
+      if (ramp_value == 24'h0) fail("ABORT_CLEAR did not meet the ramp");
+      send_idle(200);
+      if (drv_data !== ramp_value) fail($sformatf("drv_data %06h after ABORT_CLEAR, expected the last ramp step %06h", drv_data, ramp_value));
+      send_frames(1, 130, 140);
+      send_idle(12);
+      if (drv_data !== 24'h0) fail($sformatf("drv_data %06h at the first arrival after ABORT_CLEAR, expected 0", drv_data));
+      status_expect(32'h0, StRunning, "after ABORT_CLEAR during the ramp");
+      reg_expect(RegGain, 32'h0, 32'hFFFF, "GAIN after ABORT_CLEAR during the ramp");
+    end else begin
+      frames = 0;
+      while (ramp_active && frames < 400) begin
+        send_frames(1, 40, 60);
+        frames++;
+      end
+      wait_ramp_done(40_000);
+      send_frames(2, 130, 140);
+      status_expect(32'h0, StRunning, "while aborted");
+      reg_expect(RegGain, 32'h0, 32'hFFFF, "GAIN after an abort");
 
-    // START is ignored until ABORT_CLEAR
-    reg_write(RegControl, CtlStart);
-    abort_clear();
-    status_expect(32'h0, StRunning, "after ABORT_CLEAR");
+      // START is ignored until ABORT_CLEAR
+      reg_write(RegControl, CtlStart);
+      abort_clear();
+      status_expect(32'h0, StRunning, "after ABORT_CLEAR");
+    end
     send_frames(3, 130, 140);
     if (kind == AbStartStop) begin
       reg_write(RegControl, CtlStart | CtlStop);
@@ -2106,6 +2139,250 @@ module tfa_tb;
     return since - clk_rise_period * $floor(since / clk_rise_period);
   endfunction
 
+  // register accesses on a planned core cycle
+  // The request rises at a falling edge of cfg_clk. The port register takes it at the next rising edge and xfer_req
+  // follows at the one after; the core's synchronizer passes it at the next two rising edges of clk, and the access
+  // is made in the cycle that the second of them begins. Plans whose edges come closer than 0.3 ns are skipped.
+  realtime   cfg_fall_time = 0.0;
+  realtime   planned_raise = 0.0;
+  int        planned_access = 0;
+  bit        planned_done = 1'b0;
+  bit [31:0] planned_data = 32'h0;
+  int        planned_accesses = 0;
+
+  always @(negedge cfg_clk) cfg_fall_time = $realtime;
+
+  function automatic int access_cycle_of(input realtime raise);
+    realtime request_edge;
+    realtime first_edge;
+    int edges;
+    request_edge = raise + 1.5 * CfgPeriod;
+    edges = int'($floor((request_edge - clk_rise_time) / clk_rise_period)) + 1;
+    first_edge = clk_rise_time + edges * clk_rise_period;
+    if (first_edge - request_edge < 0.3 || request_edge - (first_edge - clk_rise_period) < 0.3) return -1;
+    return int'(cycle) + edges + 1;
+  endfunction
+
+  // the first falling edge of cfg_clk whose access falls on cycle `earliest` or later
+  task automatic plan_access(input int earliest);
+    realtime raise;
+    int access;
+    wait (host_finished == host_issued && reg_ack === 1'b0);
+    @(negedge clk);
+    raise = cfg_fall_time;
+    access = -1;
+    while (access < earliest) begin
+      raise = raise + CfgPeriod;
+      if (raise > $realtime + 2.0) access = access_cycle_of(raise);
+    end
+    planned_raise = raise;
+    planned_access = access;
+  endtask
+
+  // the planned transfer, with an assertion that its request and access fall where planned
+  task automatic start_planned(input bit write, input bit [7:0] address, input bit [31:0] data);
+    planned_done = 1'b0;
+    fork
+      begin
+        bit [31:0] read_data;
+        bit completed;
+        #(planned_raise - $realtime - 1.0);
+        @(negedge cfg_clk);
+        reg_access(write, address, data, read_data, completed, 1'b0, 1'b1);
+        if (!completed) fail($sformatf("planned access to 0x%02h not completed", address));
+        planned_data = read_data;
+        planned_done = 1'b1;
+      end
+      begin
+        realtime raised;
+        @(request_raised);
+        raised = $realtime;
+        repeat (2) @(posedge cfg_clk);
+        repeat (2) @(posedge clk);
+        @(negedge clk);
+        planned_accesses++;
+        assert (raised > planned_raise - 0.01 && raised < planned_raise + 0.01 && int'(cycle) == planned_access)
+          else fail($sformatf("bench: access to 0x%02h in cycle %0d from a request at %0.3f ns, planned for cycle %0d from %0.3f ns",
+                              address, cycle, raised, planned_access, planned_raise));
+      end
+    join_none
+  endtask
+
+  // a beat at the pins in cycle `at`, left there until the next beat or pins_quiet
+  task automatic beat_at(input int at, input bit [1:0] slot, input bit [95:0] data);
+    if (int'(cycle) >= at) begin
+      fail($sformatf("bench: beat planned for cycle %0d in cycle %0d", at, cycle));
+      return;
+    end
+    while (int'(cycle) < at) @(negedge clk);
+    smp_valid <= 1'b1;
+    smp_slot <= slot;
+    smp_data <= data;
+    beat_pending = 1'b1;
+  endtask
+
+  // a whole frame whose slot-3 beat is at the pins in cycle `last`
+  task automatic frame_ending_at(input int last, input bit [23:0] sample);
+    for (int s = 0; s < 4; s++) beat_at(last - 3 + s, 2'(s), frame_beat(2'(s), sample));
+    pins_quiet();
+  endtask
+
+  // A slot error or an overrun of a beat at the pins in cycle c reaches its STATUS bit in cycle c + 2, and the
+  // bit reads 1 from cycle c + 3 on. Reads on either side of that cycle confirm the plan, then W1C writes meet
+  // the set one cycle ahead, in the same cycle (three times, at different phases of cfg_clk) and one cycle after.
+  task automatic status_meeting_trials(input bit overrun);
+    bit [31:0] bit_mask;
+    bit seen;
+    int offsets [5] = '{-1, 0, 0, 0, 1};
+    bit_mask = overrun ? StOverrun : StSlotError;
+    for (int offset = -1; offset <= 0; offset++) begin
+      reg_write(RegStatus, bit_mask);
+      plan_access(int'(cycle) + 10);
+      start_planned(1'b0, RegStatus, 32'h0);
+      if (overrun) frame_ending_at(planned_access - 2 + offset, 24'h0);
+      else begin
+        beat_at(planned_access - 2 + offset, 2'd3, 96'h0);
+        pins_quiet();
+      end
+      wait (planned_done);
+      seen = (planned_data & bit_mask) != 0;
+      if (seen != (offset < 0))
+        fail($sformatf("%s set %0d cycle(s) from a STATUS read: read %b", overrun ? "OVERRUN" : "SLOT_ERROR", offset, seen));
+      if (!overrun) slot_error_expected = 1'b1;
+    end
+    foreach (offsets[i]) begin
+      reg_write(RegStatus, bit_mask);
+      plan_access(int'(cycle) + 10);
+      start_planned(1'b1, RegStatus, bit_mask);
+      if (overrun) frame_ending_at(planned_access - 2 + offsets[i], 24'h0);
+      else begin
+        beat_at(planned_access - 2 + offsets[i], 2'd3, 96'h0);
+        pins_quiet();
+      end
+      wait (planned_done);
+      send_idle(4);
+      if (overrun) begin
+        status_expect(offsets[i] >= 0 ? StOverrun : 32'h0, StOverrun,
+                      $sformatf("OVERRUN set %0d cycle(s) from its W1C write", offsets[i]));
+      end else begin
+        slot_error_expected = offsets[i] >= 0;
+        status_expect(32'h0, 32'h0, $sformatf("SLOT_ERROR set %0d cycle(s) from its W1C write", offsets[i]));
+      end
+    end
+  endtask
+
+  // an overrun one cycle ahead of, in, and one cycle after an OVERRUN_COUNT write
+  task automatic overrun_count_meeting_trials();
+    for (int offset = -1; offset <= 1; offset++) begin
+      plan_access(int'(cycle) + 10);
+      start_planned(1'b1, RegOverrunCount, random_word());
+      frame_ending_at(planned_access - 2 + offset, 24'h0);
+      wait (planned_done);
+      send_idle(4);
+      reg_expect(RegOverrunCount, offset >= 0 ? 32'h1 : 32'h0, 32'hFFFF,
+                 $sformatf("overrun %0d cycle(s) from an OVERRUN_COUNT write", offset));
+    end
+  endtask
+
+  // GAIN_MAX around a decision
+  // Every point ends by DWELL_MAX = 1 at the end of its first frame, whose last estimates form in the first
+  // steps of the next frame. The samples are 0, so the compressor gives GAIN_MAX as the next gain. The
+  // decision's cycle is found from STATUS.TIMEOUT, then GAIN_MAX is written on either side of it.
+  int        decision_delay = -1;
+  int unsigned point_frame_pin = 0;
+
+  // the frame after a point's only frame, with a STATUS read or a GAIN_MAX write landing `offset` cycles after
+  // its slot-3 beat, then the point's records
+  task automatic decision_trial(input bit write, input int offset, input bit [15:0] value, output bit [31:0] read_data);
+    int records_before;
+    records_before = records_received;
+    plan_access(int'(point_frame_pin) + 200 + offset);
+    if (planned_access - offset - 3 <= int'(cycle) + 1) plan_access(int'(cycle) + offset + 8);
+    start_planned(write, write ? RegGainMax : RegStatus, write ? {16'h0, value} : 32'h0);
+    frame_ending_at(planned_access - offset, 24'h0);
+    point_frame_pin = planned_access - offset;
+    wait (planned_done);
+    read_data = planned_data;
+    wait_records(records_before + 32, 20_000);
+  endtask
+
+  // the next point takes effect at the following arrival with the gain the compressor set
+  task automatic next_point(input bit [15:0] gain);
+    gain_max_at_start = gain;
+    while (int'(cycle) < int'(point_frame_pin) + 200) send_idle(1);
+    send_frame();
+    point_frame_pin = cycle;
+    pins_quiet();
+    record_gain_later = gain;
+    reg_expect(RegGain, gain, 32'hFFFF, "GAIN of the next point");
+    reg_write(RegStatus, StTimeout);
+  endtask
+
+  task automatic gain_max_trials();
+    bit [31:0] data;
+    bit [15:0] old_max;
+    bit [15:0] new_max;
+    int low;
+    int high;
+    int middle;
+    int offsets [8] = '{-2, -1, 0, 1, 4, 12, 18, 30};
+
+    load_sweep(8'hC0, 40, 1'b1, 30'(random_word()), -1);
+    reg_write(RegDwellSettle, 16'hFFFF);
+    reg_write(RegDwellMax, 1);
+    reg_write(RegGainStart, random_range(16'h0100, 16'hFFFF));
+    reg_write(RegGainMax, random_range(16'h0100, 16'hFFFF));
+    reg_write(RegStartPoint, 8'hC0);
+    record_mode = RecordZero;
+    input_mode = 0;
+    zero_channels = 16'h0;
+    track_enable = 1'b1;
+    reg_write(RegControl, CtlCompEn | CtlStart);
+    send_frame();
+    point_frame_pin = cycle;
+    pins_quiet();
+
+    // the smallest access offset that sees TIMEOUT is one past the decision
+    low = 0;
+    high = 96;
+    decision_trial(1'b0, high, 16'h0, data);
+    if (!data[5]) fail("no decision within 96 cycles of the next frame");
+    next_point(reg_field16(RegGainMax));
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      decision_trial(1'b0, middle, 16'h0, data);
+      if (data[5]) high = middle;
+      else low = middle;
+      next_point(reg_field16(RegGainMax));
+    end
+    decision_delay = high - 1;
+    $display("GAIN_MAX trials: decision %0d cycles after the next frame's slot-3 beat", decision_delay);
+
+    // a write ahead of the decision is used, one in its cycle or later is not
+    foreach (offsets[i]) begin
+      old_max = reg_field16(RegGainMax);
+      do new_max = 16'(random_range(16'h0100, 16'hFFFF)); while (new_max == old_max);
+      decision_trial(1'b1, decision_delay + offsets[i], new_max, data);
+      next_point(offsets[i] < 0 ? new_max : old_max);
+    end
+    reg_write(RegControl, CtlStop);
+    send_frames(2, 130, 140);
+  endtask
+
+  // register writes that meet hardware events on a planned cycle, after a core reset on the loaded tables
+  task automatic meeting_trials();
+    core_reset_pulse(3);
+    send_idle(70);
+    drive_from_case = 1'b0;
+    model_on = 1'b0;
+    keep_arrivals = 1'b0;
+    ready_percent = 100;
+    status_meeting_trials(1'b0);
+    gain_max_trials();
+    send_idle(500);
+    $display("meeting trials: %0d accesses on a planned cycle", planned_accesses);
+  endtask
+
   // START written while a frame arrives, the arrival one cycle later in each trial, from just before the start
   // pulse to just after the point's word is back. The point takes effect at that arrival or at the next with its
   // own word and end bit, so every sweep gives the same two points (0x60, then 0x61, which ends the sweep).
@@ -2156,16 +2433,16 @@ module tfa_tb;
   endtask
 
   // channel, kind, slot-3 offset, limit variant and sign of every abort trial
-  int trial_channel [18] = '{0, 5, 10, 15, 4, 9, 14, 3, 8, 13, 2, 7, 12, 1, 6, 11, 9, 0};
-  int trial_kind [18] = '{AbPlain, AbChange, AbStall, AbMidRamp, AbChange, AbOverrun, AbPlain, AbChange, AbIdle,
-                          AbChange, AbStartStop, AbChange, AbPlain, AbMidRamp, AbChange, AbStall, AbChange, AbOverrun};
-  int trial_delta [18] = '{0, 2, 0, 0, 4, 0, 0, 5, 0, 0, 0, 6, 0, 0, 3, 0, 4, 0};
-  int trial_variant [18] = '{0, 1, 1, 1, 0, 1, 4, 1, 1, 1, 2, 1, 3, 3, 1, 0, 1, 1};
-  bit trial_negative [18] = '{0, 1, 0, 1, 0, 1, 0, 0, 0, 1, 1, 0, 0, 1, 1, 1, 0, 0};
+  int trial_channel [20] = '{0, 5, 10, 15, 4, 9, 14, 3, 8, 13, 2, 7, 12, 1, 6, 11, 9, 0, 7, 12};
+  int trial_kind [20] = '{AbPlain, AbChange, AbStall, AbMidRamp, AbChange, AbOverrun, AbPlain, AbChange, AbIdle,
+                          AbChange, AbStartStop, AbChange, AbPlain, AbMidRamp, AbChange, AbStall, AbChange, AbOverrun,
+                          AbClearRamp, AbClearRamp};
+  int trial_delta [20] = '{0, 2, 0, 0, 4, 0, 0, 5, 0, 0, 0, 6, 0, 0, 3, 0, 4, 0, 0, 0};
+  int trial_variant [20] = '{0, 1, 1, 1, 0, 1, 4, 1, 1, 1, 2, 1, 3, 3, 1, 0, 1, 1, 1, 0};
+  bit trial_negative [20] = '{0, 1, 0, 1, 0, 1, 0, 0, 0, 1, 1, 0, 0, 1, 1, 1, 0, 0, 1, 0};
 
   task automatic run_abort();
     int low;
-    int high;
     power_up();
     load_quarter_table();
     reg_write(RegTableAddr, 32'h0F0);
@@ -2179,6 +2456,13 @@ module tfa_tb;
     start_arrival_trials(1, 7);
     table_traffic_trial();
 
+    abort_figure();
+  endtask
+
+  // every abort of the run has the same latency
+  task automatic abort_figure();
+    int low;
+    int high;
     if (abort_latency.size() == 0) begin
       fail("no abort latency measured");
       return;
@@ -2267,6 +2551,22 @@ module tfa_tb;
       end
       if (steady < 3) fail("the lanes never stopped with res_ready low");
       status_expect(StRunning | StOverrun, StRunning | StOverrun, "overruns while stalled");
+
+      // OVERRUN_COUNT up to its limit with frames back to back, then frames that find it there
+      reg_read(RegOverrunCount, data);
+      send_frames(16'hFFFD - int'(data[15:0]), 4, 4);
+      reg_expect(RegOverrunCount, 32'hFFFD, 32'hFFFF, "OVERRUN_COUNT short of its limit");
+      send_frames(2, 4, 4);
+      reg_expect(RegOverrunCount, 32'hFFFF, 32'hFFFF, "OVERRUN_COUNT at its limit");
+      reg_write(RegStatus, StOverrun);
+      status_expect(StRunning, StRunning | StOverrun, "OVERRUN cleared with the count at its limit");
+      send_frames(3, 4, 4);
+      reg_expect(RegOverrunCount, 32'hFFFF, 32'hFFFF, "OVERRUN_COUNT stays at its limit");
+      status_expect(StRunning | StOverrun, StRunning | StOverrun, "OVERRUN set again with the count at its limit");
+      status_meeting_trials(1'b1);
+      reg_expect(RegOverrunCount, 32'hFFFF, 32'hFFFF, "OVERRUN_COUNT after the W1C trials");
+      overrun_count_meeting_trials();
+
       reg_read(RegPoint, earlier);
       send_frames(5, 130, 140);
       reg_expect(RegPoint, earlier, 32'hFF, "POINT while the lanes are stopped");
@@ -2329,6 +2629,15 @@ module tfa_tb;
     reg_expect(RegGain, 32'h0, 32'hFFFF, "GAIN after STOP");
     send_idle(3000);
     $display("stall: %0d arrivals, %0d drive samples, %0d record beats", arrivals, drive_pulses, records_received);
+
+    // aborts with the lanes stopped by the results, with overruns, and in a running sweep
+    if (stall_part) begin
+      load_sweep(8'h30, 24, 1'b0, 30'h0, -1);
+      abort_trial(6, AbStall, 0, 1, 1'b0);
+      abort_trial(11, AbOverrun, 0, 0, 1'b1);
+      abort_trial(1, AbPlain, 0, 1, 1'b0);
+      abort_figure();
+    end
   endtask
 
   // register map after a reset
@@ -2931,13 +3240,17 @@ module tfa_tb;
     void'($value$plusargs("period_ns=%f", clk_period));
     rng_state = rng_state ^ (32'(seed) * 32'h9E37_79B9);
     if (rng_state == 32'h0) rng_state = 32'h1;
-    names = test_name == "ready" ? "short" : test_name == "timeout" ? "timeout,bounds" : test_name;
+    names = test_name == "ready" ? "short" : test_name == "timeout" ? "timeout,bounds" :
+            test_name == "fullscale" ? "fullscale,small" : test_name;
     void'($value$plusargs("cases=%s", names));
     $display("tfa_tb: test %s, seed %0d, clk period %0.4f ns", test_name, seed, clk_period);
     if (test_name == "abort") run_abort();
     else if (test_name == "stall" || test_name == "overrun") run_stall(test_name == "stall", 1'b1);
     else if (test_name.substr(0, 5) == "reset_") run_reset(test_name != "reset_cfg", test_name != "reset_core");
-    else run_cases(names, test_name == "workload", test_name == "ready");
+    else begin
+      run_cases(names, test_name == "workload", test_name == "ready");
+      if (test_name == "timeout") meeting_trials();
+    end
     finish_run();
   end
 
