@@ -200,6 +200,7 @@ check-model:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/gen_cases.py
 	git diff --exit-code -- tests/cases
+	test -z "$$(git status --porcelain -- tests/cases)" || { git status --short -- tests/cases; exit 1; }
 
 # continuous integration, to which flow/stages.mk adds its stages
 CI_TARGETS += check-model check-rtl synth equiv early-synth
