@@ -7,11 +7,12 @@ on the core clock ``clk`` at 137.5 MHz and the unrelated configuration clock ``c
 signals on Metal1 to Metal5 with its supply straps and pins on TopMetal1. TopMetal2 is left to the chip. The ports, the
 register map and the reset rules are in ``doc/interface.rst``, and the function is in ``doc/plan.rst``.
 
-The layout figures come from the final layout of the sign-off run ``runs/signoff-3.rst`` (``make signoff`` in a clean
-checkout of commit ``95c63ba``). Pins, outline and straps are read from ``build/final/tfa_top.def`` by
-``scripts/pin_table.py``, and the clock insertion delays by ``scripts/clock_insertion.tcl``. Both run under
-``make integration-figures``, and ``scripts/liberty_ports.tcl`` runs under ``make integration-liberty``. All three write
-to ``build/integration/``. Power, IR drop and the sign-off clock figures are those of the sign-off report of that run.
+The layout figures come from the final layout of release 1.0, ``runs/release-1.0.rst`` (``make signoff`` in a clean
+checkout of commit ``1b5a170``), whose DEF, netlist and SPEF equal those of ``runs/signoff-3.rst``. Pins, outline and
+straps are read from ``build/final/tfa_top.def`` by ``scripts/pin_table.py``, and the clock insertion delays by
+``scripts/clock_insertion.tcl``. Both run under ``make integration-figures``, and ``scripts/liberty_ports.tcl`` runs
+under ``make integration-liberty``. All three write to ``build/integration/``. Power, IR drop and the sign-off clock
+figures are those of the sign-off report of that run.
 
 ``make views`` writes the hand-off views of the final layout to ``build/views/`` and reads each back with the tool
 that consumes it: the GDS (with the SRAM layouts merged), the LEF, the Liberty views of the slow and the fast corner,
@@ -297,7 +298,7 @@ gates are not counted as sinks.
 
 Slow is 1.08 V and 125 C with the slow SPEF, and fast is 1.32 V and -40 C with the fast SPEF. The sign-off command
 extracts its own parasitics and gives a mean clock arrival at the registers of 1.309 ns slow and 0.586 ns fast for
-``clk``, and 0.754 ns slow and 0.309 ns fast for ``cfg_clk`` (report of the run of ``runs/signoff-3.rst``). Its skew
+``clk``, and 0.754 ns slow and 0.309 ns fast for ``cfg_clk`` (report of the run of ``runs/release-1.0.rst``). Its skew
 over the registers, SRAMs and clock gates of ``clk`` is 0.470 ns slow and 0.230 ns fast (``make check-clock-skew``).
 
 .. list-table::
@@ -496,7 +497,7 @@ Power
 -----
 
 The sign-off power figure is 54.53 mW at the typical corner (1.20 V, 25 C) in ``func``, with all pins annotated from
-the activity of the final netlist in the testbench's ``workload`` run (sign-off run, ``runs/signoff-3.rst``).
+the activity of the final netlist in the testbench's ``workload`` run (sign-off run, ``runs/release-1.0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -600,3 +601,4 @@ The largest difference is 4.5 ps (``reg_wdata[0]`` setup at the slow corner). In
 and ``test_mode`` no arcs, because both are held at 0 by case analysis, and ``rst_n`` and ``cfg_rst_n`` setup arcs only.
 No view of the ``shift`` mode or of the typical corner is made. The slow view gives a minimum period of 6.62 ns for
 ``clk``. ``test_mode`` presents 0.239 pF at its pin, ``scan_en`` 0.07 pF and ``cfg_clk`` 0.08 pF.
+
