@@ -199,8 +199,10 @@ An abort also stops the sweep: the current point is discarded with no records, n
 to zero. Records of a point captured before the abort are still sent. Writing ``CONTROL.ABORT_CLEAR`` lowers ``drv_abort``; frame
 arrivals then give samples again, which are 0 because the gain stays zero until software starts a new sweep. A clear during the
 ramp ends it: no step follows once ``drv_abort`` is low, and ``drv_data`` holds the last step until the next arrival gives its
-sample. Over-limit beats while ``drv_abort`` is high change nothing, during the ramp or after it. A beat over its limit in the
-same cycle as an ``ABORT_CLEAR`` write starts a new abort.
+sample. Over-limit beats while ``drv_abort`` is high change nothing, during the ramp or after it. A beat over its limit that is
+at the west pins in the cycle in which the core makes an ``ABORT_CLEAR`` write starts a new abort. The clear lowers
+``drv_abort`` before that beat reaches the drive, and 6 cycles after the beat's cycle ``drv_abort`` rises again with the first
+step of a new ramp from the held output.
 
 Result records
 --------------
@@ -429,6 +431,8 @@ the next frame.
 Where requests meet
 -------------------
 
+The cycle of a register write, here and under "Drive output", is the ``clk`` cycle in which the core makes the access.
+
 .. list-table::
    :header-rows: 1
 
@@ -448,7 +452,7 @@ Where requests meet
      - the abort wins: the new point does not take effect and the gain is zero
    * - an over-limit beat in the cycle of a ``START`` write
      - the abort wins and the sweep does not start
-   * - register write to ``GAIN_START``, ``DWELL_*``, ``CONV_TOL``, ``HARM_LIMIT*``, ``CHANNELS`` or ``COMP_TARGET`` during a sweep
+   * - register write to ``GAIN_START``, ``DWELL_*``, ``CONV_TOL``, ``HARM_LIMIT*`` or ``CHANNELS`` during a sweep
      - used from the next cycle on; a test already in progress uses whichever value it read, so the order is free
    * - table write or read while a sweep runs
      - the sine source and the sweep sequencer have priority and the access waits a few cycles; reference values computed
@@ -456,8 +460,10 @@ Where requests meet
        after the write's acknowledge sees the new word
    * - ``LIMIT`` write while beats arrive
      - a beat is compared with the old or the new limit, so the order is free
-   * - ``GAIN_MAX``, ``COMP_TARGET`` or ``COMP_EN`` written within 64 cycles after a decision
-     - the compressor uses the values in force at the decision
+   * - ``GAIN_MAX``, ``COMP_TARGET`` or ``COMP_EN`` written around a decision
+     - the compressor uses the values in force in the decision's cycle (for a timed-out point, ``STATUS.TIMEOUT`` reads 1
+       from the next cycle on): a write made in an earlier cycle is used, and one made in that cycle or during the
+       compressor's run (up to 64 cycles) applies from the next decision on
    * - a quarter-wave ``TABLE_DATA`` read
      - ``TABLE_DATA_HI`` keeps its value
    * - a frame with both a slot error and an overrun

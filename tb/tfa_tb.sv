@@ -1815,6 +1815,7 @@ module tfa_tb;
   localparam int AbIdle = 5;
   localparam int AbStartStop = 6;
   localparam int AbClearRamp = 7;
+  localparam int AbClearBeat = 8;
 
   int abort_limits [16];
 
@@ -1852,6 +1853,48 @@ module tfa_tb;
       if (s == slot + 1 && delta > 3 - slot) send_idle(delta - (3 - slot));
       send_beat(2'(s), data);
     end
+  endtask
+
+  // ABORT_CLEAR written in the cycle in which an over-limit beat is at the west pins, during a ramp
+  // The clear lowers drv_abort before the beat reaches the drive, and the beat then starts a new abort from the
+  // held step. The bench takes the clear as done once drv_abort is low, so that its model expects the new abort.
+  task automatic clear_beat_meeting(input int channel, input bit negative);
+    bit [95:0] data;
+    int access;
+    int slot;
+    bit [23:0] first;
+    if (!ramp_active) fail("the ramp ended ahead of ABORT_CLEAR");
+    pins_quiet();
+    plan_access(int'(cycle) + 10);
+    access = planned_access;
+    slot = channel / 4;
+    clear_window = 1'b1;
+    clear_seen = 1'b0;
+    start_planned(1'b1, RegControl, reg_shadow[RegControl] | CtlAbortClear);
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 4; i++) data[24 * i +: 24] = value_within(abort_limits[4 * s + i]);
+      if (s == slot) data[24 * (channel % 4) +: 24] = value_over(abort_limits[channel], negative);
+      beat_at(access - slot + s, 2'(s), data);
+    end
+    pins_quiet();
+    assert (trip_queue.size() > 0 && int'(trip_queue[$]) == access)
+      else fail($sformatf("bench: over-limit beat in cycle %0d, planned for the ABORT_CLEAR access in cycle %0d",
+                          trip_queue.size() > 0 ? int'(trip_queue[$]) : -1, access));
+
+    while (!clear_seen && int'(cycle) < access + AbortLatency) @(negedge clk);
+    if (!clear_seen) begin
+      fail("drv_abort stayed high after ABORT_CLEAR until the over-limit beat of the write's cycle took effect");
+    end else begin
+      aborted = 1'b0;
+      clear_window = 1'b0;
+      measure_pin = access;
+    end
+    while (int'(cycle) <= access + AbortLatency) @(negedge clk);
+    first = drv_data;
+    wait (planned_done);
+    send_idle(2);
+    if (!aborted || drv_abort !== 1'b1) fail("no new abort from an over-limit beat in the cycle of ABORT_CLEAR");
+    $display("ABORT_CLEAR meeting: write and over-limit beat in cycle %0d, new ramp from %06h", access, first);
   endtask
 
   task automatic abort_trial(input int channel, input int kind, input int delta, input int variant, input bit negative);
@@ -1892,7 +1935,7 @@ module tfa_tb;
     comp = (kind == AbPlain || kind == AbChange) && variant != 4 && random_word() % 2 == 1;
     step = variant == 4 ? 0 : ((comp && gain_max > gain ? gain_max : gain) * 128) / random_range(3, 24) + 1;
     period = periods[random_range(0, 5)];
-    if (kind == AbMidRamp || kind == AbClearRamp) period = 16;
+    if (kind == AbMidRamp || kind == AbClearRamp || kind == AbClearBeat) period = 16;
     reg_write(RegGainStart, gain);
     reg_write(RegGainMax, gain_max);
     reg_write(RegRampStep, step);
@@ -1968,7 +2011,8 @@ module tfa_tb;
 
         // a ramp of about 8 to 24 steps of 16 cycles from the last sample, so that a second over-limit beat or
         // ABORT_CLEAR meets it
-        if (kind == AbMidRamp || kind == AbClearRamp) reg_write(RegRampStep, magnitude_of(drv_data) / random_range(8, 24) + 1);
+        if (kind == AbMidRamp || kind == AbClearRamp || kind == AbClearBeat)
+          reg_write(RegRampStep, magnitude_of(drv_data) / random_range(8, 24) + 1);
         send_over_limit_frame(channel, negative, 0);
       end
     endcase
@@ -1983,6 +2027,7 @@ module tfa_tb;
       send_idle(8);
       if (ramp_trips == trips) fail("the second over-limit beat did not meet the ramp");
     end
+    if (kind == AbClearBeat) clear_beat_meeting(channel, negative);
     if (kind == AbClearRamp) begin
       // the clear ends the ramp, and the output holds its last step until an arrival gives a sample of 0
       send_idle(random_range(0, 40));
@@ -2291,14 +2336,15 @@ module tfa_tb;
   int        decision_delay = -1;
   int unsigned point_frame_pin = 0;
 
-  // the frame after a point's only frame, with a STATUS read or a GAIN_MAX write landing `offset` cycles after
+  // the frame after a point's only frame, with a STATUS read or a register write landing `offset` cycles after
   // its slot-3 beat, then the point's records
-  task automatic decision_trial(input bit write, input int offset, input bit [15:0] value, output bit [31:0] read_data);
+  task automatic decision_trial(input bit write, input bit [7:0] address, input int offset, input bit [31:0] value,
+                                output bit [31:0] read_data);
     int records_before;
     records_before = records_received;
     plan_access(int'(point_frame_pin) + 200 + offset);
     if (planned_access - offset - 3 <= int'(cycle) + 1) plan_access(int'(cycle) + offset + 8);
-    start_planned(write, write ? RegGainMax : RegStatus, write ? {16'h0, value} : 32'h0);
+    start_planned(write, write ? address : RegStatus, write ? value : 32'h0);
     frame_ending_at(planned_access - offset, 24'h0);
     point_frame_pin = planned_access - offset;
     wait (planned_done);
@@ -2345,12 +2391,12 @@ module tfa_tb;
     // the smallest access offset that sees TIMEOUT is one past the decision
     low = 0;
     high = 96;
-    decision_trial(1'b0, high, 16'h0, data);
+    decision_trial(1'b0, RegStatus, high, 32'h0, data);
     if (!data[5]) fail("no decision within 96 cycles of the next frame");
     next_point(reg_field16(RegGainMax));
     while (high - low > 1) begin
       middle = (low + high) / 2;
-      decision_trial(1'b0, middle, 16'h0, data);
+      decision_trial(1'b0, RegStatus, middle, 32'h0, data);
       if (data[5]) high = middle;
       else low = middle;
       next_point(reg_field16(RegGainMax));
@@ -2362,11 +2408,68 @@ module tfa_tb;
     foreach (offsets[i]) begin
       old_max = reg_field16(RegGainMax);
       do new_max = 16'(random_range(16'h0100, 16'hFFFF)); while (new_max == old_max);
-      decision_trial(1'b1, decision_delay + offsets[i], new_max, data);
+      decision_trial(1'b1, RegGainMax, decision_delay + offsets[i], {16'h0, new_max}, data);
       next_point(offsets[i] < 0 ? new_max : old_max);
     end
     reg_write(RegControl, CtlStop);
     send_frames(2, 130, 140);
+  endtask
+
+  // COMP_TARGET and COMP_EN around a decision
+  // The control channel (5) carries a constant 1024 LSB sample in the points' frames and the reference channel
+  // none, so the records stay REF_ZERO and the compressor sees a magnitude above zero. COMP_TARGET 0xFFFFFF then
+  // gives GAIN_MAX, and 0 gives a gain of 0. A write ahead of the decision is used, one in its cycle or later is
+  // not. The sweep starts again at GAIN_START where the point's gain would not tell the outcomes apart.
+  task automatic comp_trial(input bit restart, input bit comp, input bit [7:0] address, input bit [31:0] value,
+                            input int offset, input bit [15:0] used, input bit [15:0] unused_gain);
+    bit [31:0] data;
+    int misses;
+    set_register(RegCompTarget, 32'hFF_FFFF);
+    if (restart) begin
+      while (int'(cycle) < int'(point_frame_pin) + 200) send_idle(1);
+      reg_write(RegControl, (comp ? CtlCompEn : 32'h0) | CtlStart);
+      send_frame();
+      point_frame_pin = cycle;
+      pins_quiet();
+    end
+    decision_trial(1'b1, address, decision_delay + offset, value, data);
+
+    // the bench's point tracking takes the next gain from next_point
+    comp_at_start = 1'b1;
+    misses = errors;
+    next_point(offset < 0 ? used : unused_gain);
+    if (errors > misses) $display("  in the trial of register 0x%02h written with %06h %0d cycles from the decision", address, value, offset);
+  endtask
+
+  task automatic comp_trials();
+    bit [15:0] start;
+    bit [15:0] most;
+
+    most = reg_field16(RegGainMax);
+    do start = 16'(random_range(16'h0100, 16'hFFFF)); while (start == most);
+    reg_write(RegGainStart, start);
+    reg_write(RegChannels, 32'h0000_0500);
+    zero_channels = ~16'h0020;
+    input_mode = 1;
+    input_phase = 30'h1000_0000;
+    input_freq = 30'h0;
+    input_gain = 16'h0008;
+
+    // COMP_TARGET from 0xFFFFFF to 0
+    comp_trial(1'b1, 1'b1, RegCompTarget, 32'h0, 0, 16'h0, most);
+    comp_trial(1'b0, 1'b1, RegCompTarget, 32'h0, 40, 16'h0, most);
+    comp_trial(1'b0, 1'b1, RegCompTarget, 32'h0, -1, 16'h0, most);
+
+    // COMP_EN cleared and set
+    comp_trial(1'b1, 1'b1, RegControl, 32'h0, -1, start, most);
+    comp_trial(1'b0, 1'b0, RegControl, CtlCompEn, 0, most, start);
+    comp_trial(1'b0, 1'b1, RegControl, 32'h0, 0, start, most);
+    comp_trial(1'b1, 1'b0, RegControl, CtlCompEn, -1, most, start);
+
+    reg_write(RegControl, CtlStop);
+    send_frames(2, 130, 140);
+    input_mode = 0;
+    zero_channels = 16'h0;
   endtask
 
   // register writes that meet hardware events on a planned cycle, after a core reset on the loaded tables
@@ -2379,6 +2482,7 @@ module tfa_tb;
     ready_percent = 100;
     status_meeting_trials(1'b0);
     gain_max_trials();
+    comp_trials();
     send_idle(500);
     $display("meeting trials: %0d accesses on a planned cycle", planned_accesses);
   endtask
@@ -2433,13 +2537,13 @@ module tfa_tb;
   endtask
 
   // channel, kind, slot-3 offset, limit variant and sign of every abort trial
-  int trial_channel [20] = '{0, 5, 10, 15, 4, 9, 14, 3, 8, 13, 2, 7, 12, 1, 6, 11, 9, 0, 7, 12};
-  int trial_kind [20] = '{AbPlain, AbChange, AbStall, AbMidRamp, AbChange, AbOverrun, AbPlain, AbChange, AbIdle,
+  int trial_channel [21] = '{0, 5, 10, 15, 4, 9, 14, 3, 8, 13, 2, 7, 12, 1, 6, 11, 9, 0, 7, 12, 14};
+  int trial_kind [21] = '{AbPlain, AbChange, AbStall, AbMidRamp, AbChange, AbOverrun, AbPlain, AbChange, AbIdle,
                           AbChange, AbStartStop, AbChange, AbPlain, AbMidRamp, AbChange, AbStall, AbChange, AbOverrun,
-                          AbClearRamp, AbClearRamp};
-  int trial_delta [20] = '{0, 2, 0, 0, 4, 0, 0, 5, 0, 0, 0, 6, 0, 0, 3, 0, 4, 0, 0, 0};
-  int trial_variant [20] = '{0, 1, 1, 1, 0, 1, 4, 1, 1, 1, 2, 1, 3, 3, 1, 0, 1, 1, 1, 0};
-  bit trial_negative [20] = '{0, 1, 0, 1, 0, 1, 0, 0, 0, 1, 1, 0, 0, 1, 1, 1, 0, 0, 1, 0};
+                          AbClearRamp, AbClearRamp, AbClearBeat};
+  int trial_delta [21] = '{0, 2, 0, 0, 4, 0, 0, 5, 0, 0, 0, 6, 0, 0, 3, 0, 4, 0, 0, 0, 0};
+  int trial_variant [21] = '{0, 1, 1, 1, 0, 1, 4, 1, 1, 1, 2, 1, 3, 3, 1, 0, 1, 1, 1, 0, 1};
+  bit trial_negative [21] = '{0, 1, 0, 1, 0, 1, 0, 0, 0, 1, 1, 0, 0, 1, 1, 1, 0, 0, 1, 0, 1};
 
   task automatic run_abort();
     int low;
