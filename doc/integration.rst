@@ -8,7 +8,7 @@ signals on Metal1 to Metal5 with its supply straps and pins on TopMetal1. TopMet
 register map and the reset rules are in ``doc/interface.rst``, and the function is in ``doc/plan.rst``.
 
 The layout figures come from the final layout of release 1.0, ``runs/release-1.0.rst`` (``make signoff`` in a clean
-checkout of commit ``1b5a170``), whose DEF, netlist and SPEF equal those of ``runs/signoff-3.rst``. Pins, outline and
+checkout of commit ``61322e5``), whose DEF, netlist and SPEF equal those of ``runs/signoff-3.rst``. Pins, outline and
 straps are read from ``build/final/tfa_top.def`` by ``scripts/pin_table.py``, and the clock insertion delays by
 ``scripts/clock_insertion.tcl``. Both run under ``make integration-figures``, and ``scripts/liberty_ports.tcl`` runs
 under ``make integration-liberty``. All three write to ``build/integration/``. Power, IR drop and the sign-off clock

@@ -1,34 +1,40 @@
 Release 1.0: whole sign-off from a clean checkout
 ================================================
 
-``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit ``1b5a170`` with an empty build folder under
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit ``61322e5`` with an empty build folder under
 ``/var/cache``: synthesis, the flow to GDS, the hand-off views with their read-backs, the project's own checks and the
-sign-off command. It took 52 minutes 46 seconds on the machine's 15 cores, most of it in the DRC deck with its extra rules.
-``signoff run signoff/tfa.toml --release --out build/signoff/release`` then ran on the same build, and
-``make checks-selftest views-selftest`` showed every own check and read-back failing on its planted faults.
+sign-off command. It took 65 minutes on the machine's 15 cores, most of it in the DRC deck with its extra rules, while a CI
+run of the same commit shared the machine. ``signoff run signoff/tfa.toml --release --out build/signoff/release`` then ran
+on the same build, followed by ``make checks-selftest views-selftest``.
 
 Verdict: SIGNOFF PASS with 30 checks passed (lock and rebuilt included), and frozen, levels, faults and record with
 nothing to judge. The release run, on the same build with the DRC deck's main rules only (the command leaves the extra
 rules out of a release of over 10,000 cells, and the full run had passed them), gave SIGNOFF PASS with 31 checks passed,
-record included (19 figures within 2% of ``runs/signoff.csv``), in 21 minutes 15 seconds. Every own check passed.
+record included (19 figures within 2% of ``runs/signoff.csv``), in 30 minutes. Every own check passed.
 ``signoff/pending`` is empty.
 
+A first pass of the same two runs on commit ``1b5a170``, before the bench gained its last two trials (an over-limit beat
+in the cycle of an ``ABORT_CLEAR`` write, and ``COMP_TARGET`` and ``COMP_EN`` around the compressor's decision), gave the
+same verdicts (30 and 31 checks, 53 and 21 minutes) and the same figures, and there ``make checks-selftest
+views-selftest`` showed every own check and read-back failing on its planted faults. Those two trials changed only the
+bench and the interface, and the release build repeated the figures below to the last digit.
+
 The RTL and the flow are those of ``runs/signoff-3.rst``, and the layout came out the same: the final DEF, netlist and
-SPEF of both runs have equal checksums, and the two GDS files differ only in the date fields of their library and cell
-header records. Every layout figure is therefore unchanged, and ``runs/signoff.csv`` was written again with the same
-values. The changes since that run are in verification, reports and hand-off.
+SPEF of the runs have equal checksums, and the GDS files differ only in the date fields of their library and cell header
+records. Every layout figure is therefore unchanged, and ``runs/signoff.csv`` was written again with the same values. The
+changes since that run are in verification, reports and hand-off.
 
 .. code-block:: text
 
    PASS  rebuilt      3 of 3 items passed, 1 s
-   PASS  slack        42 of 42 items passed, 678 s
-   PASS  gatesim      24 of 24 items passed, 1048 s
-   PASS  mutants      2 of 2 items passed, 1206 s
+   PASS  slack        42 of 42 items passed, 1089 s
+   PASS  gatesim      24 of 24 items passed, 1606 s
+   PASS  mutants      2 of 2 items passed, 1718 s
    PASS  goals        5 of 5 items passed, 0 s
    SIGNOFF PASS tfa: 30 passed; not applicable: frozen, levels, faults, record
 
    (--release)
-   PASS  drc          3 of 3 items passed, 857 s
+   PASS  drc          3 of 3 items passed, 1206 s
            note: the kit's extra rules were not run: this is a release of over 10,000 cells
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS tfa: 31 passed; not applicable: frozen, levels, faults
@@ -38,7 +44,7 @@ values. The changes since that run are in verification, reports and hand-off.
 
    * - figure
      - signoff-3 (``95c63ba``)
-     - release 1.0 (``1b5a170``)
+     - release 1.0 (``61322e5``)
    * - setup slack, slow corner
      - 0.887 ns
      - 0.887 ns
@@ -62,7 +68,7 @@ values. The changes since that run are in verification, reports and hand-off.
      - 28 of 30, 16 of 20
    * - bench simulation, twelve runs
      - 31 s
-     - 49.5 s
+     - 49.5 s at ``1b5a170``, 63.8 s at ``61322e5`` on a shared machine
    * - abort latency, runs that measure it
      - 6 cycles, one run
      - 6 cycles, two runs, spread 0
@@ -74,7 +80,7 @@ values. The changes since that run are in verification, reports and hand-off.
      - LEF and both Liberty views equal to the ones built
    * - time of ``make signoff``
      - 47 min
-     - 52.8 min
+     - 52.8 min at ``1b5a170``, 65 min at ``61322e5`` beside a CI run
 
 What each change gained:
 
@@ -88,13 +94,15 @@ What each change gained:
 - The testbench gained the bit-exact small-signal case (R-13), ``OVERRUN_COUNT`` at saturation, a W1C write on the cycle
   of a hardware set, ``ABORT_CLEAR`` and a second over-limit beat during a ramp, and ``GAIN_MAX`` written during the
   compressor's run. The last catches control mutant 102 (75% to 80%). Two runs now print ``FIGURE abort_cycles``. The
-  price is 18 s more simulation, mostly the 65,535 dropped frames of the saturation trial, and gate-level simulation took
-  1048 s against 826 s.
+  last two trials check an over-limit beat in the cycle of an ``ABORT_CLEAR`` write and ``COMP_TARGET`` and ``COMP_EN``
+  written around the compressor's decision. The price is 18 to 30 s more simulation, mostly the 65,535 dropped frames of
+  the saturation trial, and gate-level simulation took 1048 s at ``1b5a170`` and 1606 s at ``61322e5`` (shared machine)
+  against 826 s.
 - The project's own equivalence job now proves the netlist after the clock-gate split against the stitched netlist
   (decided, in CI), where it gave no answer before.
 - The views are built, read back and compared by sign-off, and ``doc/integration.rst`` is written from them.
 
 What failed or went unchecked: nothing failed. The sign-off command has no [[fault]] of the project's and no frozen or
 hierarchical level to judge. The items in the README's open list stay open, among them six surviving mutants with the
-reason each cannot be told apart at the ports, two register cases without a test, and the IR drop fed ideally at every
-TopMetal1 pin.
+reason each cannot be told apart at the ports, over-limit beats up to three cycles ahead of an ``ABORT_CLEAR`` write
+(neither stated nor tested), and the IR drop fed ideally at every TopMetal1 pin.

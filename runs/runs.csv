@@ -28,4 +28,5 @@ freeze,clock_tree,0.855,0.000,0.100,,,1646517,843a9c7
 freeze,global_route,0.789,0.000,0.100,0,,1648189,843a9c7
 freeze,final,0.650,0.000,0.055,,0,1648189,843a9c7
 freeze,signoff,0.887,0.000,0.061,,0,1648189,843a9c7
-release-1.0,signoff,0.887,0.000,0.061,,0,1648189,1b5a170
+release-candidate,signoff,0.887,0.000,0.061,,0,1648189,1b5a170
+release-1.0,signoff,0.887,0.000,0.061,,0,1648189,61322e5
