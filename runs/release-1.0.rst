@@ -5,7 +5,8 @@ Release 1.0: whole sign-off from a clean checkout
 ``/var/cache``: synthesis, the flow to GDS, the hand-off views with their read-backs, the project's own checks and the
 sign-off command. It took 65 minutes on the machine's 15 cores, most of it in the DRC deck with its extra rules, while a CI
 run of the same commit shared the machine. ``signoff run signoff/tfa.toml --release --out build/signoff/release`` then ran
-on the same build, followed by ``make checks-selftest views-selftest``.
+on the same build, followed by ``make checks-selftest views-selftest``, in which each own check and each view read-back
+failed on every one of its planted faults (23 faults, exit 0).
 
 Verdict: SIGNOFF PASS with 30 checks passed (lock and rebuilt included), and frozen, levels, faults and record with
 nothing to judge. The release run, on the same build with the DRC deck's main rules only (the command leaves the extra
@@ -14,10 +15,10 @@ record included (19 figures within 2% of ``runs/signoff.csv``), in 30 minutes. E
 ``signoff/pending`` is empty.
 
 A first pass of the same two runs on commit ``1b5a170``, before the bench gained its last two trials (an over-limit beat
-in the cycle of an ``ABORT_CLEAR`` write, and ``COMP_TARGET`` and ``COMP_EN`` around the compressor's decision), gave the
-same verdicts (30 and 31 checks, 53 and 21 minutes) and the same figures, and there ``make checks-selftest
-views-selftest`` showed every own check and read-back failing on its planted faults. Those two trials changed only the
-bench and the interface, and the release build repeated the figures below to the last digit.
+in the cycle of an ``ABORT_CLEAR`` write, and ``COMP_TARGET`` and ``COMP_EN`` around the compressor's decision), gave
+the same verdicts (30 and 31 checks, 53 and 21 minutes) and the same figures, and the same self-tests. Those two trials
+changed only the bench and the interface, and the release build repeated the layout, timing, coverage and mutant figures
+below to the last digit.
 
 The RTL and the flow are those of ``runs/signoff-3.rst``, and the layout came out the same: the final DEF, netlist and
 SPEF of the runs have equal checksums, and the GDS files differ only in the date fields of their library and cell header
