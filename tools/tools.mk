@@ -91,3 +91,17 @@ PNR_VIEW = $(LAYPNR) -no_init -no_splash -threads $(VIEWS_THREADS) -exit
 PNR_ABSTRACT = $(PNR_VIEW) flow/abstract.tcl
 PNR_TIMING_MODEL = $(PNR_VIEW) flow/timing_model.tcl
 PNR_WRITE_SDC = $(PNR_VIEW) flow/write_sdc.tcl
+
+# ECO stages on the release layout
+PNR_ECO_CONES = $(PNR_STAGE) flow/eco_cones.tcl
+PNR_ECO_PLACE = $(PNR_STAGE) flow/eco_place.tcl
+PNR_ECO_SCAN = $(PNR_STAGE) flow/eco_scan.tcl
+PNR_ECO_CLOCKS = $(PNR_STAGE) flow/eco_clocks.tcl
+PNR_ECO_REPAIR = $(PNR_STAGE) flow/eco_repair.tcl
+PNR_ECO_ROUTE = $(PNR_STAGE) flow/eco_route.tcl
+
+# one module of the patched RTL alone, with the release synthesis script and settings
+# $(call synthesize_module,FOLDER)
+synthesize_module = mkdir -p $(1) && rm -f $(1)/$(TOP).v && \
+	( $(GATESYN) --run-record $(1)/run.json tools/synth_module.tcl $(1) > $(1)/synth.log 2>&1; status=$$?; \
+	grep -E '^(ERROR|Note: \[(FLOW-04|PROOF))' $(1)/synth.log; exit $$status )
