@@ -48,6 +48,7 @@ FORCE:
 
 include tools/tools.mk
 -include flow/stages.mk
+-include flow/eco.mk
 
 # synthesis
 synth_INPUTS = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(LIB_SLOW) $(SRAM_LIBS_SLOW) \
@@ -194,6 +195,11 @@ early-synth: $(NETLIST)
 check-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/rtl
 
+# sources and bench of the ECO's patched copy
+.PHONY: check-eco-rtl
+check-eco-rtl: $(ECO_SRC)/applied
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/$(ECO)-rtl
+
 # reference model: self-checks, and the committed cases equal a fresh run of the generator
 .PHONY: check-model
 check-model:
@@ -203,7 +209,7 @@ check-model:
 	test -z "$$(git status --porcelain -- tests/cases)" || { git status --short -- tests/cases; exit 1; }
 
 # continuous integration, to which flow/stages.mk adds its stages
-CI_TARGETS += check-model check-rtl synth equiv early-synth
+CI_TARGETS += check-model check-rtl check-eco-rtl synth equiv early-synth eco-equiv eco-equiv-fault
 
 .PHONY: ci
 ci: $(CI_TARGETS)
@@ -267,3 +273,108 @@ integration-liberty:
 	        { tail -n 20 $(INTEGRATION_DIR)/liberty_ports.$$corner.log; exit 1; }; \
 	    cat $(INTEGRATION_DIR)/liberty_ports.$$corner.txt; \
 	done
+
+# ECO layout: hand-off views, own checks and sign-off
+# The views and checks of release 1.0 run again on the ECO's final layout, in folders of its own. The ECO's final
+# files are given as old to the sub-make, so that it never rebuilds them with the release-1.0 stages.
+ECO_FINAL := $(ECO_DIR)/final
+ECO_FINAL_FILES := $(foreach kind,odb def v gds slow.spef typ.spef fast.spef,$(ECO_FINAL)/$(TOP).$(kind))
+ECO_VIEW_VARS = FINAL_DIR=$(ECO_FINAL) VIEWS_DIR=$(ECO_DIR)/views STAMPS=$(ECO_DIR)/stamps VIEWS_COMMITTED=views/$(ECO) \
+	$(addprefix -o ,$(ECO_FINAL_FILES))
+ECO_CHECK_VARS = CHECK_DEF=$(ECO_FINAL)/$(TOP).def CHECK_NETLIST=$(ECO_FINAL)/$(TOP).v CHECK_LAYOUT=$(ECO_FINAL)/$(TOP).gds \
+	SPEF_slow=$(ECO_FINAL)/$(TOP).slow.spef SPEF_fast=$(ECO_FINAL)/$(TOP).fast.spef CHECK_OUT=$(ECO_DIR)/checks \
+	SCAN_CHAINS=$(ECO_DIR)/reports/scan_chains.txt RESET_NETLIST=$(ECO_NETLIST) RESET_OUT=$(ECO_DIR)/checks/reset \
+	HAZARD_RST=doc/hazard_paths_$(ECO).rst
+
+.PHONY: eco-views eco-views-commit eco-views-selftest eco-checks eco-checks-selftest eco-check-floorplan \
+	eco-check-floorplan-selftest signoff-eco
+# With -o the sub-make no longer sees the final files' dates, so the copies and read-backs older than the final
+# layout are removed first and made again.
+ECO_VIEW_DATED = $(patsubst $(VIEWS_DIR)/%,$(ECO_DIR)/views/%,$(VIEW_COPIES) $(VIEW_READS) $(VIEWS_DIR)/compare.rst)
+eco_views_dated = for file in $(ECO_VIEW_DATED); do \
+	    if [ -e $$file ] && [ -n "$$(find $(ECO_FINAL_FILES) -newer $$file)" ]; then rm $$file; fi; \
+	done
+
+eco-views:
+	@$(eco_views_dated)
+	$(MAKE) --no-print-directory views $(ECO_VIEW_VARS)
+
+eco-views-commit:
+	@$(eco_views_dated)
+	$(MAKE) --no-print-directory views-commit $(ECO_VIEW_VARS)
+
+eco-views-selftest:
+	@$(eco_views_dated)
+	$(MAKE) --no-print-directory views-selftest $(ECO_VIEW_VARS)
+
+eco-checks: eco-check-floorplan
+	$(MAKE) --no-print-directory checks $(ECO_CHECK_VARS)
+
+eco-checks-selftest: eco-check-floorplan-selftest
+	$(MAKE) --no-print-directory checks-selftest $(ECO_CHECK_VARS)
+
+eco-check-floorplan:
+	$(CHECK_FLOORPLAN) --floorplan-def $(PLACE_DIR)/1_floorplan.def --placed-def $(ECO_FINAL)/$(TOP).def
+
+# the buffer that repair put behind scan_in[0] without its repair tag, then made an inverter: each must break chain 0
+ECO_FLOORPLAN_FAULTS := repair_untagged repair_inverted
+
+eco-check-floorplan-selftest:
+	@for fault in $(ECO_FLOORPLAN_FAULTS); do \
+	    folder=$(ECO_DIR)/checks/floorplan/$$fault; \
+	    $(PYTHON) scripts/break_floorplan.py --fault $$fault --floorplan-def $(PLACE_DIR)/1_floorplan.def \
+	        --placed-def $(ECO_FINAL)/$(TOP).def --out $$folder; \
+	    if $(CHECK_FLOORPLAN) --floorplan-def $$folder/floorplan.def --placed-def $$folder/placed.def \
+	        > $$folder/check.log 2>&1; then \
+	        echo "check_floorplan passed the planted fault $$fault"; exit 1; \
+	    fi; \
+	    if ! grep -q '^MISS chains: chain 0: ' $$folder/check.log; then \
+	        echo "check_floorplan failed on $$fault without a miss of chain 0:"; cat $$folder/check.log; exit 1; \
+	    fi; \
+	    echo "fault $$fault: $$(grep -m1 '^MISS chains: chain 0: ' $$folder/check.log)"; \
+	done
+
+signoff-eco: eco
+	@status=0; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(ECO) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+# whole sign-off of release 1.1: release 1.0's layout and its sign-off, then the ECO on that layout and its sign-off;
+# every part runs, and the target fails if any of them failed
+.PHONY: signoff release
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+release:
+	signoff run $(ECO_SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release-1.1 $(SIGNOFF_ARGS)
+
+# equivalence of the ECO's synthesized netlist with the patched RTL, as equiv proves the release netlist; the
+# sign-off command's own check carries it on to the final netlist
+eco_equiv_INPUTS = $(ECO_NETLIST) $(RTL_FILES) $(ECO_PATCHES) $(EQUIV_JOB) tools/strip_ports.py
+eco_equiv_WORDS = $(equiv_WORDS)
+
+# The reference is read from the patched copy. RTL_FILES is bound only inside the recipe, since a target-specific
+# value would pass to the prerequisites and rebuild the release synthesis from the patched RTL.
+$(ECO_DIR)/equiv/passed: $(STAMPS)/eco_equiv.sum | $(ECO_SRC)/applied
+	test -n '$(ECO_RTL_FILES)'
+	$(let RTL_FILES,$(ECO_RTL_FILES),$(call equivalence_inputs,$(@D),$(ECO_NETLIST),$(ECO_DIR)/synth/stages))
+	$(call equivalence_run,$(@D))
+	touch $@
+
+# the same netlist with one gate changed must fail the proof
+$(ECO_DIR)/equiv-fault/caught: $(STAMPS)/eco_equiv.sum tools/break_netlist.py | $(ECO_SRC)/applied
+	test -n '$(ECO_RTL_FILES)'
+	$(PYTHON) tools/break_netlist.py $(ECO_NETLIST) > $(ECO_DIR)/broken.v
+	$(let RTL_FILES,$(ECO_RTL_FILES),$(call equivalence_inputs,$(@D),$(ECO_DIR)/broken.v,$(ECO_DIR)/synth/stages))
+	status=0; $(call equivalence_run,$(@D)) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the equivalence check gave $$status on a broken netlist, 1 expected"; exit 1; fi
+	touch $@
+
+.PHONY: eco-equiv eco-equiv-fault
+eco-equiv: $(ECO_DIR)/equiv/passed
+eco-equiv-fault: $(ECO_DIR)/equiv-fault/caught

@@ -552,10 +552,11 @@ $(PLACE_DIR)/6_scan_stitch.v: $(PLACE_DIR)/6_scan_stitch.odb scripts/write_netli
 # continuous integration: placement with scan, its own checks, the early sign-off and the proof of the stitched netlist
 CI_TARGETS += place check-floorplan check-floorplan-selftest early-place equiv-place
 
-# whole sign-off: the flow to GDS, the hand-off views, the project's own checks and the sign-off command, which
-# compares the committed views with the ones just built; every part runs, and the target fails if any of them failed
-.PHONY: signoff
-signoff: gds
+# sign-off of release 1.0: the flow to GDS, the hand-off views, the project's own checks and the sign-off command,
+# which compares the committed views with the ones just built; every part runs, and the target fails if any of them
+# failed
+.PHONY: signoff-1.0
+signoff-1.0: gds
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \

@@ -6,7 +6,8 @@ import os
 import re
 import sys
 
-FAULTS = ["orientation", "pin_side", "halo", "chain_link", "chain_end", "top_metal2", "core_rows", "settings"]
+FAULTS = ["orientation", "pin_side", "halo", "chain_link", "chain_end", "top_metal2", "core_rows", "settings",
+          "repair_untagged", "repair_inverted"]
 
 
 def net_statements(text):
@@ -52,6 +53,18 @@ def main():
             sys.exit("break_floorplan: the flop on scan_out[0] was not found")
         name = last.group(1)
         placed, count = re.subn(r"(?<![\w\\$.\[\]])%s(?= )" % re.escape(name), "u_fault_sync.stage1_q", placed)
+    elif args.fault in ("repair_untagged", "repair_inverted"):
+        behind = re.search(r"- \S+ \( PIN scan_in\[0\] \) \( (\S+) A \)", placed)
+        if not behind:
+            sys.exit("break_floorplan: no repair buffer behind scan_in[0]")
+        name = re.escape(behind.group(1))
+        component = re.compile(r"(- %s )(sg13g2_buf_\d+)( \+ SOURCE TIMING)" % name)
+        if args.fault == "repair_untagged":
+            placed, count = component.subn(r"\1\2", placed, count=1)
+        else:
+            placed, count = component.subn(r"\1sg13g2_inv_1\3", placed, count=1)
+            placed, output = re.subn(r"\( (%s) X \)" % name, r"( \1 Y )", placed, count=1)
+            count = min(count, output)
     elif args.fault == "top_metal2":
         placed, count = re.subn(r"(\n\s+\+ ROUTED )(\S+ \d+ \+ SHAPE STRIPE)",
                                 r"\1TopMetal2 2000 + SHAPE STRIPE ( 100000 100000 ) ( 200000 100000 )\n      NEW \2",

@@ -463,6 +463,39 @@ def check_chains(design, masters, first_stage):
             net = pin_net.get((cell, "A"))
         return None
 
+    # repair after placement puts buffers, delay cells and inverter pairs into scan links and behind the scan
+    # ports; these are followed, and only when the layout added them
+    def repair_stage(inst):
+        comp = comps.get(inst)
+        if comp is None or not comp["added"]:
+            return None
+        if comp["master"].startswith(("sg13g2_buf_", "sg13g2_dlygate")):
+            return 0
+        if comp["master"].startswith("sg13g2_inv_"):
+            return 1
+        return None
+
+    def forward(net):
+        reached = {net: 0}
+        queue = [net]
+        while queue:
+            current = queue.pop()
+            for inst, pin in loads[current]:
+                inversion = repair_stage(inst) if pin == "A" else None
+                after = pin_net.get((inst, "X" if inversion == 0 else "Y")) if inversion is not None else None
+                if after is not None and after not in reached:
+                    reached[after] = reached[current] + inversion
+                    queue.append(after)
+        return reached
+
+    def backward(net):
+        for _ in range(64):
+            source = driver(net) if net else None
+            if source is None or source[0] == "PIN" or repair_stage(source[0]) is None:
+                return source
+            net = pin_net.get((source[0], "A"))
+        return None
+
     for name, comp in comps.items():
         if "SCE" in masters[comp["master"]]["pins"]:
             if port_through_buffers(pin_net.get((name, "SCE"))) != "scan_en":
@@ -479,14 +512,21 @@ def check_chains(design, masters, first_stage):
                 continue
             order = []
             while True:
-                nexts = [inst for inst, pin in loads[net] if pin == "SCD" and inst != "PIN"]
-                if net == end and not nexts:
+                reached = forward(net)
+                nexts = [(inst, reached[n]) for n in reached for inst, pin in loads[n] if pin == "SCD" and inst != "PIN"]
+                if end in reached and not nexts:
+                    if reached[end] % 2:
+                        miss("chains", "chain %d: scan_out[%d] is inverted through repair inverters" % (chain, chain))
+                    net = end
                     break
                 if len(nexts) != 1:
                     miss("chains", "chain %d: net %s feeds %d scan inputs after %d flops"
                          % (chain, plain(net), len(nexts), len(order)))
                     break
-                inst = nexts[0]
+                inst, inversions = nexts[0]
+                if inversions % 2:
+                    miss("chains", "chain %d: SCD of %s is inverted through repair inverters" % (chain, plain(inst)))
+                    break
                 if inst in seen:
                     miss("chains", "chain %d: %s is already in chain %d" % (chain, plain(inst), seen[inst]))
                     break
@@ -505,8 +545,7 @@ def check_chains(design, masters, first_stage):
                      % (chain, len(strangers), port, plain(strangers[0])))
             if order:
                 last = order[-1]
-                d_net = pin_net.get((last, "D"))
-                source = driver(d_net) if d_net else None
+                source = backward(pin_net.get((last, "D")))
                 crossing = source and source[0] != "PIN" and source[0] in domain and domain[source[0]] != domain[last]
                 if fnmatch.fnmatch(plain(last), first_stage) or crossing:
                     miss("chains", "chain %d ends on the synchronizer first stage %s" % (chain, plain(last)))

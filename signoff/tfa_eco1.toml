@@ -8,6 +8,21 @@ synth = "build/eco1/synth/tfa_top.v"
 def = "build/eco1/final/tfa_top.def"
 gds = "build/eco1/final/tfa_top.gds"
 
+# hand-off views of release 1.1, committed by make eco-views-commit and built again by make eco-views
+[[rebuilt]]
+committed = "views/eco1/*.lef"
+built = "build/eco1/views/*.lef"
+
+[[rebuilt]]
+committed = "views/eco1/*.lib"
+built = "build/eco1/views/*.lib"
+
+# power and IR drop while frames stream: the workload prints the bounds of its sweep's frames
+[power]
+workload = "test=workload"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
+
 [frozen]
 start = "build/final/tfa_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
