@@ -221,14 +221,15 @@ clean-synth:
 # integration manual: pins, outline and straps from the final DEF, clock insertion delay at both corners, from the
 # layout where it lies
 INTEGRATION_DIR := $(BUILD)/integration
-INTEGRATION_DEF := $(BUILD)/final/$(TOP).def
+INTEGRATION_FINAL := $(BUILD)/final
+INTEGRATION_DEF := $(INTEGRATION_FINAL)/$(TOP).def
 INTEGRATION_CORNERS := slow fast
 INTEGRATION_LIBS_slow := $(LIB_SLOW) $(SRAM_LIBS_SLOW)
 INTEGRATION_LIBS_fast := $(LIB_FAST) $(SRAM_LIBS_FAST)
 
 .PHONY: integration-figures
 integration-figures:
-	@for file in $(INTEGRATION_DEF) $(foreach corner,$(INTEGRATION_CORNERS),$(BUILD)/final/$(TOP).$(corner).spef); do \
+	@for file in $(INTEGRATION_DEF) $(foreach corner,$(INTEGRATION_CORNERS),$(INTEGRATION_FINAL)/$(TOP).$(corner).spef); do \
 	    test -s $$file || { echo "FAIL: $$file missing"; exit 1; }; \
 	done
 	test -n '$(PLACE_LEFS)' || { echo "FAIL: no LEFs of the layout"; exit 1; }
@@ -238,7 +239,7 @@ integration-figures:
 	@for corner in $(INTEGRATION_CORNERS); do \
 	    case $$corner in slow) libs='$(INTEGRATION_LIBS_slow)';; fast) libs='$(INTEGRATION_LIBS_fast)';; esac; \
 	    INSERTION_LEFS='$(PLACE_LEFS)' INSERTION_LIBS="$$libs" INSERTION_DEF=$(INTEGRATION_DEF) \
-	        INSERTION_SDC=$(SDC_FUNC) INSERTION_SPEF=$(BUILD)/final/$(TOP).$$corner.spef INSERTION_CORNER=$$corner \
+	        INSERTION_SDC=$(SDC_FUNC) INSERTION_SPEF=$(INTEGRATION_FINAL)/$(TOP).$$corner.spef INSERTION_CORNER=$$corner \
 	        INSERTION_GATE_PATTERN='sg13g2_*lgcp_*' INSERTION_REPORT=$(INTEGRATION_DIR)/clock_insertion.$$corner.txt \
 	        openroad -no_init -no_splash -threads 4 -exit scripts/clock_insertion.tcl \
 	        > $(INTEGRATION_DIR)/clock_insertion.$$corner.log 2>&1 || \
@@ -306,6 +307,17 @@ eco-views-commit:
 eco-views-selftest:
 	@$(eco_views_dated)
 	$(MAKE) --no-print-directory views-selftest $(ECO_VIEW_VARS)
+
+# figures of the integration manual from the ECO layout and its views
+ECO_INTEGRATION_VARS = INTEGRATION_FINAL=$(ECO_FINAL) INTEGRATION_DIR=$(ECO_DIR)/integration \
+	INTEGRATION_VIEWS=$(ECO_DIR)/views
+
+.PHONY: eco-integration-figures eco-integration-liberty
+eco-integration-figures:
+	$(MAKE) --no-print-directory integration-figures $(ECO_INTEGRATION_VARS)
+
+eco-integration-liberty:
+	$(MAKE) --no-print-directory integration-liberty $(ECO_INTEGRATION_VARS)
 
 eco-checks: eco-check-floorplan
 	$(MAKE) --no-print-directory checks $(ECO_CHECK_VARS)

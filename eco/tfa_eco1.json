@@ -3,6 +3,7 @@
   "files": [
     "build/eco1/src/rtl/tfa_abort.sv",
     "build/eco1/src/rtl/tfa_abort_cause.sv",
+    "build/eco1/src/rtl/tfa_cause_read.sv",
     "build/eco1/src/rtl/tfa_clock_gate.sv",
     "build/eco1/src/rtl/tfa_comp.sv",
     "build/eco1/src/rtl/tfa_div.sv",

@@ -328,8 +328,9 @@ def main():
     new_nets = sorted({value for kind, value in resolved.values() if kind == 'new'})
     net_names = {net: f'{args.prefix}n{index}' for index, net in enumerate(new_nets)}
     cell_names = {cell: f'{args.prefix}c{index}' for index, cell in enumerate(sorted(set(cone)))}
+    # the layout keeps brackets inside a name escaped, as its netlist reader stored the release registers
     for cell in new_registers_added:
-        cell_names[cell] = cell
+        cell_names[cell] = cell.replace('[', '\\[').replace(']', '\\]')
 
     def target(net):
         kind, value = resolve(net)
