@@ -173,8 +173,12 @@ foreach gate $all_gates {
       set below [[$iterm getInst] getMaster]
     }
   }
-  if {$below == ""} {
-    continue
+
+  # a new gate's sinks may spread wider than a start gate's, so every new gate gets a buffer below it, never
+  # weaker than the floor
+  set floor [$db findMaster $::env(ECO_CLOCK_BELOW_FLOOR)]
+  if {$below == "" || [$below getWidth] < [$floor getWidth]} {
+    set below $floor
   }
   set output [$gate findITerm GCLK]
   if {$output == "NULL"} {
