@@ -199,10 +199,35 @@ An abort also stops the sweep: the current point is discarded with no records, n
 to zero. Records of a point captured before the abort are still sent. Writing ``CONTROL.ABORT_CLEAR`` lowers ``drv_abort``; frame
 arrivals then give samples again, which are 0 because the gain stays zero until software starts a new sweep. A clear during the
 ramp ends it: no step follows once ``drv_abort`` is low, and ``drv_data`` holds the last step until the next arrival gives its
-sample. Over-limit beats while ``drv_abort`` is high change nothing, during the ramp or after it. A beat over its limit that is
-at the west pins in the cycle in which the core makes an ``ABORT_CLEAR`` write starts a new abort. The clear lowers
-``drv_abort`` before that beat reaches the drive, and 6 cycles after the beat's cycle ``drv_abort`` rises again with the first
-step of a new ramp from the held output.
+sample. Over-limit beats while ``drv_abort`` is high change nothing, during the ramp or after it, except around an
+``ABORT_CLEAR`` write as given below.
+
+The clear lowers ``drv_abort`` 3 cycles after the cycle ``w`` of the write, so it is high up to ``w + 2`` and low from ``w + 3``.
+An arrival's drive sample is given only if ``drv_abort`` is low both in the cycle in which the sample appears and in the cycle
+before, so the first sample after a clear can appear in ``w + 4``. An over-limit beat at the west pins in ``w - 3`` or later
+starts a new abort 6 cycles after the beat's cycle, from the held output, and one in ``w - 4`` or earlier is ignored.
+
+.. list-table:: Over-limit beat around an ``ABORT_CLEAR`` write in cycle ``w``
+   :header-rows: 1
+
+   * - beat at the west pins
+     - outcome
+   * - ``w - 4`` or earlier
+     - ignored: ``drv_abort`` is low from ``w + 3``, and ``drv_data`` holds the last ramp step with no ``drv_valid`` pulse
+   * - ``w - 3``
+     - a new abort, with ``drv_abort`` high throughout and ``drv_valid`` in ``w + 3`` with the first step of the new ramp
+   * - ``w - 2``
+     - a new abort, with ``drv_abort`` low in ``w + 3`` only and high again from ``w + 4``, where ``drv_valid`` pulses with
+       the first step
+   * - ``w - 1``
+     - a new abort, with ``drv_abort`` low in ``w + 3`` and ``w + 4`` and high again from ``w + 5``, where ``drv_valid``
+       pulses with the first step
+   * - ``w``
+     - a new abort, with ``drv_abort`` low from ``w + 3`` to ``w + 5`` and high again from ``w + 6``, where ``drv_valid``
+       pulses with the first step
+   * - ``w + k`` (``k`` of 1 or more)
+     - a new abort as for any over-limit beat, with ``drv_abort`` low from ``w + 3`` to ``w + k + 5`` and high again from
+       ``w + k + 6``
 
 Result records
 --------------
@@ -452,6 +477,8 @@ The cycle of a register write, here and under "Drive output", is the ``clk`` cyc
      - the abort wins: the new point does not take effect and the gain is zero
    * - an over-limit beat in the cycle of a ``START`` write
      - the abort wins and the sweep does not start
+   * - an over-limit beat around an ``ABORT_CLEAR`` write
+     - a beat from 3 cycles before the write's cycle on starts a new abort ("Drive output" gives each cycle)
    * - register write to ``GAIN_START``, ``DWELL_*``, ``CONV_TOL``, ``HARM_LIMIT*`` or ``CHANNELS`` during a sweep
      - used from the next cycle on; a test already in progress uses whichever value it read, so the order is free
    * - table write or read while a sweep runs

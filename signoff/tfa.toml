@@ -76,3 +76,9 @@ from = ["cfg_rst_n"]
 to = ["u_cfg_reset_sync.stage1_q", "u_cfg_reset_sync.stage2_q"]
 modes = ["func"]
 reason = "configuration reset pin, asserted asynchronously and released through its reset synchronizer"
+
+# power and IR drop while frames stream: the workload prints the bounds of its sweep's frames
+[power]
+workload = "test=workload"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"

@@ -1664,6 +1664,48 @@ module tfa_tb;
     ready_percent = 100;
   endtask
 
+  // streaming window of the workload, for the power figure
+  // The window runs from the cycle of the first beat of the sweep's first frame up to the cycle of the first beat
+  // of the frame after the one at whose arrival the sweep ends, so it holds whole frame periods. Each bound is
+  // printed as the first whole ns after the rising edge that begins its cycle, which lies ahead of the falling
+  // edge: the transitions at the opening edge then fall outside the window and those at the closing edge inside.
+  realtime stream_rise = 0.0;
+  realtime stream_start_time = -1.0;
+  realtime stream_end_time = -1.0;
+  int      stream_start_cycle = 0;
+  int      stream_end_cycle = 0;
+
+  always @(posedge clk) begin
+    if (keep_arrivals && rst_n === 1'b1 && smp_valid === 1'b1 && smp_slot === 2'd0) begin
+      if (stream_start_time < 0.0 && (start_pending || running_expected)) begin
+        stream_start_time = stream_rise;
+        stream_start_cycle = int'(cycle);
+      end else if (stream_start_time >= 0.0 && stream_end_time < 0.0 && !start_pending && !running_expected) begin
+        stream_end_time = stream_rise;
+        stream_end_cycle = int'(cycle);
+      end
+    end
+    stream_rise = $realtime;
+  end
+
+  task automatic stream_figures();
+    longint from_ns;
+    longint to_ns;
+    if (stream_start_time < 0.0 || stream_end_time < 0.0) begin
+      fail("workload: no sweep start or end among the frames");
+      return;
+    end
+    from_ns = longint'($floor(stream_start_time)) + 1;
+    to_ns = longint'($floor(stream_end_time)) + 1;
+    $display("workload: streaming from cycle %0d to cycle %0d, %0d cycles (%0.3f to %0.3f ns)", stream_start_cycle,
+             stream_end_cycle, stream_end_cycle - stream_start_cycle, stream_start_time, stream_end_time);
+    $display("FIGURE stream_start_ns %0d", from_ns);
+    $display("FIGURE stream_end_ns %0d", to_ns);
+    if ((stream_end_cycle - stream_start_cycle) % 128 != 0)
+      fail($sformatf("workload: streaming window of %0d cycles is no whole number of frame periods",
+                     stream_end_cycle - stream_start_cycle));
+  endtask
+
   // sustained frame period of the workload
   task automatic frame_figure(input bit overrun_zero);
     int best_run;
@@ -1802,6 +1844,7 @@ module tfa_tb;
         reg_read(RegStatus, data);
         overrun_zero = overrun_zero && !data[3] && errors == 0;
         frame_figure(overrun_zero);
+        stream_figures();
       end
     end
   endtask
@@ -1855,46 +1898,131 @@ module tfa_tb;
     end
   endtask
 
-  // ABORT_CLEAR written in the cycle in which an over-limit beat is at the west pins, during a ramp
-  // The clear lowers drv_abort before the beat reaches the drive, and the beat then starts a new abort from the
-  // held step. The bench takes the clear as done once drv_abort is low, so that its model expects the new abort.
-  task automatic clear_beat_meeting(input int channel, input bit negative);
-    bit [95:0] data;
+  // ABORT_CLEAR written in cycle w during an abort, with an over-limit beat at the west pins in cycle w + offset
+  // drv_abort stays high up to w + 2 and is low from w + 3 on, unless the beat is at w - 3 or later, which starts a
+  // new abort 6 cycles after the beat. The model is kept aborted until w + 3 so that it takes up exactly those
+  // beats, and it drops a drive sample due in w + 3, because that sample needed drv_abort low in w + 2.
+  task automatic clear_beat_at(input int channel, input bit negative, input int offset);
+    bit [95:0] frame [4];
     int access;
+    int beat;
     int slot;
+    int first_beat;
+    int frame_arrival;
+    int last;
+    bit restart;
+    int taken;
+    bit abort_expected;
+    bit valid_expected;
+    string abort_seen;
+    string abort_wanted;
+    string valid_seen;
+    string valid_wanted;
+    bit [23:0] held;
     bit [23:0] first;
-    if (!ramp_active) fail("the ramp ended ahead of ABORT_CLEAR");
-    pins_quiet();
-    plan_access(int'(cycle) + 10);
-    access = planned_access;
-    slot = channel / 4;
-    clear_window = 1'b1;
-    clear_seen = 1'b0;
-    start_planned(1'b1, RegControl, reg_shadow[RegControl] | CtlAbortClear);
-    for (int s = 0; s < 4; s++) begin
-      for (int i = 0; i < 4; i++) data[24 * i +: 24] = value_within(abort_limits[4 * s + i]);
-      if (s == slot) data[24 * (channel % 4) +: 24] = value_over(abort_limits[channel], negative);
-      beat_at(access - slot + s, 2'(s), data);
-    end
-    pins_quiet();
-    assert (trip_queue.size() > 0 && int'(trip_queue[$]) == access)
-      else fail($sformatf("bench: over-limit beat in cycle %0d, planned for the ABORT_CLEAR access in cycle %0d",
-                          trip_queue.size() > 0 ? int'(trip_queue[$]) : -1, access));
 
-    while (!clear_seen && int'(cycle) < access + AbortLatency) @(negedge clk);
-    if (!clear_seen) begin
-      fail("drv_abort stayed high after ABORT_CLEAR until the over-limit beat of the write's cycle took effect");
-    end else begin
-      aborted = 1'b0;
-      clear_window = 1'b0;
-      measure_pin = access;
+    if (!aborted) fail("bench: ABORT_CLEAR trial with no abort in force");
+    pins_quiet();
+    wait (host_finished == host_issued && reg_ack === 1'b0);
+    @(negedge clk);
+    slot = channel / 4;
+    plan_access(int'(cycle) + 8 + slot + (offset < 0 ? -offset : 0));
+    access = planned_access;
+    beat = access + offset;
+    first_beat = beat - slot;
+    frame_arrival = first_beat + 3;
+    restart = offset >= -3;
+    last = restart ? beat + AbortLatency + 1 : access + 8;
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 4; i++) frame[s][24 * i +: 24] = value_within(abort_limits[4 * s + i]);
+      if (s == slot) frame[s][24 * (channel % 4) +: 24] = value_over(abort_limits[channel], negative);
     end
-    while (int'(cycle) <= access + AbortLatency) @(negedge clk);
-    first = drv_data;
+    start_planned(1'b1, RegControl, reg_shadow[RegControl] | CtlAbortClear);
+
+    abort_seen = "";
+    abort_wanted = "";
+    valid_seen = "";
+    valid_wanted = "";
+    held = 24'h0;
+    first = 24'h0;
+    taken = -1;
+    if (int'(cycle) >= first_beat) fail($sformatf("bench: beat planned for cycle %0d in cycle %0d", first_beat, cycle));
+    while (int'(cycle) < last) begin
+      @(negedge clk);
+
+      // frame on the west pins
+      if (int'(cycle) >= first_beat && int'(cycle) <= frame_arrival) begin
+        smp_valid <= 1'b1;
+        smp_slot <= 2'(int'(cycle) - first_beat);
+        smp_data <= frame[int'(cycle) - first_beat];
+        beat_pending = 1'b1;
+      end else if (beat_pending) begin
+        smp_valid <= 1'b0;
+        beat_pending = 1'b0;
+      end
+
+      if (int'(cycle) == beat + 1 && trip_queue.size() > 0) taken = int'(trip_queue[$]);
+
+      // the clear has acted
+      if (int'(cycle) == access + 3) begin
+        aborted = 1'b0;
+        ramp_active = 1'b0;
+        measure_pin = offset >= -2 ? beat : -1;
+        while (drive_queue.size() > 0 && drive_queue[0].due <= access + 3) void'(drive_queue.pop_front());
+      end
+
+      // east pins in this cycle
+      if (int'(cycle) == beat + AbortLatency - 1) held = drv_data;
+      if (int'(cycle) == beat + AbortLatency) first = drv_data;
+      if (int'(cycle) >= access) begin
+        abort_expected = int'(cycle) <= access + 2 || (restart && int'(cycle) >= beat + AbortLatency);
+        abort_seen = {abort_seen, drv_abort === 1'b1 ? "1" : "0"};
+        abort_wanted = {abort_wanted, abort_expected ? "1" : "0"};
+      end
+      if (int'(cycle) >= access + 3) begin
+        valid_expected = restart ? int'(cycle) == beat + AbortLatency
+                                 : int'(cycle) == frame_arrival + DriveLatency && frame_arrival + DriveLatency > access + 3;
+        valid_seen = {valid_seen, drv_valid === 1'b1 ? "1" : "0"};
+        valid_wanted = {valid_wanted, valid_expected ? "1" : "0"};
+      end
+    end
+    assert (taken == beat) else fail($sformatf("bench: over-limit beat in cycle %0d, planned for cycle %0d", taken, beat));
+    pins_quiet();
+    assert (abort_seen == abort_wanted && valid_seen == valid_wanted)
+      else fail($sformatf("ABORT_CLEAR in cycle %0d, over-limit beat at offset %0d: drv_abort %s from the write, expected %s;%s",
+                          access, offset, abort_seen, abort_wanted,
+                          $sformatf(" drv_valid %s from 3 cycles after it, expected %s", valid_seen, valid_wanted)));
+    if (restart) begin
+      assert (first == ramp_of(held, ramp_step_now()))
+        else fail($sformatf("ABORT_CLEAR in cycle %0d, over-limit beat at offset %0d: drv_data %06h after %06h, expected %06h",
+                            access, offset, first, held, ramp_of(held, ramp_step_now())));
+    end
+
+    // the next frame a whole frame period later, so that none is an overrun
     wait (planned_done);
-    send_idle(2);
-    if (!aborted || drv_abort !== 1'b1) fail("no new abort from an over-limit beat in the cycle of ABORT_CLEAR");
-    $display("ABORT_CLEAR meeting: write and over-limit beat in cycle %0d, new ramp from %06h", access, first);
+    while (int'(cycle) < frame_arrival + 128 - 3) @(negedge clk);
+    $display("ABORT_CLEAR in cycle %0d, over-limit beat at offset %0d: drv_abort %s, drv_valid from %0d %s%s", access, offset,
+             abort_seen, access + 3, valid_seen, restart ? $sformatf(", new ramp from %06h to %06h", held, first) : "");
+  endtask
+
+  // ABORT_CLEAR and an over-limit beat from 7 cycles before to 2 cycles after the write, during a ramp
+  // A beat 7 cycles ahead is ignored, and its own frame's sample falls in the last cycle of drv_abort, so the output
+  // holds the ramp step with no abort. A small RAMP_STEP then keeps the new ramps away from 0 through the sweep.
+  // Beats 4 to 6 cycles ahead are ignored too, but their frames then give a sample of 0, so they come last.
+  task automatic clear_beat_meeting(input int channel, input bit negative);
+    if (!ramp_active) fail("the ramp ended ahead of ABORT_CLEAR");
+    clear_beat_at(channel, negative, -7);
+    if (drv_abort !== 1'b0 || drv_data == 24'h0)
+      fail($sformatf("drv_abort %b, drv_data %06h after ABORT_CLEAR: expected the held ramp step", drv_abort, drv_data));
+    reg_write(RegRampStep, magnitude_of(drv_data) / 128 + 1);
+    send_over_limit_frame(channel, negative, 0);
+    send_idle(AbortLatency + 2);
+    for (int offset = -3; offset <= 2; offset++) clear_beat_at(channel, negative, offset);
+    for (int offset = -4; offset >= -6; offset--) begin
+      clear_beat_at(channel, negative, offset);
+      send_over_limit_frame(channel, !negative, 0);
+      send_idle(AbortLatency + 2);
+    end
   endtask
 
   task automatic abort_trial(input int channel, input int kind, input int delta, input int variant, input bit negative);
