@@ -424,11 +424,31 @@ Registers are 32 bits wide at word addresses. Unused bits read 0 and ignore writ
      - 
      - a write stores the entry at ``TABLE_ADDR`` (``{TABLE_DATA_HI, wdata}`` for the sweep table); a read returns bits 31:0
        of the entry and loads bits 47:32 into ``TABLE_DATA_HI``; either then increments the index (255 wraps to 0)
+   * - 0x17
+     - ``ABORT_CAUSE``
+     - R
+     - 0
+     - bit 31 ``VALID``; bits 15:0 one bit for each channel that was over its limit in the beat that started the abort
+       (release 1.1; release 1.0 reads 0)
+   * - 0x18
+     - ``ABORT_LEVEL``
+     - R
+     - 0
+     - bits 23:0, the largest ``|x|`` among those channels' samples in that beat (0x800000 for -2^23) (release 1.1;
+       release 1.0 reads 0)
    * - 0x20 to 0x2F
      - ``LIMIT0`` to ``LIMIT15``
      - R, W
      - 0xFFFFFF
      - abort limit of channel 0 to 15, bits 23:0, unsigned magnitude
+
+``ABORT_CAUSE`` and ``ABORT_LEVEL`` load at the ``clk`` edge at which an abort starts, from the beat whose over-limit
+channels started it, 6 cycles after the cycle in which that beat is at the west pins. That is the edge at which ``drv_abort``
+rises, or the edge at which a new ramp starts while ``drv_abort`` stays high ("Drive output"). Channels of that beat within
+their limits are left out of both registers, however large their samples. The registers hold through the ramp and after it,
+and over-limit beats that start no abort change neither of them. An ``ABORT_CLEAR`` write clears both to 0 at the edge at
+which ``drv_abort`` falls, from the third cycle after the write's cycle, and a reset of ``rst_n`` clears them at once, so
+``VALID`` equals ``STATUS.ABORTED`` in every cycle. The next abort loads them again.
 
 The quarter-wave table entry holds the sine sample in bits 17:0 (unsigned) and the difference to the next entry in bits 31:18
 (unsigned). The sweep word holds the frequency word in bits 29:0, the coefficient in bits 46:30 and the end-of-sweep bit in bit 47.
@@ -479,6 +499,18 @@ The cycle of a register write, here and under "Drive output", is the ``clk`` cyc
      - the abort wins and the sweep does not start
    * - an over-limit beat around an ``ABORT_CLEAR`` write
      - a beat from 3 cycles before the write's cycle on starts a new abort ("Drive output" gives each cycle)
+   * - a read of ``ABORT_CAUSE`` or ``ABORT_LEVEL`` in the cycle in which the registers load, 5 cycles after the
+       over-limit beat's cycle and one cycle before ``drv_abort`` is high
+     - the read returns the value from before the load; a read one cycle later returns the new value
+   * - an over-limit beat 4 or more cycles before an ``ABORT_CLEAR`` write, with an abort in force
+     - the beat is ignored, and ``ABORT_CAUSE`` and ``ABORT_LEVEL`` read 0 from the third cycle after the write's cycle
+   * - an over-limit beat 4 or more cycles before an ``ABORT_CLEAR`` write, with no abort in force
+     - the beat's abort starts ahead of the clear and both registers load from it. The write ends that abort (after a
+       single cycle for a beat 4 cycles before it), and both registers read 0 from the third cycle after the write's cycle
+   * - an over-limit beat from 3 cycles before an ``ABORT_CLEAR`` write on, with or without an abort in force
+     - the beat starts a new abort 6 cycles after its own cycle, and both registers hold that beat's values with
+       ``VALID`` set. For a beat 3 cycles before the write with an abort in force, ``drv_abort`` stays high, and the
+       registers load at the edge at which the clear would have lowered it
    * - register write to ``GAIN_START``, ``DWELL_*``, ``CONV_TOL``, ``HARM_LIMIT*`` or ``CHANNELS`` during a sweep
      - used from the next cycle on; a test already in progress uses whichever value it read, so the order is free
    * - table write or read while a sweep runs
@@ -510,6 +542,9 @@ but not processed). The table contents are kept. The configuration side keeps it
 
 A reset of ``cfg_rst_n`` alone returns the configuration side's request and acknowledge levels and its synchronizers to
 reset; the core keeps every register and goes on. While it is low ``reg_ack`` is 0 and requests are ignored.
+
+A reset of ``rst_n`` alone during an abort clears ``ABORT_CAUSE`` and ``ABORT_LEVEL`` with the abort state. A reset of
+``cfg_rst_n`` alone during an abort leaves both registers and the abort as they are.
 
 .. list-table:: Reset during a register transfer
    :header-rows: 1
