@@ -121,3 +121,84 @@ that covers the row.
      - A point ends unconverged after ``DWELL_MAX`` frame arrivals. Its records carry ``TIMEOUT`` with ``VALID`` clear, and the
        sweep advances.
      - testbench run ``timeout``
+
+Abort-cause ECO
+---------------
+
+The plan of the abort-cause ECO (``doc/eco_abort_cause.rst``) was reviewed before the patch, against the requirements, the
+interface and the plan, by working cases through it: abort latency and the hazard paths, the new read data's crossing into
+``cfg_clk``, scan and clock gating of the new flops, and the meetings with ``ABORT_CLEAR`` and each reset. Cycle c below is
+the cycle of an ``ABORT_CLEAR`` write, and offset k puts an over-limit beat at the west pins in cycle c+k.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E-1
+     - No abort is active and a beat at offset -4 trips in c+1, the cycle of the clear pulse. The cause registers load, since
+       take wins over the pulse, but the drive applies the clear one cycle later and lowers ``drv_abort`` at c+3. The
+       registers keep ``VALID`` with ``STATUS.ABORTED`` low until the next clear.
+     - serious
+     - The cause registers clear from the clear pulse delayed by one flop (``clear_taken``), as the drive does, and a take in
+       that cycle wins. ``VALID`` then equals ``drv_abort`` in every cycle.
+     - ECO testbench (``eco/tb.patch``), run ``abort``: the offset sweep around the clear with the cause registers read on
+       planned cycles, each read of ``ABORT_CAUSE`` checking ``VALID`` against ``drv_abort`` in its cycle; the first
+       version of the patch fails it
+   * - E-2
+     - The target of 2,000 added cells rested on the difference between the two netlists (814 cells). Taking the cone of
+       ``u_regs.xfer_rdata`` takes the whole rebuilt read multiplexer (about 1,100 cells), and the release multiplexer goes
+       dead, so the ECO adds about 2,100 cells before clock and repair cells.
+     - serious
+     - The release multiplexer is kept. The cause words come from a unit of their own (``tfa_cause_read``), synthesized
+       alone and ORed into each ``xfer_rdata`` data pin. The target is derived again from the cone report.
+     - sign-off goal ``cells_added`` of ``tfa_eco1``; sign-off ``equiv`` and ``rtl``; ``make eco-equiv``
+   * - E-3
+     - The derivation of ``nets_rerouted`` counted about 1,500 nets. The cone report gives about 2,000 new nets and 860 start
+       nets with new loads, and the chain insertions split about 230 links.
+     - minor
+     - Derivation corrected in the plan. The bound of 5,000 stands.
+     - sign-off goal ``nets_rerouted`` of ``tfa_eco1``
+   * - E-4
+     - The release tree drives its clock gates at 0.98 to 1.22 ns and its registers at 1.18 to 1.45 ns (slow corner). A new
+       gate hung on a leaf puts its sinks at about 1.6 to 1.8 ns, and the skew over flops, gates and SRAM pins exceeds 0.6 ns.
+     - serious
+     - A new gate takes its clock from a leaf at the level of the release gates; free-running new flops sit behind a buffer
+       at that level, so they arrive with the gated flops around them.
+     - ``make eco-checks`` (clock skew and slew at both corners, both modes)
+   * - E-5
+     - Chains 0 to 6 hold 1,705 or 1,706 flops, and the floorplan check allows a spread of 5%. Most new flops lie near the
+       compare stage, where one chain runs, so inserting each into the nearest chain breaks the balance. The plan also did
+       not connect the new scan enables.
+     - serious
+     - Each chain takes an equal share of the new flops at its nearest links, and the scan enables come from the
+       ``scan_en`` tree within its fanout limit.
+     - ``make eco-check-floorplan`` (chains 0 to 6 hold 1,731 to 1,740 flops); scan shift in ``make eco-checks``
+   * - E-6
+     - ``take`` is no net of the release layout: the new loads fall on ``u_abort.trip`` (0.766 ns to ``u_drive.next_ramp``)
+       and ``u_drive.armed``, which no hazard group covers, besides ``beat_*`` and ``compare_hit``.
+     - minor
+     - The plan names the loaded nets, and the ECO isolates or places the new loads beside their drivers. The paths from
+       these nets are compared before and after.
+     - ``doc/hazard_paths_eco1.rst`` against ``doc/hazard_paths.rst``; run record ``runs/eco1.rst``
+   * - E-7
+     - During an abort, beats at offsets -3 to +2 are at the pins while ``drv_abort`` is high and each starts a new abort.
+       At offset -3 ``drv_abort`` never falls, so "load at the edge at which ``drv_abort`` rises" names no edge.
+     - minor
+     - The interface states the outcome at every offset, and the registers load at the edge at which the drive takes a trip.
+     - testbench run ``abort`` (release bench and ECO bench), on the exact cycle at every offset
+   * - E-8
+     - The plan promised interface statements and bench checks, but the patch had neither, and the release bench expects
+       0x17 and 0x18 to read 0 as unlisted addresses.
+     - minor
+     - ``doc/interface.rst`` describes both registers and their meetings, and ``eco/tb.patch`` checks them.
+     - sign-off ``bench`` of ``tfa_eco1``
+
+No fault was found in the abort latency (nothing is added in series and the latency stays 6 cycles), in the crossing (the
+cause words reach ``cfg_clk`` only through the held read data, and a read in the cycle in which the registers load returns
+the value from before the load), in each reset alone during an abort, or in two channels over in one beat, the -2^23
+sample, a slot error or an overrun.
