@@ -107,6 +107,8 @@ $(ECO_DIR)/2_place.odb: $(STAMPS)/eco_place.sum
 	$(call eco_stage,$(ECO_PLACE_ENV) $(PNR_ECO_PLACE),2_place,$(ECO_DIR)/1_cones.odb)
 
 # new flops into the nearest chains, scan enable from the scan_en tree
+$(SCAN_CHAINS): $(PLACE_DIR)/6_scan_stitch.odb ;
+
 eco_scan_INPUTS = $(ECO_DIR)/2_place.odb $(SCAN_CHAINS) flow/eco_scan.tcl $(ECO_INPUTS)
 eco_scan_WORDS = $(ECO_WORDS) $(PNR_ECO_SCAN)
 
