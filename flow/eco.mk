@@ -27,9 +27,10 @@ eco_synth_INPUTS = $(RTL_FILES) eco/rtl.patch $(SDC_FUNC) tools/synth.tcl $(LIB_
 	$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 eco_synth_WORDS = $(synth_WORDS)
 
-$(ECO_NETLIST): export RTL_FILES = $(ECO_RTL_FILES)
+# The patched file list is set in the recipe alone: a target-specific value would pass to the prerequisites, whose
+# stamps then read files that do not exist yet.
 $(ECO_NETLIST): $(STAMPS)/eco_synth.sum | $(ECO_SRC)/applied
-	$(call synthesize,$(@D),$(LANES))
+	export RTL_FILES='$(ECO_RTL_FILES)' && test -n "$$RTL_FILES" && $(call synthesize,$(@D),$(LANES))
 
 $(ECO_DIR)/synth/area.txt: $(ECO_NETLIST) tools/cell_area.py
 	$(PYTHON) tools/cell_area.py --netlist $< --top $(TOP) --lib $(LIB_SLOW) --lib $(SRAM_LIBS_SLOW) > $@
@@ -48,10 +49,8 @@ eco_or_synth_INPUTS = $(RTL_FILES) eco/rtl.patch $(ECO_OR_PATCHES) $(SDC_FUNC) t
 	$(LIB_SLOW) $(SRAM_LIBS_SLOW) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 eco_or_synth_WORDS = $(synth_WORDS) $(ECO_OR_MODULE) $(ECO_OR_FILE) $(value synthesize_module)
 
-$(ECO_OR_NETLIST): export TOP = $(ECO_OR_MODULE)
-$(ECO_OR_NETLIST): export RTL_FILES = $(ECO_OR_FILE)
 $(ECO_OR_NETLIST): $(STAMPS)/eco_or_synth.sum | $(ECO_SRC)/applied
-	$(call synthesize_module,$(@D))
+	export TOP=$(ECO_OR_MODULE) RTL_FILES='$(ECO_OR_FILE)' && $(let TOP,$(ECO_OR_MODULE),$(call synthesize_module,$(@D)))
 
 .PHONY: eco-or-synth
 eco-or-synth: $(ECO_OR_NETLIST)
