@@ -308,6 +308,21 @@ eco-views-selftest:
 	@$(eco_views_dated)
 	$(MAKE) --no-print-directory views-selftest $(ECO_VIEW_VARS)
 
+# picture of the ECO layout, new cells highlighted, in 64 colours to keep it small
+ECO_PICTURE_HIGHLIGHT := $(ECO_PREFIX)* u_abort_cause.* u_regs.u_cause_read*
+ECO_PICTURE_WIDTH := 600
+
+$(ECO_DIR)/layout.png: $(ECO_FINAL)/$(TOP).def flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen PLACE_LEFS='$(PLACE_LEFS)' PICTURE_DEF=$< PICTURE=$(ECO_DIR)/layout_full.png \
+	    PICTURE_WIDTH=$(ECO_PICTURE_WIDTH) PICTURE_HIGHLIGHT='$(ECO_PICTURE_HIGHLIGHT)' \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/eco_picture.tcl > $(ECO_DIR)/picture.log 2>&1
+	convert $(ECO_DIR)/layout_full.png -colors 64 PNG8:$@
+
+.PHONY: eco-layout-picture
+eco-layout-picture: $(ECO_DIR)/layout.png
+	test $$(stat -c %s $<) -lt 307200
+	cp $< doc/layout_eco1.png
+
 # figures of the integration manual from the ECO layout and its views
 ECO_INTEGRATION_VARS = INTEGRATION_FINAL=$(ECO_FINAL) INTEGRATION_DIR=$(ECO_DIR)/integration \
 	INTEGRATION_VIEWS=$(ECO_DIR)/views
