@@ -1,26 +1,44 @@
 Aberaeron-TFA integration
 =========================
 
-``tfa_top`` is one flat hard macro in IHP SG13G2 with a single supply pair, ``VDD`` and ``VSS``. It contains 12,061
+``tfa_top`` is one flat hard macro in IHP SG13G2 with a single supply pair, ``VDD`` and ``VSS``. It contains 12,291
 flip-flops and six SRAMs (four 64x64 state memories, the 256x32 quarter-wave table and the 256x48 sweep table). It runs
 on the core clock ``clk`` at 137.5 MHz and the unrelated configuration clock ``cfg_clk`` at 50 MHz, and routes its
 signals on Metal1 to Metal5 with its supply straps and pins on TopMetal1. TopMetal2 is left to the chip. The ports, the
 register map and the reset rules are in ``doc/interface.rst``, and the function is in ``doc/plan.rst``.
 
-The layout figures come from the final layout of release 1.0, ``runs/release-1.0.rst`` (``make signoff`` in a clean
-checkout of commit ``61322e5``), whose DEF, netlist and SPEF equal those of ``runs/signoff-3.rst``. Pins, outline and
-straps are read from ``build/final/tfa_top.def`` by ``scripts/pin_table.py``, and the clock insertion delays by
-``scripts/clock_insertion.tcl``. Both run under ``make integration-figures``, and ``scripts/liberty_ports.tcl`` runs
-under ``make integration-liberty``. All three write to ``build/integration/``. Power, IR drop and the sign-off clock
-figures are those of the sign-off report of that run.
+The layout figures come from the final layout of release 1.1, the abort-cause ECO on the release-1.0 layout
+(``runs/release-1.1.rst``: ``make signoff`` in a clean checkout of commit @COMMIT@). Pins, outline and straps are read from
+``build/eco1/final/tfa_top.def`` by ``scripts/pin_table.py``, and the clock insertion delays by
+``scripts/clock_insertion.tcl``. Both run under ``make eco-integration-figures``, and ``scripts/liberty_ports.tcl`` runs
+under ``make eco-integration-liberty``. All three write to ``build/eco1/integration/``. Power, IR drop and the sign-off
+clock figures are those of the sign-off report of that run. The same targets without ``eco-`` give the figures of
+release 1.0.
 
-``make views`` writes the hand-off views of the final layout to ``build/views/`` and reads each back with the tool
-that consumes it: the GDS (with the SRAM layouts merged), the LEF, the Liberty views of the slow and the fast corner,
-the netlist, the parasitics of each corner (``tfa_top.{slow,typ,fast}.spef``) and the constraints of both modes
-(``tfa_top.func.sdc``, ``tfa_top.shift.sdc``). The LEF and the two Liberty views are also committed in ``views/``, and
-the sign-off command compares them with the ones just built. The constraints in ``constraints/`` source the sign-off
+``make eco-views`` writes the hand-off views of the final layout to ``build/eco1/views/`` and reads each back with the
+tool that consumes it: the GDS (with the SRAM layouts merged), the LEF, the Liberty views of the slow and the fast
+corner, the netlist, the parasitics of each corner (``tfa_top.{slow,typ,fast}.spef``) and the constraints of both modes
+(``tfa_top.func.sdc``, ``tfa_top.shift.sdc``). The LEF and the two Liberty views are also committed in ``views/eco1/``,
+and the sign-off command compares them with the ones just built. ``make views`` still builds the views of release 1.0
+into ``build/views/``, committed in ``views/``. The constraints in ``constraints/`` source the sign-off
 command's SDC helper (``at_mean_arrival``) and read only where that command is installed. The written-out copies in
 ``build/views/`` give every delay as a number against a named reference pin and need no helper.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 adds two read-only registers, ``ABORT_CAUSE`` (0x17) and ``ABORT_LEVEL`` (0x18), which give the channels that
+started the current abort and their largest magnitude (``doc/interface.rst``). They were added as an ECO on the signed-off
+release-1.0 layout (``doc/eco_abort_cause.rst``, ``runs/eco1.rst``): 1,453 cells were added and no release cell was moved or
+removed. For the chip:
+
+- The outline, the origin, every signal pin, the supply pins and straps, and TopMetal2 are unchanged. The LEF of
+  release 1.1 equals release 1.0's but for its first comment line.
+- The ports are unchanged. Reads of 0x17 and 0x18, which returned 0 in release 1.0, return the new registers.
+- The mean insertion delay of ``clk`` rose by 8 ps at the slow corner and 3 ps at the fast one (table under "Clocks"), and
+  the port figures of the Liberty views moved by at most 24 ps (table under "Port timing").
+- Power and IR drop are now given for the streaming part of the workload, which is the figure a power budget needs
+  ("Power"). Release 1.0's sign-off gave the average over the whole run (54.5 mW).
 
 Outline and origin
 ------------------
@@ -242,9 +260,9 @@ outline and are reached from above through TopVia2, not by abutment.
      - 3.00 and 4.00
      - straps 38.90 to 2080.10 every 75.60, ring 14.00 and 2094.80
 
-The static IR drop of the sign-off run is 0.045% on ``VDD`` (0.544 mV) and 0.045% on ``VSS`` (0.539 mV) against the
-specification's 3% per rail, at the typical corner (1.20 V) with the power of the workload run below (54.5 mW, 45 mA on
-each rail). That analysis holds each TopMetal1 pin shape at the ideal supply voltage over its whole area, as if the chip
+The static IR drop of the sign-off run is @IR_VDD@% on ``VDD`` and @IR_VSS@% on ``VSS`` (@IR_MV@ mV) against the
+specification's 3% per rail, at the typical corner (1.20 V) with the streaming power given under "Power" (@POWER@ mW,
+@CURRENT@ mA on each rail). That analysis holds each TopMetal1 pin shape at the ideal supply voltage over its whole area, as if the chip
 fed each pin shape along its whole length with no resistance. The figure covers the block's own grid below its pins and
 nothing above them.
 
@@ -268,8 +286,8 @@ between them is handled inside the block (``doc/plan.rst``, "Clocks and resets")
 them. The constraints drive each input, the clocks included, from an ``sg13g2_buf_4``.
 
 The insertion delay is the arrival of the rising edge at each register and SRAM clock pin, midway between its early and
-late arrival. It is measured by ``scripts/clock_insertion.tcl`` (``make integration-figures``, openroad with 4 threads)
-on ``build/final/tfa_top.def`` with ``constraints/func.sdc``, propagated clocks and the SPEF of each corner. The clock
+late arrival. It is measured by ``scripts/clock_insertion.tcl`` (``make eco-integration-figures``, openroad with 4
+threads) on ``build/eco1/final/tfa_top.def`` with ``constraints/func.sdc``, propagated clocks and the SPEF of each corner. The clock
 gates are not counted as sinks.
 
 .. list-table::
@@ -282,24 +300,28 @@ gates are not counted as sinks.
      - fast min / mean / max (ns)
    * - ``clk``
      - registers
-     - 11,939
-     - 1.207 / 1.279 / 1.347
-     - 0.492 / 0.532 / 0.579
+     - 12,169
+     - 1.170 / 1.287 / 1.369
+     - 0.489 / 0.535 / 0.590
    * - ``clk``
      - SRAM clock pins
      - 6
-     - 1.097 / 1.113 / 1.133
-     - 0.446 / 0.455 / 0.468
+     - 1.098 / 1.122 / 1.150
+     - 0.448 / 0.458 / 0.475
    * - ``cfg_clk``
      - registers
      - 122
-     - 0.743 / 0.757 / 0.767
+     - 0.743 / 0.758 / 0.767
      - 0.295 / 0.304 / 0.309
 
+Release 1.0 had 11,939 ``clk`` registers at 1.207 / 1.279 / 1.347 ns slow and 0.492 / 0.532 / 0.579 ns fast. The new
+registers hang on new branches beside the release gates, and the earliest of them sets the new minimum.
+
 Slow is 1.08 V and 125 C with the slow SPEF, and fast is 1.32 V and -40 C with the fast SPEF. The sign-off command
-extracts its own parasitics and gives a mean clock arrival at the registers of 1.309 ns slow and 0.586 ns fast for
-``clk``, and 0.754 ns slow and 0.309 ns fast for ``cfg_clk`` (report of the run of ``runs/release-1.0.rst``). Its skew
-over the registers, SRAMs and clock gates of ``clk`` is 0.470 ns slow and 0.230 ns fast (``make check-clock-skew``).
+extracts its own parasitics and gives a mean clock arrival at the registers of @ARR_CLK_SLOW@ ns slow and @ARR_CLK_FAST@ ns
+fast for ``clk``, and @ARR_CFG_SLOW@ ns slow and @ARR_CFG_FAST@ ns fast for ``cfg_clk`` (report of the run of
+``runs/release-1.1.rst``). Its skew over the registers, SRAMs and clock gates of ``clk`` is 0.496 ns slow and 0.242 ns
+fast (``make eco-checks``; release 1.0: 0.470 and 0.230 ns).
 
 .. list-table::
    :header-rows: 1
@@ -355,14 +377,14 @@ outputs carry 10 fF, the result stream 20 fF.
      - the port's clock
      - 10 ns each way
 
-The Liberty views (``build/views/tfa_top_slow_1p08V_125C.lib`` and ``tfa_top_fast_1p32V_m40C.lib``, built from the final
-layout and its slow and fast SPEF) give the timing of the ports against the clock edge at the block's clock pin. The
-figures below are read from them by ``scripts/liberty_ports.tcl`` (``make integration-liberty``), which instantiates the
+The Liberty views (``build/eco1/views/tfa_top_slow_1p08V_125C.lib`` and ``tfa_top_fast_1p32V_m40C.lib``, built from the
+final layout and its slow and fast SPEF) give the timing of the ports against the clock edge at the block's clock pin. The
+figures below are read from them by ``scripts/liberty_ports.tcl`` (``make eco-integration-liberty``), which instantiates the
 Liberty cell once under the clocks, drivers and loads of ``constraints/func.sdc`` and removes the derate. One pin stands
 for each interface.
 
 The margin is what is left beyond the budget when the chip's clock reaches the block's clock pin earlier than its own
-registers by the block's mean insertion delay ``L`` (1.279 ns slow and 0.532 ns fast for ``clk``, 0.757 ns and 0.304 ns
+registers by the block's mean insertion delay ``L`` (1.287 ns slow and 0.535 ns fast for ``clk``, 0.758 ns and 0.304 ns
 for ``cfg_clk``) and the chip applies the constraints' uncertainty (0.22 ns setup, 0.05 ns hold). The period is
 ``T`` and the budget ``B``.
 
@@ -383,16 +405,16 @@ for ``cfg_clk``) and the chip applies the constraints' uncertainty (0.22 ns setu
    * - ``smp_data[0]``
      - ``clk``
      - 3.3 in
-     - setup -0.344, hold 0.688
-     - setup -0.171, hold 0.316
-     - 2.82 / 3.39
-     - 0.54 / 0.17
+     - setup -0.365, hold 0.712
+     - setup -0.179, hold 0.326
+     - 2.83 / 3.40
+     - 0.53 / 0.16
    * - ``res_ready``
      - ``clk``
      - 4.0 in
-     - setup 0.365, hold 0.712
+     - setup 0.364, hold 0.713
      - setup 0.145, hold 0.307
-     - 1.41 / 2.38
+     - 1.40 / 2.37
      - 0.52 / 0.18
    * - ``reg_wdata[0]``
      - ``cfg_clk``
@@ -404,28 +426,28 @@ for ``cfg_clk``) and the chip applies the constraints' uncertainty (0.22 ns setu
    * - ``drv_data[0]``
      - ``clk``
      - 2.9 out
-     - clock to output 3.281 late, 3.019 early
-     - clock to output 1.243 late, 1.133 early
-     - 2.15 / 3.44
-     - 1.69 / 0.55
+     - clock to output 3.282 late, 3.020 early
+     - clock to output 1.244 late, 1.134 early
+     - 2.16 / 3.44
+     - 1.68 / 0.55
    * - ``res_data[0]``
      - ``clk``
      - 4.0 out
-     - clock to output 2.272 late, 2.139 early
-     - clock to output 0.906 late, 0.843 early
-     - 2.06 / 2.68
-     - 0.81 / 0.26
+     - clock to output 2.273 late, 2.141 early
+     - clock to output 0.907 late, 0.843 early
+     - 2.07 / 2.68
+     - 0.80 / 0.26
    * - ``reg_rdata[0]``
      - ``cfg_clk``
      - 10 out
-     - clock to output 1.366 late, 1.317 early
-     - clock to output 0.549 late, 0.524 early
-     - 9.17 / 9.54
+     - clock to output 1.367 late, 1.318 early
+     - clock to output 0.549 late, 0.525 early
+     - 9.17 / 9.53
      - 0.51 / 0.17
 
 All margins are positive, and the views meet the specification's budgets at these pins at both corners. The margins
 leave out the 5% derate that the chip applies to the view's arcs, which takes up to 0.16 ns from the slowest
-clock-to-output (``drv_data`` at the slow corner). The smallest hold margins (0.17 to 0.19 ns at the fast corner) hold
+clock-to-output (``drv_data`` at the slow corner). The smallest hold margins (0.16 to 0.19 ns at the fast corner) hold
 only while the chip's clock at the block's pin leads its own registers by the block's mean insertion delay, as the
 budgets assume.
 
@@ -496,8 +518,9 @@ state memories are reached only by the lanes, and their contents show only in th
 Power
 -----
 
-The sign-off power figure is 54.53 mW at the typical corner (1.20 V, 25 C) in ``func``, with all pins annotated from
-the activity of the final netlist in the testbench's ``workload`` run (sign-off run, ``runs/release-1.0.rst``).
+The sign-off power figure is @POWER@ mW at the typical corner (1.20 V, 25 C) in ``func``, with all pins annotated from
+the activity of the final netlist in the testbench's ``workload`` run, over the window in which frames stream (sign-off
+run, ``runs/release-1.1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -505,23 +528,25 @@ the activity of the final netlist in the testbench's ``workload`` run (sign-off 
    * - part
      - power (mW)
    * - clock network
-     - 15.55
+     - @P_CLOCK@
    * - sequential cells
-     - 24.81
+     - @P_SEQ@
    * - combinational cells
-     - 7.02
+     - @P_COMB@
    * - SRAMs
-     - 7.14
-   * - total (internal 40.64, switching 13.87, leakage 0.02)
-     - 54.53
+     - @P_MACRO@
+   * - total (internal @P_INT@, switching @P_SW@, leakage @P_LEAK@)
+     - @POWER@
 
-The ``workload`` run (seed 1) runs ``clk`` at 7.2727 ns and ``cfg_clk`` at 20 ns for 218.5 us (30,046 ``clk`` cycles,
-11.9 uJ). It loads the tables and registers, then sends 116 frames without a gap at one frame every 128 cycles, the
-block's full rate and faster than the converters' one frame every 134.3 cycles, and ends with 4 valid points and 64
-records. The frames span about 14,800 of the 30,046 cycles. In the rest of the run (reset, set-up and the end of the
-run) the lanes are idle and gated. The figure is an average over the whole run, and the power while frames stream is
-higher. That streaming power was not measured. The activity comes from a simulation without cell delays and leaves
-glitch power out.
+The ``workload`` run (seed 1) runs ``clk`` at 7.2727 ns and ``cfg_clk`` at 20 ns. It loads the tables and registers,
+then sends 116 frames without a gap at one frame every 128 cycles, the block's full rate and faster than the converters'
+one frame every 134.3 cycles, and ends with 4 valid points and 64 records. The window runs from the first beat of the
+sweep's first frame to the first beat of the frame after the one at whose arrival the sweep ends: 113 frame periods,
+14,464 ``clk`` cycles (95.42 us to 200.60 us, printed by the run as ``stream_start_ns`` and ``stream_end_ns`` and named in
+the ``[power]`` table of the sign-off configuration). Every pin toggles or holds a known value in that window. Reset,
+set-up and the end of the run, in which the lanes are idle and gated, fall outside it; averaged over the whole run
+(30,046 cycles) the same netlist of release 1.0 gave 54.5 mW. The activity comes from a simulation without cell delays
+and leaves glitch power out.
 
 Estimates
 ---------
