@@ -110,8 +110,10 @@ stay within the 5% balance of the floorplan check (release 1.0: 1,705 or 1,706 f
 and gates are taken from the ``scan_en`` buffer tree without exceeding its fanout of 8. Full scan holds, and the scan shift
 check runs through every chain. Each new clock gate gets test enable ``scan_en`` like every other gate. The gates are copied
 into groups of at most 8 nearby sinks, as the main flow does. The release tree drives its gates ahead of its leaves (gate
-clock pins at 0.98 to 1.22 ns, registers at 1.18 to 1.45 ns at the slow corner), so a new gate takes its clock from that
-level, and a free-running new flop from a leaf with spare fanout or a new leaf buffer. The skew check covers the new pins.
+clock pins at 0.98 to 1.22 ns, registers at 1.18 to 1.45 ns at the slow corner), so the new gates hang on new leaves below
+new branch buffers beside the release branches whose gate leaves lie at that level, with a buffer below each gate. The
+free-running new flops sit behind a buffer that stands where a gate would, so they arrive with the gated flops around them.
+No new pin hangs on a release leaf. The skew check covers the new pins.
 
 Meetings
 --------

@@ -8,7 +8,7 @@ signals on Metal1 to Metal5 with its supply straps and pins on TopMetal1. TopMet
 register map and the reset rules are in ``doc/interface.rst``, and the function is in ``doc/plan.rst``.
 
 The layout figures come from the final layout of release 1.1, the abort-cause ECO on the release-1.0 layout
-(``runs/release-1.1.rst``: ``make signoff`` in a clean checkout of commit @COMMIT@). Pins, outline and straps are read from
+(``runs/release-1.1.rst``: ``make signoff`` in a clean checkout of commit ``b3957d0``). Pins, outline and straps are read from
 ``build/eco1/final/tfa_top.def`` by ``scripts/pin_table.py``, and the clock insertion delays by
 ``scripts/clock_insertion.tcl``. Both run under ``make eco-integration-figures``, and ``scripts/liberty_ports.tcl`` runs
 under ``make eco-integration-liberty``. All three write to ``build/eco1/integration/``. Power, IR drop and the sign-off
@@ -260,9 +260,9 @@ outline and are reached from above through TopVia2, not by abutment.
      - 3.00 and 4.00
      - straps 38.90 to 2080.10 every 75.60, ring 14.00 and 2094.80
 
-The static IR drop of the sign-off run is @IR_VDD@% on ``VDD`` and @IR_VSS@% on ``VSS`` (@IR_MV@ mV) against the
-specification's 3% per rail, at the typical corner (1.20 V) with the streaming power given under "Power" (@POWER@ mW,
-@CURRENT@ mA on each rail). That analysis holds each TopMetal1 pin shape at the ideal supply voltage over its whole area, as if the chip
+The static IR drop of the sign-off run is 0.062% on ``VDD`` (0.74 mV) and 0.065% on ``VSS`` (0.78 mV) against the
+specification's 3% per rail, at the typical corner (1.20 V) with the streaming power given under "Power" (96.55 mW,
+80 mA on each rail). That analysis holds each TopMetal1 pin shape at the ideal supply voltage over its whole area, as if the chip
 fed each pin shape along its whole length with no resistance. The figure covers the block's own grid below its pins and
 nothing above them.
 
@@ -318,8 +318,8 @@ Release 1.0 had 11,939 ``clk`` registers at 1.207 / 1.279 / 1.347 ns slow and 0.
 registers hang on new branches beside the release gates, and the earliest of them sets the new minimum.
 
 Slow is 1.08 V and 125 C with the slow SPEF, and fast is 1.32 V and -40 C with the fast SPEF. The sign-off command
-extracts its own parasitics and gives a mean clock arrival at the registers of @ARR_CLK_SLOW@ ns slow and @ARR_CLK_FAST@ ns
-fast for ``clk``, and @ARR_CFG_SLOW@ ns slow and @ARR_CFG_FAST@ ns fast for ``cfg_clk`` (report of the run of
+extracts its own parasitics and gives a mean clock arrival at the registers of 1.319 ns slow and 0.591 ns
+fast for ``clk``, and 0.754 ns slow and 0.309 ns fast for ``cfg_clk`` (report of the run of
 ``runs/release-1.1.rst``). Its skew over the registers, SRAMs and clock gates of ``clk`` is 0.496 ns slow and 0.242 ns
 fast (``make eco-checks``; release 1.0: 0.470 and 0.230 ns).
 
@@ -518,7 +518,7 @@ state memories are reached only by the lanes, and their contents show only in th
 Power
 -----
 
-The sign-off power figure is @POWER@ mW at the typical corner (1.20 V, 25 C) in ``func``, with all pins annotated from
+The sign-off power figure is 96.55 mW at the typical corner (1.20 V, 25 C) in ``func``, with all pins annotated from
 the activity of the final netlist in the testbench's ``workload`` run, over the window in which frames stream (sign-off
 run, ``runs/release-1.1.rst``).
 
@@ -528,15 +528,15 @@ run, ``runs/release-1.1.rst``).
    * - part
      - power (mW)
    * - clock network
-     - @P_CLOCK@
+     - 18.91
    * - sequential cells
-     - @P_SEQ@
+     - 40.26
    * - combinational cells
-     - @P_COMB@
+     - 14.17
    * - SRAMs
-     - @P_MACRO@
-   * - total (internal @P_INT@, switching @P_SW@, leakage @P_LEAK@)
-     - @POWER@
+     - 23.21
+   * - total (internal 74.55, switching 21.99, leakage 0.02)
+     - 96.55
 
 The ``workload`` run (seed 1) runs ``clk`` at 7.2727 ns and ``cfg_clk`` at 20 ns. It loads the tables and registers,
 then sends 116 frames without a gap at one frame every 128 cycles, the block's full rate and faster than the converters'

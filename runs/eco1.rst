@@ -58,6 +58,9 @@ electrical passed (setup 0.417 ns, hold 0.062 ns, skew 0.496 ns).
 Before and after
 ----------------
 
+The figures are those of the sign-off runs of ``runs/release-1.1.rst`` (both layouts signed off in one clean checkout),
+except the hazard groups, skew and insertion delay, which come from the own checks and ``make eco-integration-figures``.
+
 .. list-table::
    :header-rows: 1
 
@@ -65,11 +68,11 @@ Before and after
      - release 1.0
      - ECO
    * - setup slack, slow / fast (ns)
-     - 0.887 / @SETUP_FAST_10@
-     - @SETUP_SLOW@ / @SETUP_FAST@
+     - 0.887 / 2.412
+     - 0.417 / 2.408
    * - hold slack, slow / fast (ns)
      - 0.293 / 0.061
-     - @HOLD_SLOW@ / @HOLD_FAST@
+     - 0.303 / 0.062
    * - hazard groups, worst setup slow (compare group)
      - 0.704 ns
      - 0.617 ns
@@ -84,13 +87,13 @@ Before and after
      - 1.286 / 0.534 ns
    * - cells added, removed, moved, resized
      - 
-     - @ADDED@, @REMOVED@, @MOVED@, @RESIZED@
+     - 1,453, 0, 0, 0
    * - nets rerouted (sign-off)
      - 
-     - @REROUTED@
+     - 2,335
    * - power in the streaming window / IR drop
-     - 95.27 mW / 0.065%
-     - @POWER@ mW / @IR@%
+     - 95.26 mW / 0.065%
+     - 96.55 mW / 0.065%
 
 Not checked
 -----------

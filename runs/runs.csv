@@ -30,3 +30,11 @@ freeze,final,0.650,0.000,0.055,,0,1648189,843a9c7
 freeze,signoff,0.887,0.000,0.061,,0,1648189,843a9c7
 release-candidate,signoff,0.887,0.000,0.061,,0,1648189,1b5a170
 release-1.0,signoff,0.887,0.000,0.061,,0,1648189,61322e5
+eco1-first,global_route,-0.325,-3.677,0.078,,,1673499,9b028e3-dirty
+eco1-first,signoff_trial,-0.062,,0.047,,0,,9b028e3-dirty
+eco1-or-patch,signoff_trial,0.435,0.000,0.055,,0,,9b028e3-dirty
+eco1,repair,0.573,0.000,0.078,,,1675480,b3957d0
+eco1,global_route,0.286,0.000,0.096,,,1675480,b3957d0
+eco1,final,0.130,0.000,0.056,,0,1675480,b3957d0
+release-1.1-tfa,signoff,0.887,0.000,0.061,,0,1648189,b3957d0
+release-1.1,signoff,0.417,0.000,0.062,,0,1675480,b3957d0

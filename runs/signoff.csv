@@ -3,6 +3,8 @@ tfa,abort_cycles_spread,0
 tfa,bench_abort_cycles,6
 tfa,bench_cycles,30046
 tfa,bench_frame_cycles,128
+tfa,bench_stream_end_ns,200602
+tfa,bench_stream_start_ns,95420
 tfa,cell_area_um2,1.32589e+06
 tfa,core_area_um2,2.85432e+06
 tfa,die_area_um2,2.99386e+06
@@ -11,8 +13,27 @@ tfa,exceptions,14
 tfa,hold_slack_ns,0.061213
 tfa,max_delays_ns,47.2727
 tfa,period_ns,7.2727
-tfa,power_mw,54.525
+tfa,power_mw,95.2648
 tfa,setup_slack_ns,0.886556
 tfa,synth_cells,55704
 tfa,timed_endpoints,54488
 tfa,wire_length_um,3.86957e+06
+tfa_eco1,abort_cycles_spread,0
+tfa_eco1,bench_abort_cycles,6
+tfa_eco1,bench_cycles,30046
+tfa_eco1,bench_frame_cycles,128
+tfa_eco1,bench_stream_end_ns,200602
+tfa_eco1,bench_stream_start_ns,95420
+tfa_eco1,cell_area_um2,1.35318e+06
+tfa_eco1,core_area_um2,2.85432e+06
+tfa_eco1,die_area_um2,2.99386e+06
+tfa_eco1,excepted_endpoints,3408
+tfa_eco1,exceptions,14
+tfa_eco1,hold_slack_ns,0.061938
+tfa_eco1,max_delays_ns,47.2727
+tfa_eco1,period_ns,7.2727
+tfa_eco1,power_mw,96.5511
+tfa_eco1,setup_slack_ns,0.416787
+tfa_eco1,synth_cells,56809
+tfa_eco1,timed_endpoints,55736
+tfa_eco1,wire_length_um,4.02148e+06
