@@ -8,7 +8,10 @@ copy, the ECO's synthesis and layout, their views and own checks, and signed off
 The two layouts came out equal to the byte to those of the working build (final DEF checksums ``85c26018...`` for
 release 1.0 and ``ae81146d...`` for the ECO). The release-1.0 flow to GDS took about two minutes and the ECO about two
 more; the sign-off runs took 57 and 73 minutes side by side, most of it in the DRC deck's extra rules.
-``make release`` then ran the release bars on the ECO's configuration in the same build.
+``make release`` then ran the release bars on the ECO's configuration in the same build, in 46 minutes beside a CI
+run, with the DRC deck's main rules as the command does at a release; the extra rules had passed in the run before.
+``make eco-checks-selftest eco-views-selftest`` in the same build showed each own check and view read-back failing on
+its planted faults on the ECO layout (25 faults, exit 0).
 
 Verdicts:
 
@@ -16,7 +19,10 @@ Verdicts:
 
    SIGNOFF PASS tfa: 30 passed; not applicable: frozen, levels, faults, record
    SIGNOFF PASS tfa_eco1: 31 passed; not applicable: levels, faults, record
-@RELEASE_VERDICT@
+
+   (make release)
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS tfa_eco1: 32 passed; not applicable: levels, faults
 
 Every own check passed on both layouts (scan shift through 8 chains, clock skew and slew, top metals, four-state reset,
 hazard paths, and on the ECO the floorplan and scan targets). ``signoff/pending`` is empty. ``runs/signoff.csv`` was
@@ -60,4 +66,4 @@ and the ECO's rows are new.
 The power figure of the release-1.0 layout rose from 54.5 mW to 95.26 mW only because the window changed: the whole
 workload averaged 54.5 mW, and the 14,464 cycles in which frames stream take 95.26 mW.
 
-CI (``.ci/run`` in a fresh clone with an empty ``HOME``) passed at ``b437188``: @CI@.
+CI (``.ci/run`` in a fresh clone with an empty ``HOME``) passed at ``a1410f7`` in 22 min 41 s, of which 20 minutes beside the release run; at ``b437188`` it passed in 21 min 50 s beside the last sign-off checks.
