@@ -66,4 +66,5 @@ and the ECO's rows are new.
 The power figure of the release-1.0 layout rose from 54.5 mW to 95.26 mW only because the window changed: the whole
 workload averaged 54.5 mW, and the 14,464 cycles in which frames stream take 95.26 mW.
 
-CI (``.ci/run`` in a fresh clone with an empty ``HOME``) passed at ``a1410f7`` in 22 min 41 s, of which 20 minutes beside the release run; at ``b437188`` it passed in 21 min 50 s beside the last sign-off checks.
+CI (``.ci/run`` in a fresh clone with an empty ``HOME``) passed at ``a1410f7`` in 22 min 41 s, of which 20 minutes beside the release run; at ``b437188`` it passed in 21 min 50 s beside the last sign-off checks. A run on the idle machine after the release run had not finished after 19 minutes, so CI is over its
+20-minute aim (README, open items).
