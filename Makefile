@@ -49,6 +49,10 @@ FORCE:
 include tools/tools.mk
 -include flow/stages.mk
 -include flow/eco.mk
+-include flow/pwr1.mk
+-include flow/lockstep.mk
+-include flow/power.mk
+-include flow/power_trace.mk
 
 # synthesis
 synth_INPUTS = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(LIB_SLOW) $(SRAM_LIBS_SLOW) \

@@ -155,6 +155,7 @@ early-place: $(PLACE_DIR)/6_1_split_clock_gates.def
 
 # picture of the placed design for the documents
 PICTURE_WIDTH := 900
+LAYOUT_PICTURE := doc/layout.png
 
 $(PLACE_DIR)/layout.png: $(PLACE_DIR)/6_1_split_clock_gates.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLACE_LEFS='$(PLACE_LEFS)' PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
@@ -164,7 +165,7 @@ $(PLACE_DIR)/layout.png: $(PLACE_DIR)/6_1_split_clock_gates.def flow/picture.tcl
 .PHONY: layout-picture
 layout-picture: $(PLACE_DIR)/layout.png
 	test $$(stat -c %s $<) -lt 307200
-	cp $< doc/layout.png
+	cp $< $(LAYOUT_PICTURE)
 
 .PHONY: clean-place
 clean-place:
