@@ -86,6 +86,9 @@ PNR_FINISH = $(PNR_STAGE) flow/finish.tcl
 # $(call simulate,FILE_LIST,TOP,PLUSARGS)
 simulate = $(POPPY) sim -f $(1) --top $(2) --threads $(CHECK_THREADS) -nospecify -DFUNCTIONAL $(3)
 
+# a dump that holds unpacked arrays of registers too, for the clock-gate activity of a run
+SIMULATE_DUMP_ARRAYS := +vcd_arrays
+
 # hand-off views of the final layout: abstract, timing model of one corner, constraints of both modes
 PNR_VIEW = $(LAYPNR) -no_init -no_splash -threads $(VIEWS_THREADS) -exit
 PNR_ABSTRACT = $(PNR_VIEW) flow/abstract.tcl
@@ -105,3 +108,25 @@ PNR_ECO_ROUTE = $(PNR_STAGE) flow/eco_route.tcl
 synthesize_module = mkdir -p $(1) && rm -f $(1)/$(TOP).v && \
 	( $(GATESYN) --run-record $(1)/run.json tools/synth_module.tcl $(1) > $(1)/synth.log 2>&1; status=$$?; \
 	grep -E '^(ERROR|Note: \[(FLOW-04|PROOF))' $(1)/synth.log; exit $$status )
+
+# equivalence of a later release's synthesized netlist with an earlier release's RTL: registers pair where they
+# correspond, clock gates count as enables, both sides start from the resets, and the report lists every point that
+# the proof leaves open
+EQUIV_RELEASE_JOB := tools/eqcheck-release.yaml
+EQUIV_RELEASE_SETTINGS = $(EQCHECK_LIBS) $(EQCHECK_WALL_S)
+
+# $(call release_equivalence_inputs,FOLDER,NETLIST,STAGES,REFERENCE_RTL_FILES)
+release_equivalence_inputs = rm -rf $(1) && mkdir -p $(1)/in && \
+	$(GATESYN) ref --top $(TOP) -G LANES=$(LANES) $(addprefix -D ,$(RTL_DEFINES)) \
+	    $(addprefix --lib ,$(LIB_SLOW) $(SRAM_LIBS_SLOW)) --remove-port scan_out \
+	    --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(4) > $(1)/ref.log 2>&1 && \
+	$(PYTHON) tools/strip_ports.py --port scan_out $(2) > $(1)/in/netlist.v && \
+	cp -r $(3) $(1)/in/stages && \
+	{ grep -E '^(x|undriven|full_case|parallel_case) ' $(1)/in/ref.findings > $(1)/open_x.txt || true; } && \
+	golden_x=$$(if [ -s $(1)/open_x.txt ]; then echo dont_care; else echo free; fi) && \
+	sed -e "s|@GOLDEN_X@|$$golden_x|g" -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(subst $() ,$(comma) ,$(strip $(EQCHECK_LIBS)))|g' -e 's|@WALL@|$(EQCHECK_WALL_S)|g' \
+	    -e 's|@THREADS@|$(THREADS)|g' $(EQUIV_RELEASE_JOB) > $(1)/job.yaml
+
+# the verdict line and the points that the proof leaves open, from the log of equivalence_run
+EQUIV_VERDICT := Verdict:
+EQUIV_OPEN := diagnosis:
