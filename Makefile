@@ -40,8 +40,9 @@ SHELL := /bin/bash
 .SECONDEXPANSION:
 $(STAMPS)/%.sum: $$($$*_INPUTS) FORCE
 	@mkdir -p $(@D)
-	@{ printf '%s\n' '$(subst ','\'',$($*_WORDS))'; sha256sum $($*_INPUTS) /dev/null; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+	@new=$@.$$$$.new; \
+	{ printf '%s\n' '$(subst ','\'',$($*_WORDS))'; sha256sum $($*_INPUTS) /dev/null; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$*: inputs changed"; fi
 
 .PHONY: FORCE
 FORCE:
@@ -372,16 +373,21 @@ signoff-eco: eco
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(ECO) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
-# whole sign-off of release 1.1: release 1.0's layout and its sign-off, then the ECO on that layout and its sign-off;
-# every part runs, and the target fails if any of them failed
-.PHONY: signoff release
+# whole sign-off: release 1.0's layout and its sign-off, the release-1.1 ECO on that layout and its sign-off, and the
+# release-1.2 layout and its sign-off; every part runs, and the target fails if any of them failed. Under make -j2 the
+# release-1.2 and release-1.0 parts run side by side, and the ECO's follows
+SIGNOFF_PARTS := signoff-1.2 signoff-1.0 signoff-eco
+
+.PHONY: signoff release release-1.1
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_PARTS) || status=1; \
 	exit $$status
 
 release:
+	signoff run $(PWR_SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release-1.2 $(SIGNOFF_ARGS)
+
+release-1.1:
 	signoff run $(ECO_SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release-1.1 $(SIGNOFF_ARGS)
 
 # equivalence of the ECO's synthesized netlist with the patched RTL, as equiv proves the release netlist; the

@@ -202,3 +202,71 @@ No fault was found in the abort latency (nothing is added in series and the late
 cause words reach ``cfg_clk`` only through the held read data, and a read in the cycle in which the registers load returns
 the value from before the load), in each reset alone during an abort, or in two channels over in one beat, the -2^23
 sample, a slot error or an overrun.
+
+Streaming power of release 1.2
+------------------------------
+
+The power plan of release 1.2 (``doc/power.rst``) and its RTL patch (``pwr1/rtl.patch``) were reviewed before the first
+layout, against the requirements, the specification and the release-1.1 RTL: the lane pipeline through stalls at every step
+around an unused slot, the frame boundary, the windows' overlap, the first frame after a core reset and after the state
+clear; every register that now holds where release 1.1 loaded; the clock-gate enables, their reset and scan; the hazard
+paths; the savings and the target; and the equivalence claims.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P-1
+     - Six new or widened gates over flops with an asynchronous reset (``u_comp.u_control_gate``, ``u_div.u_gate``,
+       ``u_xfer.u_gate``, ``u_dwell.u_engine_gate``, ``u_product_gate``, ``u_count_gate``) stay shut in reset. From a start
+       in which the reset synchronizer already holds 0, the reset never falls, so these flops reset only at a clock edge:
+       the compressor's ``div_req`` starts at 1 and stays there, where release 1.1 clears it at the first edge.
+     - minor
+     - Each of the six enables also opens while ``rst_n`` is low, as the gates of release 1.1 over reset flops do.
+     - a two-design start test from that state (release 1.1 and 1.2 give ``div_req`` 0); sign-off ``bench`` from random
+       start states
+   * - P-2
+     - The abort path gained gate enable loads: ``u_abort.trip`` drove the new gate of the drive's ramp counter, and
+       ``compare_hit`` drives the gate of the abort-cause reduce stage. A gate's clock pin is reached ahead of its flops',
+       so these become the tightest ends of their hops, and the plan named only the lane enable and the broadcast.
+     - minor
+     - The ramp counter keeps its release-1.1 clock, so ``trip`` has no new load. The abort-cause gate stays, as a load
+       of ``compare_hit`` beside the release-1.1 cause pipeline, and the plan names it. The six abort stages are unchanged
+       and carry no exception.
+     - ``doc/hazard_paths_pwr1.rst``; sign-off ``timing`` (setup at every gate enable pin); testbench runs ``abort`` and
+       ``stall`` (6 cycles)
+   * - P-3
+     - Several new enables are decoded from registers (a compare of ``est_valid`` fields, ``step`` equal to its last
+       value, a FIFO pointer compare, the register access decode), not one register.
+     - minor
+     - The plan states the rule as applied: an enable is a function of registers alone, with no port or SRAM output in its
+       cone, through a few gate levels, and its setup at the gate is timed like every path.
+     - sign-off ``timing`` at both corners; run record ``runs/pwr1.rst`` (worst slack at gate enable pins)
+   * - P-4
+     - The plan's list of registers without a release-1.1 partner left out the abort-cause stages (release 1.1 loads 0 when
+       there is no hit, release 1.2 keeps the last hit), the drive's ramp counter and the dwell controller's ``shift_held``.
+       Each is read only where the two agree.
+     - minor
+     - The list in the plan is completed; the ramp counter left the list with P-2.
+     - ``make pwr1-equiv-release`` (points without partner); ``make check-pwr1-lockstep``
+   * - P-5
+     - The plan named a proof of release 1.2 against release 1.1 that had no make target and no result yet.
+     - serious
+     - ``make pwr1-equiv-release`` runs it; the plan gives its outcome and the points it leaves open.
+     - ``make pwr1-equiv-release``
+   * - P-6
+     - The lane savings count the gate copies' share of 0.36 uW per flop as saved, but the copies stay and toggle in every
+       cycle (0.30 mW), and the split of the addend gate adds about eight copies (0.02 mW).
+     - minor
+     - Estimate corrected to about 83.5 mW, 1.5 mW inside the target of 85.0 mW.
+     - sign-off ``power`` of ``tfa_pwr1``
+
+The lane pipeline (stalls at 20% and 50% at any step, core reset mid-frame, the clear, ``prev_valid``, four lane counts),
+the constant multiplier bits (a formal proof that each removed bit is constant for every operand), the read register, the
+registers that hold in unused cycles (each read only where it equals release 1.1), the scan enables of every new gate and
+the lane enable's single gate level to every new lane gate showed no fault.

@@ -262,8 +262,11 @@ Changes in release 1.2
 
 Each change below keeps the value of every port and register address in every cycle. Where a register now holds
 instead of loading a value that is never read, its contents differ from release 1.1 in those cycles only. Every new
-gate is a ``tfa_clock_gate`` whose enable is a register, or a register ANDed with ``lane_en`` in one gate level. The
-expected savings use 6.3 uW for a flop clocked in every cycle and 2.9 uW for a gate copy (one per eight flops, as the
+gate is a ``tfa_clock_gate`` with ``scan_en`` on its test enable. Its enable is a function of registers alone, with no
+port or SRAM output in its cone, through a few gate levels (in the lanes a register ANDed with ``lane_en``), and it is
+timed like every other path. A gate over flops with an asynchronous reset also opens while ``rst_n`` is low, so that the
+reset reaches them in simulation from any start state. The expected savings use 6.3 uW for a flop clocked in every cycle
+less the 0.36 uW share of its gate copy, which keeps toggling, and 2.9 uW for a new gate copy (one per eight flops, as the
 layout splits them), from the figures above, and take the lower clock pin energy of seldom toggling flops (about 34 fJ)
 where that applies.
 
@@ -281,11 +284,11 @@ where that applies.
    * - operands, stages 1 to 3 and result not loaded for unused products (valid bit per stage)
      - ``tfa_lane``, ``tfa_mul``
      - 1,788 at 24 of 32 steps
-     - 2.7, and about 0.4 of multiplier logic
+     - 2.5, and about 0.4 of multiplier logic
    * - addend chain loaded only for section issues, zero addend selected at the adder for mixes
      - ``tfa_lane``
      - 588 at 16 of 32 steps
-     - 1.9
+     - 1.8
    * - read register loaded only in the step after a read
      - ``tfa_lane``
      - 196 at 16 of 32 steps
@@ -300,15 +303,15 @@ where that applies.
      - 0.4
    * - reference pipeline, drive sample pipeline, sweep point, abort-cause stages, input hold, table address and overrun count, frame tags behind gates on their load conditions
      - ``tfa_sine``, ``tfa_drive``, ``tfa_sweep``, ``tfa_abort_cause``, ``tfa_regs``, ``tfa_frame_ctrl``, ``tfa_input``
-     - 638
-     - 2.9
+     - 622
+     - 2.8
    * - total
      -
      -
-     - 13.3, to about 83.2 mW
+     - 13.0, to about 83.5 mW
 
 The target is set from these estimates before the first layout: at most 85.0 mW in the streaming window, a goal on
-``power_mw`` in ``signoff/tfa_pwr1.toml``. That is 12 % below release 1.1 and leaves about 1.8 mW of the estimate
+``power_mw`` in ``signoff/tfa_pwr1.toml``. That is 12 % below release 1.1 and leaves about 1.5 mW of the estimate
 for the spread of a new placement and tree, for the clock pin energy of seldom toggling flops, which the estimate takes
 from the median, and for the new gate copies' share of the tree ahead of them.
 
@@ -323,7 +326,10 @@ Hazard paths
 ~~~~~~~~~~~~
 
 The lane gates that the valid bits and the read flag add take ``lane_en`` ANDed with a register, as the lane gates of
-release 1.1 did, so the lane enable group now ends on more gate enable pins and fewer SRAM and flop pins. These pins are
+release 1.1 did, so the lane enable group now ends on more gate enable pins and fewer SRAM and flop pins. The abort
+pipeline keeps its six stages and its release-1.1 loads but one: the gate of the abort-cause reduce stage takes the OR of
+``compare_hit``, so the compare stage register also drives that gate's enable pin. The drive's ramp counter keeps its
+release-1.1 clock, so the east stage (``trip``) gains no load. These pins are
 reached by the gate's clock ahead of the flops', so they are the tightest ends of the group; the hazard-path report
 names its worst end per group at both corners (``doc/hazard_paths_pwr1.rst``). The broadcast operand register of each
 lane now loads only for used issues, so its capture moves to the gate of the operand stage, in the same report.
@@ -333,8 +339,10 @@ Equivalence
 
 The release-1.2 RTL is proved against the release-1.1 RTL with the equivalence tool (``make pwr1-equiv-release``), with
 clock gates read as enables and registers paired where they correspond. The registers that hold in unused cycles (the
-lane pipeline, the dwell controller's ``diff_i`` and ``diff_q``) and the constant bits that left the multiplier have no
-partner, and the points that the proof leaves open are listed in its report. A lockstep simulation of both RTL versions
+lane pipeline and read register, the dwell controller's ``diff_i``, ``diff_q`` and ``shift_held``, the sine source's
+interpolation stages and ``ref_triple``, the abort-cause stages, which keep the last hit where release 1.1 loads zero) and
+the constant bits that left the multiplier have no partner, and the points that the proof leaves open are listed in its
+report. A lockstep simulation of both RTL versions
 (``make check-pwr1-lockstep``) compares every output port in every cycle of both clocks over 300,000 cycles of random
 register traffic, table loads, sweeps, beats at full rate, aborts, clears and resets of each domain, with the lanes busy
 in over 90 % of cycles.

@@ -11,3 +11,16 @@ power-report:
 	mv $(POWER_OUT).tsv.new $(POWER_OUT).tsv
 	mv $(POWER_OUT).rst.new $(POWER_OUT).rst
 	@echo "power-report: $(POWER_OUT).rst and $(POWER_OUT).tsv"
+
+# power over the whole workload run, beside the window's: a copy of a sign-off configuration without the window,
+# run for power alone
+POWER_CONFIG ?= signoff/tfa_pwr1.toml
+POWER_WHOLE_RUN = $(BUILD)/power/$(basename $(notdir $(POWER_CONFIG)))_whole_run
+
+.PHONY: power-whole-run
+power-whole-run:
+	mkdir -p $(BUILD)/power
+	sed -e '/^from_ns = /d' -e '/^to_ns = /d' $(POWER_CONFIG) > $(POWER_WHOLE_RUN).toml
+	grep -q '^workload = ' $(POWER_WHOLE_RUN).toml
+	! grep -qE '^(from|to)_ns = ' $(POWER_WHOLE_RUN).toml
+	signoff run $(POWER_WHOLE_RUN).toml --only power --out $(POWER_WHOLE_RUN)
