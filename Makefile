@@ -213,11 +213,16 @@ check-model:
 	git diff --exit-code -- tests/cases
 	test -z "$$(git status --porcelain -- tests/cases)" || { git status --short -- tests/cases; exit 1; }
 
-# continuous integration, to which flow/stages.mk adds its stages
-CI_TARGETS += check-model check-rtl check-eco-rtl synth equiv early-synth eco-equiv eco-equiv-fault
+# continuous integration on the design under work
+# Its make include names the bench check (CI_BENCH) and the sub-make that runs CI_TARGETS in its build (CI_FLOW).
+# flow/stages.mk adds its stages to CI_TARGETS.
+CI_TARGETS += synth equiv equiv-fault
 
+# The bench check is listed first, because its testbench build is the longest job. With make -j2 it runs beside the
+# flow, whose stages then go one at a time with their own threads, and the model check follows the flow.
 .PHONY: ci
-ci: $(CI_TARGETS)
+ci: $(CI_BENCH) $(CI_FLOW) check-model
+	@test -n '$(CI_BENCH)' -a -n '$(CI_FLOW)' || { echo "no design under work for CI"; exit 1; }
 
 .PHONY: clean-synth
 clean-synth:

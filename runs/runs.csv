@@ -38,3 +38,8 @@ eco1,global_route,0.286,0.000,0.096,,,1675480,b3957d0
 eco1,final,0.130,0.000,0.056,,0,1675480,b3957d0
 release-1.1-tfa,signoff,0.887,0.000,0.061,,0,1648189,b3957d0
 release-1.1,signoff,0.417,0.000,0.062,,0,1675480,b3957d0
+pwr1-dry,final,0.832,0.000,0.062,,0,1671958,40667c5-dirty
+pwr1-1,repair_place,0.508,0.000,-0.439,,,1617532,70b4960
+pwr1-1,clock_tree,0.902,0.000,0.100,,,1646252,70b4960
+pwr1-1,global_route,0.668,0.000,0.100,11,,1648636,70b4960
+pwr1-1,final,0.626,0.000,0.040,,0,1648641,70b4960
