@@ -130,3 +130,36 @@ release_equivalence_inputs = rm -rf $(1) && mkdir -p $(1)/in && \
 # the verdict line and the points that the proof leaves open, from the log of equivalence_run
 EQUIV_VERDICT := Verdict:
 EQUIV_OPEN := diagnosis:
+
+# equivalence of one module of a later release with the same module of an earlier release's RTL, the module as top
+# on both sides and both at their default parameters, from the module's reset with its test input held low. A
+# module without a reset is proved in mode replace instead, where each power-up of the netlist must act as one of
+# the reference. Ports that the later release added or widened are matched by unit_ports.py on copies of the
+# netlist and of its stages, which the proof reads as hints.
+EQUIV_UNIT_JOB := tools/eqcheck-unit.yaml
+EQUIV_UNIT_THREADS := 4
+EQUIV_UNIT_WALL_S := 600
+
+# $(call unit_equivalence_inputs,FOLDER,MODULE,NETLIST,STAGES,REFERENCE_RTL_FILES,RESET,HOLD,PORT_EDITS)
+unit_equivalence_inputs = rm -rf $(1)/in && mkdir -p $(1)/in && \
+	$(GATESYN) ref --top $(2) $(addprefix -D ,$(RTL_DEFINES)) $(addprefix --lib ,$(EQCHECK_LIBS)) \
+	    --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(5) > $(1)/ref.log 2>&1 && \
+	cp $(3) $(1)/in/netlist.v && cp -r $(4) $(1)/in/stages && \
+	$(if $(8),( for file in $(1)/in/netlist.v $(1)/in/stages/*.v; do \
+	    $(PYTHON) tools/unit_ports.py $(8) $$file > $$file.edited 2>> $(1)/ports.log && mv $$file.edited $$file || exit 1; \
+	done ) &&) \
+	{ grep -E '^(x|undriven|full_case|parallel_case) ' $(1)/in/ref.findings > $(1)/open_x.txt || true; } && \
+	golden_x=$$(if [ -s $(1)/open_x.txt ]; then echo dont_care; else echo free; fi) && \
+	sed -e "s|@GOLDEN_X@|$$golden_x|g" -e 's|@TOP@|$(2)|g' -e 's|@LIBS@|$(subst $() ,$(comma) ,$(strip $(EQCHECK_LIBS)))|g' \
+	    $(if $(6),-e 's|@RESET@|$(6)|g',-e 's|^mode: reset|mode: replace|' -e '/^reset/d') \
+	    $(if $(7),-e 's|@HOLD@|$(7)|g',-e '/^constants:/d') \
+	    -e 's|@WALL@|$(EQUIV_UNIT_WALL_S)|g' -e 's|@THREADS@|$(EQUIV_UNIT_THREADS)|g' $(EQUIV_UNIT_JOB) > $(1)/job.yaml
+
+# $(call unit_equivalence_run,FOLDER): the exit code and seconds of the proof go to result.txt, and the call fails
+# like the proof
+unit_equivalence_run = ( cd $$(realpath $(1)) && rm -f report.json trace.vcd result.txt && start=$$(date +%s) && \
+	status=0; $(EQCHECK) --config job.yaml > $(EQUIV_LOG) 2>&1 || status=$$?; \
+	echo "exit $$status seconds $$(( $$(date +%s) - start ))" > result.txt; exit $$status )
+
+# the table of module proofs from their reports; it fails unless every module proved equivalent
+EQUIV_UNITS_SUMMARY = $(PYTHON) tools/equiv_units_summary.py
