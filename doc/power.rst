@@ -337,8 +337,9 @@ lane now loads only for used issues, so its capture moves to the gate of the ope
 Equivalence
 ~~~~~~~~~~~
 
-The release-1.2 RTL is proved against the release-1.1 RTL with the equivalence tool (``make pwr1-equiv-release``), with
-clock gates read as enables and registers paired where they correspond. The registers that hold in unused cycles (the
+The release-1.2 RTL is checked against the release-1.1 RTL with the equivalence tool (``make pwr1-equiv-release`` for the
+whole design, ``make pwr1-equiv-units`` unit by unit), with clock gates read as enables and registers paired where they
+correspond. The registers that hold in unused cycles (the
 lane pipeline and read register, the dwell controller's ``diff_i``, ``diff_q`` and ``shift_held``, the sine source's
 interpolation stages and ``ref_triple``, the abort-cause stages, which keep the last hit where release 1.1 loads zero) and
 the constant bits that left the multiplier have no partner, and the points that the proof leaves open are listed in its

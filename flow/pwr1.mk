@@ -99,3 +99,61 @@ $(PWR_DIR)/equiv-release/passed: $(STAMPS)/pwr_equiv_release.sum | $(ECO_SRC)/ap
 pwr1-equiv-release: $(PWR_SRC)/applied
 	$(pwr_make) synth
 	$(MAKE) --no-print-directory $(PWR_DIR)/equiv-release/passed
+
+# equivalence of each changed module with its release-1.1 RTL, the module as top on both sides: the release-1.2
+# module synthesized alone against a reference of the release-1.1 module. Every module gets a folder with its
+# result.txt, and summary.txt is written after all of them, also when some fail; the target fails unless every
+# module proves. tfa_top is left out, because it changes only in two port connections.
+PWR_UNITS := tfa_dwell tfa_sine tfa_sweep tfa_abort_cause tfa_input tfa_regs tfa_frame_ctrl tfa_drive tfa_comp \
+	tfa_div tfa_xfer tfa_results tfa_lane tfa_mul
+PWR_UNITS_DIR := $(PWR_DIR)/equiv-units
+PWR_UNITS_JOBS := 3
+
+# The reset and the test input held low. The multiplier has no reset and takes its test input as test_enable.
+# The drive and frame control gained scan_en, which their netlists tie low in place of a held input. The
+# multiplier's three stage enables are joined into the one enable of release 1.1, so that its proof covers the
+# registers that left it, and its stage enables are left to the proof of the lane.
+pwr_unit_reset = $(if $(filter tfa_mul,$(1)),,rst_n)
+pwr_unit_hold = $(if $(filter tfa_mul,$(1)),test_enable,$(if $(filter tfa_drive tfa_frame_ctrl,$(1)),,scan_en))
+pwr_unit_ports = $(if $(filter tfa_mul,$(1)),--join enable,$(if $(filter tfa_drive tfa_frame_ctrl,$(1)),--tie-low scan_en))
+
+pwr_equiv_units_INPUTS = $(RTL_FILES) $(ECO_PATCHES) $(PWR_PATCHES) tools/synth_module.tcl $(EQUIV_UNIT_JOB) tools/unit_ports.py \
+	$(LIB_SLOW) $(SRAM_LIBS_SLOW) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
+pwr_equiv_units_WORDS = $(RTL_DEFINES) $(CLOCK_GATE_CELL) $(EQUIV_UNIT_THREADS) $(EQUIV_UNIT_WALL_S) \
+	$(value synthesize_module) $(value unit_equivalence_inputs) $(value unit_equivalence_run) \
+	$(value pwr_unit_reset) $(value pwr_unit_hold) $(value pwr_unit_ports)
+
+# A failed synthesis or reference is written to result.txt like a failed proof, so that the summary shows it.
+$(PWR_UNITS_DIR)/%/result.txt: $(STAMPS)/pwr_equiv_units.sum | $(PWR_SRC)/applied
+	test -n '$(ECO_RTL_FILES)' -a -n '$(PWR_RTL_FILES)'
+	rm -rf $(@D) && mkdir -p $(@D)
+	status=0; export TOP=$* RTL_FILES='$(PWR_RTL_FILES)' THREADS=$(EQUIV_UNIT_THREADS) && \
+	$(let TOP,$*,$(call synthesize_module,$(@D)/synth)) && \
+	$(call unit_equivalence_inputs,$(@D),$*,$(@D)/synth/$*.v,$(@D)/synth/stages,$(ECO_RTL_FILES),$(call pwr_unit_reset,$*),$(call pwr_unit_hold,$*),$(call pwr_unit_ports,$*)) \
+	    || status=$$?; \
+	if [ $$status -ne 0 ]; then echo "exit $$status seconds 0" > $@; echo "$*: synthesis or reference failed"; \
+	else $(call unit_equivalence_run,$(@D)) || true; fi
+	@echo "$*: $$(cat $@)"
+
+.PHONY: pwr1-equiv-units
+pwr1-equiv-units: $(PWR_SRC)/applied
+	status=0; \
+	$(MAKE) --no-print-directory -k -j$(PWR_UNITS_JOBS) $(PWR_UNITS:%=$(PWR_UNITS_DIR)/%/result.txt) || status=$$?; \
+	$(EQUIV_UNITS_SUMMARY) -o $(PWR_UNITS_DIR)/summary.txt $(PWR_UNITS_DIR) $(PWR_UNITS) || status=$$?; \
+	exit $$status
+
+# the divider's netlist with one gate changed must fail its proof and the summary
+PWR_UNITS_FAULT_MODULE := tfa_div
+PWR_UNITS_FAULT_PORT := comp_done
+PWR_UNITS_FAULT_DIR := $(PWR_UNITS_DIR)/fault
+
+.PHONY: pwr1-equiv-units-fault
+pwr1-equiv-units-fault: $(PWR_UNITS_DIR)/$(PWR_UNITS_FAULT_MODULE)/result.txt
+	rm -rf $(PWR_UNITS_FAULT_DIR) && mkdir -p $(PWR_UNITS_FAULT_DIR)/$(PWR_UNITS_FAULT_MODULE)
+	$(PYTHON) tools/break_netlist.py --port $(PWR_UNITS_FAULT_PORT) $(<D)/synth/$(PWR_UNITS_FAULT_MODULE).v \
+	    > $(PWR_UNITS_FAULT_DIR)/broken.v
+	$(call unit_equivalence_inputs,$(PWR_UNITS_FAULT_DIR)/$(PWR_UNITS_FAULT_MODULE),$(PWR_UNITS_FAULT_MODULE),$(PWR_UNITS_FAULT_DIR)/broken.v,$(<D)/synth/stages,$(ECO_RTL_FILES),$(call pwr_unit_reset,$(PWR_UNITS_FAULT_MODULE)),$(call pwr_unit_hold,$(PWR_UNITS_FAULT_MODULE)),$(call pwr_unit_ports,$(PWR_UNITS_FAULT_MODULE)))
+	status=0; $(call unit_equivalence_run,$(PWR_UNITS_FAULT_DIR)/$(PWR_UNITS_FAULT_MODULE)) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the proof gave $$status on a broken netlist, 1 expected"; exit 1; fi
+	@if $(EQUIV_UNITS_SUMMARY) -o $(PWR_UNITS_FAULT_DIR)/summary.txt $(PWR_UNITS_FAULT_DIR) $(PWR_UNITS_FAULT_MODULE); then \
+	    echo "the summary passed a broken netlist"; exit 1; fi
