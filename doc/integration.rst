@@ -1,28 +1,198 @@
 Aberaeron-TFA integration
 =========================
 
-``tfa_top`` is one flat hard macro in IHP SG13G2 with a single supply pair, ``VDD`` and ``VSS``. It contains 12,291
+``tfa_top`` is one flat hard macro in IHP SG13G2 with a single supply pair, ``VDD`` and ``VSS``. It contains 11,995
 flip-flops and six SRAMs (four 64x64 state memories, the 256x32 quarter-wave table and the 256x48 sweep table). It runs
 on the core clock ``clk`` at 137.5 MHz and the unrelated configuration clock ``cfg_clk`` at 50 MHz, and routes its
 signals on Metal1 to Metal5 with its supply straps and pins on TopMetal1. TopMetal2 is left to the chip. The ports, the
 register map and the reset rules are in ``doc/interface.rst``, and the function is in ``doc/plan.rst``.
 
-The layout figures come from the final layout of release 1.1, the abort-cause ECO on the release-1.0 layout
-(``runs/release-1.1.rst``: ``make signoff`` in a clean checkout of commit ``b3957d0``). Pins, outline and straps are read from
-``build/eco1/final/tfa_top.def`` by ``scripts/pin_table.py``, and the clock insertion delays by
-``scripts/clock_insertion.tcl``. Both run under ``make eco-integration-figures``, and ``scripts/liberty_ports.tcl`` runs
-under ``make eco-integration-liberty``. All three write to ``build/eco1/integration/``. Power, IR drop and the sign-off
-clock figures are those of the sign-off report of that run. The same targets without ``eco-`` give the figures of
-release 1.0.
+The layout described here is release 1.2, a new layout of the same function with lower power while frames stream
+(``doc/power.rst``). Its final layout is in ``build/pwr1/final/`` (``make pwr1-gds``). Pins, outline and straps are read
+from ``build/pwr1/final/tfa_top.def`` by ``scripts/pin_table.py``, and the clock insertion delays by
+``scripts/clock_insertion.tcl``. Both run under ``make pwr1-integration-figures``, and ``scripts/liberty_ports.tcl`` runs
+under ``make pwr1-integration-liberty``. All three write to ``build/pwr1/integration/``. Power, IR drop and the sign-off
+clock figures are those of the sign-off run of this layout with ``signoff/tfa_pwr1.toml`` (``build/signoff/pwr1/``), and
+the clock skew and scan figures those of ``make pwr1-checks``.
 
-``make eco-views`` writes the hand-off views of the final layout to ``build/eco1/views/`` and reads each back with the
+``make pwr1-views`` writes the hand-off views of the final layout to ``build/pwr1/views/`` and reads each back with the
 tool that consumes it: the GDS (with the SRAM layouts merged), the LEF, the Liberty views of the slow and the fast
 corner, the netlist, the parasitics of each corner (``tfa_top.{slow,typ,fast}.spef``) and the constraints of both modes
-(``tfa_top.func.sdc``, ``tfa_top.shift.sdc``). The LEF and the two Liberty views are also committed in ``views/eco1/``,
-and the sign-off command compares them with the ones just built. ``make views`` still builds the views of release 1.0
-into ``build/views/``, committed in ``views/``. The constraints in ``constraints/`` source the sign-off
-command's SDC helper (``at_mean_arrival``) and read only where that command is installed. The written-out copies in
-``build/views/`` give every delay as a number against a named reference pin and need no helper.
+(``tfa_top.func.sdc``, ``tfa_top.shift.sdc``). The LEF and the two Liberty views are also committed in ``views/pwr1/``,
+and the sign-off command compares them with the ones just built. The other folders under ``views/`` hold the views of
+earlier layouts and must not be mixed with these. The constraints in ``constraints/`` source the sign-off command's SDC
+helper (``at_mean_arrival``) and read only where that command is installed. The written-out copies in
+``build/pwr1/views/`` give every delay as a number against a named reference pin and need no helper.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 takes less power while frames stream and keeps the function. Registers that loaded values which are never
+read now hold, constant bits of the multipliers are no longer registered, and more registers are placed behind clock
+gates (``doc/power.rst``). The block was placed, its clock trees built and its signals routed anew with the same flow
+and settings, so the placement, the trees and the routing are all new. For the chip:
+
+- The outline, the origin, every signal pin, the supply pins and straps, the obstructions and TopMetal2 are unchanged.
+  ``make check-pwr1-lef`` compares ``build/pwr1/views/tfa_top.lef`` with ``views/eco1/tfa_top.lef`` in size,
+  ``FOREIGN`` offset and every pin's direction, use and shapes, and found all 291 pins equal. The sign-off command's
+  ``frozen`` check found the ports, pins, pin order and outline of the final DEF unchanged against the final DEF of
+  release 1.1. The pin and strap report of ``make pwr1-integration-figures`` equals release 1.1's line for line, and
+  the LEF's obstructions are identical.
+- The antenna figures of the pins in the LEF differ, because the wiring behind each pin is new. The chip's antenna
+  check must read the release-1.2 LEF.
+- The ports and the register map are unchanged, and every port and register address must keep its release-1.1 value in
+  every cycle. A lockstep simulation of the two RTL versions (``make check-pwr1-lockstep``, four seeds of 300,000
+  ``clk`` cycles) found every output port equal. ``doc/power.rst`` ("Equivalence") describes it and the proof.
+- The block has 11,995 flip-flops instead of 12,291. The scan chains were stitched anew along the new placement, and
+  their lengths are given under "Scan and test".
+- The first buffer of the ``clk`` tree, an ``sg13g2_buf_16``, is placed near the centre of the block, about 0.9 mm of
+  wire from the pin. The ``clk`` pin therefore presents 0.121 to 0.124 pF at the slow corner instead of 0.015 to 0.016 pF.
+- The mean insertion delay of ``clk`` rose by 137 ps at the slow corner and 42 ps at the fast one, and that of
+  ``cfg_clk`` fell by 34 ps and 13 ps. A chip that brings each clock to the block's pin ahead of its own registers by the
+  block's mean insertion delay, as the port budgets assume ("Port timing"), must use the new figures.
+
+Power, IR drop and flip-flops are compared below. The power is that of the sign-off run while frames stream, at the
+typical corner, and the sign-off configuration sets a goal of at most 85.0 mW for it. The worst drop on ``VSS`` rose
+with the new placement and stays far below the 3% per rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - power while frames stream (mW)
+     - 96.55
+     - 78.44
+   * - clock network (mW)
+     - 18.91
+     - 18.73
+   * - sequential cells (mW)
+     - 40.26
+     - 24.76
+   * - combinational cells (mW)
+     - 14.17
+     - 12.40
+   * - SRAMs (mW)
+     - 23.21
+     - 22.55
+   * - static IR drop, ``VDD``
+     - 0.062% (0.74 mV)
+     - 0.051% (0.61 mV)
+   * - static IR drop, ``VSS``
+     - 0.065% (0.78 mV)
+     - 0.103% (1.24 mV)
+   * - flip-flops
+     - 12,291
+     - 11,995
+
+The clock figures below are defined under "Clocks". The insertion delays are given as minimum, mean and maximum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock and sinks
+     - slow, release 1.1 (ns)
+     - slow, release 1.2 (ns)
+     - fast, release 1.1 (ns)
+     - fast, release 1.2 (ns)
+   * - ``clk``, registers
+     - 1.170 / 1.287 / 1.369
+     - 1.344 / 1.424 / 1.512
+     - 0.489 / 0.535 / 0.590
+     - 0.539 / 0.577 / 0.631
+   * - ``clk``, SRAM clock pins
+     - 1.098 / 1.122 / 1.150
+     - 1.223 / 1.255 / 1.337
+     - 0.448 / 0.458 / 0.475
+     - 0.490 / 0.502 / 0.543
+   * - ``cfg_clk``, registers
+     - 0.743 / 0.758 / 0.767
+     - 0.711 / 0.724 / 0.749
+     - 0.295 / 0.304 / 0.309
+     - 0.279 / 0.291 / 0.298
+   * - ``clk``, sign-off mean arrival at the registers
+     - 1.319
+     - 1.454
+     - 0.591
+     - 0.642
+   * - ``cfg_clk``, sign-off mean arrival at the registers
+     - 0.754
+     - 0.719
+     - 0.309
+     - 0.295
+   * - ``clk``, skew over registers, SRAMs and clock gates
+     - 0.496
+     - 0.597
+     - 0.242
+     - 0.263
+
+The port figures of the Liberty views moved by up to 0.36 ns (``drv_data[0]`` clock to output at the slow corner, which
+is now earlier). The table gives the pins of "Port timing", the minimum period, and the capacitance of ``rst_n``, which
+is the only pin besides ``clk`` whose capacitance changed by more than 0.03 pF. Every margin under "Port timing" stays
+positive at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - figure
+     - slow, release 1.1
+     - slow, release 1.2
+     - fast, release 1.1
+     - fast, release 1.2
+   * - ``smp_data[0]``
+     - setup / hold (ns)
+     - -0.365 / 0.712
+     - -0.265 / 0.607
+     - -0.179 / 0.326
+     - -0.103 / 0.242
+   * - ``res_ready``
+     - setup / hold (ns)
+     - 0.364 / 0.713
+     - 0.545 / 0.602
+     - 0.145 / 0.307
+     - 0.187 / 0.269
+   * - ``reg_wdata[0]``
+     - setup / hold (ns)
+     - 0.074 / 0.158
+     - 0.051 / 0.193
+     - 0.025 / 0.064
+     - 0.040 / 0.052
+   * - ``drv_data[0]``
+     - clock to output, late / early (ns)
+     - 3.282 / 3.020
+     - 2.919 / 2.746
+     - 1.244 / 1.134
+     - 1.146 / 1.073
+   * - ``res_data[0]``
+     - clock to output, late / early (ns)
+     - 2.273 / 2.141
+     - 2.395 / 2.268
+     - 0.907 / 0.843
+     - 0.954 / 0.900
+   * - ``reg_rdata[0]``
+     - clock to output, late / early (ns)
+     - 1.367 / 1.318
+     - 1.294 / 1.241
+     - 0.549 / 0.525
+     - 0.522 / 0.496
+   * - ``clk``
+     - minimum period (ns)
+     - 7.143
+     - 6.647
+     - 2.982
+     - 2.833
+   * - ``rst_n``
+     - pin capacitance (pF)
+     - 0.005
+     - 0.055
+     - 0.005
+     - 0.044
+
+The release-1.1 figures come from ``build/eco1/integration/`` (``make eco-integration-figures`` and
+``make eco-integration-liberty``), from the views in ``views/eco1/``, from ``make eco-checks`` for the skew and from the
+sign-off run of ``runs/release-1.1.rst`` for power, IR drop and the sign-off clock arrivals.
 
 Changes in release 1.1
 ----------------------
@@ -35,8 +205,8 @@ removed. For the chip:
 - The outline, the origin, every signal pin, the supply pins and straps, and TopMetal2 are unchanged. The LEF of
   release 1.1 equals release 1.0's but for its first comment line.
 - The ports are unchanged. Reads of 0x17 and 0x18, which returned 0 in release 1.0, return the new registers.
-- The mean insertion delay of ``clk`` rose by 8 ps at the slow corner and 3 ps at the fast one (table under "Clocks"), and
-  the port figures of the Liberty views moved by at most 24 ps (table under "Port timing").
+- The mean insertion delay of ``clk`` rose by 8 ps at the slow corner and 3 ps at the fast one, and the port figures of
+  the Liberty views moved by at most 24 ps.
 - Power and IR drop are now given for the streaming part of the workload, which is the figure a power budget needs
   ("Power"). Release 1.0's sign-off gave the average over the whole run (54.5 mW).
 
@@ -45,7 +215,7 @@ Outline and origin
 
 The layout's coordinates do not start at the die corner. The die's lower-left corner lies at (0.16, 2.68) um, and the
 positions below are measured from that corner unless they are marked as layout coordinates. The table is read from the
-final DEF by ``scripts/pin_table.py`` (``make integration-figures``).
+final DEF by ``scripts/pin_table.py`` (``make pwr1-integration-figures``).
 
 .. list-table::
    :header-rows: 1
@@ -69,13 +239,13 @@ final DEF by ``scripts/pin_table.py`` (``make integration-figures``).
      - x = 1.80 + 2.28 n, y = 4.32 + 2.28 n
      - pitch 2.28
 
-The LEF (``build/views/tfa_top.lef``) has no ``ORIGIN`` statement, and its origin is the die's lower-left corner. It
-gives ``SIZE 2108.8 BY 1419.7``, and its pin and obstruction shapes are measured from the die corner, as the positions
-in this manual are. The obstructions cover the whole block on Metal1 to TopMetal1. The GDS cell ``tfa_top`` keeps the
-layout's coordinates, so its origin lies 0.16 um west and 2.68 um south of the LEF origin, and the LEF's ``FOREIGN``
-statement carries that offset as ``FOREIGN tfa_top 0.16 2.68``. ``make views`` places the GDS through the LEF in
-KLayout in the orientations N, FS, S and FN and checks that it lands on the outline each time. Readers differ in the
-sign they give this offset, so the chip's own flow should repeat that check once.
+The LEF (``build/pwr1/views/tfa_top.lef``) has no ``ORIGIN`` statement, and its origin is the die's lower-left corner.
+It gives ``SIZE 2108.8 BY 1419.7``, and its pin and obstruction shapes are measured from the die corner, as the
+positions in this manual are. The obstructions cover the whole block on Metal1 to TopMetal1. The GDS cell ``tfa_top``
+keeps the layout's coordinates, so its origin lies 0.16 um west and 2.68 um south of the LEF origin, and the LEF's
+``FOREIGN`` statement carries that offset as ``FOREIGN tfa_top 0.16 2.68``. ``make pwr1-views`` places the GDS through
+the LEF in KLayout in the orientations N, FS, S and FN and checks that it lands on the outline each time. Readers differ
+in the sign they give this offset, so the chip's own flow should repeat that check once.
 
 The rows start at whole multiples of the site width and the row height, and the Metal1 to Metal5 tracks at whole
 multiples of their pitches, all counted from the layout's (0, 0). The chip keeps the block's rows and tracks on its own
@@ -87,12 +257,12 @@ on the 0.005 um manufacturing grid. A mirrored or rotated placement moves the pi
 Signal pins
 -----------
 
-The table is printed by ``scripts/pin_table.py`` (``make integration-figures``) from the final DEF. Every signal pin is
-one rectangle of 0.20 x 0.72 um that touches the die edge, on Metal2 on the north and south edges and on Metal3 on the
-west and east edges. The exact shapes are in the LEF. Positions are pin centres along the edge, from the die's west edge
-for the north and south edges and from its south edge for the west and east edges. The first position of a bus is that
-of bit 0. Because the pins are spread along the edge and then put on the routing tracks, the pitch of a bus varies
-within the range given.
+The table is printed by ``scripts/pin_table.py`` (``make pwr1-integration-figures``) from the final DEF. Every signal
+pin is one rectangle of 0.20 x 0.72 um that touches the die edge, on Metal2 on the north and south edges and on Metal3
+on the west and east edges. The exact shapes are in the LEF. Positions are pin centres along the edge, from the die's
+west edge for the north and south edges and from its south edge for the west and east edges. The first position of a bus
+is that of bit 0. Because the pins are spread along the edge and then put on the routing tracks, the pitch of a bus
+varies within the range given.
 
 .. list-table::
    :header-rows: 1
@@ -260,11 +430,11 @@ outline and are reached from above through TopVia2, not by abutment.
      - 3.00 and 4.00
      - straps 38.90 to 2080.10 every 75.60, ring 14.00 and 2094.80
 
-The static IR drop of the sign-off run is 0.062% on ``VDD`` (0.74 mV) and 0.065% on ``VSS`` (0.78 mV) against the
-specification's 3% per rail, at the typical corner (1.20 V) with the streaming power given under "Power" (96.55 mW,
-80 mA on each rail). That analysis holds each TopMetal1 pin shape at the ideal supply voltage over its whole area, as if the chip
-fed each pin shape along its whole length with no resistance. The figure covers the block's own grid below its pins and
-nothing above them.
+The static IR drop of the sign-off run is 0.051% on ``VDD`` (0.61 mV) and 0.103% on ``VSS`` (1.24 mV) against the
+specification's 3% per rail, at the typical corner (1.20 V) with the streaming power given under "Power" (78.44 mW,
+65.4 mA on each rail), as printed in ``build/signoff/pwr1/ir/VDD.log`` and ``VSS.log``. That analysis holds each
+TopMetal1 pin shape at the ideal supply voltage over its whole area, as if the chip fed each pin shape along its whole
+length with no resistance. The figure covers the block's own grid below its pins and nothing above them.
 
 The chip must provide:
 
@@ -274,7 +444,7 @@ The chip must provide:
   chip's budget. The block uses almost none of the 3%, but the drop along the TopMetal2 straps and through TopVia2 was
   not analysed, because the chip's pad and bump positions are not known.
 
-TopMetal2 is reserved for the chip, and the block holds no shape on it (``make check-top-metals`` in the sign-off run).
+TopMetal2 is reserved for the chip, and the block holds no shape on it (the top-metal check of ``make pwr1-checks``).
 The kit's wide-line space on TopMetal2 (rule TM2.bR, 5 um between two lines where one is wider than 5 um and they run
 side by side for more than 50 um) is left to the chip, whose lines are the only ones on TopMetal2 over the block.
 
@@ -286,9 +456,9 @@ between them is handled inside the block (``doc/plan.rst``, "Clocks and resets")
 them. The constraints drive each input, the clocks included, from an ``sg13g2_buf_4``.
 
 The insertion delay is the arrival of the rising edge at each register and SRAM clock pin, midway between its early and
-late arrival. It is measured by ``scripts/clock_insertion.tcl`` (``make eco-integration-figures``, openroad with 4
-threads) on ``build/eco1/final/tfa_top.def`` with ``constraints/func.sdc``, propagated clocks and the SPEF of each corner. The clock
-gates are not counted as sinks.
+late arrival. It is measured by ``scripts/clock_insertion.tcl`` (``make pwr1-integration-figures``, openroad with 4
+threads) on ``build/pwr1/final/tfa_top.def`` with ``constraints/func.sdc``, propagated clocks and the SPEF of each
+corner. The clock gates are not counted as sinks.
 
 .. list-table::
    :header-rows: 1
@@ -300,28 +470,25 @@ gates are not counted as sinks.
      - fast min / mean / max (ns)
    * - ``clk``
      - registers
-     - 12,169
-     - 1.170 / 1.287 / 1.369
-     - 0.489 / 0.535 / 0.590
+     - 11,873
+     - 1.344 / 1.424 / 1.512
+     - 0.539 / 0.577 / 0.631
    * - ``clk``
      - SRAM clock pins
      - 6
-     - 1.098 / 1.122 / 1.150
-     - 0.448 / 0.458 / 0.475
+     - 1.223 / 1.255 / 1.337
+     - 0.490 / 0.502 / 0.543
    * - ``cfg_clk``
      - registers
      - 122
-     - 0.743 / 0.758 / 0.767
-     - 0.295 / 0.304 / 0.309
-
-Release 1.0 had 11,939 ``clk`` registers at 1.207 / 1.279 / 1.347 ns slow and 0.492 / 0.532 / 0.579 ns fast. The new
-registers hang on new branches beside the release gates, and the earliest of them sets the new minimum.
+     - 0.711 / 0.724 / 0.749
+     - 0.279 / 0.291 / 0.298
 
 Slow is 1.08 V and 125 C with the slow SPEF, and fast is 1.32 V and -40 C with the fast SPEF. The sign-off command
-extracts its own parasitics and gives a mean clock arrival at the registers of 1.319 ns slow and 0.591 ns
-fast for ``clk``, and 0.754 ns slow and 0.309 ns fast for ``cfg_clk`` (report of the run of
-``runs/release-1.1.rst``). Its skew over the registers, SRAMs and clock gates of ``clk`` is 0.496 ns slow and 0.242 ns
-fast (``make eco-checks``; release 1.0: 0.470 and 0.230 ns).
+extracts its own parasitics and gives a mean clock arrival at the registers of 1.454 ns slow and
+0.642 ns fast for ``clk``, and 0.719 ns slow and 0.295 ns fast for ``cfg_clk``
+(``build/signoff/pwr1/report.json``). The skew of ``clk`` over its 11,873 register, 6 SRAM and 1,928 clock gate pins is
+0.597 ns slow and 0.263 ns fast against a limit of 0.6 ns (``make pwr1-checks``).
 
 .. list-table::
    :header-rows: 1
@@ -331,15 +498,16 @@ fast (``make eco-checks``; release 1.0: 0.470 and 0.230 ns).
      - capacitance, slow (fF)
      - capacitance, fast (fF)
    * - ``clk``
-     - one ``sg13g2_buf_8``
-     - 14.5 to 15.8
-     - 14.0 to 15.7
+     - one ``sg13g2_buf_16``
+     - 121.3 to 124.1
+     - 100.4 to 104.0
    * - ``cfg_clk``
-     - five buffers (``sg13g2_buf_2``, ``_4`` and ``_16``)
-     - 83.6 to 88.9
-     - 74.7 to 81.3
+     - four buffers (``sg13g2_buf_1``, ``_4`` and ``_16``)
+     - 65.8 to 72.4
+     - 63.6 to 72.1
 
-The capacitance is the pin and wire load of the clock net at the port (``make integration-figures``).
+The capacitance is the pin and wire load of the clock net at the port (``make pwr1-integration-figures``). Most of the
+load on ``clk`` is the wire to its first buffer, which is placed near the centre of the block.
 
 Port timing
 -----------
@@ -377,14 +545,14 @@ outputs carry 10 fF, the result stream 20 fF.
      - the port's clock
      - 10 ns each way
 
-The Liberty views (``build/eco1/views/tfa_top_slow_1p08V_125C.lib`` and ``tfa_top_fast_1p32V_m40C.lib``, built from the
-final layout and its slow and fast SPEF) give the timing of the ports against the clock edge at the block's clock pin. The
-figures below are read from them by ``scripts/liberty_ports.tcl`` (``make eco-integration-liberty``), which instantiates the
-Liberty cell once under the clocks, drivers and loads of ``constraints/func.sdc`` and removes the derate. One pin stands
-for each interface.
+The Liberty views (``build/pwr1/views/tfa_top_slow_1p08V_125C.lib`` and ``tfa_top_fast_1p32V_m40C.lib``, built from the
+final layout and its slow and fast SPEF) give the timing of the ports against the clock edge at the block's clock pin.
+The figures below are read from them by ``scripts/liberty_ports.tcl`` (``make pwr1-integration-liberty``), which
+instantiates the Liberty cell once under the clocks, drivers and loads of ``constraints/func.sdc`` and removes the
+derate. One pin stands for each interface.
 
 The margin is what is left beyond the budget when the chip's clock reaches the block's clock pin earlier than its own
-registers by the block's mean insertion delay ``L`` (1.287 ns slow and 0.535 ns fast for ``clk``, 0.758 ns and 0.304 ns
+registers by the block's mean insertion delay ``L`` (1.424 ns slow and 0.577 ns fast for ``clk``, 0.724 ns and 0.291 ns
 for ``cfg_clk``) and the chip applies the constraints' uncertainty (0.22 ns setup, 0.05 ns hold). The period is
 ``T`` and the budget ``B``.
 
@@ -405,49 +573,49 @@ for ``cfg_clk``) and the chip applies the constraints' uncertainty (0.22 ns setu
    * - ``smp_data[0]``
      - ``clk``
      - 3.3 in
-     - setup -0.365, hold 0.712
-     - setup -0.179, hold 0.326
-     - 2.83 / 3.40
-     - 0.53 / 0.16
+     - setup -0.265, hold 0.607
+     - setup -0.103, hold 0.242
+     - 2.59 / 3.28
+     - 0.77 / 0.29
    * - ``res_ready``
      - ``clk``
      - 4.0 in
-     - setup 0.364, hold 0.713
-     - setup 0.145, hold 0.307
-     - 1.40 / 2.37
-     - 0.52 / 0.18
+     - setup 0.545, hold 0.602
+     - setup 0.187, hold 0.269
+     - 1.08 / 2.29
+     - 0.77 / 0.26
    * - ``reg_wdata[0]``
      - ``cfg_clk``
      - 10 in
-     - setup 0.074, hold 0.158
-     - setup 0.025, hold 0.064
-     - 8.95 / 9.45
-     - 0.55 / 0.19
+     - setup 0.051, hold 0.193
+     - setup 0.040, hold 0.052
+     - 9.00 / 9.45
+     - 0.48 / 0.19
    * - ``drv_data[0]``
      - ``clk``
      - 2.9 out
-     - clock to output 3.282 late, 3.020 early
-     - clock to output 1.244 late, 1.134 early
-     - 2.16 / 3.44
-     - 1.68 / 0.55
+     - clock to output 2.919 late, 2.746 early
+     - clock to output 1.146 late, 1.073 early
+     - 2.66 / 3.58
+     - 1.27 / 0.45
    * - ``res_data[0]``
      - ``clk``
      - 4.0 out
-     - clock to output 2.273 late, 2.141 early
-     - clock to output 0.907 late, 0.843 early
-     - 2.07 / 2.68
-     - 0.80 / 0.26
+     - clock to output 2.395 late, 2.268 early
+     - clock to output 0.954 late, 0.900 early
+     - 2.08 / 2.68
+     - 0.79 / 0.27
    * - ``reg_rdata[0]``
      - ``cfg_clk``
      - 10 out
-     - clock to output 1.367 late, 1.318 early
-     - clock to output 0.549 late, 0.525 early
-     - 9.17 / 9.53
-     - 0.51 / 0.17
+     - clock to output 1.294 late, 1.241 early
+     - clock to output 0.522 late, 0.496 early
+     - 9.21 / 9.55
+     - 0.47 / 0.16
 
 All margins are positive, and the views meet the specification's budgets at these pins at both corners. The margins
-leave out the 5% derate that the chip applies to the view's arcs, which takes up to 0.16 ns from the slowest
-clock-to-output (``drv_data`` at the slow corner). The smallest hold margins (0.16 to 0.19 ns at the fast corner) hold
+leave out the 5% derate that the chip applies to the view's arcs, which takes up to 0.15 ns from the slowest
+clock-to-output (``drv_data`` at the slow corner). The smallest hold margins (0.16 to 0.29 ns at the fast corner) hold
 only while the chip's clock at the block's pin leads its own registers by the block's mean insertion delay, as the
 budgets assume.
 
@@ -467,9 +635,9 @@ Scan and test
 Every flip-flop is a scan flip-flop, stitched by location into eight chains. ``scan_en`` selects shift in the scan
 flip-flops and opens the test enable of the clock gates, which keeps the gated clocks running while shifting.
 ``test_mode`` bypasses both reset synchronizers. Both must be 0 in functional use, and both are 1 in the ``shift`` mode,
-in which both clocks run at 25 MHz. The chain lengths below are counted in ``build/place/reports/6_scan_chains.txt`` of
-the sign-off run, which lists each chain in order from ``scan_in`` to ``scan_out``. The ``scan_out`` pins follow the
-last flip-flop of their chain and toggle in functional use as well.
+in which both clocks run at 25 MHz. The chain lengths below are counted in
+``build/pwr1/place/reports/6_scan_chains.txt``, which lists each chain in order from ``scan_in`` to ``scan_out``. The
+``scan_out`` pins follow the last flip-flop of their chain and toggle in functional use as well.
 
 .. list-table::
    :header-rows: 1
@@ -478,21 +646,21 @@ last flip-flop of their chain and toggle in functional use as well.
      - clock
      - flip-flops
      - ports
-   * - 0 to 3
+   * - 0
      - ``clk``
-     - 1,706 each
-     - ``scan_in[n]``, ``scan_out[n]``
-   * - 4 to 6
+     - 1,697
+     - ``scan_in[0]``, ``scan_out[0]``
+   * - 1 to 6
      - ``clk``
-     - 1,705 each
+     - 1,696 each
      - ``scan_in[n]``, ``scan_out[n]``
    * - 7
      - ``cfg_clk``
      - 122
      - ``scan_in[7]``, ``scan_out[7]``
 
-The sign-off run's scan check (``make check-scan-shift``) flushed a pattern through all eight chains of the final
-netlist (12,061 flip-flops, 3,492 shift cycles) and passed. No test patterns were generated and no fault coverage is
+The scan shift check of ``make pwr1-checks`` flushed a pattern through all eight chains of the final netlist (11,995
+flip-flops, 3,474 shift cycles) and passed. No test patterns were generated and no fault coverage is
 known. Capture with ``test_mode`` high and ``scan_en`` low is in neither constraint mode and was not timed.
 
 The SRAMs have no test access from the block's pins. The wrappers (``rtl/tfa_sram_64x64.sv``,
@@ -518,9 +686,9 @@ state memories are reached only by the lanes, and their contents show only in th
 Power
 -----
 
-The sign-off power figure is 96.55 mW at the typical corner (1.20 V, 25 C) in ``func``, with all pins annotated from
-the activity of the final netlist in the testbench's ``workload`` run, over the window in which frames stream (sign-off
-run, ``runs/release-1.1.rst``).
+The sign-off power figure is 78.44 mW at the typical corner (1.20 V, 25 C) in ``func``, with all pins annotated
+from the activity of the final netlist in the testbench's ``workload`` run, over the window in which frames stream
+(``build/signoff/pwr1/report.json``).
 
 .. list-table::
    :header-rows: 1
@@ -528,15 +696,15 @@ run, ``runs/release-1.1.rst``).
    * - part
      - power (mW)
    * - clock network
-     - 18.91
+     - 18.73
    * - sequential cells
-     - 40.26
+     - 24.76
    * - combinational cells
-     - 14.17
+     - 12.40
    * - SRAMs
-     - 23.21
-   * - total (internal 74.55, switching 21.99, leakage 0.02)
-     - 96.55
+     - 22.55
+   * - total (internal 60.79, switching 17.64, leakage 0.017)
+     - 78.44
 
 The ``workload`` run (seed 1) runs ``clk`` at 7.2727 ns and ``cfg_clk`` at 20 ns. It loads the tables and registers,
 then sends 116 frames without a gap at one frame every 128 cycles, the block's full rate and faster than the converters'
@@ -544,9 +712,10 @@ one frame every 134.3 cycles, and ends with 4 valid points and 64 records. The w
 sweep's first frame to the first beat of the frame after the one at whose arrival the sweep ends: 113 frame periods,
 14,464 ``clk`` cycles (95.42 us to 200.60 us, printed by the run as ``stream_start_ns`` and ``stream_end_ns`` and named in
 the ``[power]`` table of the sign-off configuration). Every pin toggles or holds a known value in that window. Reset,
-set-up and the end of the run, in which the lanes are idle and gated, fall outside it; averaged over the whole run
-(30,046 cycles) the same netlist of release 1.0 gave 54.5 mW. The activity comes from a simulation without cell delays
-and leaves glitch power out.
+set-up and the end of the run, in which the lanes are idle and gated, fall outside it. Averaged over the whole run
+(30,046 cycles) the same netlist takes 43.22 mW (``make power-whole-run``, report in
+``build/power/tfa_pwr1_whole_run/``). The activity comes from a simulation without cell delays and leaves glitch power
+out.
 
 Estimates
 ---------
@@ -555,8 +724,8 @@ The following figures rest on an abstract or typical-only model and are estimate
 
 - SRAM layout. The kit's SRAM GDS files leave four corner, edge and connection cells of the bit array empty
   (``RM_IHPSG13_1P_BITKIT_16x2_CORNER``, ``_EDGE_TB``, ``_LE_con_corner`` and ``_LE_con_edge_lr``). ``flow/gds.py``
-  admits them through ``GDS_ALLOW_EMPTY`` in ``flow/stages.mk``, and ``build/final/tfa_top.gds`` is not a complete mask
-  layout of the six SRAMs. DRC and LVS treat the SRAMs as black boxes, and their insides were not checked.
+  admits them through ``GDS_ALLOW_EMPTY`` in ``flow/stages.mk``, and ``build/pwr1/final/tfa_top.gds`` is not a complete
+  mask layout of the six SRAMs. DRC and LVS treat the SRAMs as black boxes, and their insides were not checked.
 - SRAM timing corners. The kit's fast SRAM views are characterized at 1.32 V and -55 C, while the fast standard cells
   are at 1.32 V and -40 C. The fast corner combines the two and does not model the SRAMs' hold and clock-to-output at
   -40 C exactly.
@@ -574,7 +743,8 @@ Liberty against the block's timing
 The Liberty views are written from the routed block in the functional mode, one corner to a session, with that
 corner's parasitics, propagated clocks and the constraints without input drivers, because a driver would be counted
 into every arc. The table compares, at six ports, each view's figure with the block's own timing of the same path in
-that session (``build/views/compare.rst``, written by ``make views``, which fails on a difference over 10 ps). Setup and
+that session (``build/pwr1/views/compare.rst``, written by ``make pwr1-views``, which fails on a difference over
+10 ps). Setup and
 hold leave out the clock uncertainty, which the views leave to the chip's clocks. Setup and hold in the views include
 the block's 5% derates, and clock to output carries none, so the chip derates those arcs as it does any cell's.
 
@@ -587,43 +757,44 @@ the block's 5% derates, and clock to output carries none, so the chip derates th
      - fast, Liberty / block (ns)
    * - ``smp_data[0]``
      - setup (``clk``)
-     - -0.3329 / -0.3323
-     - -0.1687 / -0.1686
+     - -0.1930 / -0.1931
+     - -0.0832 / -0.0829
    * - ``smp_data[0]``
      - hold (``clk``)
-     - 0.6714 / 0.6703
-     - 0.3120 / 0.3120
+     - 0.5270 / 0.5272
+     - 0.2186 / 0.2186
    * - ``res_ready``
      - setup (``clk``)
-     - 0.3713 / 0.3718
-     - 0.1462 / 0.1465
+     - 0.6128 / 0.6121
+     - 0.2058 / 0.2057
    * - ``res_ready``
      - hold (``clk``)
-     - 0.7046 / 0.7046
-     - 0.3047 / 0.3046
+     - 0.5272 / 0.5273
+     - 0.2473 / 0.2474
    * - ``reg_wdata[0]``
      - setup (``cfg_clk``)
-     - 0.1393 / 0.1348
-     - 0.0451 / 0.0437
+     - 0.0932 / 0.0922
+     - 0.0505 / 0.0569
    * - ``reg_wdata[0]``
      - hold (``cfg_clk``)
-     - 0.0825 / 0.0825
-     - 0.0393 / 0.0394
+     - 0.1429 / 0.1429
+     - 0.0377 / 0.0377
    * - ``drv_data[0]``
      - clock to output, late / early (``clk``)
-     - 3.2505 / 3.2495, 2.9893 / 2.9895
-     - 1.2347 / 1.2343, 1.1249 / 1.1253
+     - 2.8251 / 2.8219, 2.6522 / 2.6526
+     - 1.1195 / 1.1190, 1.0464 / 1.0464
    * - ``res_data[0]``
      - clock to output, late / early (``clk``)
-     - 2.2419 / 2.2419, 2.1101 / 2.1105
-     - 0.8978 / 0.8973, 0.8343 / 0.8342
+     - 2.3003 / 2.2981, 2.1748 / 2.1747
+     - 0.9267 / 0.9266, 0.8732 / 0.8732
    * - ``reg_rdata[0]``
      - clock to output, late / early (``cfg_clk``)
-     - 1.2833 / 1.2819, 1.2371 / 1.2368
-     - 0.5258 / 0.5251, 0.5024 / 0.5025
+     - 1.2215 / 1.2210, 1.1724 / 1.1726
+     - 0.5003 / 0.4999, 0.4767 / 0.4767
 
-The largest difference is 4.5 ps (``reg_wdata[0]`` setup at the slow corner). In ``func`` the views give ``scan_en``
+The largest difference is 6.4 ps (``reg_wdata[0]`` setup at the fast corner). In ``func`` the views give ``scan_en``
 and ``test_mode`` no arcs, because both are held at 0 by case analysis, and ``rst_n`` and ``cfg_rst_n`` setup arcs only.
-No view of the ``shift`` mode or of the typical corner is made. The slow view gives a minimum period of 6.62 ns for
-``clk``. ``test_mode`` presents 0.239 pF at its pin, ``scan_en`` 0.07 pF and ``cfg_clk`` 0.08 pF.
+No view of the ``shift`` mode or of the typical corner is made. The slow view gives a minimum period of 6.65 ns for
+``clk``. In the slow view ``test_mode`` presents 0.214 pF at its pin, ``clk`` 0.124 pF, ``cfg_clk`` 0.072 pF, ``rst_n``
+0.055 pF and ``scan_en`` 0.047 pF.
 

@@ -347,3 +347,98 @@ report. A lockstep simulation of both RTL versions
 (``make check-pwr1-lockstep``) compares every output port in every cycle of both clocks over 300,000 cycles of random
 register traffic, table loads, sweeps, beats at full rate, aborts, clears and resets of each domain, with the lanes busy
 in over 90 % of cycles.
+
+Results
+-------
+
+The release-1.2 layout takes 78.44 mW in the streaming window, 18.11 mW (18.8 %) below release 1.1 and 6.6 mW inside
+the target of 85.0 mW. The figure comes from the sign-off run of ``make signoff`` in a clean checkout (``runs/release-1.2.rst``),
+with the same bench run and the same window: the bench prints the same bounds, 95,420 to 200,602 ns, for both releases,
+because the changes leave every port's timing as it was. Over the whole ``workload`` run (``make power-whole-run``, the
+same configuration without the window, on the same layouts) the average is 43.22 mW against 55.73 mW.
+
+.. list-table:: Power by class in the streaming window (mW)
+   :header-rows: 1
+
+   * - class
+     - release 1.1
+     - release 1.2
+     - change
+   * - clock tree ahead of the gates
+     - 9.83
+     - 9.64
+     - -0.19
+   * - clock tree behind the gates
+     - 4.03
+     - 2.74
+     - -1.30
+   * - clock gates
+     - 5.04
+     - 6.36
+     - +1.31
+   * - register clock pins (estimate)
+     - 29.27
+     - 15.77
+     - -13.50
+   * - register data (estimate)
+     - 10.99
+     - 8.99
+     - -2.00
+   * - combinational
+     - 14.18
+     - 12.40
+     - -1.77
+   * - state SRAMs
+     - 23.19
+     - 22.53
+     - -0.66
+   * - table SRAMs
+     - 0.02
+     - 0.02
+     - 0
+   * - total
+     - 96.55
+     - 78.44
+     - -18.11
+
+.. list-table:: Power by unit in the streaming window (mW)
+   :header-rows: 1
+
+   * - unit
+     - release 1.1
+     - release 1.2
+   * - lanes, four
+     - 70.27
+     - 58.60
+   * - ``u_dwell``
+     - 12.69
+     - 9.42
+   * - ``u_sine``
+     - 3.11
+     - 1.76
+   * - ``u_input``
+     - 1.67
+     - 1.84
+   * - ``u_xfer``
+     - 1.47
+     - 1.54
+   * - ``u_drive``
+     - 1.19
+     - 0.81
+   * - ``u_abort_cause``
+     - 1.19
+     - 0.31
+   * - ``u_regs``
+     - 1.07
+     - 0.73
+   * - other units and shared clock buffers
+     - 3.89
+     - 3.43
+
+The register clock pins fell by nearly half: 1,710 flops were clocked from ``clk`` in every cycle, and 395 are now, and
+the lanes' pipelines are clocked on 24 or 16 of 32 steps (``make gate-activity`` on the release-1.2 RTL: the multiplier
+stages open in 74.9 % of cycles, the addend chain and the read register in 49.9 %). The gates themselves take 1.3 mW
+more, since the split beside the sinks makes 1,930 gate cells of 194 RTL gates (1,755 of 154), and each toggles with the
+clock in every cycle. The state SRAMs are unchanged but for their clock pin loads; their reads and writes are all used.
+The savings came out higher than the 13.0 mW estimated before the layout, mostly in the lanes, whose combinational logic
+and data registers toggle less once the held operands stop the multiplier, which the estimate left out.

@@ -43,3 +43,4 @@ pwr1-1,repair_place,0.508,0.000,-0.439,,,1617532,70b4960
 pwr1-1,clock_tree,0.902,0.000,0.100,,,1646252,70b4960
 pwr1-1,global_route,0.668,0.000,0.100,11,,1648636,70b4960
 pwr1-1,final,0.626,0.000,0.040,,0,1648641,70b4960
+release-1.2,signoff,0.804,0.000,0.059,,0,1648641,3124984
