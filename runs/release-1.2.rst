@@ -1,5 +1,5 @@
 Release 1.2: whole sign-off from a clean checkout
-================================================
+=================================================
 
 ``make -j2 signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit ``3124984`` with an empty build folder under
 ``/var/cache``. It made the release-1.1 and release-1.2 copies of the sources, rebuilt release 1.2 from synthesis to GDS
