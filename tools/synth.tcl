@@ -55,7 +55,12 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
-synthesize -stages $out/stages
+# effort above the default, where a release sets one
+set effort {}
+if {[info exists env(SYNTH_EFFORT)] && $env(SYNTH_EFFORT) ne ""} {
+    set effort [list -effort $env(SYNTH_EFFORT)]
+}
+synthesize {*}$effort -stages $out/stages
 
 # reports
 report_results > $out/results.txt
