@@ -16,25 +16,35 @@ module tfa_abort (
 
     // limit compare
     // the magnitude is never formed, to keep one carry chain in the stage. A negative x trips on ~x >= L, because
-    // ~x = |x| - 1, and -2^23 then trips on any limit below 2^23.
+    // ~x = |x| - 1, and -2^23 then trips on any limit below 2^23. The sign is appended below the folded sample,
+    // so that only a negative sample trips at equality.
+    // The slot picks one of four compare results rather than a limit, to keep beat_slot out of the compares. Each
+    // compare is split into three parts that are worked out side by side, to keep the carry chains short.
+    function automatic logic above(input logic [24:0] left, input logic [24:0] right);
+        logic [2:0] greater;
+        logic [2:1] equal;
+
+        greater[0] = left[8:0] > right[8:0];
+        greater[1] = left[16:9] > right[16:9];
+        greater[2] = left[24:17] > right[24:17];
+        equal[1] = left[16:9] == right[16:9];
+        equal[2] = left[24:17] == right[24:17];
+        above = greater[2] | (equal[2] & (greater[1] | (equal[1] & greater[0])));
+    endfunction
+
     for (genvar k = 0; k < 4; k++) begin : g_channel
         logic [23:0] sample;
         logic [23:0] folded;
-        logic [23:0] limit;
+        logic [3:0]  slot_over;
 
         assign sample = beat_data[24*k +: 24];
         assign folded = sample ^ {24{sample[23]}};
 
-        always_comb begin
-            case (beat_slot)
-                2'd0: limit = limits[24*(k)    +: 24];
-                2'd1: limit = limits[24*(k+4)  +: 24];
-                2'd2: limit = limits[24*(k+8)  +: 24];
-                default: limit = limits[24*(k+12) +: 24];
-            endcase
+        for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+            assign slot_over[slot] = above({folded, sample[23]}, {limits[24*(k+4*slot) +: 24], 1'b0});
         end
 
-        assign over[k] = (folded > limit) | (sample[23] & (folded == limit));
+        assign over[k] = slot_over[beat_slot];
     end
 
     // compare, reduce, mid-die and east stages

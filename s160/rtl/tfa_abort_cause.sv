@@ -16,8 +16,10 @@ module tfa_abort_cause (
   logic        beat_clk;
   logic [95:0] sample_q;
   logic [1:0]  slot_q;
+  logic [23:0] rank [4];
   logic [23:0] magnitude [4];
-  logic [23:0] pair_max [2];
+  logic [3:0]  ahead [4];
+  logic [3:0]  largest;
   logic [23:0] beat_max;
   logic [23:0] level_reduce;
   logic [3:0]  hit_reduce;
@@ -45,16 +47,64 @@ module tfa_abort_cause (
   end
 
   // largest magnitude among the channels over their limit
+  // Channels are ranked by the folded sample with the sign below it. The magnitude is the folded sample plus the
+  // sign, so a larger magnitude always ranks higher and equal ranks have equal magnitudes, and the compares need
+  // no negation in front. Sums and compares are split into bytes that are worked out side by side, to keep the
+  // carry chains short.
+  function automatic logic [23:0] absolute(input logic [23:0] value);
+    logic [23:0] folded;
+    logic [2:0]  carry;
+
+    folded = value ^ {24{value[23]}};
+    carry[0] = value[23];
+    carry[1] = value[23] & (&folded[7:0]);
+    carry[2] = value[23] & (&folded[15:0]);
+    for (int b = 0; b < 3; b++)
+      absolute[8*b +: 8] = folded[8*b +: 8] + {7'd0, carry[b]};
+  endfunction
+
+  function automatic logic above(input logic [23:0] left, input logic [23:0] right);
+    logic [2:0] greater;
+    logic [2:1] equal;
+
+    greater[0] = left[7:0] > right[7:0];
+    greater[1] = left[15:8] > right[15:8];
+    greater[2] = left[23:16] > right[23:16];
+    equal[1] = left[15:8] == right[15:8];
+    equal[2] = left[23:16] == right[23:16];
+    above = greater[2] | (equal[2] & (greater[1] | (equal[1] & greater[0])));
+  endfunction
+
   for (genvar k = 0; k < 4; k++) begin : g_magnitude
     logic [23:0] sample;
 
     assign sample = sample_q[24*k +: 24];
-    assign magnitude[k] = compare_hit[k] ? (sample[23] ? ~sample + 24'd1 : sample) : 24'd0;
+    assign rank[k] = compare_hit[k] ? {sample[22:0] ^ {23{sample[23]}}, sample[23]} : 24'd0;
+    assign magnitude[k] = compare_hit[k] ? absolute(sample) : 24'd0;
   end
 
-  assign pair_max[0] = (magnitude[0] > magnitude[1]) ? magnitude[0] : magnitude[1];
-  assign pair_max[1] = (magnitude[2] > magnitude[3]) ? magnitude[2] : magnitude[3];
-  assign beat_max = (pair_max[0] > pair_max[1]) ? pair_max[0] : pair_max[1];
+  // pairwise compares
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (j > i)
+          ahead[i][j] = ~above(rank[j], rank[i]);
+        else if (j < i)
+          ahead[i][j] = ~ahead[j][i];
+        else
+          ahead[i][j] = 1'b1;
+      end
+    end
+  end
+
+  // first channel of the highest rank
+  always_comb begin
+    beat_max = 24'd0;
+    for (int k = 0; k < 4; k++) begin
+      largest[k] = &ahead[k];
+      beat_max = beat_max | (magnitude[k] & {24{largest[k]}});
+    end
+  end
 
   // reduce, mid-die and east stages, in step with the abort pipeline
   always_ff @(posedge clk or negedge rst_n) begin

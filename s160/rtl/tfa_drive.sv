@@ -29,8 +29,8 @@ module tfa_drive (
     logic signed [24:0] sample_above;
     logic signed [24:0] sample_below;
     logic        [23:0] ramp_of_sample;
-    logic        [23:0] ramp_source;
-    logic        [23:0] ramp_of_source;
+    logic        [23:0] ramp_of_next;
+    logic        [23:0] ramp_of_held;
     logic        [22:0] step_size;
     logic        [15:0] period;
     logic        [23:0] next_ramp;
@@ -47,15 +47,16 @@ module tfa_drive (
     logic               abort_next;
     logic               ramp_active_next;
 
+    // one step toward zero, on the ones' complement of a negative value so that one difference serves both signs
     function automatic logic [23:0] toward_zero(input logic [23:0] value, input logic [22:0] size);
-        logic signed [24:0] above;
-        logic signed [24:0] below;
-        above = $signed({value[23], value}) - $signed({2'b00, size});
-        below = $signed({value[23], value}) + $signed({2'b00, size});
-        if (!value[23]) begin
-            return (above > 25'sd0) ? above[23:0] : 24'd0;
+        logic [23:0]        folded;
+        logic signed [24:0] less;
+        folded = value[23] ? ~value : value;
+        less = $signed({1'b0, folded}) - $signed({2'b00, size});
+        if (less[24] || (!value[23] && less == 25'sd0)) begin
+            return 24'd0;
         end
-        return (below < 25'sd0) ? below[23:0] : 24'd0;
+        return value[23] ? ~less[23:0] : less[23:0];
     endfunction
 
     // gain multiply in two halves, three stages to the pins
@@ -135,11 +136,13 @@ module tfa_drive (
     assign abort_next = take | (drv_abort & !clear_seen);
 
     // next ramp sample, kept for the value that the output takes at this edge
-    assign ramp_source = (take | ramp_load) ? next_ramp : drv_data;
-    assign ramp_of_source = toward_zero(ramp_source, step_size);
+    // Both ramp steps are formed apart and the pacing count only selects between them. A sample load needs
+    // drv_abort low and a ramp load needs it high, so the ramp select can come last.
+    assign ramp_of_next = toward_zero(next_ramp, step_size);
+    assign ramp_of_held = toward_zero(drv_data, step_size);
 
     always_ff @(posedge clk) begin
-        next_ramp <= (sample_load & !take) ? ramp_of_sample : ramp_of_source;
+        next_ramp <= (take | ramp_load) ? ramp_of_next : (sample_load ? ramp_of_sample : ramp_of_held);
     end
 
     // ramp pacing

@@ -135,15 +135,19 @@ module tfa_dwell #(
     logic [15:0]         spacing;
     logic [15:0]         count;
     logic [15:0]         count_next;
+    logic                count_top;
     logic [3:0]          count_gen;
     logic                new_point;
     logic signed [16:0]  offset;
+    logic [16:0]         offset_odd;
+    logic [16:0]         offset_even;
     logic signed [16:0]  offset_held;
     logic signed [16:0]  mod_offset;
     logic [15:0]         mod_spacing;
     logic [15:0]         mod_rem;
-    logic [16:0]         mod_trial;
-    logic [16:0]         mod_less;
+    logic                mod_digit;
+    logic [15:0]         mod_rem_next [2];
+    logic                mod_zero [2];
     logic [3:0]          mod_bit;
     logic                mod_busy;
     logic                mod_restart;
@@ -516,12 +520,30 @@ module tfa_dwell #(
     // the count or a setting moves.
     assign settle = (dwell_settle == 16'd0) ? 16'd1 : dwell_settle;
     assign spacing = (dwell_spacing == 16'd0) ? 16'd1 : dwell_spacing;
-    assign count_next = (count == 16'hFFFF) ? count : count + 16'd1;
-    assign offset = $signed({1'b0, count_next}) - $signed({1'b0, settle});
-    assign mod_restart = (offset_held != mod_offset) | (spacing != mod_spacing);
-    assign mod_trial = {mod_rem, mod_offset[{1'b0, mod_bit}]};
-    assign mod_less = mod_trial - {1'b0, mod_spacing};
+    assign count_top = (count == 16'hFFFF);
+    assign count_next = count_top ? count : count + 16'd1;
     assign new_point = (first_gen != count_gen);
+
+    // The offset is count + 1 - settle. Both sums leave out bit 0 of settle, which the zero setting makes late, and
+    // that bit selects between them. At the top count the offset is 16'hFFFF - settle, which is the complement.
+    assign offset_odd = {1'b0, count} - {1'b0, settle[15:1], 1'b0};
+    assign offset_even = {1'b0, count} + 17'd1 - {1'b0, settle[15:1], 1'b0};
+    assign offset = count_top ? {1'b0, ~settle} : (settle[0] ? offset_odd : offset_even);
+    assign mod_restart = (offset_held != mod_offset) | (spacing != mod_spacing);
+
+    // remainder step for either value of the dividend bit, the bit selects last
+    assign mod_digit = mod_offset[{1'b0, mod_bit}];
+
+    for (genvar b = 0; b < 2; b++) begin : g_digit
+        logic [15:0] trial;
+        logic        under;
+
+        // under is bit 16 of {mod_rem, b} - mod_spacing, from the top remainder bit and a compare of the rest
+        assign trial = {mod_rem[14:0], 1'(b)};
+        assign under = mod_rem[15] ^ (trial < mod_spacing);
+        assign mod_rem_next[b] = under ? trial : trial - mod_spacing;
+        assign mod_zero[b] = under ? (trial == 16'd0) : (trial == mod_spacing);
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -541,11 +563,11 @@ module tfa_dwell #(
                 mod_bit <= 4'd15;
                 mod_busy <= 1'b1;
             end else if (mod_busy) begin
-                mod_rem <= mod_less[16] ? mod_trial[15:0] : mod_less[15:0];
+                mod_rem <= mod_rem_next[mod_digit];
                 mod_bit <= mod_bit - 4'd1;
                 if (mod_bit == 4'd0) begin
                     mod_busy <= 1'b0;
-                    test_next <= !mod_offset[16] & ((mod_less[16] ? mod_trial[15:0] : mod_less[15:0]) == 16'd0);
+                    test_next <= !mod_offset[16] & mod_zero[mod_digit];
                 end
             end
         end

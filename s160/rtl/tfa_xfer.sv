@@ -63,7 +63,6 @@ module tfa_xfer (
     logic [3:0]         product_steps;
     logic [67:0]        acc_re;
     logic [67:0]        acc_im;
-    logic signed [32:0] neg_a;
     logic signed [36:0] sum_re;
     logic signed [36:0] sum_im;
     logic [2:0]         booth_c;
@@ -86,15 +85,12 @@ module tfa_xfer (
     logic [31:0]        part_im;
     logic [31:0]        clamped;
 
-    function automatic logic signed [34:0] booth(input logic [2:0] code, input logic signed [32:0] value);
-        logic signed [34:0] wide_value;
-        wide_value = 35'(value);
+    // booth multiple without its sign, which the sums apply as an inversion and a carry
+    function automatic logic [36:0] multiple(input logic [2:0] code, input logic signed [32:0] value);
         case (code)
-            3'b001, 3'b010: return wide_value;
-            3'b011: return wide_value <<< 1;
-            3'b100: return -(wide_value <<< 1);
-            3'b101, 3'b110: return -wide_value;
-            default: return 35'sd0;
+            3'b001, 3'b010, 3'b101, 3'b110: return 37'(value);
+            3'b011, 3'b100: return 37'(value) << 1;
+            default: return 37'd0;
         endcase
     endfunction
 
@@ -216,11 +212,13 @@ module tfa_xfer (
     // Unit re forms a c + b d (c c + d d for the reference), unit im forms b c - a d.
     assign booth_c = {digits_c[1:0], below_c};
     assign booth_d = {digits_d[1:0], below_d};
-    assign neg_a = -$signed({mult_a[31], mult_a});
-    assign sum_re = $signed({acc_re[67], acc_re[67:32]}) + 37'(booth(booth_c, $signed({mult_a[31], mult_a})))
-                  + 37'(booth(booth_d, $signed({mult_b[31], mult_b})));
-    assign sum_im = $signed({acc_im[67], acc_im[67:32]}) + 37'(booth(booth_c, $signed({mult_b[31], mult_b})))
-                  + 37'(booth(booth_d, neg_a));
+    // unit im subtracts the d digit's multiple of a, so that digit's sign is turned
+    assign sum_re = {acc_re[67], acc_re[67:32]}
+                  + (multiple(booth_c, {mult_a[31], mult_a}) ^ {37{booth_c[2]}}) + 37'(booth_c[2])
+                  + (multiple(booth_d, {mult_b[31], mult_b}) ^ {37{booth_d[2]}}) + 37'(booth_d[2]);
+    assign sum_im = {acc_im[67], acc_im[67:32]}
+                  + (multiple(booth_c, {mult_b[31], mult_b}) ^ {37{booth_c[2]}}) + 37'(booth_c[2])
+                  + (multiple(booth_d, {mult_a[31], mult_a}) ^ {37{!booth_d[2]}}) + 37'(!booth_d[2]);
 
     // normalization
     // Unit im forms d c - c d = 0 in the reference pass, so one count of acc_re | acc_im serves D and M.
