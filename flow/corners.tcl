@@ -75,7 +75,7 @@ proc report_stage {name} {
 }
 
 # the library's fanout limit, on clock, tie and scan nets too; diodes count as load, not fanout
-proc check_fanout {} {
+proc crowded_nets {} {
   set crowded {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -91,9 +91,34 @@ proc check_fanout {} {
       lappend crowded "[$net getName] ($loads)"
     }
   }
+  return $crowded
+}
+
+proc check_fanout {} {
+  set crowded [crowded_nets]
   if {$crowded != {}} {
     error "nets over $::env(MAX_FANOUT) loads: [lrange $crowded 0 20]"
   }
+}
+
+# the scan-enable tree that repair_place built, every net from the port through buffers and inverters;
+# repair_timing otherwise rebuffers it past the fanout limit in shift mode, which case analysis hides in func
+proc keep_scan_enable_tree {} {
+  set kept {}
+  set frontier [get_nets -of_objects [get_ports scan_en]]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    lappend kept $net
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]} {
+        lappend frontier [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+      }
+    }
+  }
+  set_dont_touch $kept
+  puts "scan-enable tree kept: [llength $kept] nets"
 }
 
 # clock arrival (midway between early and late) at flops, SRAMs and clock gates, and the slowest clock edge

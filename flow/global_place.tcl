@@ -16,11 +16,52 @@ if {[file size $gaps] > 0} {
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_antennanp
   sg13g2_decap_* sg13g2_fill_*}
 
+# SRAM read registers at their data pins
+# A register that takes an SRAM output straight into its D pin is put beside that pin and held there through
+# global placement, because the SRAM's clock-to-output grows with the load on its pin and leaves that path no
+# room for a buffer. The legalizer moves it to the nearest free site later.
+set held {}
+if {$::env(PLACE_SRAM_CAPTURE)} {
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set gap [expr {int(($::env(PLACE_HALO) + 1.0) * [$block getDbUnitsPerMicron]) + $row_height}]
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set outline [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] == "NULL"} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      if {[$pin yMin] - [$outline yMin] < [$outline yMax] - [$pin yMax]} {
+        set y [expr {[$outline yMin] - $gap - $row_height}]
+      } else {
+        set y [expr {[$outline yMax] + $gap}]
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set inst [$load getInst]
+        if {[$load isInputSignal] && [[$load getMTerm] getName] == "D" && [[$inst getMaster] isSequential]} {
+          $inst setLocation $x $y
+          $inst setPlacementStatus FIRM
+          lappend held $inst
+        }
+      }
+    }
+  }
+  puts "SRAM read registers held at their pins: [llength $held]"
+}
+
 set options [list -density $::env(PLACE_DENSITY) -routability_driven]
 if {$::env(PLACE_TIMING_DRIVEN)} {
   lappend options -timing_driven
 }
 global_placement {*}$options
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 if {[info exists ::env(POST_GLOBAL_PLACE_TCL)] && $::env(POST_GLOBAL_PLACE_TCL) != ""} {
   source $::env(POST_GLOBAL_PLACE_TCL)

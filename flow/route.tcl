@@ -16,6 +16,9 @@ report_stage 9_global_route_first
 # repairs on the global routes
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+if {$::env(KEEP_SCAN_ENABLE_TREE)} {
+  keep_scan_enable_tree
+}
 repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental

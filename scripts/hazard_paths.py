@@ -72,6 +72,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--timing", nargs="+", required=True, help="timing tables, one for each corner")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--period", default="7.2727", help="core clock period as written in the text, ns")
     args = parser.parse_args()
 
     notes = {}
@@ -138,7 +139,7 @@ def main():
         "   Rerun that target instead of editing this file.",
         "",
         wrap("The lane enable, the broadcast operand and the abort pipeline carry no timing exception, so each must "
-             "close in one cycle of ``clk`` (7.2727 ns). ``res_ready`` is listed with them because it reaches the "
+             f"close in one cycle of ``clk`` ({args.period} ns). ``res_ready`` is listed with them because it reaches the "
              "result output register's load enable and the record FIFO's read pointer through two gate levels. Each "
              "row gives the worst setup and hold slack over every path of the group at the slow and the fast "
              "corner, in the functional mode."),
