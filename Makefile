@@ -21,13 +21,14 @@ TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 CLOCK_GATE_CELL := sg13g2_slgcp_1
+SYNTH_EFFORT :=
 SIGNOFF_SDC_DIR := /opt/signoff
 SIGNOFF_CONFIG := signoff/tfa.toml
 PYTHON := python3
 
 export BUILD TOP LANES THREADS RTL_FILES RTL_DEFINES SDC_FUNC SDC_SHIFT NETLIST STAMPS PDK_ROOT KIT
 export LIB_SLOW LIB_TYP LIB_FAST SRAM_MACROS SRAM_LIBS_SLOW SRAM_LIBS_TYP SRAM_LIBS_FAST
-export TECH_LEF CELL_LEF SRAM_LEFS CLOCK_GATE_CELL SIGNOFF_SDC_DIR SIGNOFF_CONFIG
+export TECH_LEF CELL_LEF SRAM_LEFS CLOCK_GATE_CELL SIGNOFF_SDC_DIR SIGNOFF_CONFIG SYNTH_EFFORT
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -51,6 +52,7 @@ include tools/tools.mk
 -include flow/stages.mk
 -include flow/eco.mk
 -include flow/pwr1.mk
+-include flow/s160.mk
 -include flow/lockstep.mk
 -include flow/power.mk
 -include flow/power_trace.mk
@@ -58,7 +60,7 @@ include tools/tools.mk
 # synthesis
 synth_INPUTS = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(LIB_SLOW) $(SRAM_LIBS_SLOW) \
 	$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
-synth_WORDS = $(TOP) $(LANES) $(THREADS) $(RTL_DEFINES) $(value synthesize)
+synth_WORDS = $(TOP) $(LANES) $(THREADS) $(RTL_DEFINES) $(SYNTH_EFFORT) $(value synthesize)
 
 $(NETLIST): $(STAMPS)/synth.sum
 	$(call synthesize,$(@D),$(LANES))
@@ -378,18 +380,32 @@ signoff-eco: eco
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(ECO) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
-# whole sign-off: release 1.0's layout and its sign-off, the release-1.1 ECO on that layout and its sign-off, and the
-# release-1.2 layout and its sign-off; every part runs, and the target fails if any of them failed. Under make -j2 the
-# release-1.2 and release-1.0 parts run side by side, and the ECO's follows
-SIGNOFF_PARTS := signoff-1.2 signoff-1.0 signoff-eco
+# whole sign-off: the release-1.3 layout and its sign-off, the release-1.2 layout and its sign-off, and releases 1.0
+# and 1.1 rebuilt to GDS; every part runs, then the final DEFs of releases 1.0 to 1.2 are compared with the checksums
+# recorded when they were signed off, and the target fails if any part failed. Under make -j2 the release-1.3 and
+# release-1.2 sign-off runs go side by side. Releases 1.0 and 1.1 still sign off by name (signoff-1.0, signoff-eco).
+SIGNOFF_PARTS := signoff-1.3 signoff-1.2 rebuild-1.0-1.1
+RELEASED_DEFS := runs/final_def.sha256
 
-.PHONY: signoff release release-1.1
+.PHONY: signoff release release-1.2 release-1.1 rebuild-1.0-1.1 check-released-defs
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_PARTS) || status=1; \
+	$(MAKE) --no-print-directory check-released-defs || status=1; \
 	exit $$status
 
+rebuild-1.0-1.1:
+	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory eco
+
+# a missing DEF or a checksum that differs fails
+check-released-defs:
+	sha256sum --check --strict $(RELEASED_DEFS)
+
 release:
+	signoff run $(S160_SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release-1.3 $(SIGNOFF_ARGS)
+
+release-1.2:
 	signoff run $(PWR_SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release-1.2 $(SIGNOFF_ARGS)
 
 release-1.1:

@@ -50,8 +50,13 @@ pwr1-ci-flow: $(PWR_SRC)/applied
 
 # sign-off of release 1.2: the flow to GDS, the hand-off views, the project's own checks and the sign-off command,
 # which holds the pins and outline to the release-1.1 layout
+# the release-1.2 layout, which release 1.3 holds its pins and outline to
+.PHONY: pwr1-layout
+pwr1-layout: $(PWR_SRC)/applied
+	$(pwr_make) final
+
 .PHONY: signoff-1.2
-signoff-1.2: $(PWR_SRC)/applied eco
+signoff-1.2: $(PWR_SRC)/applied eco pwr1-layout
 	@status=0; \
 	$(pwr_make) gds || status=1; \
 	$(pwr_make) views || status=1; \

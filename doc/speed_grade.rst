@@ -1,0 +1,291 @@
+Speed grade at 160 MHz
+======================
+
+Release 1.3 is release 1.2 closed with the core clock at 160 MHz (6.25 ns) instead of 137.5 MHz (7.2727 ns). The
+configuration clock (20 ns), scan shift (40 ns), uncertainty, port budgets as absolute times, outline, pins, pin order,
+register map and the behaviour at every port in every cycle are those of release 1.2. The RTL is kept as whole files in
+``s160/rtl``, the functional constraints are ``constraints/func_s160.sdc`` (``constraints/func.sdc`` with the period,
+the reset release bound and the crossing bound at 6.25 ns), scan shift keeps ``constraints/shift.sdc``, and the flow
+settings that differ from release 1.0 are set in ``flow/s160.mk``.
+
+Where the time goes at 6.25 ns
+------------------------------
+
+``make s160-period-before`` times the final layout of release 1.2 (``build/pwr1/final``, with its slow-corner
+parasitics) against the release-1.3 constraints: slow corner, 5 % OCV, 220 ps setup uncertainty, propagated clocks, in
+both modes. ``scripts/period_paths.tcl`` lists the worst path of every endpoint within 0.5 ns of failing and the worst
+path of each named group, and ``scripts/period_paths.py`` sorts them into groups and names the cause of each group's
+worst path from its figures (cells on the path, buffers, fanout, distance from start to end, clock arrivals, clock to
+output). The functional mode fails by 0.40 ns (TNS -58.09 ns, 422 of 2,218 listed endpoints). Scan shift has no path
+within 0.5 ns of failing.
+
+.. list-table:: Register paths at 6.25 ns on the release-1.2 layout, worst first
+   :header-rows: 1
+
+   * - group (endpoint unit)
+     - failing
+     - within 0.3 ns
+     - worst (ns)
+     - cells
+     - cause
+   * - lane 0, multiplier ``stage2`` to ``product``
+     - 56
+     - 36
+     - -0.396
+     - 29
+     - logic depth: the 68-bit carry-propagate sum of the last multiplier stage
+   * - transfer, ``mult_b`` to ``acc_re``
+     - 80
+     - 104
+     - -0.393
+     - 30
+     - logic depth: Booth partial product, sign and 64-bit accumulate in one cycle
+   * - compressor, ``value_b`` to ``value_b``
+     - 23
+     - 48
+     - -0.369
+     - 24
+     - logic depth
+   * - abort compare, ``beat_slot`` to ``compare_hit``
+     - 3
+     - 1
+     - -0.353
+     - 29
+     - logic depth: the slot selects each channel's limit out of 16 (384 mux bits) ahead of the compare
+   * - dwell, ``count`` to ``offset_held``
+     - 96
+     - 327
+     - -0.351
+     - 25
+     - logic depth: increment then subtract, two carry chains in a row
+   * - sine source, ``read_data`` to ``product_low``
+     - 7
+     - 83
+     - -0.345
+     - 25
+     - wire across the die (827 um) and depth
+   * - lane 2, multiplier ``stage2`` to ``product``
+     - 31
+     - 57
+     - -0.333
+     - 31
+     - logic depth
+   * - abort cause, ``sample_q`` to ``level_reduce``
+     - 24
+     - 0
+     - -0.306
+     - 34
+     - logic depth and fanout: negation, then a two-level tournament of compare and select
+   * - lane 1, multiplier ``stage2`` to ``product``
+     - 15
+     - 69
+     - -0.305
+     - 30
+     - logic depth, wire across the die (746 um)
+   * - drive, ``ramp_count`` to ``next_ramp``
+     - 32
+     - 5
+     - -0.280
+     - 28
+     - fanout (7 buffers) and depth: the pacing decode selects the source ahead of the ramp step
+   * - SRAM read data, sweep table to ``read_data``
+     - 48
+     - 60
+     - -0.204
+     - 1
+     - SRAM clock to output (5.60 ns with a 211 um wire and a buffer on its pin)
+   * - lane 3, multiplier
+     - 5
+     - 89
+     - -0.196
+     - 28
+     - logic depth
+   * - divider, ``div_req`` to ``remainder``
+     - 2
+     - 22
+     - -0.036
+     - 19
+     - fanout (9 buffers)
+
+.. list-table:: Named groups at 6.25 ns on the release-1.2 layout
+   :header-rows: 1
+
+   * - group
+     - worst (ns)
+     - path
+     - cause
+   * - lane enable
+     - 0.791
+     - ``lane_en`` to the state SRAM ``A_MEN`` of lane 3, 1,139 um
+     - wire across the die, within the period
+   * - broadcast operands
+     - 3.049
+     - ``bcast_op[17]`` to lane 2 ``operand_b``, 906 um
+     - wire across the die, within the period
+   * - abort compare
+     - -0.353
+     - as above
+     - logic depth
+   * - abort stages
+     - -0.209
+     - ``trip`` to the drive's ``next_ramp``
+     - the drive's ramp logic behind the trip
+   * - input ports
+     - 0.073
+     - ``res_ready`` to ``res_data``
+     - insertion delay on an I/O path and fanout (5 buffers), 4.0 ns budget
+   * - output ports
+     - 0.683
+     - ``res_valid``
+     - insertion delay on an I/O path
+   * - SRAM inputs
+     - 0.748
+     - ``clear_en`` to lane 3 ``A_MEN``, 1,283 um
+     - wire across the die
+   * - SRAM read data
+     - -0.204
+     - as above
+     - SRAM clock to output
+   * - clock-gate enables
+     - 0.186
+     - reset synchronizer to lane 0's control gate, 1,343 um
+     - the gate's clock pin is reached 0.40 ns ahead of the launching register
+
+The lane enable and the broadcast operands close with 0.79 ns and 3.05 ns at 6.25 ns, so neither their drivers nor
+their buffering need a change. The abort stages after the compare meet the period except the trip's load into the
+drive's ramp, which belongs to the drive's own logic.
+
+Clock skew
+----------
+
+Release 1.2 reads 0.597 ns of skew at the slow corner against the 0.6 ns limit (``scripts/clock_skew.tcl`` on its final
+layout): the registers and SRAMs arrive from 1.299 to 1.604 ns and the clock-gate clock pins from 1.007 to 1.382 ns.
+Two things add up. Every split clock gate drives one leaf buffer, which drives its registers, so a gate's clock pin
+leads its registers by the gate (0.155 ns at the slow corner) and the buffer (0.16 ns), about 0.31 ns with the late
+derate. The only clock gate cell with a test enable, ``sg13g2_slgcp_1``, has the lowest drive, so the buffer cannot be
+left out: with trees built on the port nets alone and each gate driving its registers directly, the register clock slew
+rose to 0.40 ns and the skew to 0.53 ns. The rest is the registers' own spread, 0.305 ns after routing, because the tree
+builder was allowed 0.25 ns of skew (``CTS_MAX_SKEW``) and spends that on data paths.
+
+The fix is in the tree: ``CTS_MAX_SKEW`` is 0.15 ns, which holds the registers within about 0.11 ns after routing and
+leaves the gates' lead as the main part. A finer gate split (60 um in place of 200 um) was tried as well: it doubles
+the gates to 4,401 for 0.02 ns less skew and is not taken. The margin kept is 0.15 ns, so the skew must stay within
+0.45 ns on the own check.
+
+Plan
+----
+
+Each change follows a cause above. The expected slacks are those of the flow's final timing at the slow corner in the
+trial runs below, before the release-1.3 layout. The sign-off command read release 1.2 0.18 ns better than the flow's
+final timing (0.804 against 0.626 ns).
+
+.. list-table:: Changes and the slack each is expected to give
+   :header-rows: 1
+
+   * - cause
+     - change
+     - expected
+   * - abort compare: the slot selects the limit ahead of the compare
+     - ``tfa_abort`` compares each channel against the four limits of its slots in parallel, in three parts of 9, 8
+       and 8 bits, and the slot selects one of four results
+     - +0.5 ns or more
+   * - abort cause: negation and a two-level tournament
+     - ``tfa_abort_cause`` ranks the four channels by six pairwise compares on the folded samples with the sign below
+       them, and one select takes the largest magnitude, formed beside the compares
+     - +0.3 ns or more
+   * - dwell offset: increment then subtract
+     - ``tfa_dwell`` forms count + 1 - settle as one sum, forms the remainder step for both digit values, and tests the
+       spacing beside the subtract
+     - +0.3 ns or more
+   * - drive ramp: the pacing decode ahead of the ramp step
+     - ``tfa_drive`` forms the ramp step of ``next_ramp`` and of ``drv_data`` apart, on the ones' complement of a
+       negative value, and the pacing select comes last
+     - +0.2 ns or more
+   * - transfer: partial product negation ahead of the accumulate
+     - ``tfa_xfer`` applies each Booth digit's sign as an inversion and a carry into the sum
+     - +0.2 ns or more
+   * - depth in the lane multipliers, compressor, sine products and divider
+     - no RTL change: synthesis at the higher effort (``SYNTH_EFFORT = high``) and repair aimed at 0.1 ns of setup
+       slack (``SETUP_SLACK_MARGIN = 0.1``)
+     - +0.2 ns or more
+   * - SRAM clock to output: load and buffers on the data pins
+     - every register that takes an SRAM output straight into its D pin is held beside that pin through global
+       placement (``PLACE_SRAM_CAPTURE = 1``)
+     - +0.05 ns or more
+   * - skew: register spread
+     - ``CTS_MAX_SKEW = 0.15``
+     - skew 0.45 ns or less
+   * - repair rebuffers the scan-enable tree past the fanout limit of 8 (seen in trials with a tighter skew bound)
+     - the scan-enable tree built after placement is kept through the later repairs (``KEEP_SCAN_ENABLE_TREE = 1``)
+     - no net over 8 loads
+
+Every RTL change keeps each register, reset value and clock gate, so that each changed module is proved against its
+release-1.2 form with the equivalence tool, and the abort path keeps its six stages with no exception. No multicycle or
+false path is added, and the lane enable and broadcast operands keep one driver each, because they close with margin.
+The margin aimed at is 0.05 ns of setup slack in the flow's final timing, 0.15 ns at sign-off, 0.03 ns of hold at the
+fast corner, and 0.15 ns of skew.
+
+Streaming power scales with the clock: release 1.2's 78.44 mW at 137.5 MHz becomes about 91.3 mW at 160 MHz, to which
+the repair cells add. The goal in ``signoff/tfa_s160.toml`` is release 1.1's 96.55 mW.
+
+Trial runs
+~~~~~~~~~~
+
+Each trial is the whole flow in a build folder of its own, judged at the tree, at global route and at the flow's final
+timing (slow corner, scan flops, gates, OCV and uncertainty in); skew is the flow's report with the gates' clock pins.
+
+.. list-table:: Trials, flow's final timing at the slow corner
+   :header-rows: 1
+
+   * - trial
+     - RTL and settings
+     - setup (ns)
+     - hold fast (ns)
+     - skew with gates (ns)
+   * - 0
+     - release 1.2 RTL, release-1.0 settings, 6.25 ns constraints
+     - 0.066
+     - 0.045
+     - 0.456
+   * - 1
+     - as 0, trees on the port nets only, gates drive their registers
+     - 0.050 (tree)
+     - 
+     - 0.534, register clock slew 0.40
+   * - 2
+     - as 1, synthesis effort high
+     - 0.112 (global route)
+     - 
+     - 0.534
+   * - 4
+     - release 1.2 RTL, effort high, gates split at 60 um, skew bound 0.12 ns
+     - 0.031 (global route)
+     - 
+     - 0.433, 4,401 gates
+   * - 9
+     - release 1.3 RTL, effort high, setup margin 0.1 ns
+     - 0.064
+     - 0.072
+     - 0.459
+   * - 10
+     - as 9, skew bound 0.15 ns
+     - -0.007
+     - 0.077
+     - 0.409
+   * - 11
+     - as 10, SRAM read registers held at their pins
+     - 0.086
+     - 0.066
+     - 0.405 (own check 0.436)
+   * - 12
+     - as 11, skew bound 0.25 ns
+     - 0.161
+     - 0.034
+     - 0.565
+
+Trials 3, 5, 6 and 8 (skew bounds of 0.12 and 0.18 ns, gates driving their registers at a 60 um split, and the setup
+margin alone) stopped at the tree's fanout check: repair had put up to 16 scan-enable pins on one net, which case
+analysis hides from the functional mode. Trial 7 was stopped before its tree. Trial 11 is
+the plan. On its layout the worst group is the SRAM read data (0.086 ns, 276 endpoints within 0.3 ns, the SRAM's
+clock to output 5.58 ns with the late derate on a 7 fF load), then the drive (0.227 ns) and the transfer (0.229 ns);
+the lane enable has 1.490 ns, the broadcast operands 2.846 ns and the abort compare 0.568 ns.

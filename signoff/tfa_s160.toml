@@ -1,0 +1,95 @@
+include = "signoff/tfa_s160.limits.toml"
+design = "s160/tfa_s160.json"
+patience = 4
+
+# the bench, model and cases are copied by make s160-src, the layout is built by make s160-gds
+[files]
+synth = "build/s160/synth/tfa_top.v"
+def = "build/s160/final/tfa_top.def"
+gds = "build/s160/final/tfa_top.gds"
+
+# hand-off views of release 1.3, committed by make s160-views-commit and built again by make s160-views
+[[rebuilt]]
+committed = "views/s160/*.lef"
+built = "build/s160/views/*.lef"
+
+[[rebuilt]]
+committed = "views/s160/*.lib"
+built = "build/s160/views/*.lib"
+
+# power and IR drop while frames stream: the workload prints the bounds of its sweep's frames
+[power]
+workload = "test=workload"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
+
+[frozen]
+start = "build/pwr1/final/tfa_top.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release-1.2 final layout; release 1.3 is its 160 MHz speed grade, a drop-in with the same pins, pin order and outline, and a new placement, tree and routing"
+
+# streaming power of the speed grade: no more than release 1.1's, the highest figure given for the block
+[[goal]]
+figure = "power_mw"
+max = 96.55
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func_s160.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after the floorplan and global placement"
+
+# the scan pins carry no data in functional use; they are timed against their chain's clock with a 1 ns budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# crossings between clk and cfg_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.xfer_req", "u_regs.xfer_ack"]
+reason = "request and acknowledge levels of the four-phase register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.xfer_rdata"]
+to = ["u_reg_port.reg_rdata"]
+reason = "read data held in clk from before the acknowledge rises until the request falls; captured when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.xfer_addr", "u_reg_port.xfer_wdata", "u_reg_port.xfer_we"]
+reason = "address, write data and direction held in cfg_clk while the request is high; used only after the synchronized request rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.stage1_q", "u_cfg_reset_sync.stage2_q"]
+modes = ["func"]
+reason = "configuration reset pin, asserted asynchronously and released through its reset synchronizer"
