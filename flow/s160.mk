@@ -136,3 +136,9 @@ S160_LEF := $(S160_DIR)/views/$(TOP).lef
 .PHONY: check-s160-lef
 check-s160-lef:
 	$(PYTHON) scripts/compare_lef_pins.py $(S160_LEF_REFERENCE) $(S160_LEF)
+
+# one pin moved along its edge must fail on that pin, as for release 1.2
+.PHONY: check-s160-lef-selftest
+check-s160-lef-selftest:
+	$(MAKE) --no-print-directory check-pwr1-lef-selftest PWR_LEF_REFERENCE=$(S160_LEF_REFERENCE) PWR_LEF=$(S160_LEF) \
+	    PWR_DIR=$(S160_DIR)
