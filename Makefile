@@ -357,10 +357,11 @@ eco-check-floorplan:
 
 # the buffer that repair put behind scan_in[0] without its repair tag, then made an inverter: each must break chain 0
 ECO_FLOORPLAN_FAULTS := repair_untagged repair_inverted
+ECO_FLOORPLAN_OUT = $(ECO_DIR)/checks/floorplan
 
 eco-check-floorplan-selftest:
 	@for fault in $(ECO_FLOORPLAN_FAULTS); do \
-	    folder=$(ECO_DIR)/checks/floorplan/$$fault; \
+	    folder=$(ECO_FLOORPLAN_OUT)/$$fault; \
 	    $(PYTHON) scripts/break_floorplan.py --fault $$fault --floorplan-def $(PLACE_DIR)/1_floorplan.def \
 	        --placed-def $(ECO_FINAL)/$(TOP).def --out $$folder; \
 	    if $(CHECK_FLOORPLAN) --floorplan-def $$folder/floorplan.def --placed-def $$folder/placed.def \

@@ -125,7 +125,8 @@ signoff-1.3: $(S160_SRC)/applied pwr1-layout
 	$(s160_make) gds || status=1; \
 	$(s160_make) views || status=1; \
 	$(s160_make) checks || status=1; \
-	$(MAKE) --no-print-directory check-s160-lef check-s160-lockstep s160-equiv-units || status=1; \
+	$(MAKE) --no-print-directory check-s160-lef s160-check-floorplan-final check-s160-lockstep s160-equiv-units \
+	    || status=1; \
 	signoff run $(S160_SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(S160) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
@@ -142,3 +143,16 @@ check-s160-lef:
 check-s160-lef-selftest:
 	$(MAKE) --no-print-directory check-pwr1-lef-selftest PWR_LEF_REFERENCE=$(S160_LEF_REFERENCE) PWR_LEF=$(S160_LEF) \
 	    PWR_DIR=$(S160_DIR)
+
+# floorplan and scan targets on the final layout, through the ECO's targets, whose planted faults must each break
+# chain 0: the buffer behind scan_in[0] without its repair tag, that buffer made an inverter, and a repair buffer
+# between two flops made an inverter
+S160_FLOORPLAN_VARS = ECO_FINAL=$(S160_DIR)/final ECO_FLOORPLAN_FAULTS='repair_untagged repair_inverted link_inverted' \
+	ECO_FLOORPLAN_OUT=$(S160_DIR)/checks/floorplan
+
+.PHONY: s160-check-floorplan-final s160-check-floorplan-final-selftest
+s160-check-floorplan-final:
+	$(s160_make) eco-check-floorplan $(S160_FLOORPLAN_VARS)
+
+s160-check-floorplan-final-selftest:
+	$(s160_make) eco-check-floorplan-selftest $(S160_FLOORPLAN_VARS)

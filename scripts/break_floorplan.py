@@ -7,13 +7,59 @@ import re
 import sys
 
 FAULTS = ["orientation", "pin_side", "halo", "chain_link", "chain_end", "top_metal2", "core_rows", "settings",
-          "repair_untagged", "repair_inverted"]
+          "repair_untagged", "repair_inverted", "link_inverted"]
 
 
 def net_statements(text):
     start = text.index("\nNETS ")
     end = text.index("\nEND NETS", start)
     return start, end
+
+
+def link_buffer(placed, chain):
+    """first buffer that repair put alone between the Q of one flop of the chain and the SCD of the next"""
+    start, end = net_statements(placed)
+    components = placed[placed.index("\nCOMPONENTS "):placed.index("\nEND COMPONENTS")]
+    cells = {name: (master, bool(tag)) for name, master, tag in
+             re.findall(r"\n\s*- (\S+) (\S+)( \+ SOURCE TIMING)?", components)}
+    net_of = {}
+    loads = {}
+    for net, pins in re.findall(r"\n\s*- (\S+)((?:\s+\( \S+ \S+ \))+)", placed[start:end]):
+        loads[net] = re.findall(r"\( (\S+) (\S+) \)", pins)
+        for inst, pin in loads[net]:
+            net_of[inst, pin] = net
+
+    # the checker's rule: buffers and delay cells that repair added, and every inverter
+    def output(inst):
+        master, added = cells.get(inst, ("", False))
+        if added and re.fullmatch(r"sg13g2_(buf_\d+|dlygate4sd\d_\d+)", master):
+            return "X"
+        return "Y" if re.fullmatch(r"sg13g2_inv_\d+", master) else None
+
+    net = net_of.get(("PIN", "scan_in[%d]" % chain))
+    after_flop = False
+    for _ in range(len(cells)):
+        path = {net: []}
+        queue = [net]
+        found = None
+        while queue and found is None:
+            current = queue.pop(0)
+            for inst, pin in loads.get(current, []):
+                if pin == "SCD":
+                    found = inst, path[current]
+                    break
+                after = net_of.get((inst, output(inst))) if pin == "A" else None
+                if after and after not in path:
+                    path[after] = path[current] + [inst]
+                    queue.append(after)
+        if found is None:
+            return None
+        flop, cells_between = found
+        if after_flop and len(cells_between) == 1 and cells[cells_between[0]][0].startswith("sg13g2_buf_"):
+            return cells_between[0]
+        net = net_of.get((flop, "Q"))
+        after_flop = True
+    return None
 
 
 def main():
@@ -65,6 +111,15 @@ def main():
             placed, count = component.subn(r"\1sg13g2_inv_1\3", placed, count=1)
             placed, output = re.subn(r"\( (%s) X \)" % name, r"( \1 Y )", placed, count=1)
             count = min(count, output)
+    elif args.fault == "link_inverted":
+        name = link_buffer(placed, 0)
+        if not name:
+            sys.exit("break_floorplan: no link of chain 0 runs through a single repair buffer")
+        name = re.escape(name)
+        placed, count = re.subn(r"(- %s )sg13g2_buf_(\d+)( \+ SOURCE TIMING)" % name, r"\1sg13g2_inv_\2\3", placed,
+                                count=1)
+        placed, output = re.subn(r"\( (%s) X \)" % name, r"( \1 Y )", placed, count=1)
+        count = min(count, output)
     elif args.fault == "top_metal2":
         placed, count = re.subn(r"(\n\s+\+ ROUTED )(\S+ \d+ \+ SHAPE STRIPE)",
                                 r"\1TopMetal2 2000 + SHAPE STRIPE ( 100000 100000 ) ( 200000 100000 )\n      NEW \2",

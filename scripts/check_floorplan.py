@@ -37,6 +37,7 @@ PIN_SIDES = [
 SIDE_LAYERS = {"west": {"Metal3"}, "east": {"Metal3"}, "north": {"Metal2"}, "south": {"Metal2"}}
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 CHAINS = {"clk": list(range(7)), "cfg_clk": [7]}
+LINK_CELLS = {r"sg13g2_buf_\d+": 0, r"sg13g2_dlygate4sd\d_\d+": 0, r"sg13g2_inv_\d+": 1}
 
 misses = []
 
@@ -197,6 +198,17 @@ def pin_edge_facing(comp, masters):
     bottom = low >= len(pins) / 2
     flipped = comp["orient"] in ("FS", "S")
     return "north" if bottom == flipped else "south"
+
+
+def link_cell(master, masters):
+    """input, output and inversion of a buffer, delay cell or inverter"""
+    inversion = next((v for pattern, v in LINK_CELLS.items() if re.fullmatch(pattern, master)), None)
+    pins = masters[master]["pins"]
+    inputs = [p for p, d in pins.items() if d["direction"] == "INPUT" and d["use"] == "SIGNAL"]
+    outputs = [p for p, d in pins.items() if d["direction"] == "OUTPUT" and d["use"] == "SIGNAL"]
+    if inversion is None or len(inputs) != 1 or len(outputs) != 1:
+        return None
+    return inputs[0], outputs[0], inversion
 
 
 def lane_index(name):
@@ -464,37 +476,58 @@ def check_chains(design, masters, first_stage):
         return None
 
     # repair after placement puts buffers, delay cells and inverter pairs into scan links and behind the scan
-    # ports; these are followed, and only when the layout added them
+    # ports. Buffers and delay cells are followed only where the layout added them. Inverters of the synthesized
+    # netlist are followed too, because repair rewires them into inverter pairs on a link. A link with an odd number
+    # of inverters fails.
+    stages = {}
+
     def repair_stage(inst):
         comp = comps.get(inst)
-        if comp is None or not comp["added"]:
+        if comp is None:
             return None
-        if comp["master"].startswith(("sg13g2_buf_", "sg13g2_dlygate")):
-            return 0
-        if comp["master"].startswith("sg13g2_inv_"):
-            return 1
-        return None
+        if comp["master"] not in stages:
+            stages[comp["master"]] = link_cell(comp["master"], masters)
+        stage = stages[comp["master"]]
+        if stage is None or not (comp["added"] or stage[2]):
+            return None
+        return stage
 
     def forward(net):
         reached = {net: 0}
+        through = {net: None}
         queue = [net]
         while queue:
             current = queue.pop()
             for inst, pin in loads[current]:
-                inversion = repair_stage(inst) if pin == "A" else None
-                after = pin_net.get((inst, "X" if inversion == 0 else "Y")) if inversion is not None else None
+                stage = repair_stage(inst)
+                if stage is None or pin != stage[0]:
+                    continue
+                after = pin_net.get((inst, stage[1]))
                 if after is not None and after not in reached:
-                    reached[after] = reached[current] + inversion
+                    reached[after] = reached[current] + stage[2]
+                    through[after] = (inst, current)
                     queue.append(after)
-        return reached
+        return reached, through
 
     def backward(net):
         for _ in range(64):
             source = driver(net) if net else None
             if source is None or source[0] == "PIN" or repair_stage(source[0]) is None:
                 return source
-            net = pin_net.get((source[0], "A"))
+            net = pin_net.get((source[0], repair_stage(source[0])[0]))
         return None
+
+    followed = defaultdict(int)
+
+    def follow(through, net):
+        while through[net] is not None:
+            inst, net = through[net]
+            if not repair_stage(inst)[2]:
+                followed["buffers"] += 1
+            elif comps[inst]["added"]:
+                followed["inverters"] += 1
+            else:
+                followed["netlist inverters"] += 1
 
     for name, comp in comps.items():
         if "SCE" in masters[comp["master"]]["pins"]:
@@ -512,18 +545,21 @@ def check_chains(design, masters, first_stage):
                 continue
             order = []
             while True:
-                reached = forward(net)
-                nexts = [(inst, reached[n]) for n in reached for inst, pin in loads[n] if pin == "SCD" and inst != "PIN"]
+                reached, through = forward(net)
+                nexts = [(inst, n) for n in reached for inst, pin in loads[n] if pin == "SCD" and inst != "PIN"]
                 if end in reached and not nexts:
                     if reached[end] % 2:
                         miss("chains", "chain %d: scan_out[%d] is inverted through repair inverters" % (chain, chain))
+                    follow(through, end)
                     net = end
                     break
                 if len(nexts) != 1:
                     miss("chains", "chain %d: net %s feeds %d scan inputs after %d flops"
                          % (chain, plain(net), len(nexts), len(order)))
                     break
-                inst, inversions = nexts[0]
+                inst, link = nexts[0]
+                inversions = reached[link]
+                follow(through, link)
                 if inversions % 2:
                     miss("chains", "chain %d: SCD of %s is inverted through repair inverters" % (chain, plain(inst)))
                     break
@@ -558,6 +594,8 @@ def check_chains(design, masters, first_stage):
         if spread > BALANCE:
             miss("chains", "chains 0 to 6 differ by %.1f%% in length, %.0f%% allowed" % (100 * spread, 100 * BALANCE))
     print("chains: " + ", ".join("%d: %d" % (c, lengths[c]) for c in sorted(lengths)))
+    print("chains: links followed through %d repair buffers and delay cells, %d repair inverters and %d inverters of "
+          "the netlist" % (followed["buffers"], followed["inverters"], followed["netlist inverters"]))
 
 
 def main():
