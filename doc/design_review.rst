@@ -270,3 +270,69 @@ The lane pipeline (stalls at 20% and 50% at any step, core reset mid-frame, the 
 the constant multiplier bits (a formal proof that each removed bit is constant for every operand), the read register, the
 registers that hold in unused cycles (each read only where it equals release 1.1), the scan enables of every new gate and
 the lane enable's single gate level to every new lane gate showed no fault.
+
+Speed grade of release 1.3
+--------------------------
+
+The plan of release 1.3 (``doc/speed_grade.rst``: analysis at 6.25 ns, plan, trial runs) and its RTL, constraint and
+flow changes were reviewed before the release-1.3 layout was signed off, against the requirements, the specification and
+the release-1.2 RTL: the 6.25 ns constraints and their crossing and reset bounds, the abort path, the abort-cause maximum,
+the drive ramp, the dwell and transfer sums, the skew budget, hold at the fast corner, the SRAM read registers held at
+their pins, the scan-enable tree, power against the goal, CI time and what the testbench, the lockstep comparison and the
+unit proofs can miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S-1
+     - The plan aimed at 0.15 ns of setup slack at sign-off from the flow's final 0.086 ns and release 1.2's gain of
+       0.18 ns. Sign-off reads 0.113 ns on the plan's layout, at ``u_sweep.u_table.u_macro/A_DOUT[7]`` to
+       ``u_sweep.read_data[7]``: 5.57 ns of SRAM clock to output with the late derate, no cell, 6.7 fF. Such paths gain
+       0.03 ns at sign-off, logic paths 0.23 to 0.37 ns.
+     - serious
+     - A later clock on the 276 read registers was tried (trials 13 and 14): setup 0.186 ns at the flow's final
+       timing, but skew with the gates 0.496 ns against 0.405 ns, which takes most of the 0.15 ns skew margin; not taken.
+       The plan states the margin as reached: 0.10 ns at sign-off on the SRAM read paths, which hold no logic, and 0.30 ns
+       on every other path.
+     - sign-off ``slack`` (``setup_slack_ns``); ``make s160-period-after``
+   * - S-2
+     - ``HAZARD_CUT_PERIOD`` stayed 6.2727 ns, release 1.2's period less 1 ns, so the hazard self-test's period cut
+       lengthened the 6.25 ns clock and the check passed it.
+     - minor
+     - ``HAZARD_CUT_PERIOD = 5.25`` in ``flow/s160.mk``.
+     - ``make s160-checks-selftest``: ``period_cut`` fails at -0.432 ns on the abort's first hop
+   * - S-3
+     - The unit proofs cover a fixed list of five modules, so a later edit of another module would still report all
+       listed modules equivalent.
+     - minor
+     - ``make s160-units-listed``, run ahead of the proofs, fails on any module whose file differs from release 1.2 and
+       is not on the list.
+     - ``make s160-equiv-units``; the check failed once with ``tfa_abort_cause`` left off the list
+   * - S-4
+     - The lockstep comparison ran the clocks at the release-1.2 period (300,026 ``clk`` against 109,089 ``cfg_clk``
+       cycles). A zero-delay comparison misses nothing by it, but the clock ratio of release 1.3 was not run.
+     - minor
+     - ``+period_ns=6.25`` is passed to the lockstep bench for release 1.3. At that ratio seed 1 made no valid record
+       in 300,000 cycles, and the bench failed on its own coverage of the stimulus; the runs are now 600,000 cycles.
+     - ``make check-s160-lockstep``, four seeds of 600,000 cycles
+   * - S-5
+     - The specification and the interface gave only 137.5 MHz. ``RAMP_PERIOD`` counts ``clk`` cycles, so the same
+       setting gives an abort ramp 14% shorter in time at 160 MHz.
+     - minor
+     - ``doc/plan.rst`` and ``doc/interface.rst`` give release 1.3's clock and the placed-timing bound at 6.25 ns, and
+       the interface and the integration manual say that the ramp pacing must be scaled to keep its time.
+     - document review
+
+The constraints (no figure left at 7.2727 ns, port budgets absolute, the 6.25 ns crossing and reset bounds against the
+handshake's two-cycle use), the abort compare at equality and at -2^23, the abort-cause maximum on ties, at -2^23 and
+without a hit, the drive ramp for negative values and its select order, the dwell offset at the top count, the
+transfer's Booth signs, the locked testbench at 6.25 ns (12 runs, 128 cycles per frame), skew (0.436 ns slow, 0.199 ns
+fast), hold at the fast corner (0.063 ns at sign-off), the SRAM read registers (legalized 2.1 um on average from their
+places, chains of 1,696 and 1,697 flops), the scan-enable tree (fanout at most 8 at every corner) and power (about
+92 mW against the goal of 96.55 mW) showed no fault.

@@ -21,7 +21,7 @@ Ports
      - 1
      -
      - south
-     - core clock, 137.5 MHz
+     - core clock, 137.5 MHz (160 MHz in release 1.3)
    * - ``rst_n``
      - in
      - 1
@@ -193,7 +193,8 @@ the abort takes effect 6 cycles after the cycle in which that beat is at the wes
 stall or sweep state: ``drv_abort`` rises, ``drv_valid`` pulses and ``drv_data`` holds the first ramp sample. The ramp moves the
 last output sample toward zero by ``RAMP_STEP`` (a value within ``RAMP_STEP`` of zero becomes 0). The later steps follow every
 ``RAMP_PERIOD`` cycles of ``clk``, each with a ``drv_valid`` pulse, until a step gives 0; then the output holds 0 with no further
-pulses. While ``drv_abort`` is high, frame arrivals give no drive samples.
+pulses. Because the pacing counts ``clk`` cycles, the same ``RAMP_PERIOD`` gives 6.25 us between steps per 1,000 cycles on
+the 160 MHz release 1.3 and 7.27 us on the 137.5 MHz releases; a host that keeps the ramp's time must scale it. While ``drv_abort`` is high, frame arrivals give no drive samples.
 
 An abort also stops the sweep: the current point is discarded with no records, no later point is marked valid, and the gain is set
 to zero. Records of a point captured before the abort are still sent. Writing ``CONTROL.ABORT_CLEAR`` lowers ``drv_abort``; frame

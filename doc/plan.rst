@@ -5,7 +5,8 @@ Aberaeron-TFA is the swept-sine tracking-filter analyzer of a test instrument's 
 with a stepped sine, demodulates 16 response channels against the drive's fundamental and harmonics 2 to 4, waits at each
 frequency until the estimates settle, and sends the complex transfer function of every channel against a reference channel to
 the host. It is one flat hard macro in IHP SG13G2, with the core clock ``clk`` at 137.5 MHz (7.2727 ns) and the configuration
-clock ``cfg_clk`` at 50 MHz. Ports and registers are in ``doc/interface.rst``.
+clock ``cfg_clk`` at 50 MHz. Ports and registers are in ``doc/interface.rst``. Release 1.3 is the 160 MHz speed grade,
+with ``clk`` at 6.25 ns and every other figure of this plan unchanged (``doc/speed_grade.rst``).
 
 Data flow
 ---------
@@ -402,9 +403,10 @@ Budgets
    * - item
      - target
    * - clock
-     - 7.2727 ns at the slow corner (1.08 V, 125 C), 5% OCV, 220 ps setup and 50 ps hold uncertainty
+     - 7.2727 ns (release 1.3: 6.25 ns) at the slow corner (1.08 V, 125 C), 5% OCV, 220 ps setup and 50 ps hold
+       uncertainty
    * - placed timing
-     - within 5% of the period before routing (WNS no worse than -0.36 ns)
+     - within 5% of the period before routing (WNS no worse than -0.36 ns; -0.31 ns at 6.25 ns in release 1.3)
    * - skew
      - 0.6 ns over the ``clk`` domain, SRAM and clock-gate clock pins included
    * - SRAM read

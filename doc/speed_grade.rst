@@ -162,8 +162,8 @@ Release 1.2 reads 0.597 ns of skew at the slow corner against the 0.6 ns limit (
 layout): the registers and SRAMs arrive from 1.299 to 1.604 ns and the clock-gate clock pins from 1.007 to 1.382 ns.
 Two things add up. Every split clock gate drives one leaf buffer, which drives its registers, so a gate's clock pin
 leads its registers by the gate (0.155 ns at the slow corner) and the buffer (0.16 ns), about 0.31 ns with the late
-derate. The only clock gate cell with a test enable, ``sg13g2_slgcp_1``, has the lowest drive, so the buffer cannot be
-left out: with trees built on the port nets alone and each gate driving its registers directly, the register clock slew
+derate. The kit's only clock gate with a test enable, ``sg13g2_slgcp_1``, comes in one drive strength, the lowest, so
+the buffer cannot be left out: with trees built on the port nets alone and each gate driving its registers directly, the register clock slew
 rose to 0.40 ns and the skew to 0.53 ns. The rest is the registers' own spread, 0.305 ns after routing, because the tree
 builder was allowed 0.25 ns of skew (``CTS_MAX_SKEW``) and spends that on data paths.
 
@@ -222,8 +222,11 @@ final timing (0.804 against 0.626 ns).
 Every RTL change keeps each register, reset value and clock gate, so that each changed module is proved against its
 release-1.2 form with the equivalence tool, and the abort path keeps its six stages with no exception. No multicycle or
 false path is added, and the lane enable and broadcast operands keep one driver each, because they close with margin.
-The margin aimed at is 0.05 ns of setup slack in the flow's final timing, 0.15 ns at sign-off, 0.03 ns of hold at the
-fast corner, and 0.15 ns of skew.
+The margin aimed at is 0.05 ns of setup slack in the flow's final timing, 0.03 ns of hold at the fast corner, and
+0.15 ns of skew. At sign-off the plan first aimed at 0.15 ns of setup slack, on the gain of 0.18 ns from the flow's
+final timing that release 1.2 showed. The review found that the SRAM read paths gain only 0.03 ns there, because they
+hold no cells, and the plan now states 0.10 ns at sign-off on the SRAM read paths and 0.30 ns on every other path
+(rows S-1 to S-5 of ``doc/design_review.rst``).
 
 Streaming power scales with the clock: release 1.2's 78.44 mW at 137.5 MHz becomes about 91.3 mW at 160 MHz, to which
 the repair cells add. The goal in ``signoff/tfa_s160.toml`` is release 1.1's 96.55 mW.
@@ -282,10 +285,22 @@ timing (slow corner, scan flops, gates, OCV and uncertainty in); skew is the flo
      - 0.161
      - 0.034
      - 0.565
+   * - 13
+     - as 11, a ``sg13g2_buf_2`` ahead of the clock pins of the 276 SRAM read registers on each of their 38 leaf nets
+     - 0.186
+     - 0.041
+     - 0.496
+   * - 14
+     - as 13 with ``sg13g2_buf_1``
+     - 0.219
+     - 0.064
+     - 0.561, register clock slew 0.28
 
 Trials 3, 5, 6 and 8 (skew bounds of 0.12 and 0.18 ns, gates driving their registers at a 60 um split, and the setup
 margin alone) stopped at the tree's fanout check: repair had put up to 16 scan-enable pins on one net, which case
-analysis hides from the functional mode. Trial 7 was stopped before its tree. Trial 11 is
-the plan. On its layout the worst group is the SRAM read data (0.086 ns, 276 endpoints within 0.3 ns, the SRAM's
+analysis hides from the functional mode. Trial 7 was stopped before its tree. Trials 13 and 14 came
+after the review (row S-1): a later clock on the SRAM read registers moves their paths' slack out of the next stage,
+but the registers then arrive last in the tree and the skew with the gates grows by 0.09 ns or more, which takes most
+of the skew margin, so neither is taken. Trial 11 is the plan. On its layout the worst group is the SRAM read data (0.086 ns, 276 endpoints within 0.3 ns, the SRAM's
 clock to output 5.58 ns with the late derate on a 7 fF load), then the drive (0.227 ns) and the transfer (0.229 ns);
 the lane enable has 1.490 ns, the broadcast operands 2.846 ns and the abort compare 0.568 ns.

@@ -11,7 +11,9 @@ LOCKSTEP_SEED := 1
 LOCKSTEP_CYCLES := 300000
 LOCKSTEP_OUT = $(LOCKSTEP_DIR)/seed$(LOCKSTEP_SEED)
 LOCKSTEP_MODELS = $(KIT_CELL_MODELS) $(KIT_MODELS)
-LOCKSTEP_SIM = $(call simulate,$(LOCKSTEP_OUT)/files.f,lockstep_tb,+seed=$(LOCKSTEP_SEED) +cycles=$(LOCKSTEP_CYCLES))
+LOCKSTEP_PLUSARGS :=
+LOCKSTEP_SIM = $(call simulate,$(LOCKSTEP_OUT)/files.f,lockstep_tb,+seed=$(LOCKSTEP_SEED) +cycles=$(LOCKSTEP_CYCLES) \
+	$(LOCKSTEP_PLUSARGS))
 
 .PHONY: check-pwr1-lockstep check-pwr1-lockstep-selftest
 check-pwr1-lockstep: $(PWR_SRC)/applied $(ECO_SRC)/applied

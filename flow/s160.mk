@@ -60,16 +60,29 @@ $(S160_UNITS_DIR)/%/result.txt: $(STAMPS)/s160_equiv_units.sum | $(PWR_SRC)/appl
 	else $(call unit_equivalence_run,$(@D)) || true; fi
 	@echo "$*: $$(cat $@)"
 
-.PHONY: s160-equiv-units
-s160-equiv-units: $(PWR_SRC)/applied
+# every module whose file differs from its release-1.2 form must be on the list
+.PHONY: s160-equiv-units s160-units-listed
+s160-units-listed: $(PWR_SRC)/applied
+	@status=0; \
+	for file in $(S160_RTL_FILES); do \
+	    module=$$(basename $$file .sv); \
+	    if ! cmp -s $$file $(PWR_SRC)/rtl/$$module.sv && ! echo ' $(S160_UNITS) ' | grep -q " $$module "; then \
+	        echo "FAIL: $$module differs from release 1.2 and is not in S160_UNITS"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+s160-equiv-units: $(PWR_SRC)/applied s160-units-listed
 	status=0; \
 	$(MAKE) --no-print-directory -k -j$(S160_UNITS_JOBS) $(S160_UNITS:%=$(S160_UNITS_DIR)/%/result.txt) || status=$$?; \
 	$(EQUIV_UNITS_SUMMARY) -o $(S160_UNITS_DIR)/summary.txt $(S160_UNITS_DIR) $(S160_UNITS) || status=$$?; \
 	exit $$status
 
-# lockstep simulation of release 1.3 against release 1.2, with the release-1.2 checks' settings
+# lockstep simulation of release 1.3 against release 1.2, with the release-1.2 checks at the 6.25 ns clock; at this
+# clock ratio seed 1 made no valid record in 300,000 cycles, so the runs are twice as long
 .PHONY: check-s160-lockstep check-s160-lockstep-selftest
-S160_LOCKSTEP_VARS = LOCKSTEP_DIR=$(S160_DIR)/lockstep LOCKSTEP_RTL=$(S160)/rtl LOCKSTEP_REF_RTL=$(PWR_SRC)/rtl
+S160_LOCKSTEP_VARS = LOCKSTEP_DIR=$(S160_DIR)/lockstep LOCKSTEP_RTL=$(S160)/rtl LOCKSTEP_REF_RTL=$(PWR_SRC)/rtl \
+	LOCKSTEP_PLUSARGS=+period_ns=6.25 LOCKSTEP_CYCLES=600000
 
 check-s160-lockstep: $(PWR_SRC)/applied
 	$(MAKE) --no-print-directory check-pwr1-lockstep $(S160_LOCKSTEP_VARS)

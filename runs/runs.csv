@@ -44,3 +44,41 @@ pwr1-1,clock_tree,0.902,0.000,0.100,,,1646252,70b4960
 pwr1-1,global_route,0.668,0.000,0.100,11,,1648636,70b4960
 pwr1-1,final,0.626,0.000,0.040,,0,1648641,70b4960
 release-1.2,signoff,0.804,0.000,0.059,,0,1648641,3124984
+s160-t0,clock_tree,0.058,0.000,0.100,,,1653132,77f0594-dirty
+s160-t0,final,0.066,0.000,0.045,,0,1656831,77f0594-dirty
+s160-t2,repair_place,0.048,0.000,-0.496,,,1615608,77f0594-dirty
+s160-t2,clock_tree,0.113,0.000,0.100,,,1626629,77f0594-dirty
+s160-t2,global_route,0.112,0.000,0.100,19,,1630399,77f0594-dirty
+s160-t2,final,0.029,0.000,0.029,,0,1630399,77f0594-dirty
+s160-t4,repair_place,0.047,0.000,-0.497,,,1702444,77f0594-dirty
+s160-t4,clock_tree,0.085,0.000,0.100,,,1716747,77f0594-dirty
+s160-t4,global_route,0.031,0.000,0.100,26,,1722164,77f0594-dirty
+s160-t4,final,0.035,0.000,0.057,,0,1722164,77f0594-dirty
+s160-t9,repair_place,-0.500,-2.124,-0.529,,,1623118,094f355-dirty
+s160-t9,clock_tree,0.058,0.000,0.100,,,1647772,094f355-dirty
+s160-t9,global_route,0.054,0.000,0.100,1,,1651127,094f355-dirty
+s160-t9,final,0.064,0.000,0.072,,0,1651127,094f355-dirty
+s160-t10,repair_place,-0.500,-2.124,-0.529,,,1623118,094f355-dirty
+s160-t10,clock_tree,0.006,0.000,0.100,,,1651192,094f355-dirty
+s160-t10,global_route,-0.010,-0.010,0.100,6,,1654021,094f355-dirty
+s160-t10,final,-0.007,-0.007,0.077,,0,1654021,094f355-dirty
+s160-t11,repair_place,-0.441,-1.491,-0.466,,,1622608,094f355-dirty
+s160-t11,clock_tree,0.078,0.000,0.100,,,1650026,094f355-dirty
+s160-t11,global_route,0.088,0.000,0.100,1,,1655382,094f355-dirty
+s160-t11,final,0.086,0.000,0.066,,0,1655382,094f355-dirty
+s160-t12,repair_place,-0.441,-1.491,-0.466,,,1622608,094f355-dirty
+s160-t12,clock_tree,0.129,0.000,0.100,,,1647135,094f355-dirty
+s160-t12,global_route,0.151,0.000,0.100,2,,1651457,094f355-dirty
+s160-t12,final,0.161,0.000,0.034,,0,1651457,094f355-dirty
+s160-1,repair_place,-0.441,-1.491,-0.466,,,1622608,bf680ef
+s160-1,clock_tree,0.078,0.000,0.100,,,1650026,bf680ef
+s160-1,global_route,0.088,0.000,0.100,1,,1655382,bf680ef
+s160-1,final,0.086,0.000,0.066,,0,1655382,bf680ef
+s160-t13,repair_place,-0.441,-1.491,-0.466,,,1622608,ebac294-dirty
+s160-t13,clock_tree,0.174,0.000,0.100,,,1650902,ebac294-dirty
+s160-t13,global_route,0.186,0.000,0.100,2,,1654342,ebac294-dirty
+s160-t13,final,0.186,0.000,0.041,,0,1654342,ebac294-dirty
+s160-t14,repair_place,-0.441,-1.491,-0.466,,,1622608,ebac294-dirty
+s160-t14,clock_tree,0.244,0.000,0.100,,,1651562,ebac294-dirty
+s160-t14,global_route,0.260,0.000,0.100,1,,1655854,ebac294-dirty
+s160-t14,final,0.219,0.000,0.064,,0,1655854,ebac294-dirty
