@@ -51,7 +51,7 @@ module lockstep_tb;
   logic        test_mode = 1'b0;
   logic [7:0]  scan_in = '0;
 
-  // release 1.2
+  // design under test
   logic [23:0] new_drv_data;
   logic        new_drv_valid;
   logic        new_drv_abort;
@@ -62,7 +62,7 @@ module lockstep_tb;
   logic [31:0] new_reg_rdata;
   logic [7:0]  new_scan_out;
 
-  // release 1.1
+  // reference release
   logic [23:0] old_drv_data;
   logic        old_drv_valid;
   logic        old_drv_abort;
@@ -195,7 +195,7 @@ module lockstep_tb;
     if (mismatches == 0) first_mismatch_cycle = clk_cycle;
     mismatches++;
     if (mismatch_lines < report_limit) begin
-      $display("MISMATCH %s in %s cycle %0d (clk cycle %0d): release 1.2 %s, release 1.1 %s",
+      $display("MISMATCH %s in %s cycle %0d (clk cycle %0d): design %s, reference %s",
                port, domain, cycle, clk_cycle, new_value, old_value);
       mismatch_lines++;
     end
