@@ -3,26 +3,222 @@ Aberaeron-TFA integration
 
 ``tfa_top`` is one flat hard macro in IHP SG13G2 with a single supply pair, ``VDD`` and ``VSS``. It contains 11,995
 flip-flops and six SRAMs (four 64x64 state memories, the 256x32 quarter-wave table and the 256x48 sweep table). It runs
-on the core clock ``clk`` at 137.5 MHz and the unrelated configuration clock ``cfg_clk`` at 50 MHz, and routes its
+on the core clock ``clk`` at 160 MHz and the unrelated configuration clock ``cfg_clk`` at 50 MHz, and routes its
 signals on Metal1 to Metal5 with its supply straps and pins on TopMetal1. TopMetal2 is left to the chip. The ports, the
 register map and the reset rules are in ``doc/interface.rst``, and the function is in ``doc/plan.rst``.
 
-The layout described here is release 1.2, a new layout of the same function with lower power while frames stream
-(``doc/power.rst``). Its final layout is in ``build/pwr1/final/`` (``make pwr1-gds``). Pins, outline and straps are read
-from ``build/pwr1/final/tfa_top.def`` by ``scripts/pin_table.py``, and the clock insertion delays by
-``scripts/clock_insertion.tcl``. Both run under ``make pwr1-integration-figures``, and ``scripts/liberty_ports.tcl`` runs
-under ``make pwr1-integration-liberty``. All three write to ``build/pwr1/integration/``. Power, IR drop and the sign-off
-clock figures are those of the sign-off run of this layout with ``signoff/tfa_pwr1.toml`` (``build/signoff/pwr1/``), and
-the clock skew and scan figures those of ``make pwr1-checks``.
+The layout described here is release 1.3, the 160 MHz speed grade of release 1.2 with the same function and pins
+(``doc/speed_grade.rst``). Its final layout is in ``build/s160/final/`` (``make s160-gds``). Pins, outline and straps
+are read from ``build/s160/final/tfa_top.def`` by ``scripts/pin_table.py``, and the clock insertion delays by
+``scripts/clock_insertion.tcl``. Both run under ``make s160-integration-figures``, and ``scripts/liberty_ports.tcl``
+runs under ``make s160-integration-liberty``. All three write to ``build/s160/integration/``. Power, IR drop and the
+sign-off clock figures are those of the sign-off run of this layout with ``signoff/tfa_s160.toml``
+(``build/signoff/s160/``), and the clock skew and scan figures those of ``make s160-checks``.
 
-``make pwr1-views`` writes the hand-off views of the final layout to ``build/pwr1/views/`` and reads each back with the
+``make s160-views`` writes the hand-off views of the final layout to ``build/s160/views/`` and reads each back with the
 tool that consumes it: the GDS (with the SRAM layouts merged), the LEF, the Liberty views of the slow and the fast
 corner, the netlist, the parasitics of each corner (``tfa_top.{slow,typ,fast}.spef``) and the constraints of both modes
-(``tfa_top.func.sdc``, ``tfa_top.shift.sdc``). The LEF and the two Liberty views are also committed in ``views/pwr1/``,
+(``tfa_top.func.sdc``, ``tfa_top.shift.sdc``). The LEF and the two Liberty views are also committed in ``views/s160/``,
 and the sign-off command compares them with the ones just built. The other folders under ``views/`` hold the views of
 earlier layouts and must not be mixed with these. The constraints in ``constraints/`` source the sign-off command's SDC
-helper (``at_mean_arrival``) and read only where that command is installed. The written-out copies in
-``build/pwr1/views/`` give every delay as a number against a named reference pin and need no helper.
+helper (``at_mean_arrival``) and read only where that command is installed. The functional constraints of this layout
+are ``constraints/func_s160.sdc``. The written-out copies in ``build/s160/views/`` give every delay as a number against
+a named reference pin and need no helper.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 is the 160 MHz speed grade of release 1.2. The core clock runs at 6.25 ns instead of 7.2727 ns, and the
+function, ports and register map are those of release 1.2. The logic between the registers of the abort, abort-cause,
+dwell, drive and transfer units was restructured to shorten their paths, and every register, reset value and clock
+gate was kept (``doc/speed_grade.rst``). The block was synthesized, placed, its clock trees built and its signals
+routed anew with the settings of ``flow/s160.mk``, so the placement, the trees and the routing are all new. For the
+chip:
+
+- ``clk`` runs at 160 MHz (6.25 ns). ``cfg_clk`` stays at 50 MHz, and both clocks stay at 25 MHz in ``shift``. The
+  port budgets are the same absolute times as in release 1.2: 3.3 ns for the sample inputs, 2.9 ns for the drive
+  outputs, 4.0 ns each way on the result stream and 10 ns each way on the register port. Each ``clk`` port therefore
+  leaves the block 1.02 ns less of the cycle ("Port timing"). The bound from each reset pin to its synchronizer is
+  6.25 ns.
+- The outline, the origin, every signal pin, the supply pins and straps, the obstructions and TopMetal2 are unchanged.
+  ``make check-s160-lef`` compares ``build/s160/views/tfa_top.lef`` with ``views/pwr1/tfa_top.lef`` in size,
+  ``FOREIGN`` offset and every pin's direction, use and shapes, and found all 291 pins equal. The sign-off command's
+  ``frozen`` check compares the ports, pins, pin order and outline of the final DEF with the final DEF of release 1.2.
+  The pin and strap report of ``make s160-integration-figures`` equals release 1.2's line for line, and the LEF's
+  obstructions are identical.
+- The antenna figures of the pins in the LEF differ, because the wiring behind each pin is new. The chip's antenna
+  check must read the release-1.3 LEF.
+- The ports and the register map are unchanged, and every port and register address must keep its release-1.2 value in
+  every cycle. A lockstep simulation of the two RTL versions at the 6.25 ns clock (``make check-s160-lockstep``, four
+  seeds of 600,000 ``clk`` cycles) found every output port equal, and ``make s160-equiv-units`` proved each of the five
+  changed units equivalent to its release-1.2 form.
+- Settings that count ``clk`` cycles take less time at 160 MHz. ``RAMP_PERIOD`` paces the abort ramp in ``clk`` cycles,
+  so a host that keeps the ramp's duration must raise it by the ratio 160/137.5 (1,000 cycles are 6.25 us instead of
+  7.27 us).
+- At 6.25 ns the minimum ``rst_n`` assertion of three ``clk`` cycles (18.75 ns) is shorter than one ``cfg_clk`` period,
+  and the locked testbench finds that a core reset which starts after a write's acknowledge has returned, and ends
+  while ``reg_req`` is still high, lets the write land a second time. Release 1.2 behaves the same at this clock. It is
+  open (``tb/pending``). Until it is fixed, the chip must either hold ``rst_n`` low until ``reg_req`` has been low for
+  two ``cfg_clk`` cycles, or not assert it while a register transfer is under way.
+- The block has 11,995 flip-flops, as in release 1.2. The scan chains were stitched anew along the new placement and
+  keep their lengths ("Scan and test").
+- The first buffer of the ``clk`` tree, an ``sg13g2_buf_16``, is again placed near the centre of the block, now about
+  0.8 mm of wire from the pin. The ``clk`` pin therefore presents 0.113 to 0.116 pF at the slow corner instead of
+  0.121 to 0.124 pF. ``cfg_clk`` now feeds six buffers and presents 0.078 to 0.083 pF instead of 0.066 to 0.072 pF.
+- The mean insertion delay of ``clk`` at the registers rose by 2 ps at the slow corner and 1 ps at the fast one, while
+  its SRAM clock pins are reached 128 ps and 57 ps later. The mean insertion delay of ``cfg_clk`` rose by 42 ps and
+  21 ps. A chip that brings each clock to the block's pin ahead of its own registers by the block's mean insertion
+  delay, as the port budgets assume ("Port timing"), must use the new figures.
+
+Power, IR drop and flip-flops are compared below. The power is that of the sign-off run while frames stream, at the
+typical corner, with ``clk`` at each release's own frequency. The sign-off configuration sets a goal of at most
+96.55 mW for release 1.3, which is release 1.1's figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2, 137.5 MHz
+     - release 1.3, 160 MHz
+   * - power while frames stream (mW)
+     - 78.44
+     - see power
+   * - clock network (mW)
+     - 18.73
+     - see power
+   * - sequential cells (mW)
+     - 24.76
+     - see power
+   * - combinational cells (mW)
+     - 12.40
+     - see power
+   * - SRAMs (mW)
+     - 22.55
+     - see power
+   * - static IR drop, ``VDD``
+     - 0.051% (0.61 mV)
+     - see power
+   * - static IR drop, ``VSS``
+     - 0.103% (1.24 mV)
+     - see power
+   * - flip-flops
+     - 11,995
+     - 11,995
+
+The clock figures below are defined under "Clocks". The insertion delays are given as minimum, mean and maximum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock and sinks
+     - slow, release 1.2 (ns)
+     - slow, release 1.3 (ns)
+     - fast, release 1.2 (ns)
+     - fast, release 1.3 (ns)
+   * - ``clk``, registers
+     - 1.344 / 1.424 / 1.512
+     - 1.366 / 1.426 / 1.466
+     - 0.539 / 0.577 / 0.631
+     - 0.550 / 0.578 / 0.606
+   * - ``clk``, SRAM clock pins
+     - 1.223 / 1.255 / 1.337
+     - 1.370 / 1.383 / 1.403
+     - 0.490 / 0.502 / 0.543
+     - 0.547 / 0.559 / 0.567
+   * - ``cfg_clk``, registers
+     - 0.711 / 0.724 / 0.749
+     - 0.761 / 0.766 / 0.775
+     - 0.279 / 0.291 / 0.298
+     - 0.308 / 0.312 / 0.317
+   * - ``clk``, sign-off mean arrival at the registers
+     - 1.454
+     - see sign-off
+     - 0.642
+     - see sign-off
+   * - ``cfg_clk``, sign-off mean arrival at the registers
+     - 0.719
+     - see sign-off
+     - 0.295
+     - see sign-off
+   * - ``clk``, skew over registers, SRAMs and clock gates
+     - 0.597
+     - 0.436
+     - 0.263
+     - 0.199
+
+The port figures of the Liberty views moved by up to 0.23 ns (``reg_rdata[0]`` clock to output at the slow corner,
+which is now later). The table gives the pins of "Port timing", the minimum period, the capacitance of ``clk``, and
+that of ``rst_n``, which is the only pin whose capacitance changed by more than 0.03 pF. Every margin under "Port
+timing" stays positive at both corners at the 6.25 ns period. The smallest setup margin is that of ``res_ready`` at
+the slow corner, 0.29 ns instead of 1.08 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - figure
+     - slow, release 1.2
+     - slow, release 1.3
+     - fast, release 1.2
+     - fast, release 1.3
+   * - ``smp_data[0]``
+     - setup / hold (ns)
+     - -0.265 / 0.607
+     - -0.483 / 0.798
+     - -0.103 / 0.242
+     - -0.201 / 0.330
+   * - ``res_ready``
+     - setup / hold (ns)
+     - 0.545 / 0.602
+     - 0.317 / 0.491
+     - 0.187 / 0.269
+     - 0.105 / 0.238
+   * - ``reg_wdata[0]``
+     - setup / hold (ns)
+     - 0.051 / 0.193
+     - 0.043 / 0.210
+     - 0.040 / 0.052
+     - 0.016 / 0.082
+   * - ``drv_data[0]``
+     - clock to output, late / early (ns)
+     - 2.919 / 2.746
+     - 3.127 / 2.884
+     - 1.146 / 1.073
+     - 1.199 / 1.102
+   * - ``res_data[0]``
+     - clock to output, late / early (ns)
+     - 2.395 / 2.268
+     - 2.265 / 2.161
+     - 0.954 / 0.900
+     - 0.902 / 0.855
+   * - ``reg_rdata[0]``
+     - clock to output, late / early (ns)
+     - 1.294 / 1.241
+     - 1.526 / 1.456
+     - 0.522 / 0.496
+     - 0.610 / 0.580
+   * - ``clk``
+     - minimum period (ns)
+     - 6.647
+     - 6.165
+     - 2.833
+     - 2.589
+   * - ``clk``
+     - pin capacitance (pF)
+     - 0.124
+     - 0.116
+     - 0.104
+     - 0.098
+   * - ``rst_n``
+     - pin capacitance (pF)
+     - 0.055
+     - 0.008
+     - 0.044
+     - 0.007
+
+The release-1.2 figures come from ``build/pwr1/integration/`` (``make pwr1-integration-figures`` and
+``make pwr1-integration-liberty``), from the views in ``views/pwr1/``, from ``make pwr1-checks`` for the skew and from
+the sign-off run of ``runs/release-1.2.rst`` for power, IR drop and the sign-off clock arrivals.
 
 Changes in release 1.2
 ----------------------
@@ -215,7 +411,7 @@ Outline and origin
 
 The layout's coordinates do not start at the die corner. The die's lower-left corner lies at (0.16, 2.68) um, and the
 positions below are measured from that corner unless they are marked as layout coordinates. The table is read from the
-final DEF by ``scripts/pin_table.py`` (``make pwr1-integration-figures``).
+final DEF by ``scripts/pin_table.py`` (``make s160-integration-figures``).
 
 .. list-table::
    :header-rows: 1
@@ -239,11 +435,11 @@ final DEF by ``scripts/pin_table.py`` (``make pwr1-integration-figures``).
      - x = 1.80 + 2.28 n, y = 4.32 + 2.28 n
      - pitch 2.28
 
-The LEF (``build/pwr1/views/tfa_top.lef``) has no ``ORIGIN`` statement, and its origin is the die's lower-left corner.
+The LEF (``build/s160/views/tfa_top.lef``) has no ``ORIGIN`` statement, and its origin is the die's lower-left corner.
 It gives ``SIZE 2108.8 BY 1419.7``, and its pin and obstruction shapes are measured from the die corner, as the
 positions in this manual are. The obstructions cover the whole block on Metal1 to TopMetal1. The GDS cell ``tfa_top``
 keeps the layout's coordinates, so its origin lies 0.16 um west and 2.68 um south of the LEF origin, and the LEF's
-``FOREIGN`` statement carries that offset as ``FOREIGN tfa_top 0.16 2.68``. ``make pwr1-views`` places the GDS through
+``FOREIGN`` statement carries that offset as ``FOREIGN tfa_top 0.16 2.68``. ``make s160-views`` places the GDS through
 the LEF in KLayout in the orientations N, FS, S and FN and checks that it lands on the outline each time. Readers differ
 in the sign they give this offset, so the chip's own flow should repeat that check once.
 
@@ -257,7 +453,7 @@ on the 0.005 um manufacturing grid. A mirrored or rotated placement moves the pi
 Signal pins
 -----------
 
-The table is printed by ``scripts/pin_table.py`` (``make pwr1-integration-figures``) from the final DEF. Every signal
+The table is printed by ``scripts/pin_table.py`` (``make s160-integration-figures``) from the final DEF. Every signal
 pin is one rectangle of 0.20 x 0.72 um that touches the die edge, on Metal2 on the north and south edges and on Metal3
 on the west and east edges. The exact shapes are in the LEF. Positions are pin centres along the edge, from the die's
 west edge for the north and south edges and from its south edge for the west and east edges. The first position of a bus
@@ -430,9 +626,9 @@ outline and are reached from above through TopVia2, not by abutment.
      - 3.00 and 4.00
      - straps 38.90 to 2080.10 every 75.60, ring 14.00 and 2094.80
 
-The static IR drop of the sign-off run is 0.051% on ``VDD`` (0.61 mV) and 0.103% on ``VSS`` (1.24 mV) against the
-specification's 3% per rail, at the typical corner (1.20 V) with the streaming power given under "Power" (78.44 mW,
-65.4 mA on each rail), as printed in ``build/signoff/pwr1/ir/VDD.log`` and ``VSS.log``. That analysis holds each
+The static IR drop of the sign-off run is see power on ``VDD`` and see power on ``VSS`` against the
+specification's 3% per rail, at the typical corner (1.20 V) with the streaming power given under "Power" (see power),
+as printed in ``build/signoff/s160/ir/VDD.log`` and ``VSS.log``. That analysis holds each
 TopMetal1 pin shape at the ideal supply voltage over its whole area, as if the chip fed each pin shape along its whole
 length with no resistance. The figure covers the block's own grid below its pins and nothing above them.
 
@@ -444,7 +640,7 @@ The chip must provide:
   chip's budget. The block uses almost none of the 3%, but the drop along the TopMetal2 straps and through TopVia2 was
   not analysed, because the chip's pad and bump positions are not known.
 
-TopMetal2 is reserved for the chip, and the block holds no shape on it (the top-metal check of ``make pwr1-checks``).
+TopMetal2 is reserved for the chip, and the block holds no shape on it (the top-metal check of ``make s160-checks``).
 The kit's wide-line space on TopMetal2 (rule TM2.bR, 5 um between two lines where one is wider than 5 um and they run
 side by side for more than 50 um) is left to the chip, whose lines are the only ones on TopMetal2 over the block.
 
@@ -456,8 +652,8 @@ between them is handled inside the block (``doc/plan.rst``, "Clocks and resets")
 them. The constraints drive each input, the clocks included, from an ``sg13g2_buf_4``.
 
 The insertion delay is the arrival of the rising edge at each register and SRAM clock pin, midway between its early and
-late arrival. It is measured by ``scripts/clock_insertion.tcl`` (``make pwr1-integration-figures``, openroad with 4
-threads) on ``build/pwr1/final/tfa_top.def`` with ``constraints/func.sdc``, propagated clocks and the SPEF of each
+late arrival. It is measured by ``scripts/clock_insertion.tcl`` (``make s160-integration-figures``, openroad with 4
+threads) on ``build/s160/final/tfa_top.def`` with ``constraints/func_s160.sdc``, propagated clocks and the SPEF of each
 corner. The clock gates are not counted as sinks.
 
 .. list-table::
@@ -471,24 +667,24 @@ corner. The clock gates are not counted as sinks.
    * - ``clk``
      - registers
      - 11,873
-     - 1.344 / 1.424 / 1.512
-     - 0.539 / 0.577 / 0.631
+     - 1.366 / 1.426 / 1.466
+     - 0.550 / 0.578 / 0.606
    * - ``clk``
      - SRAM clock pins
      - 6
-     - 1.223 / 1.255 / 1.337
-     - 0.490 / 0.502 / 0.543
+     - 1.370 / 1.383 / 1.403
+     - 0.547 / 0.559 / 0.567
    * - ``cfg_clk``
      - registers
      - 122
-     - 0.711 / 0.724 / 0.749
-     - 0.279 / 0.291 / 0.298
+     - 0.761 / 0.766 / 0.775
+     - 0.308 / 0.312 / 0.317
 
 Slow is 1.08 V and 125 C with the slow SPEF, and fast is 1.32 V and -40 C with the fast SPEF. The sign-off command
-extracts its own parasitics and gives a mean clock arrival at the registers of 1.454 ns slow and
-0.642 ns fast for ``clk``, and 0.719 ns slow and 0.295 ns fast for ``cfg_clk``
-(``build/signoff/pwr1/report.json``). The skew of ``clk`` over its 11,873 register, 6 SRAM and 1,928 clock gate pins is
-0.597 ns slow and 0.263 ns fast against a limit of 0.6 ns (``make pwr1-checks``).
+extracts its own parasitics and gives a mean clock arrival at the registers of see sign-off ns slow and
+see sign-off ns fast for ``clk``, and see sign-off ns slow and see sign-off ns fast for ``cfg_clk``
+(``build/signoff/s160/report.json``). The skew of ``clk`` over its 11,873 register, 6 SRAM and 1,917 clock gate pins is
+0.436 ns slow and 0.199 ns fast against a limit of 0.6 ns (``make s160-checks``).
 
 .. list-table::
    :header-rows: 1
@@ -499,23 +695,24 @@ extracts its own parasitics and gives a mean clock arrival at the registers of 1
      - capacitance, fast (fF)
    * - ``clk``
      - one ``sg13g2_buf_16``
-     - 121.3 to 124.1
-     - 100.4 to 104.0
+     - 113.4 to 116.2
+     - 94.2 to 97.8
    * - ``cfg_clk``
-     - four buffers (``sg13g2_buf_1``, ``_4`` and ``_16``)
-     - 65.8 to 72.4
-     - 63.6 to 72.1
+     - six buffers (``sg13g2_buf_1``, ``_4`` and ``_8``)
+     - 77.7 to 82.8
+     - 70.0 to 76.4
 
-The capacitance is the pin and wire load of the clock net at the port (``make pwr1-integration-figures``). Most of the
+The capacitance is the pin and wire load of the clock net at the port (``make s160-integration-figures``). Most of the
 load on ``clk`` is the wire to its first buffer, which is placed near the centre of the block.
 
 Port timing
 -----------
 
-The specification's budgets are set in ``constraints/func.sdc`` and ``constraints/shift.sdc``. Each budget counts from
-the mean clock arrival at the block's own registers. A chip that meets the budgets therefore brings its clock to the
-block's clock pin earlier than to its own registers by the block's mean insertion delay (table above). In ``func`` the
-outputs carry 10 fF, the result stream 20 fF.
+The specification's budgets are set in ``constraints/func_s160.sdc`` and ``constraints/shift.sdc``. They are the
+absolute times of release 1.2, so at the 6.25 ns period of ``clk`` each core-clock port leaves the block 1.02 ns less
+of the cycle than at 7.2727 ns. Each budget counts from the mean clock arrival at the block's own registers. A chip that
+meets the budgets therefore brings its clock to the block's clock pin earlier than to its own registers by the block's
+mean insertion delay (table above). In ``func`` the outputs carry 10 fF, the result stream 20 fF.
 
 .. list-table::
    :header-rows: 1
@@ -523,38 +720,48 @@ outputs carry 10 fF, the result stream 20 fF.
    * - ports
      - clock
      - budget outside the block, ``func``
+     - left to the block, ``func``
    * - ``smp_data``, ``smp_slot``, ``smp_valid``
      - ``clk``
      - input 3.3 ns
+     - 2.95 ns of the 6.25 ns period
    * - ``drv_data``, ``drv_valid``, ``drv_abort``
      - ``clk``
      - output 2.9 ns
+     - 3.35 ns of the 6.25 ns period
    * - ``res_data``, ``res_valid``, ``res_last``, ``res_ready``
      - ``clk``
      - 4.0 ns each way
+     - 2.25 ns of the 6.25 ns period
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
      - ``cfg_clk``
      - 10 ns each way
+     - 10 ns of the 20 ns period
    * - ``scan_in``, ``scan_out``
      - chain's clock (chain 7 ``cfg_clk``, the others ``clk``)
      - 1.0 ns each way
+     - 5.25 ns of 6.25 ns, 19 ns of 20 ns for chain 7
    * - ``rst_n``, ``cfg_rst_n``
      - none
-     - 7.2727 ns from the pin to its reset synchronizer, no hold check
+     - none, no hold check
+     - 6.25 ns from the pin to its reset synchronizer
    * - every port in ``shift`` (both clocks at 25 MHz)
      - the port's clock
      - 10 ns each way
+     - 30 ns of the 40 ns period
 
-The Liberty views (``build/pwr1/views/tfa_top_slow_1p08V_125C.lib`` and ``tfa_top_fast_1p32V_m40C.lib``, built from the
+The block's share of the period also carries the 0.22 ns setup uncertainty of the constraints.
+
+The Liberty views (``build/s160/views/tfa_top_slow_1p08V_125C.lib`` and ``tfa_top_fast_1p32V_m40C.lib``, built from the
 final layout and its slow and fast SPEF) give the timing of the ports against the clock edge at the block's clock pin.
-The figures below are read from them by ``scripts/liberty_ports.tcl`` (``make pwr1-integration-liberty``), which
-instantiates the Liberty cell once under the clocks, drivers and loads of ``constraints/func.sdc`` and removes the
+The figures below are read from them by ``scripts/liberty_ports.tcl`` (``make s160-integration-liberty``), which
+instantiates the Liberty cell once under the clocks, drivers and loads of ``constraints/func_s160.sdc`` and removes the
 derate. One pin stands for each interface.
 
 The margin is what is left beyond the budget when the chip's clock reaches the block's clock pin earlier than its own
-registers by the block's mean insertion delay ``L`` (1.424 ns slow and 0.577 ns fast for ``clk``, 0.724 ns and 0.291 ns
+registers by the block's mean insertion delay ``L`` (1.426 ns slow and 0.578 ns fast for ``clk``, 0.766 ns and 0.312 ns
 for ``cfg_clk``) and the chip applies the constraints' uncertainty (0.22 ns setup, 0.05 ns hold). The period is
-``T`` and the budget ``B``.
+``T`` (6.25 ns for ``clk``, 20 ns for ``cfg_clk``) and the budget ``B``.
 
 - An input with setup ``s`` and hold ``h`` has ``T - 0.22 - s - L - B`` for setup and ``L - h - 0.05`` for hold.
 - An output with clock-to-output ``c`` (late) and ``e`` (early) has ``L + T - 0.22 - c - B`` for setup and
@@ -573,51 +780,52 @@ for ``cfg_clk``) and the chip applies the constraints' uncertainty (0.22 ns setu
    * - ``smp_data[0]``
      - ``clk``
      - 3.3 in
-     - setup -0.265, hold 0.607
-     - setup -0.103, hold 0.242
-     - 2.59 / 3.28
-     - 0.77 / 0.29
+     - setup -0.483, hold 0.798
+     - setup -0.201, hold 0.330
+     - 1.79 / 2.35
+     - 0.58 / 0.20
    * - ``res_ready``
      - ``clk``
      - 4.0 in
-     - setup 0.545, hold 0.602
-     - setup 0.187, hold 0.269
-     - 1.08 / 2.29
-     - 0.77 / 0.26
+     - setup 0.317, hold 0.491
+     - setup 0.105, hold 0.238
+     - 0.29 / 1.35
+     - 0.89 / 0.29
    * - ``reg_wdata[0]``
      - ``cfg_clk``
      - 10 in
-     - setup 0.051, hold 0.193
-     - setup 0.040, hold 0.052
-     - 9.00 / 9.45
-     - 0.48 / 0.19
+     - setup 0.043, hold 0.210
+     - setup 0.016, hold 0.082
+     - 8.97 / 9.45
+     - 0.51 / 0.18
    * - ``drv_data[0]``
      - ``clk``
      - 2.9 out
-     - clock to output 2.919 late, 2.746 early
-     - clock to output 1.146 late, 1.073 early
-     - 2.66 / 3.58
-     - 1.27 / 0.45
+     - clock to output 3.127 late, 2.884 early
+     - clock to output 1.199 late, 1.102 early
+     - 1.43 / 2.51
+     - 1.41 / 0.47
    * - ``res_data[0]``
      - ``clk``
      - 4.0 out
-     - clock to output 2.395 late, 2.268 early
-     - clock to output 0.954 late, 0.900 early
-     - 2.08 / 2.68
-     - 0.79 / 0.27
+     - clock to output 2.265 late, 2.161 early
+     - clock to output 0.902 late, 0.855 early
+     - 1.19 / 1.71
+     - 0.69 / 0.23
    * - ``reg_rdata[0]``
      - ``cfg_clk``
      - 10 out
-     - clock to output 1.294 late, 1.241 early
-     - clock to output 0.522 late, 0.496 early
-     - 9.21 / 9.55
-     - 0.47 / 0.16
+     - clock to output 1.526 late, 1.456 early
+     - clock to output 0.610 late, 0.580 early
+     - 9.02 / 9.48
+     - 0.64 / 0.22
 
-All margins are positive, and the views meet the specification's budgets at these pins at both corners. The margins
-leave out the 5% derate that the chip applies to the view's arcs, which takes up to 0.15 ns from the slowest
-clock-to-output (``drv_data`` at the slow corner). The smallest hold margins (0.16 to 0.29 ns at the fast corner) hold
-only while the chip's clock at the block's pin leads its own registers by the block's mean insertion delay, as the
-budgets assume.
+All margins are positive, and the views meet the specification's budgets at these pins at both corners at the 6.25 ns
+period. The smallest setup margin is that of ``res_ready`` at the slow corner (0.29 ns), whose 4.0 ns budget leaves the
+block 2.25 ns of the period. The margins leave out the 5% derate that the chip applies to the view's arcs, which takes
+up to 0.16 ns from the slowest clock-to-output (``drv_data`` at the slow corner). The smallest hold margins (0.18 to
+0.29 ns at the fast corner) hold only while the chip's clock at the block's pin leads its own registers by the block's
+mean insertion delay, as the budgets assume.
 
 Resets
 ------
@@ -636,7 +844,7 @@ Every flip-flop is a scan flip-flop, stitched by location into eight chains. ``s
 flip-flops and opens the test enable of the clock gates, which keeps the gated clocks running while shifting.
 ``test_mode`` bypasses both reset synchronizers. Both must be 0 in functional use, and both are 1 in the ``shift`` mode,
 in which both clocks run at 25 MHz. The chain lengths below are counted in
-``build/pwr1/place/reports/6_scan_chains.txt``, which lists each chain in order from ``scan_in`` to ``scan_out``. The
+``build/s160/place/reports/6_scan_chains.txt``, which lists each chain in order from ``scan_in`` to ``scan_out``. The
 ``scan_out`` pins follow the last flip-flop of their chain and toggle in functional use as well.
 
 .. list-table::
@@ -659,12 +867,12 @@ in which both clocks run at 25 MHz. The chain lengths below are counted in
      - 122
      - ``scan_in[7]``, ``scan_out[7]``
 
-The scan shift check of ``make pwr1-checks`` flushed a pattern through all eight chains of the final netlist (11,995
+The scan shift check of ``make s160-checks`` flushed a pattern through all eight chains of the final netlist (11,995
 flip-flops, 3,474 shift cycles) and passed. No test patterns were generated and no fault coverage is
 known. Capture with ``test_mode`` high and ``scan_en`` low is in neither constraint mode and was not timed.
 
-The SRAMs have no test access from the block's pins. The wrappers (``rtl/tfa_sram_64x64.sv``,
-``rtl/tfa_sram_256x32.sv``, ``rtl/tfa_sram_256x48.sv``) tie the macros' pins as follows.
+The SRAMs have no test access from the block's pins. The wrappers (``s160/rtl/tfa_sram_64x64.sv``,
+``s160/rtl/tfa_sram_256x32.sv``, ``s160/rtl/tfa_sram_256x48.sv``) tie the macros' pins as follows.
 
 .. list-table::
    :header-rows: 1
@@ -686,9 +894,9 @@ state memories are reached only by the lanes, and their contents show only in th
 Power
 -----
 
-The sign-off power figure is 78.44 mW at the typical corner (1.20 V, 25 C) in ``func``, with all pins annotated
+The sign-off power figure is see power mW at the typical corner (1.20 V, 25 C) in ``func``, with all pins annotated
 from the activity of the final netlist in the testbench's ``workload`` run, over the window in which frames stream
-(``build/signoff/pwr1/report.json``).
+(``build/signoff/s160/report.json``).
 
 .. list-table::
    :header-rows: 1
@@ -696,26 +904,26 @@ from the activity of the final netlist in the testbench's ``workload`` run, over
    * - part
      - power (mW)
    * - clock network
-     - 18.73
+     - see power
    * - sequential cells
-     - 24.76
+     - see power
    * - combinational cells
-     - 12.40
+     - see power
    * - SRAMs
-     - 22.55
-   * - total (internal 60.79, switching 17.64, leakage 0.017)
-     - 78.44
+     - see power
+   * - total (internal see power, switching see power, leakage see power)
+     - see power
 
-The ``workload`` run (seed 1) runs ``clk`` at 7.2727 ns and ``cfg_clk`` at 20 ns. It loads the tables and registers,
+The ``workload`` run (seed 1) runs ``clk`` at 6.25 ns and ``cfg_clk`` at 20 ns. It loads the tables and registers,
 then sends 116 frames without a gap at one frame every 128 cycles, the block's full rate and faster than the converters'
-one frame every 134.3 cycles, and ends with 4 valid points and 64 records. The window runs from the first beat of the
-sweep's first frame to the first beat of the frame after the one at whose arrival the sweep ends: 113 frame periods,
-14,464 ``clk`` cycles (95.42 us to 200.60 us, printed by the run as ``stream_start_ns`` and ``stream_end_ns`` and named in
-the ``[power]`` table of the sign-off configuration). Every pin toggles or holds a known value in that window. Reset,
-set-up and the end of the run, in which the lanes are idle and gated, fall outside it. Averaged over the whole run
-(30,046 cycles) the same netlist takes 43.22 mW (``make power-whole-run``, report in
-``build/power/tfa_pwr1_whole_run/``). The activity comes from a simulation without cell delays and leaves glitch power
-out.
+one frame every 156.25 cycles at 160 MHz, and ends with 4 valid points and 64 records. The window runs from the first
+beat of the sweep's first frame to the first beat of the frame after the one at whose arrival the sweep ends:
+113 frame periods, 14,464 ``clk`` cycles (see power us to see power us, printed by the run as ``stream_start_ns`` and
+``stream_end_ns`` and named in the ``[power]`` table of the sign-off configuration). Every pin toggles or holds a known
+value in that window. Reset, set-up and the end of the run, in which the lanes are idle and gated, fall outside it.
+Averaged over the whole run (see power cycles) the same netlist takes see power mW
+(``make power-whole-run POWER_CONFIG=signoff/tfa_s160.toml``, report in ``build/power/tfa_s160_whole_run/``). The
+activity comes from a simulation without cell delays and leaves glitch power out.
 
 Estimates
 ---------
@@ -724,7 +932,7 @@ The following figures rest on an abstract or typical-only model and are estimate
 
 - SRAM layout. The kit's SRAM GDS files leave four corner, edge and connection cells of the bit array empty
   (``RM_IHPSG13_1P_BITKIT_16x2_CORNER``, ``_EDGE_TB``, ``_LE_con_corner`` and ``_LE_con_edge_lr``). ``flow/gds.py``
-  admits them through ``GDS_ALLOW_EMPTY`` in ``flow/stages.mk``, and ``build/pwr1/final/tfa_top.gds`` is not a complete
+  admits them through ``GDS_ALLOW_EMPTY`` in ``flow/stages.mk``, and ``build/s160/final/tfa_top.gds`` is not a complete
   mask layout of the six SRAMs. DRC and LVS treat the SRAMs as black boxes, and their insides were not checked.
 - SRAM timing corners. The kit's fast SRAM views are characterized at 1.32 V and -55 C, while the fast standard cells
   are at 1.32 V and -40 C. The fast corner combines the two and does not model the SRAMs' hold and clock-to-output at
@@ -743,7 +951,7 @@ Liberty against the block's timing
 The Liberty views are written from the routed block in the functional mode, one corner to a session, with that
 corner's parasitics, propagated clocks and the constraints without input drivers, because a driver would be counted
 into every arc. The table compares, at six ports, each view's figure with the block's own timing of the same path in
-that session (``build/pwr1/views/compare.rst``, written by ``make pwr1-views``, which fails on a difference over
+that session (``build/s160/views/compare.rst``, written by ``make s160-views``, which fails on a difference over
 10 ps). Setup and
 hold leave out the clock uncertainty, which the views leave to the chip's clocks. Setup and hold in the views include
 the block's 5% derates, and clock to output carries none, so the chip derates those arcs as it does any cell's.
@@ -757,44 +965,43 @@ the block's 5% derates, and clock to output carries none, so the chip derates th
      - fast, Liberty / block (ns)
    * - ``smp_data[0]``
      - setup (``clk``)
-     - -0.1930 / -0.1931
-     - -0.0832 / -0.0829
+     - -0.4133 / -0.4127
+     - -0.1815 / -0.1807
    * - ``smp_data[0]``
      - hold (``clk``)
-     - 0.5270 / 0.5272
-     - 0.2186 / 0.2186
+     - 0.7196 / 0.7201
+     - 0.3072 / 0.3071
    * - ``res_ready``
      - setup (``clk``)
-     - 0.6128 / 0.6121
-     - 0.2058 / 0.2057
+     - 0.3816 / 0.3815
+     - 0.1224 / 0.1233
    * - ``res_ready``
      - hold (``clk``)
-     - 0.5272 / 0.5273
-     - 0.2473 / 0.2474
+     - 0.4188 / 0.4191
+     - 0.2177 / 0.2177
    * - ``reg_wdata[0]``
      - setup (``cfg_clk``)
-     - 0.0932 / 0.0922
-     - 0.0505 / 0.0569
+     - 0.1048 / 0.1043
+     - 0.0344 / 0.0311
    * - ``reg_wdata[0]``
      - hold (``cfg_clk``)
-     - 0.1429 / 0.1429
-     - 0.0377 / 0.0377
+     - 0.1382 / 0.1381
+     - 0.0587 / 0.0587
    * - ``drv_data[0]``
      - clock to output, late / early (``clk``)
-     - 2.8251 / 2.8219, 2.6522 / 2.6526
-     - 1.1195 / 1.1190, 1.0464 / 1.0464
+     - 3.0345 / 3.0324, 2.7926 / 2.7926
+     - 1.1732 / 1.1733, 1.0767 / 1.0768
    * - ``res_data[0]``
      - clock to output, late / early (``clk``)
-     - 2.3003 / 2.2981, 2.1748 / 2.1747
-     - 0.9267 / 0.9266, 0.8732 / 0.8732
+     - 2.1734 / 2.1714, 2.0703 / 2.0705
+     - 0.8763 / 0.8760, 0.8291 / 0.8291
    * - ``reg_rdata[0]``
      - clock to output, late / early (``cfg_clk``)
-     - 1.2215 / 1.2210, 1.1724 / 1.1726
-     - 0.5003 / 0.4999, 0.4767 / 0.4767
+     - 1.4478 / 1.4467, 1.3794 / 1.3789
+     - 0.5879 / 0.5871, 0.5589 / 0.5589
 
-The largest difference is 6.4 ps (``reg_wdata[0]`` setup at the fast corner). In ``func`` the views give ``scan_en``
+The largest difference is 3.3 ps (``reg_wdata[0]`` setup at the fast corner). In ``func`` the views give ``scan_en``
 and ``test_mode`` no arcs, because both are held at 0 by case analysis, and ``rst_n`` and ``cfg_rst_n`` setup arcs only.
-No view of the ``shift`` mode or of the typical corner is made. The slow view gives a minimum period of 6.65 ns for
-``clk``. In the slow view ``test_mode`` presents 0.214 pF at its pin, ``clk`` 0.124 pF, ``cfg_clk`` 0.072 pF, ``rst_n``
-0.055 pF and ``scan_en`` 0.047 pF.
-
+No view of the ``shift`` mode or of the typical corner is made. The slow view gives a minimum period of 6.17 ns for
+``clk``, 0.08 ns inside the 6.25 ns period. In the slow view ``test_mode`` presents 0.226 pF at its pin, ``clk``
+0.116 pF, ``cfg_clk`` 0.083 pF and ``scan_en`` 0.032 pF, and every other pin 0.012 pF or less.
