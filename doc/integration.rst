@@ -43,8 +43,8 @@ chip:
 - The outline, the origin, every signal pin, the supply pins and straps, the obstructions and TopMetal2 are unchanged.
   ``make check-s160-lef`` compares ``build/s160/views/tfa_top.lef`` with ``views/pwr1/tfa_top.lef`` in size,
   ``FOREIGN`` offset and every pin's direction, use and shapes, and found all 291 pins equal. The sign-off command's
-  ``frozen`` check compares the ports, pins, pin order and outline of the final DEF with the final DEF of release 1.2.
-  The pin and strap report of ``make s160-integration-figures`` equals release 1.2's line for line, and the LEF's
+  ``frozen`` check found the ports, pins, pin order and outline of the final DEF unchanged against the final DEF of
+  release 1.2. The pin and strap report of ``make s160-integration-figures`` equals release 1.2's line for line, and the LEF's
   obstructions are identical.
 - The antenna figures of the pins in the LEF differ, because the wiring behind each pin is new. The chip's antenna
   check must read the release-1.3 LEF.
@@ -82,25 +82,25 @@ typical corner, with ``clk`` at each release's own frequency. The sign-off confi
      - release 1.3, 160 MHz
    * - power while frames stream (mW)
      - 78.44
-     - see power
+     - 91.98
    * - clock network (mW)
      - 18.73
-     - see power
+     - 21.97
    * - sequential cells (mW)
      - 24.76
-     - see power
+     - 29.06
    * - combinational cells (mW)
      - 12.40
-     - see power
+     - 14.75
    * - SRAMs (mW)
      - 22.55
-     - see power
+     - 26.21
    * - static IR drop, ``VDD``
      - 0.051% (0.61 mV)
-     - see power
+     - 0.068% (0.82 mV)
    * - static IR drop, ``VSS``
      - 0.103% (1.24 mV)
-     - see power
+     - 0.061% (0.73 mV)
    * - flip-flops
      - 11,995
      - 11,995
@@ -132,14 +132,14 @@ The clock figures below are defined under "Clocks". The insertion delays are giv
      - 0.308 / 0.312 / 0.317
    * - ``clk``, sign-off mean arrival at the registers
      - 1.454
-     - see sign-off
+     - 1.465
      - 0.642
-     - see sign-off
+     - 0.658
    * - ``cfg_clk``, sign-off mean arrival at the registers
      - 0.719
-     - see sign-off
+     - 0.764
      - 0.295
-     - see sign-off
+     - 0.318
    * - ``clk``, skew over registers, SRAMs and clock gates
      - 0.597
      - 0.436
@@ -626,8 +626,8 @@ outline and are reached from above through TopVia2, not by abutment.
      - 3.00 and 4.00
      - straps 38.90 to 2080.10 every 75.60, ring 14.00 and 2094.80
 
-The static IR drop of the sign-off run is see power on ``VDD`` and see power on ``VSS`` against the
-specification's 3% per rail, at the typical corner (1.20 V) with the streaming power given under "Power" (see power),
+The static IR drop of the sign-off run is 0.068% (0.82 mV) on ``VDD`` and 0.061% (0.73 mV) on ``VSS`` against the
+specification's 3% per rail, at the typical corner (1.20 V) with the streaming power given under "Power" (91.98 mW),
 as printed in ``build/signoff/s160/ir/VDD.log`` and ``VSS.log``. That analysis holds each
 TopMetal1 pin shape at the ideal supply voltage over its whole area, as if the chip fed each pin shape along its whole
 length with no resistance. The figure covers the block's own grid below its pins and nothing above them.
@@ -681,8 +681,8 @@ corner. The clock gates are not counted as sinks.
      - 0.308 / 0.312 / 0.317
 
 Slow is 1.08 V and 125 C with the slow SPEF, and fast is 1.32 V and -40 C with the fast SPEF. The sign-off command
-extracts its own parasitics and gives a mean clock arrival at the registers of see sign-off ns slow and
-see sign-off ns fast for ``clk``, and see sign-off ns slow and see sign-off ns fast for ``cfg_clk``
+extracts its own parasitics and gives a mean clock arrival at the registers of 1.465 ns slow and
+0.658 ns fast for ``clk``, and 0.764 ns slow and 0.318 ns fast for ``cfg_clk``
 (``build/signoff/s160/report.json``). The skew of ``clk`` over its 11,873 register, 6 SRAM and 1,917 clock gate pins is
 0.436 ns slow and 0.199 ns fast against a limit of 0.6 ns (``make s160-checks``).
 
@@ -894,7 +894,7 @@ state memories are reached only by the lanes, and their contents show only in th
 Power
 -----
 
-The sign-off power figure is see power mW at the typical corner (1.20 V, 25 C) in ``func``, with all pins annotated
+The sign-off power figure is 91.98 mW at the typical corner (1.20 V, 25 C) in ``func``, with all pins annotated
 from the activity of the final netlist in the testbench's ``workload`` run, over the window in which frames stream
 (``build/signoff/s160/report.json``).
 
@@ -904,24 +904,24 @@ from the activity of the final netlist in the testbench's ``workload`` run, over
    * - part
      - power (mW)
    * - clock network
-     - see power
+     - 21.97
    * - sequential cells
-     - see power
+     - 29.06
    * - combinational cells
-     - see power
+     - 14.75
    * - SRAMs
-     - see power
-   * - total (internal see power, switching see power, leakage see power)
-     - see power
+     - 26.21
+   * - total (internal 70.68, switching 21.28, leakage 0.02)
+     - 91.98
 
 The ``workload`` run (seed 1) runs ``clk`` at 6.25 ns and ``cfg_clk`` at 20 ns. It loads the tables and registers,
 then sends 116 frames without a gap at one frame every 128 cycles, the block's full rate and faster than the converters'
 one frame every 156.25 cycles at 160 MHz, and ends with 4 valid points and 64 records. The window runs from the first
 beat of the sweep's first frame to the first beat of the frame after the one at whose arrival the sweep ends:
-113 frame periods, 14,464 ``clk`` cycles (see power us to see power us, printed by the run as ``stream_start_ns`` and
+113 frame periods, 14,464 ``clk`` cycles (84.554 us to 174.954 us, printed by the run as ``stream_start_ns`` and
 ``stream_end_ns`` and named in the ``[power]`` table of the sign-off configuration). Every pin toggles or holds a known
 value in that window. Reset, set-up and the end of the run, in which the lanes are idle and gated, fall outside it.
-Averaged over the whole run (see power cycles) the same netlist takes see power mW
+Averaged over the whole run (30,476 cycles) the same netlist takes 50.16 mW
 (``make power-whole-run POWER_CONFIG=signoff/tfa_s160.toml``, report in ``build/power/tfa_s160_whole_run/``). The
 activity comes from a simulation without cell delays and leaves glitch power out.
 

@@ -304,3 +304,181 @@ but the registers then arrive last in the tree and the skew with the gates grows
 of the skew margin, so neither is taken. Trial 11 is the plan. On its layout the worst group is the SRAM read data (0.086 ns, 276 endpoints within 0.3 ns, the SRAM's
 clock to output 5.58 ns with the late derate on a 7 fF load), then the drive (0.227 ns) and the transfer (0.229 ns);
 the lane enable has 1.490 ns, the broadcast operands 2.846 ns and the abort compare 0.568 ns.
+
+Results
+-------
+
+The release-1.3 layout is trial 11 to the byte. It meets 6.25 ns with 0.086 ns of setup slack in the flow's final
+timing and 0.113 ns at sign-off, on the SRAM read data of the sweep table; hold is 0.063 ns at the fast corner.
+The skew with the gates' clock pins is 0.436 ns at the slow corner (registers and SRAMs 1.452 to 1.561 ns, gates 1.125
+to 1.350 ns) and 0.199 ns at the fast one, 0.164 ns inside the limit. Every group of the analysis closes:
+
+.. list-table:: Worst setup slack by group at 6.25 ns, slow corner, flow's final timing (``make s160-period-after``)
+   :header-rows: 1
+
+   * - group
+     - release 1.2 layout (ns)
+     - release 1.3 layout (ns)
+   * - lane multipliers
+     - -0.396
+     - 0.331 (lane 0)
+   * - transfer
+     - -0.393
+     - 0.229
+   * - compressor
+     - -0.369
+     - 0.492
+   * - abort compare
+     - -0.353
+     - 0.568
+   * - dwell
+     - -0.351
+     - 0.316
+   * - sine source
+     - -0.345
+     - 0.301
+   * - abort cause
+     - -0.306
+     - more than 0.5
+   * - drive
+     - -0.280
+     - 0.227
+   * - SRAM read data
+     - -0.204
+     - 0.086
+   * - divider
+     - -0.036
+     - more than 0.5
+   * - ``res_ready`` input
+     - 0.073
+     - 0.316
+   * - lane enable
+     - 0.791
+     - 1.490
+   * - broadcast operands
+     - 3.049
+     - 2.846
+
+Power
+~~~~~
+
+The release-1.3 layout takes 91.98 mW in the streaming window at the typical corner, against the goal of at most
+96.55 mW (release 1.1's figure) and release 1.2's 78.44 mW at 137.5 MHz. The figure is that of the clean-checkout
+sign-off run (``runs/release-1.3.rst``); the bench prints the window as 84,554 to 174,954 ns, the same 14,464 cycles
+as release 1.2's 95,420 to 200,602 ns at the slower clock. The clock ratio alone gives 1.164 times release 1.2's
+power, 91.28 mW; the rest, 0.70 mW, comes with the 438 more standard cells of synthesis at the higher effort and of repair at
+the shorter period. Over the whole ``workload`` run (``make power-whole-run POWER_CONFIG=signoff/tfa_s160.toml``) the
+average is 50.16 mW against 43.22 mW. The tables come from ``make power-report`` on the power tables of both sign-off
+runs.
+
+.. list-table:: Power by class in the streaming window (mW)
+   :header-rows: 1
+
+   * - part
+     - release 1.2, 137.5 MHz
+     - release 1.3, 160 MHz
+     - ratio
+   * - clock tree ahead of the gates
+     - 9.64
+     - 11.33
+     - 1.18
+   * - clock tree behind the gates
+     - 2.73
+     - 3.26
+     - 1.19
+   * - clock gates
+     - 6.36
+     - 7.38
+     - 1.16
+   * - register clock pins (estimate)
+     - 15.77
+     - 18.61
+     - 1.18
+   * - register data (estimate)
+     - 8.99
+     - 10.45
+     - 1.16
+   * - combinational
+     - 12.40
+     - 14.75
+     - 1.19
+   * - state SRAMs, four
+     - 22.52
+     - 26.18
+     - 1.16
+   * - table SRAMs, two
+     - 0.02
+     - 0.03
+     - 
+   * - total
+     - 78.44
+     - 91.98
+     - 1.17
+
+.. list-table:: Power by unit in the streaming window (mW)
+   :header-rows: 1
+
+   * - part
+     - release 1.2, 137.5 MHz
+     - release 1.3, 160 MHz
+     - ratio
+   * - lane 0
+     - 14.74
+     - 17.30
+     - 1.17
+   * - lane 1
+     - 14.86
+     - 17.51
+     - 1.18
+   * - lane 2
+     - 14.68
+     - 17.17
+     - 1.17
+   * - lane 3
+     - 14.31
+     - 16.43
+     - 1.15
+   * - dwell
+     - 9.42
+     - 11.14
+     - 1.18
+   * - sine source
+     - 1.76
+     - 2.32
+     - 1.31
+   * - input
+     - 1.84
+     - 1.99
+     - 1.08
+   * - transfer
+     - 1.54
+     - 1.87
+     - 1.21
+   * - register file
+     - 0.73
+     - 1.16
+     - 1.59
+   * - drive
+     - 0.81
+     - 0.91
+     - 1.11
+   * - divider
+     - 0.62
+     - 0.75
+     - 1.20
+   * - abort cause
+     - 0.31
+     - 0.39
+     - 1.26
+   * - results
+     - 0.40
+     - 0.40
+     - 1.01
+   * - other units and unassigned
+     - 2.41
+     - 2.65
+     - 1.10
+
+Every class and unit rises close to the clock ratio. The combinational logic and the clock gates rise a little more
+(1.19 and 1.16), with the restructured units and the larger cells that repair chose for the shorter period; the
+register file's clock tree rose from 0.42 to 0.80 mW with its new placement.

@@ -82,3 +82,4 @@ s160-t14,repair_place,-0.441,-1.491,-0.466,,,1622608,ebac294-dirty
 s160-t14,clock_tree,0.244,0.000,0.100,,,1651562,ebac294-dirty
 s160-t14,global_route,0.260,0.000,0.100,1,,1655854,ebac294-dirty
 s160-t14,final,0.219,0.000,0.064,,0,1655854,ebac294-dirty
+release-1.3,signoff,0.113,0.000,0.063,,0,1655382,f06dc36

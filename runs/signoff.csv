@@ -56,3 +56,22 @@ tfa_pwr1,setup_slack_ns,0.804481
 tfa_pwr1,synth_cells,55405
 tfa_pwr1,timed_endpoints,55542
 tfa_pwr1,wire_length_um,3.91677e+06
+tfa_s160,abort_cycles_spread,0
+tfa_s160,bench_abort_cycles,6
+tfa_s160,bench_cycles,30476
+tfa_s160,bench_frame_cycles,128
+tfa_s160,bench_stream_end_ns,174954
+tfa_s160,bench_stream_start_ns,84554
+tfa_s160,cell_area_um2,1.33309e+06
+tfa_s160,core_area_um2,2.85432e+06
+tfa_s160,die_area_um2,2.99386e+06
+tfa_s160,excepted_endpoints,3416
+tfa_s160,exceptions,14
+tfa_s160,hold_slack_ns,0.062585
+tfa_s160,max_delays_ns,46.25
+tfa_s160,period_ns,6.25
+tfa_s160,power_mw,91.9776
+tfa_s160,setup_slack_ns,0.112547
+tfa_s160,synth_cells,55843
+tfa_s160,timed_endpoints,55520
+tfa_s160,wire_length_um,4.17227e+06
