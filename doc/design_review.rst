@@ -336,3 +336,130 @@ transfer's Booth signs, the locked testbench at 6.25 ns (12 runs, 128 cycles per
 fast), hold at the fast corner (0.063 ns at sign-off), the SRAM read registers (legalized 2.1 um on average from their
 places, chains of 1,696 and 1,697 flops), the scan-enable tree (fanout at most 8 at every corner) and power (about
 92 mW against the goal of 96.55 mW) showed no fault.
+
+Register port reset of release 1.3
+----------------------------------
+
+The restated table "Reset during a register transfer" and the paragraphs after it in ``doc/interface.rst``, and the new
+handshake of ``s160/rtl/tfa_regs.sv`` (``u_req_sync`` and ``xfer_ack`` without ``rst_n``, ``hold_q`` in place of the
+stale-request flag), were reviewed before the RTL landed, against the rest of the specification, the release-1.2 RTL and
+the locked testbench's task ``reset_core_trial``. A core reset was worked through cycle by cycle at every ``clk`` offset
+from before ``reg_req`` rises to after ``reg_ack`` falls, at 6.25 and 7.2727 ns, for register and ``TABLE_DATA`` writes and
+reads, with the table idle and busy, a prompt and a slow host, and both resets together. A bench of the handshake alone,
+kept outside the repository, ran the same cases in the simulator with ``tfa_reg_port``, ``tfa_regs``, both reset
+synchronizers and a model of the quarter-wave table port (3,850 trials a run, reset lengths of 3, 4 and 40 cycles,
+``cfg_clk`` phases of 0, 3.1, 7.7 and 13.3 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T-1
+     - A write acknowledged to the host ahead of a short core reset landed again after it. The reset cleared the request
+       synchronizer and the acknowledge, so the stale-request flag cleared in the first cycle after the reset, and a
+       request still high at the core was served a second time. At 6.25 ns a host that lowers ``reg_req`` at once meets
+       it with the minimum reset (locked testbench run ``reset_core`` seed 4 in the sign-off build, cycle 68,982; the
+       simulator's own build of that run passes). Release 1.2 has the same code, and the handshake bench shows the
+       double landing at 7.2727 ns as well, with a reset of 3 or 4 cycles and a host that lowers ``reg_req`` 12 ``cfg_clk``
+       cycles after ``reg_ack``.
+     - serious
+     - The new handshake of ``tfa_regs``. ``u_req_sync`` takes ``rst_n`` tied high, ``xfer_ack`` has no reset and is set
+       only by an access and cleared only while ``req_sync`` is low, and ``hold_q`` blocks the access in reset and in the
+       first cycle after it. With it the handshake bench shows no acknowledged write landing again at either period, any
+       ``cfg_clk`` phase or host delay. Release 1.2 keeps the fault, although its table claims no second access.
+     - locked testbench run ``reset_core`` seed 4 at 6.25 ns; directed test of transfers met by a core reset
+       (``tests/reset_transfer_tb.sv``, being written)
+   * - T-2
+     - A ``TABLE_DATA`` transfer that meets a core reset before its acknowledge is made again after the reset, and
+       ``TABLE_ADDR`` is then 0, so it writes or reads entry 0 of the quarter-wave table whatever entry it was meant for.
+       A write to entry 5 with the table idle and the reset in the 2 cycles between the table write and the acknowledge
+       lands at entry 5 and again at quarter-wave entry 0, and a request raised during the reset goes to entry 0 as well.
+       The row "``TABLE_DATA`` access waiting for its table" does not name those 2 cycles, and "The table contents are
+       kept" reads as if no entry could change. The locked testbench cannot see it, because its trial sets
+       ``TABLE_ADDR`` to 0 ahead of the write.
+     - serious
+     - Specification. The row reads "``TABLE_DATA`` access not yet acknowledged by the core (waiting for its table, or
+       in the 2 ``clk`` cycles from its table access to the acknowledge)". The sentence after the table reads "A
+       ``TABLE_DATA`` transfer that meets a core reset, or is raised during one, is made after the reset at entry 0 of
+       the quarter-wave table, since ``TABLE_ADDR`` returns to 0. After such a reset, software must write quarter-wave
+       entry 0 and the entry that the transfer was meant for again." The reset paragraph reads "The table contents are
+       kept, except as given under Reset during a register transfer." Keeping ``TABLE_ADDR`` through the reset is not
+       open, because the locked testbench expects it to read 0 after an acknowledged write.
+     - directed test of transfers met by a core reset (``tests/reset_transfer_tb.sv``, being written), with
+       ``TABLE_ADDR`` set to an entry other than 0 ahead of the write
+   * - T-3
+     - ``xfer_ack`` has no reset, but its data input comes from flip-flops that ``rst_n`` clears at any time (``hold_q``,
+       ``abandoned_q``, the table requests and the table acknowledges). A reset asserted inside the setup window of the
+       edge that acknowledges a read can set ``xfer_ack`` while ``xfer_rdata`` keeps the previous value, because its
+       clock gate's enable can fall first, or takes bits of registers that are being cleared. The host then gets an
+       acknowledged read with undefined data. The release-1.2 table gave read data after a core reset as undefined, and
+       the restated one says nothing of read data. Metastability of ``xfer_ack`` itself stays contained, because
+       ``hold_q`` blocks every access for at least 4 cycles and the level reaches ``cfg_clk`` through ``u_ack_sync``.
+       Writes stay correct, because a table write is acknowledged 2 cycles after it lands and a register write is
+       cleared by the reset either way.
+     - minor
+     - Specification, in the row "core has acted, acknowledge not yet seen by the host": "A read acknowledged at the
+       ``clk`` edge at which the core's reset is asserted can return undefined data." Sign-off does not judge
+       reset-domain crossings, so the specification has to give the outcome.
+     - review only; zero-delay simulation cannot place the reset inside the setup window
+   * - T-4
+     - The restated text rests on both resets being asserted together at power-up, but the reset paragraph requires only
+       ``rst_n`` then. The acknowledge and the request synchronizer now leave an unknown state only through the request,
+       which ``cfg_rst_n`` forces low, so a core reset alone no longer clears them (after a scan test, for example).
+       Until they are known, ``access`` and the enables of the setting clock gates can be unknown once ``hold_q`` has
+       fallen, and a four-state simulation carries X into the registers.
+     - minor
+     - Specification, in the reset paragraph: "At power-up and after a scan test, ``cfg_rst_n`` must fall no later than
+       ``rst_n`` rises at the pin." With that order the acknowledge is low by the third ``clk`` edge after ``rst_n``
+       rises, ahead of the first access at the fourth.
+     - gate-level reset test (``tests/reset_x_tb.v``, both resets together from an unknown state); the handshake bench
+       shows ``xfer_ack`` and ``req_sync`` low 3 edges after both resets
+   * - T-5
+     - ``tfa_regs`` now differs from release 1.2 in its registers (``xfer_ack`` and the synchronizer lose their reset,
+       ``stale_q`` becomes ``hold_q`` with another next state) and at the ports in transfers met by a core reset.
+       ``doc/speed_grade.rst`` says that every RTL change keeps each register and reset value, so that each changed
+       module is proved against its release-1.2 form, and so does the comment above ``S160_UNITS`` in ``flow/s160.mk``.
+       Without ``tfa_regs`` on ``S160_UNITS``, ``make s160-units-listed`` fails on it, and a plain proof against release
+       1.2 cannot pass. Neither target was run in this review.
+     - serious
+     - ``tfa_regs`` goes on ``S160_UNITS`` with its proof expected to differ in ``xfer_ack``, ``hold_q`` and the two
+       stages of ``u_req_sync`` alone (``S160_UNITS_DIFFER``, now in ``flow/s160.mk``). ``doc/speed_grade.rst`` and the
+       comment above ``S160_UNITS`` name ``tfa_regs`` as the one module whose behaviour changes, for the handshake across
+       a core reset, with the reason. The lockstep comparison keeps its core resets between transfers.
+     - ``make s160-units-listed``; ``make s160-equiv-units``; ``make check-s160-lockstep``
+   * - T-6
+     - The reset paragraph says that a reset of ``rst_n`` alone returns every core register to its reset value, which the
+       acknowledge and the request synchronizer no longer do. The first access after the reset comes at the fourth
+       ``clk`` edge after ``rst_n`` rises only with the reset synchronizer in use. In test mode it comes at the second.
+     - minor
+     - Specification: "every core register except the request synchronizer and the acknowledge of the register port",
+       and "(at the second edge in test mode, where the synchronizer is bypassed)" after the latency sentence.
+     - document review
+   * - T-7
+     - The locked testbench's ``reset_core_trial`` agrees with the restated table, but it writes ``TABLE_DATA`` only, at
+       entry 0, with a host that lowers ``reg_req`` at the next ``cfg_clk`` edge, a reset asserted on a falling ``clk``
+       edge, and ``cfg_rst_n`` at most 2 cycles after ``rst_n``. In the simulator it passes with the release-1.2 handshake
+       at both periods, and it cannot see T-2, reads, a slow host or the later meeting of both resets.
+     - minor
+     - The directed test must cover register and ``TABLE_DATA`` writes and reads at every offset, an entry other than 0,
+       the table busy, a slow host, reset lengths of 3, 4 and about 40 cycles, and ``cfg_rst_n`` up to several cycles
+       late.
+     - directed test of transfers met by a core reset (``tests/reset_transfer_tb.sv``, being written)
+
+No fault was found in a request raised during the reset (served once, at the fourth ``clk`` edge after ``rst_n`` rises),
+an acknowledged request whose host lowers ``reg_req`` late (no second access at either period), a request that falls
+during the reset (the acknowledge still follows it down), the abandoned-request path, the read data register (held
+through the reset, its gate closed), the longest wait for ``reg_ack`` (20.5 ``cfg_clk`` cycles from the request with a
+40-cycle reset at 6.25 ns), both resets with ``cfg_rst_n`` up to 2 cycles after ``rst_n`` (nothing lands after them, and
+at 6.25 ns the handshake bench first saw a landing with ``cfg_rst_n`` 5 cycles late), a reset of ``cfg_rst_n`` alone,
+power-up with both resets, the clock gates whose enables use ``access`` (closed by ``hold_q`` in reset), the crossing
+entries of ``signoff/tfa_s160.toml`` and the constraint of the reset pins. With the new handshake the locked testbench
+passes in the simulator in runs ``reset_core`` seed 4 at 6.25 and 7.2727 ns and ``reset_both`` seed 6 and ``reset_cfg``
+seed 5 at 6.25 ns. In the sign-off build of the testbench it passes at 6.25 ns in ``reset_core`` seed 4 from three random
+start states, and in ``reset_both``, ``reset_cfg``, ``tables``, ``abort`` and ``workload`` from one, and at 7.2727 ns in
+``reset_core`` seed 4.

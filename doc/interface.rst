@@ -536,9 +536,10 @@ Both resets are asserted asynchronously and released through a two-flop reset sy
 assertion length is 3 cycles of the domain's clock, with that clock running; ``rst_n`` must also be held for 3 cycles of ``clk``
 after power-up. With ``test_mode`` high, the synchronizers are bypassed and the tester owns both resets.
 
-A reset of ``rst_n`` alone returns every core register, the sweep, the frame store, the abort state, the record FIFO and the
-result stream to their reset values, and then clears the filter states (64 cycles after release, during which frames are stored
-but not processed). The table contents are kept. The configuration side keeps its state. Sample beats are taken from the third
+A reset of ``rst_n`` alone returns every core register except the request synchronizer and the acknowledge of the register
+port, the sweep, the frame store, the abort state, the record FIFO and the result stream to their reset values, and then
+clears the filter states (64 cycles after release, during which frames are stored but not processed). The table contents
+are kept, except as given under "Reset during a register transfer" below. The configuration side keeps its state. Sample beats are taken from the third
 ``clk`` edge after ``rst_n`` rises, and the record stream has ``res_valid`` low throughout the reset.
 
 A reset of ``cfg_rst_n`` alone returns the configuration side's request and acknowledge levels and its synchronizers to
@@ -553,20 +554,50 @@ A reset of ``rst_n`` alone during an abort clears ``ABORT_CAUSE`` and ``ABORT_LE
    * - phase of the transfer
      - reset of ``cfg_rst_n`` alone
      - reset of ``rst_n`` alone
-   * - request not yet seen by the core
+   * - request not yet seen by the core, or raised while ``rst_n`` is low
      - the transfer is lost; no write lands
-     - the core acknowledges the request after its reset without an access: no write lands, and read data is undefined
-   * - core has acted, acknowledge not yet returned
+     - the core makes the access once after its reset and acknowledges it
+   * - ``TABLE_DATA`` access not yet acknowledged by the core (waiting for its table, or in the 2 ``clk`` cycles from
+       its table access to the acknowledge)
+     - the table access completes without an acknowledge; the write lands once
+     - the reset ends the table access, which may or may not have written the entry; the core makes the access again after
+       its reset and acknowledges it
+   * - core has acted, acknowledge not yet seen by the host
      - the write has landed once; the core drops its acknowledge when it sees the request low
-     - the reset clears the write's effect on the registers (a table entry written stays written); the core acknowledges the
-       request after its reset without a second access
-   * - acknowledge returned, host lowering ``reg_req``
+     - the core keeps its acknowledge through the reset and there is no second access; the reset clears the write's effect
+       on the registers (a table entry written stays written). A read acknowledged at the ``clk`` edge at which the core's
+       reset is asserted can return undefined data
+   * - acknowledge seen by the host, request not yet low at the core
      - nothing more lands; the next request waits until the core's acknowledge is low
-     - nothing more lands
+     - nothing more lands; the core keeps its acknowledge until it sees the request low
 
-A request that is already high when the core's reset ends is stale: the core acknowledges it without an access, so a
-transfer that meets a core reset lands once or not at all and the host never waits for ever. Software must set the core's
-registers again after a core reset in any case, since they return to their reset values.
+An access made after the core's reset uses the registers' reset values. A ``TABLE_DATA`` transfer that meets a core reset, or
+is raised during one, is therefore made after the reset at entry 0 of the quarter-wave table, since ``TABLE_ADDR`` returns to
+0. After such a reset, software must write quarter-wave entry 0 and the entry that the transfer was meant for again. In every row an acknowledged write never lands again, a request raised during the reset lands once,
+and the host's wait for ``reg_ack`` ends within the transfer time given under "Register port", plus the core's reset and a
+table wait. This holds for any ``clk`` from 137.5 to 160 MHz with the asynchronous 50 MHz ``cfg_clk``, for any reset length
+from the minimum, and however long the host takes to lower ``reg_req``. Software must set the core's registers again after a
+core reset in any case, since they return to their reset values.
+
+The request level alone cannot tell the core whether a request that is high after its reset has already been
+acknowledged, so the core keeps the state of the handshake across its reset. The request synchronizer in ``clk`` and the
+core's acknowledge register have no connection to ``rst_n``. The acknowledge is set only by an access and cleared only when
+the synchronized request is low, so after the reset it still shows whether the request has been served. No access is made
+while ``rst_n`` is low inside the core, nor in the first ``clk`` cycle after it rises. A request that is still high at the
+core after its reset is therefore served exactly when its acknowledge is low.
+
+Both registers take their first values from the request, which ``cfg_rst_n`` clears at once. The synchronizer passes the
+low level in 2 ``clk`` cycles and the acknowledge falls in the third, within the minimum length of ``rst_n``. At power-up,
+and after a scan test, ``cfg_rst_n`` must therefore fall no later than ``rst_n`` rises at the pin. The core then leaves its
+reset with the request and acknowledge low, ahead of its first possible access. When both resets meet
+during a transfer, with ``cfg_rst_n`` asserted no later than 2 ``clk`` cycles after ``rst_n``, the core has seen the request
+low before its own reset ends, and nothing lands after the resets. If ``cfg_rst_n`` is asserted later, the core may serve
+the request after its own reset, and the write lands once.
+
+The first access after a core reset is not delayed. A request raised after the reset has ended is served in the usual
+number of cycles, and one that was high through the reset is served at the fourth ``clk`` edge after ``rst_n`` rises at the
+pin (2 edges in the reset synchronizer, 1 cycle without access, then the access). In test mode, where the reset
+synchronizer is bypassed, it is served at the second edge.
 
 The address, write data and direction are held in ``cfg_clk`` registers without reset, and the read data in ``clk`` registers
 without reset, so neither reset can turn a transfer into a write of cleared or changing data. After either reset the host may
