@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Table of the module proofs under one folder, from each module's result.txt and eqcheck report.json.
 
-Exits 1 unless every module has both files and its proof ended EQUIVALENT with exit 0.
+Exits 1 unless every module has both files and its proof ended EQUIVALENT with exit 0. A module given with
+--differ MODULE=REGISTER,... must instead end NOT-EQUIVALENT with nothing undecided, and every point that differs must
+belong to one of the registers named, each of which must differ.
 """
 import argparse
 import json
@@ -33,7 +35,17 @@ def points(report):
     return failing, undecided, names, first
 
 
-def row(folder, module):
+def register_names(report):
+    names = set()
+    for entry in (report.get("diagnosis") or {}).get("failing") or []:
+        name = entry.get("candidate") if isinstance(entry, dict) else None
+        if not name:
+            return None
+        names.add(re.sub(r"\$_\w+_", "", name.split(":")[0]))
+    return names
+
+
+def row(folder, module, expected=None):
     result_path = os.path.join(folder, module, "result.txt")
     report_path = os.path.join(folder, module, "report.json")
     if not os.path.exists(result_path):
@@ -60,8 +72,21 @@ def row(folder, module):
     parts.append(f"{failing} points differ with registers paired by name or behaviour, {undecided} undecided"
                  + (f" ({shown})" if shown else ""))
     detail = "; ".join(parts)
-    passed = report.get("verdict") == "EQUIVALENT" and code == "0" and report.get("exit_code") == 0
-    return [module, verdict, code, seconds, detail if not passed else "-"], passed
+    if expected is None:
+        passed = report.get("verdict") == "EQUIVALENT" and code == "0" and report.get("exit_code") == 0
+        return [module, verdict, code, seconds, detail if not passed else "-"], passed
+    found_names = register_names(report)
+    passed = (report.get("verdict") == "NOT-EQUIVALENT" and undecided == 0 and failing > 0
+              and found_names is not None and found_names == expected)
+    if found_names is None:
+        detail += "; a differing point names no register"
+    else:
+        if found_names - expected:
+            detail += "; differ but not listed: " + ", ".join(sorted(found_names - expected))
+        if expected - found_names:
+            detail += "; listed but equal: " + ", ".join(sorted(expected - found_names))
+    verdict += " (expected, differs only in " + ", ".join(sorted(expected)) + ")" if passed else " (a listed difference)"
+    return [module, verdict, code, seconds, detail], passed
 
 
 def main():
@@ -69,12 +94,22 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("modules", nargs="+")
     parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("--differ", action="append", default=[], metavar="MODULE=REGISTER,...")
     args = parser.parse_args()
+    expected = {}
+    for item in args.differ:
+        module, _, registers = item.partition("=")
+        if not module or not registers:
+            parser.error(f"--differ {item}: expected MODULE=REGISTER,...")
+        expected[module] = set(registers.split(","))
+    unknown = set(expected) - set(args.modules)
+    if unknown:
+        parser.error("--differ names a module that is not proved: " + ", ".join(sorted(unknown)))
 
     rows = []
     every = True
     for module in args.modules:
-        line, passed = row(args.folder, module)
+        line, passed = row(args.folder, module, expected.get(module))
         rows.append(line)
         every = every and passed
 
@@ -82,8 +117,11 @@ def main():
     widths = [max(len(str(line[i])) for line in rows + [header]) for i in range(4)]
     lines = ["  ".join(str(line[i]).ljust(widths[i]) for i in range(4)) + "  " + line[4] for line in [header] + rows]
     passed_count = sum(1 for line in rows if line[1] == "EQUIVALENT" and line[2] == "0")
+    differing = sum(1 for line in rows if line[1].startswith("NOT-EQUIVALENT (expected"))
     lines.append("")
-    lines.append(f"{passed_count} of {len(rows)} modules proved equivalent" + ("" if every else ", so the check fails"))
+    lines.append(f"{passed_count} of {len(rows)} modules proved equivalent"
+                 + (f", {differing} differing only in the registers listed" if expected else "")
+                 + ("" if every else ", so the check fails"))
     text = "\n".join(lines) + "\n"
     with open(args.output, "w") as handle:
         handle.write(text)
