@@ -3,7 +3,8 @@ Speed grade at 160 MHz
 
 Release 1.3 is release 1.2 closed with the core clock at 160 MHz (6.25 ns) instead of 137.5 MHz (7.2727 ns). The
 configuration clock (20 ns), scan shift (40 ns), uncertainty, port budgets as absolute times, outline, pins, pin order,
-register map and the behaviour at every port in every cycle are those of release 1.2. The RTL is kept as whole files in
+register map and the behaviour at every port in every cycle are those of release 1.2, except in register transfers that
+meet a core reset. The RTL is kept as whole files in
 ``s160/rtl``, the functional constraints are ``constraints/func_s160.sdc`` (``constraints/func.sdc`` with the period,
 the reset release bound and the crossing bound at 6.25 ns), scan shift keeps ``constraints/shift.sdc``, and the flow
 settings that differ from release 1.0 are set in ``flow/s160.mk``.
@@ -219,8 +220,13 @@ final timing (0.804 against 0.626 ns).
      - the scan-enable tree built after placement is kept through the later repairs (``KEEP_SCAN_ENABLE_TREE = 1``)
      - no net over 8 loads
 
-Every RTL change keeps each register, reset value and clock gate, so that each changed module is proved against its
-release-1.2 form with the equivalence tool, and the abort path keeps its six stages with no exception. No multicycle or
+Every RTL change made for timing keeps each register, reset value and clock gate, so that each changed module is
+proved against its release-1.2 form with the equivalence tool, and the abort path keeps its six stages with no
+exception. One later change is not for timing and changes behaviour. In ``tfa_regs`` the request synchronizer and the
+acknowledge of the register port no longer take the core reset, and the flag that blocked the first cycle after the
+reset no longer waits for the request to fall, so that a write acknowledged ahead of a short core reset is not made
+again after it (``doc/interface.rst``, "Resets"). Its proof against release 1.2 must differ in those four registers
+alone (``S160_UNITS_DIFFER``), and the lockstep comparison keeps its core resets between transfers. No multicycle or
 false path is added, and the lane enable and broadcast operands keep one driver each, because they close with margin.
 The margin aimed at is 0.05 ns of setup slack in the flow's final timing, 0.03 ns of hold at the fast corner, and
 0.15 ns of skew. At sign-off the plan first aimed at 0.15 ns of setup slack, on the gain of 0.18 ns from the flow's

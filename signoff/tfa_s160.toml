@@ -67,7 +67,7 @@ output_ns = [0.0, 1.0]
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.xfer_req", "u_regs.xfer_ack"]
-reason = "request and acknowledge levels of the four-phase register handshake, each through a two-flop synchronizer"
+reason = "request and acknowledge levels of the four-phase register handshake, each through a two-flop synchronizer; the request's synchronizer in clk and the acknowledge register have no core reset, so a core reset keeps the handshake's state and an acknowledged request is not served again"
 
 [[crossing]]
 scheme = "qualified"

@@ -134,8 +134,10 @@ module lockstep_tb;
   int min_busy_percent = 75;
   int over_limit_frames = 100;
   real period_ns = 7.2727;
+  bit idle_core_resets = 1'b0;
 
   initial begin
+    idle_core_resets = $test$plusargs("idle_core_resets");
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycles=%d", run_cycles));
     void'($value$plusargs("report=%d", report_limit));
@@ -540,6 +542,15 @@ module lockstep_tb;
     end
   endtask
 
+  // a core reset that meets no transfer
+  // Release 1.3 keeps the register handshake through a core reset and differs from release 1.2 only in transfers
+  // that meet one, so its comparison ends each transfer before the reset and starts the next 4 cycles after it.
+  task automatic idle_core_reset();
+    @(negedge cfg_clk);
+    core_reset_pulse(random_range(ResetCycles, 12));
+    repeat (4) @(posedge clk);
+  endtask
+
   // a register transfer with a reset of one domain at a random point of it
   task automatic transfer_with_reset(input bit core);
     bit [31:0] data;
@@ -594,7 +605,8 @@ module lockstep_tb;
 
     if (clk_cycle >= next_core_reset) begin
       next_core_reset = clk_cycle + random_range(30000, 70000);
-      transfer_with_reset(1'b1);
+      if (idle_core_resets) idle_core_reset();
+      else transfer_with_reset(1'b1);
       configure();
       start_sweep();
       return;

@@ -147,7 +147,7 @@ module tfa_regs (
   logic                  table_busy;
   logic                  table_ack;
   logic                  abandoned_q;
-  logic                  stale_q;
+  logic                  hold_q;
   logic                  access;
   logic                  write_access;
   logic                  read_access;
@@ -177,9 +177,11 @@ module tfa_regs (
   logic                  write_status;
 
   // request from the configuration side
+  // The synchronizer and the acknowledge below are kept through a core reset, so that after the reset the acknowledge
+  // still tells a served request from a new one. Both follow the request, which cfg_rst_n clears.
   tfa_sync u_req_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (xfer_req),
     .sync_out (req_sync)
   );
@@ -187,7 +189,7 @@ module tfa_regs (
   // access strobes
   // xfer_we, xfer_addr and xfer_wdata are held by the configuration side and used only under access.
   assign table_busy = sine_tbl_req | sweep_tbl_req;
-  assign access = req_sync & ~xfer_ack & ~table_busy & ~stale_q;
+  assign access = req_sync & ~xfer_ack & ~table_busy & ~hold_q;
   assign write_access = access & xfer_we;
   assign read_access = access & ~xfer_we;
   assign table_access = access & (xfer_addr == ADDR_TABLE_DATA);
@@ -198,27 +200,29 @@ module tfa_regs (
   // acknowledge
   // A request that falls while a table access is pending is abandoned: the access still completes, but it is not
   // acknowledged, because the next request may already be on its way.
-  // A request already high when the core reset ends is stale: it is acknowledged without an access, so that a
-  // transfer met by a core reset lands once or not at all and the host never waits for ever.
+  // No access is made in reset or in the first cycle after it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      xfer_ack <= 1'b0;
       abandoned_q <= 1'b0;
-      stale_q <= 1'b1;
+      hold_q <= 1'b1;
     end else begin
-      if (!req_sync)
-        xfer_ack <= 1'b0;
-      else if ((access & ~table_access) | table_done | stale_q)
-        xfer_ack <= 1'b1;
-
-      if (!req_sync)
-        stale_q <= 1'b0;
+      hold_q <= 1'b0;
 
       if (!table_busy)
         abandoned_q <= 1'b0;
       else if (!req_sync)
         abandoned_q <= 1'b1;
     end
+  end
+
+  // set only by an access, cleared only by the request falling
+  // A core reset asserted near a clock edge can catch the acknowledge changing. Either value is a legal outcome of a
+  // transfer met by the reset, and hold_q masks the register until the reset has ended.
+  always_ff @(posedge clk) begin
+    if (!req_sync)
+      xfer_ack <= 1'b0;
+    else if ((access & ~table_access) | table_done)
+      xfer_ack <= 1'b1;
   end
 
   // table requests
