@@ -301,6 +301,21 @@ timing (slow corner, scan flops, gates, OCV and uncertainty in); skew is the flo
      - 0.219
      - 0.064
      - 0.561, register clock slew 0.28
+   * - 15
+     - as 11 with the register-port change of ``tfa_regs`` (the same settings)
+     - 0.047
+     - 0.059
+     - 0.432
+   * - 16
+     - as 15, each SRAM clock pin one buffer up the tree (``SRAM_CLOCK_ADVANCE = 1``)
+     - 0.098
+     - 0.044
+     - 0.432 (own check 0.456)
+   * - 17
+     - as 16, the ``sg13g2_buf_4`` behind each clock gate made an ``sg13g2_buf_8`` (``GATE_BUFFER_RESIZE``)
+     - 0.146
+     - 0.048
+     - 0.419 (own check 0.444)
 
 Trials 3, 5, 6 and 8 (skew bounds of 0.12 and 0.18 ns, gates driving their registers at a 60 um split, and the setup
 margin alone) stopped at the tree's fanout check: repair had put up to 16 scan-enable pins on one net, which case
@@ -310,6 +325,20 @@ but the registers then arrive last in the tree and the skew with the gates grows
 of the skew margin, so neither is taken. Trial 11 is the plan. On its layout the worst group is the SRAM read data (0.086 ns, 276 endpoints within 0.3 ns, the SRAM's
 clock to output 5.58 ns with the late derate on a 7 fF load), then the drive (0.227 ns) and the transfer (0.229 ns);
 the lane enable has 1.490 ns, the broadcast operands 2.846 ns and the abort compare 0.568 ns.
+
+Trials 15 to 17 came with the register-port change, which alters no path but gives synthesis and placement a new
+start. Trial 15 kept every setting and lost its margin on the SRAM read data of the sweep table (0.047 ns). The tree
+builder balances each SRAM with the registers through two delay buffers of its own, so the SRAM is clocked as late as
+the read register beside it, and the path, which holds no cell, has nothing else to give. Trial 16 takes the last of
+those buffers out after the tree is built, which clocks the six SRAMs about 0.1 ns ahead of the registers. The read
+data then had 0.171 ns in the flow and 0.190 ns at sign-off, and the SRAM inputs, which lose as much, kept 0.588 ns.
+A skew bound of 0.12 ns in place of 0.15 ns gave the same layout to the byte, because the registers' spread after the
+tree was 0.096 ns, inside either bound. The skew with the gates then read 0.456 ns on the extracted layout
+(``make s160-checks``), 0.006 ns over the 0.45 ns that the margin allows. Its latest registers sat behind clock gates
+whose ``sg13g2_buf_4`` switched slowly on the gate's weak output (1.855 ns at ``u_div.busy``, against 1.732 to 1.814 ns
+for 98% of the registers). Timing that layout with other sizes in place of two of those buffers gave 0.051 ns and
+0.024 ns earlier arrivals with an ``sg13g2_buf_8``, and later ones with every other size. Trial 17 makes each of the 242
+``sg13g2_buf_4`` behind a gate an ``sg13g2_buf_8`` after the tree is built, and is the release-1.3 layout.
 
 Results
 -------

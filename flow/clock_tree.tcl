@@ -10,6 +10,12 @@ file mkdir $::env(STAGE_DIR)/reports
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) \
   -max_slew $::env(CTS_MAX_SLEW)
 report_cts -out_file $::env(STAGE_DIR)/reports/8_clock_tree.cts.rpt
+if {$::env(SRAM_CLOCK_ADVANCE)} {
+  advance_sram_clocks
+}
+if {$::env(GATE_BUFFER_RESIZE) ne ""} {
+  resize_gate_buffers {*}[split $::env(GATE_BUFFER_RESIZE) :]
+}
 
 # port budgets count from the mean arrival of the built tree, so the constraints are read again
 set ::clock_tree_built 1

@@ -121,6 +121,66 @@ proc keep_scan_enable_tree {} {
   puts "scan-enable tree kept: [llength $kept] nets"
 }
 
+# SRAM clock pins one buffer up the tree
+# The tree builder balances each SRAM with the registers through delay buffers of its own. Taking the last one out
+# clocks the SRAM about 0.1 ns ahead of the registers. Its read paths hold no cells and gain all of it, and its input
+# paths, which have more slack, lose as much.
+proc advance_sram_clocks {} {
+  set srams {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      lappend srams $inst
+    }
+  }
+  set moved 0
+  foreach inst $srams {
+    set pin [$inst findITerm A_CLK]
+    set leaf [$pin getNet]
+    set driver ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [llength [$leaf getITerms]] != 2 || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+      error "[$inst getName]: the clock pin has no buffer of its own"
+    }
+    set parent [[$driver findITerm A] getNet]
+    puts "[$inst getName]: [$leaf getName] -> [$parent getName], [$driver getName] removed"
+    $pin disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $leaf
+    $pin connect $parent
+    incr moved
+  }
+  if {$moved == 0} {
+    error "no SRAM clock pin found"
+  }
+}
+
+# buffers behind the clock gates resized
+# A gate's weak output makes the buffer behind it slow to switch, and a larger buffer reaches the registers sooner.
+proc resize_gate_buffers {from to} {
+  set resized 0
+  set master [[ord::get_db] findMaster $to]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $from} {
+      continue
+    }
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "" && [string match $::env(CLOCK_GATE_CELL) [[$driver getMaster] getName]]} {
+      $inst swapMaster $master
+      incr resized
+    }
+  }
+  puts "buffers behind clock gates resized from $from to $to: $resized"
+}
+
 # clock arrival (midway between early and late) at flops, SRAMs and clock gates, and the slowest clock edge
 # at a flop or SRAM
 proc report_clock_sinks {file} {

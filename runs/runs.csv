@@ -83,3 +83,12 @@ s160-t14,clock_tree,0.244,0.000,0.100,,,1651562,ebac294-dirty
 s160-t14,global_route,0.260,0.000,0.100,1,,1655854,ebac294-dirty
 s160-t14,final,0.219,0.000,0.064,,0,1655854,ebac294-dirty
 release-1.3,signoff,0.113,0.000,0.063,,0,1655382,f06dc36
+s160-t15,final,0.047,0.000,0.059,,,1657307,9ac5c83-dirty
+s160-t16,repair_place,0.161,0.000,-0.527,,,1622338,9ac5c83-dirty
+s160-t16,clock_tree,0.187,0.000,0.100,,,1650459,9ac5c83-dirty
+s160-t16,global_route,0.177,0.000,0.100,1,,1653921,9ac5c83-dirty
+s160-t16,final,0.098,0.000,0.044,,0,1653932,9ac5c83-dirty
+s160-t17,repair_place,0.161,0.000,-0.527,,,1622338,322999a-dirty
+s160-t17,clock_tree,0.187,0.000,0.100,,,1653072,322999a-dirty
+s160-t17,global_route,0.180,0.000,0.100,1,,1655237,322999a-dirty
+s160-t17,final,0.146,0.000,0.048,,0,1655248,322999a-dirty
