@@ -373,7 +373,7 @@ synchronizers and a model of the quarter-wave table port (3,850 trials a run, re
        first cycle after it. With it the handshake bench shows no acknowledged write landing again at either period, any
        ``cfg_clk`` phase or host delay. Release 1.2 keeps the fault, although its table claims no second access.
      - locked testbench run ``reset_core`` seed 4 at 6.25 ns; directed test of transfers met by a core reset
-       (``tests/reset_transfer_tb.sv``, being written)
+       (``tests/reset_transfer_tb.sv``, ``make check-reset-transfer reset-transfer-netlists``)
    * - T-2
      - A ``TABLE_DATA`` transfer that meets a core reset before its acknowledge is made again after the reset, and
        ``TABLE_ADDR`` is then 0, so it writes or reads entry 0 of the quarter-wave table whatever entry it was meant for.
@@ -390,7 +390,7 @@ synchronizers and a model of the quarter-wave table port (3,850 trials a run, re
        entry 0 and the entry that the transfer was meant for again." The reset paragraph reads "The table contents are
        kept, except as given under Reset during a register transfer." Keeping ``TABLE_ADDR`` through the reset is not
        open, because the locked testbench expects it to read 0 after an acknowledged write.
-     - directed test of transfers met by a core reset (``tests/reset_transfer_tb.sv``, being written), with
+     - directed test of transfers met by a core reset (``tests/reset_transfer_tb.sv``, ``make check-reset-transfer reset-transfer-netlists``), with
        ``TABLE_ADDR`` set to an entry other than 0 ahead of the write
    * - T-3
      - ``xfer_ack`` has no reset, but its data input comes from flip-flops that ``rst_n`` clears at any time (``hold_q``,
@@ -449,7 +449,7 @@ synchronizers and a model of the quarter-wave table port (3,850 trials a run, re
      - The directed test must cover register and ``TABLE_DATA`` writes and reads at every offset, an entry other than 0,
        the table busy, a slow host, reset lengths of 3, 4 and about 40 cycles, and ``cfg_rst_n`` up to several cycles
        late.
-     - directed test of transfers met by a core reset (``tests/reset_transfer_tb.sv``, being written)
+     - directed test of transfers met by a core reset (``tests/reset_transfer_tb.sv``, ``make check-reset-transfer reset-transfer-netlists``)
 
 No fault was found in a request raised during the reset (served once, at the fourth ``clk`` edge after ``rst_n`` rises),
 an acknowledged request whose host lowers ``reg_req`` late (no second access at either period), a request that falls

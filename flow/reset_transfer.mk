@@ -1,0 +1,123 @@
+# register transfers met by a core reset, on release 1.2, release 1.3 as first landed, release 1.3 and its netlists
+RESET_TRANSFER_DIR := $(BUILD)/resetxfer
+RESET_TRANSFER_PERIODS := 6.25 7.2727
+RESET_TRANSFER_PHASES := 0 3.1 7.7 13.3
+RESET_TRANSFER_FIRST_COMMIT := f06dc36
+RESET_TRANSFER_FIRST = $(RESET_TRANSFER_DIR)/first/src
+RESET_TRANSFER_PLUSARGS :=
+RESET_TRANSFER_NETLIST_PLUSARGS :=
+
+# sources of each design, and the release label that the bench prints
+RESET_TRANSFER_DESIGNS := r12 first s160 synth final
+reset_transfer_label_r12 := 1.2
+reset_transfer_label_first := 1.3-first
+reset_transfer_label_s160 := 1.3
+reset_transfer_label_synth := 1.3-synth
+reset_transfer_label_final := 1.3-final
+reset_transfer_rtl_r12 = $(PWR_SRC)/rtl
+reset_transfer_rtl_first = $(RESET_TRANSFER_FIRST)/s160/rtl
+reset_transfer_rtl_s160 = $(S160)/rtl
+reset_transfer_netlist_synth = $(S160_DIR)/synth/$(TOP).v
+reset_transfer_netlist_final = $(S160_DIR)/final/$(TOP).v
+
+$(RESET_TRANSFER_FIRST)/extracted:
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	git archive $(RESET_TRANSFER_FIRST_COMMIT) $(S160)/rtl | tar -x -C $(@D)
+	touch $@
+
+# file lists; the netlists take the probes by their flat names
+$(RESET_TRANSFER_DIR)/r12/files.f: $(PWR_SRC)/applied
+$(RESET_TRANSFER_DIR)/first/files.f: $(RESET_TRANSFER_FIRST)/extracted
+$(RESET_TRANSFER_DIR)/s160/files.f: $(S160_RTL_FILES)
+
+$(foreach design,r12 first s160,$(RESET_TRANSFER_DIR)/$(design)/files.f): $(RESET_TRANSFER_DIR)/%/files.f:
+	$(call check_inputs,$(KIT_CELL_MODELS) $(KIT_MODELS))
+	mkdir -p $(@D)
+	printf '%s\n' tests/reset_transfer_tb.sv $(KIT_CELL_MODELS) $(KIT_MODELS) \
+	    $(sort $(wildcard $(reset_transfer_rtl_$*)/*.sv)) > $@.new
+	grep -q 'tfa_top.sv$$' $@.new
+	mv $@.new $@
+
+# a netlist is never built from here, so a missing one fails
+$(foreach design,synth final,$(RESET_TRANSFER_DIR)/$(design)/files.f): $(RESET_TRANSFER_DIR)/%/files.f: FORCE
+	$(call check_inputs,$(reset_transfer_netlist_$*) $(KIT_CELL_MODELS) $(KIT_MODELS))
+	mkdir -p $(@D)
+	printf '%s\n' +define+RESET_TRANSFER_NETLIST tests/reset_transfer_tb.sv $(KIT_CELL_MODELS) $(KIT_MODELS) \
+	    $(reset_transfer_netlist_$*) > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# one run: design, period, cfg_clk phase and expectation
+# The records of a run are kept apart from the simulator's own lines, and a run without its final line fails.
+# $(call reset_transfer_rule,DESIGN,PERIOD,PHASE,EXPECT)
+define reset_transfer_rule
+$(RESET_TRANSFER_DIR)/$(1)/$(2)/$(3)/$(4)/records.txt: $(RESET_TRANSFER_DIR)/$(1)/files.f tests/reset_transfer_tb.sv \
+	$$(reset_transfer_netlist_$(1))
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	@status=0; $$(call simulate,$$<,reset_transfer_tb,+release=$$(reset_transfer_label_$(1)) +period_ns=$(2) \
+	    +cfg_phase_ns=$(3) +expect=$(4) $$(RESET_TRANSFER_PLUSARGS) \
+	    $$(if $$(filter synth final,$(1)),$$(RESET_TRANSFER_NETLIST_PLUSARGS))) > $$(@D)/sim.log 2>&1 || status=$$$$?; \
+	grep -E '^(TRIAL|RESET_TRANSFER|ERROR)' $$(@D)/sim.log > $$@.new || true; \
+	if [ $$$$status -ne 0 ] || ! grep -q '^RESET_TRANSFER ' $$@.new; then \
+	    tail -n 20 $$(@D)/sim.log; echo "FAIL: run $(1) $(2) ns phase $(3) did not finish (exit $$$$status)"; exit 1; \
+	fi; \
+	mv $$@.new $$@; grep '^RESET_TRANSFER ' $$@
+endef
+
+$(foreach design,$(RESET_TRANSFER_DESIGNS),$(foreach period,$(RESET_TRANSFER_PERIODS),$(foreach phase,$(RESET_TRANSFER_PHASES),\
+	$(foreach expect,none spec,$(eval $(call reset_transfer_rule,$(design),$(period),$(phase),$(expect)))))))
+
+reset_transfer_records = $(foreach period,$(RESET_TRANSFER_PERIODS),$(foreach phase,$(RESET_TRANSFER_PHASES),\
+	$(RESET_TRANSFER_DIR)/$(1)/$(period)/$(phase)/$(2)/records.txt))
+
+# every record of a run with +expect=spec must pass
+reset_transfer_pass = @for file in $(1); do grep -q '^RESET_TRANSFER PASS' $$file \
+	|| { echo "FAIL: $$file"; grep -v 'broken=none' $$file | grep -m5 '^TRIAL'; exit 1; }; done
+
+.PHONY: reset-transfer-r12 reset-transfer-first reset-transfer-s160 reset-transfer-netlists reset-transfer-table
+reset-transfer-r12: $(call reset_transfer_records,r12,none) $(call reset_transfer_records,r12,spec)
+reset-transfer-first: $(call reset_transfer_records,first,none) $(call reset_transfer_records,first,spec)
+reset-transfer-s160: $(call reset_transfer_records,s160,spec)
+	$(call reset_transfer_pass,$^)
+reset-transfer-netlists: $(call reset_transfer_records,synth,spec) $(call reset_transfer_records,final,spec)
+	$(call reset_transfer_pass,$^)
+
+# outcome table by phase row and the offsets where release 1.2 and release 1.3 differ
+RESET_TRANSFER_TABLE := $(RESET_TRANSFER_DIR)/table.txt
+reset_transfer_table_expect = $(if $(filter s160,$(1)),spec,none)
+RESET_TRANSFER_TABLE_RUNS = $(foreach design,r12 first s160,$(foreach file,$(call reset_transfer_records,$(design),$(call \
+	reset_transfer_table_expect,$(design))),--run $(design)=$(file)))
+
+reset-transfer-table: $(call reset_transfer_records,r12,none) $(call reset_transfer_records,first,none) \
+	$(call reset_transfer_records,s160,spec) scripts/reset_transfer.py
+	$(PYTHON) scripts/reset_transfer.py $(RESET_TRANSFER_TABLE_RUNS) --compare r12 s160 --compare first s160 \
+	    --out $(RESET_TRANSFER_TABLE)
+	cat $(RESET_TRANSFER_TABLE)
+
+# continuous integration: release 1.3 at both periods against the specification
+.PHONY: check-reset-transfer check-reset-transfer-selftest
+check-reset-transfer: reset-transfer-s160
+
+# the request synchronizer given back its core reset, in a copy of the release-1.3 sources, must fail on a write
+# acknowledged before the reset that lands again after it; so must release 1.3 as first landed at 6.25 ns
+RESET_TRANSFER_SELFTEST := $(RESET_TRANSFER_DIR)/selftest
+RESET_TRANSFER_FAULT_FILE := tfa_regs.sv
+RESET_TRANSFER_FAULT_FROM := \.rst_n    (1'b1),
+RESET_TRANSFER_FAULT_TO := .rst_n    (rst_n),
+
+check-reset-transfer-selftest: $(RESET_TRANSFER_DIR)/first/6.25/0/spec/records.txt
+	rm -rf $(RESET_TRANSFER_SELFTEST)
+	mkdir -p $(RESET_TRANSFER_SELFTEST)
+	cp -r $(S160)/rtl $(RESET_TRANSFER_SELFTEST)/rtl
+	sed -i "s/$(RESET_TRANSFER_FAULT_FROM)/$(RESET_TRANSFER_FAULT_TO)/" $(RESET_TRANSFER_SELFTEST)/rtl/$(RESET_TRANSFER_FAULT_FILE)
+	test "$$(grep -c -F "$(RESET_TRANSFER_FAULT_TO)" $(RESET_TRANSFER_SELFTEST)/rtl/$(RESET_TRANSFER_FAULT_FILE))" = 1
+	printf '%s\n' tests/reset_transfer_tb.sv $(KIT_CELL_MODELS) $(KIT_MODELS) > $(RESET_TRANSFER_SELFTEST)/files.f
+	ls $(RESET_TRANSFER_SELFTEST)/rtl/*.sv >> $(RESET_TRANSFER_SELFTEST)/files.f
+	$(call simulate,$(RESET_TRANSFER_SELFTEST)/files.f,reset_transfer_tb,+release=fault +period_ns=6.25 +expect=spec \
+	    +kinds=write_setting) > $(RESET_TRANSFER_SELFTEST)/sim.log 2>&1
+	@for file in $(RESET_TRANSFER_SELFTEST)/sim.log $<; do \
+	    grep -q '^RESET_TRANSFER FAIL' $$file || { echo "FAIL: the check passed $$file"; exit 1; }; \
+	    grep -q 'broken=.*acknowledged_again' $$file || { echo "FAIL: no acknowledged write landing again in $$file"; exit 1; }; \
+	    echo "fault found: $$(grep -m1 '^RESET_TRANSFER' $$file)"; \
+	done
