@@ -536,11 +536,12 @@ Both resets are asserted asynchronously and released through a two-flop reset sy
 assertion length is 3 cycles of the domain's clock, with that clock running; ``rst_n`` must also be held for 3 cycles of ``clk``
 after power-up. With ``test_mode`` high, the synchronizers are bypassed and the tester owns both resets.
 
-A reset of ``rst_n`` alone returns every core register except the request synchronizer and the acknowledge of the register
-port, the sweep, the frame store, the abort state, the record FIFO and the result stream to their reset values, and then
-clears the filter states (64 cycles after release, during which frames are stored but not processed). The table contents
-are kept, except as given under "Reset during a register transfer" below. The configuration side keeps its state. Sample beats are taken from the third
-``clk`` edge after ``rst_n`` rises, and the record stream has ``res_valid`` low throughout the reset.
+A reset of ``rst_n`` alone returns every core register except the request synchronizer and the acknowledge of the
+register port, the sweep, the frame store, the abort state, the record FIFO and the result stream to their reset values,
+and then clears the filter states (64 cycles after release, during which frames are stored but not processed). The table
+contents are kept, except as given under "Reset during a register transfer" below. The configuration side keeps its
+state. Sample beats are taken from the third ``clk`` edge after ``rst_n`` rises, and the record stream has ``res_valid``
+low throughout the reset.
 
 A reset of ``cfg_rst_n`` alone returns the configuration side's request and acknowledge levels and its synchronizers to
 reset; the core keeps every register and goes on. While it is low ``reg_ack`` is 0 and requests are ignored.
@@ -571,28 +572,30 @@ A reset of ``rst_n`` alone during an abort clears ``ABORT_CAUSE`` and ``ABORT_LE
      - nothing more lands; the next request waits until the core's acknowledge is low
      - nothing more lands; the core keeps its acknowledge until it sees the request low
 
-An access made after the core's reset uses the registers' reset values. A ``TABLE_DATA`` transfer that meets a core reset, or
-is raised during one, is therefore made after the reset at entry 0 of the quarter-wave table, since ``TABLE_ADDR`` returns to
-0. After such a reset, software must write quarter-wave entry 0 and the entry that the transfer was meant for again. In every row an acknowledged write never lands again, a request raised during the reset lands once,
-and the host's wait for ``reg_ack`` ends within the transfer time given under "Register port", plus the core's reset and a
-table wait. This holds for any ``clk`` from 137.5 to 160 MHz with the asynchronous 50 MHz ``cfg_clk``, for any reset length
-from the minimum, and however long the host takes to lower ``reg_req``. Software must set the core's registers again after a
-core reset in any case, since they return to their reset values.
+An access made after the core's reset uses the registers' reset values. A ``TABLE_DATA`` transfer that meets a core
+reset, or is raised during one, is therefore made after the reset at entry 0 of the quarter-wave table, since
+``TABLE_ADDR`` returns to 0. After such a reset, software must write quarter-wave entry 0 and the entry that the
+transfer was meant for again. In every row an acknowledged write never lands again, a request raised during the reset
+lands once, and the host's wait for ``reg_ack`` ends within the transfer time given under "Register port", plus the
+core's reset and a table wait. This holds for any ``clk`` from 137.5 to 160 MHz with the asynchronous 50 MHz
+``cfg_clk``, for any reset length from the minimum, and however long the host takes to lower ``reg_req``. Software must
+set the core's registers again after a core reset in any case, since they return to their reset values.
 
 The request level alone cannot tell the core whether a request that is high after its reset has already been
 acknowledged, so the core keeps the state of the handshake across its reset. The request synchronizer in ``clk`` and the
 core's acknowledge register have no connection to ``rst_n``. The acknowledge is set only by an access and cleared only when
 the synchronized request is low, so after the reset it still shows whether the request has been served. No access is made
 while ``rst_n`` is low inside the core, nor in the first ``clk`` cycle after it rises. A request that is still high at the
-core after its reset is therefore served exactly when its acknowledge is low.
+core after its reset is therefore served exactly when its acknowledge is low. Releases 1.0 to 1.2 clear both with the core
+reset and can serve such a request twice (``doc/integration.rst``, "Erratum of releases 1.0 to 1.2").
 
 Both registers take their first values from the request, which ``cfg_rst_n`` clears at once. The synchronizer passes the
-low level in 2 ``clk`` cycles and the acknowledge falls in the third, within the minimum length of ``rst_n``. At power-up,
-and after a scan test, ``cfg_rst_n`` must therefore fall no later than ``rst_n`` rises at the pin. The core then leaves its
-reset with the request and acknowledge low, ahead of its first possible access. When both resets meet
-during a transfer, with ``cfg_rst_n`` asserted no later than 2 ``clk`` cycles after ``rst_n``, the core has seen the request
-low before its own reset ends, and nothing lands after the resets. If ``cfg_rst_n`` is asserted later, the core may serve
-the request after its own reset, and the write lands once.
+low level in 2 ``clk`` cycles and the acknowledge falls in the third, within the minimum length of ``rst_n``. At
+power-up, and after a scan test, ``cfg_rst_n`` must therefore fall no later than ``rst_n`` rises at the pin. The core
+then leaves its reset with the request and acknowledge low, ahead of its first possible access. When both resets meet
+during a transfer, with ``cfg_rst_n`` asserted no later than 2 ``clk`` cycles after ``rst_n``, the core has seen the
+request low before its own reset ends, and nothing lands after the resets. If ``cfg_rst_n`` is asserted later, the core
+may serve the request after its own reset, and the write lands once.
 
 The first access after a core reset is not delayed. A request raised after the reset has ended is served in the usual
 number of cycles, and one that was high through the reset is served at the fourth ``clk`` edge after ``rst_n`` rises at the
