@@ -86,6 +86,10 @@ PNR_FINISH = $(PNR_STAGE) flow/finish.tcl
 # $(call simulate,FILE_LIST,TOP,PLUSARGS)
 simulate = $(POPPY) sim -f $(1) --top $(2) --threads $(CHECK_THREADS) -nospecify -DFUNCTIONAL $(3)
 
+# the same with the instances of one module in two states, started from random values drawn from the seed
+# $(call simulate_random_start,FILE_LIST,TOP,PLUSARGS,SEED,MODULE)
+simulate_random_start = $(call simulate,$(1),$(2),$(3)) --two-state=random:$(4) --two-state-module $(5)
+
 # a dump that holds unpacked arrays of registers too, for the clock-gate activity of a run
 SIMULATE_DUMP_ARRAYS := +vcd_arrays
 
