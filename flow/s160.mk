@@ -149,8 +149,8 @@ s160-ci-flow: $(S160_SRC)/applied
 	$(s160_make) $(CI_TARGETS)
 
 # sign-off of release 1.3: the flow to GDS, the hand-off views, the project's own checks, the proofs and lockstep
-# against release 1.2, the transfers met by a core reset on the RTL and both netlists, and the sign-off command, which
-# holds the pins and outline to the release-1.2 layout
+# against release 1.2, the transfers met by a core reset on the RTL and both netlists, the reset from a random start,
+# and the sign-off command, which holds the pins and outline to the release-1.2 layout
 .PHONY: signoff-1.3
 signoff-1.3: $(S160_SRC)/applied pwr1-layout
 	@status=0; \
@@ -158,7 +158,7 @@ signoff-1.3: $(S160_SRC)/applied pwr1-layout
 	$(s160_make) views || status=1; \
 	$(s160_make) checks || status=1; \
 	$(MAKE) --no-print-directory check-s160-lef s160-check-floorplan-final check-s160-lockstep s160-equiv-units \
-	    check-reset-transfer reset-transfer-netlists || status=1; \
+	    check-reset-transfer reset-transfer-netlists check-reset-start || status=1; \
 	signoff run $(S160_SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(S160) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
