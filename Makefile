@@ -58,6 +58,7 @@ include tools/tools.mk
 -include flow/power_trace.mk
 -include flow/reset_transfer.mk
 -include flow/reset_start.mk
+-include flow/dwell_schedule.mk
 
 # synthesis
 synth_INPUTS = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(LIB_SLOW) $(SRAM_LIBS_SLOW) \
@@ -224,9 +225,9 @@ CI_TARGETS += synth equiv equiv-fault
 
 # The bench check is listed first, because its testbench build is the longest job. With make -j2 it runs beside the
 # flow, whose stages then go one at a time with their own threads, and the model check, the transfers met by a core
-# reset and the reset from a random start follow the flow.
+# reset, the reset from a random start and the dwell schedule follow the flow.
 .PHONY: ci
-ci: $(CI_BENCH) $(CI_FLOW) check-model check-reset-transfer check-reset-start
+ci: $(CI_BENCH) $(CI_FLOW) check-model check-reset-transfer check-reset-start check-dwell-schedule
 	@test -n '$(CI_BENCH)' -a -n '$(CI_FLOW)' || { echo "no design under work for CI"; exit 1; }
 
 .PHONY: clean-synth
