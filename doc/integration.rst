@@ -48,26 +48,32 @@ chip:
   obstructions are identical.
 - The antenna figures of the pins in the LEF differ, because the wiring behind each pin is new. The chip's antenna
   check must read the release-1.3 LEF.
-- The ports and the register map are unchanged, and every port and register address must keep its release-1.2 value in
-  every cycle. A lockstep simulation of the two RTL versions at the 6.25 ns clock (``make check-s160-lockstep``, four
-  seeds of 600,000 ``clk`` cycles) found every output port equal, and ``make s160-equiv-units`` proved each of the five
-  changed units equivalent to its release-1.2 form.
+- The ports and the register map are unchanged, and every port and register address keeps its release-1.2 value in
+  every cycle, except in register transfers that meet a core reset (below). A lockstep simulation of the two RTL
+  versions at the 6.25 ns clock, with its core resets between transfers (``make check-s160-lockstep``, four seeds of
+  600,000 ``clk`` cycles), found every output port equal. ``make s160-equiv-units`` proved each of the five units
+  changed for timing equivalent to its release-1.2 form, and found ``tfa_regs`` different in its request synchronizer,
+  acknowledge and first-cycle flag only.
 - Settings that count ``clk`` cycles take less time at 160 MHz. ``RAMP_PERIOD`` paces the abort ramp in ``clk`` cycles,
   so a host that keeps the ramp's duration must raise it by the ratio 160/137.5 (1,000 cycles are 6.25 us instead of
   7.27 us).
-- At 6.25 ns the minimum ``rst_n`` assertion of three ``clk`` cycles (18.75 ns) is shorter than one ``cfg_clk`` period,
-  and the locked testbench finds that a core reset which starts after a write's acknowledge has returned, and ends
-  while ``reg_req`` is still high, lets the write land a second time. Release 1.2 behaves the same at this clock. It is
-  open (``tb/pending``). Until it is fixed, the chip must either hold ``rst_n`` low until ``reg_req`` has been low for
-  two ``cfg_clk`` cycles, or not assert it while a register transfer is under way.
+- The register port keeps its handshake through a core reset. In releases 1.0 to 1.2 a core reset cleared the
+  core's acknowledge and request synchronizer, so a request still high at the core after the reset was served again,
+  even when the host had already seen ``reg_ack``. In release 1.3 the acknowledge stays until the request falls, an
+  acknowledged write never lands again, and a request raised during the reset lands once (``doc/interface.rst``,
+  "Resets"). The chip no longer needs to keep ``rst_n`` away from register transfers. It must assert ``cfg_rst_n`` no
+  later than ``rst_n`` rises at power-up and after a scan test, so that the acknowledge starts low. After a core reset
+  that met a ``TABLE_DATA`` transfer, software writes quarter-wave entry 0 and the intended entry again, since the
+  transfer is made after the reset at entry 0. The first access after a core reset is not delayed.
 - The block has 11,995 flip-flops, as in release 1.2. The scan chains were stitched anew along the new placement and
   keep their lengths ("Scan and test").
-- The first buffer of the ``clk`` tree, an ``sg13g2_buf_16``, is again placed near the centre of the block, now about
-  0.8 mm of wire from the pin. The ``clk`` pin therefore presents 0.113 to 0.116 pF at the slow corner instead of
-  0.121 to 0.124 pF. ``cfg_clk`` now feeds six buffers and presents 0.078 to 0.083 pF instead of 0.066 to 0.072 pF.
-- The mean insertion delay of ``clk`` at the registers rose by 2 ps at the slow corner and 1 ps at the fast one, while
-  its SRAM clock pins are reached 128 ps and 57 ps later. The mean insertion delay of ``cfg_clk`` rose by 42 ps and
-  21 ps. A chip that brings each clock to the block's pin ahead of its own registers by the block's mean insertion
+- The first buffer of the ``clk`` tree is now an ``sg13g2_buf_8``, again placed near the centre of the block, about
+  0.95 mm of wire from the pin. The ``clk`` pin presents 0.121 to 0.122 pF at the slow corner, against 0.121 to
+  0.124 pF. ``cfg_clk`` now feeds one ``sg13g2_buf_4``, the two clock gates of the register port and an antenna diode,
+  and presents 0.083 to 0.087 pF instead of 0.066 to 0.072 pF.
+- The mean insertion delay of ``clk`` at the registers rose by 238 ps at the slow corner and 75 ps at the fast one, and
+  its SRAM clock pins are reached 243 ps and 84 ps later. The mean insertion delay of ``cfg_clk`` fell by 43 ps and
+  17 ps. A chip that brings each clock to the block's pin ahead of its own registers by the block's mean insertion
   delay, as the port budgets assume ("Port timing"), must use the new figures.
 
 Power, IR drop and flip-flops are compared below. The power is that of the sign-off run while frames stream, at the
@@ -82,25 +88,25 @@ typical corner, with ``clk`` at each release's own frequency. The sign-off confi
      - release 1.3, 160 MHz
    * - power while frames stream (mW)
      - 78.44
-     - 91.98
+     - 92.96
    * - clock network (mW)
      - 18.73
-     - 21.97
+     - 23.40
    * - sequential cells (mW)
      - 24.76
-     - 29.06
+     - 29.20
    * - combinational cells (mW)
      - 12.40
-     - 14.75
+     - 14.16
    * - SRAMs (mW)
      - 22.55
      - 26.21
    * - static IR drop, ``VDD``
      - 0.051% (0.61 mV)
-     - 0.068% (0.82 mV)
+     - 0.075% (0.895 mV)
    * - static IR drop, ``VSS``
      - 0.103% (1.24 mV)
-     - 0.061% (0.73 mV)
+     - 0.071% (0.856 mV)
    * - flip-flops
      - 11,995
      - 11,995
@@ -117,40 +123,40 @@ The clock figures below are defined under "Clocks". The insertion delays are giv
      - fast, release 1.3 (ns)
    * - ``clk``, registers
      - 1.344 / 1.424 / 1.512
-     - 1.366 / 1.426 / 1.466
+     - 1.603 / 1.662 / 1.733
      - 0.539 / 0.577 / 0.631
-     - 0.550 / 0.578 / 0.606
+     - 0.613 / 0.652 / 0.683
    * - ``clk``, SRAM clock pins
      - 1.223 / 1.255 / 1.337
-     - 1.370 / 1.383 / 1.403
+     - 1.483 / 1.498 / 1.507
      - 0.490 / 0.502 / 0.543
-     - 0.547 / 0.559 / 0.567
+     - 0.579 / 0.586 / 0.596
    * - ``cfg_clk``, registers
      - 0.711 / 0.724 / 0.749
-     - 0.761 / 0.766 / 0.775
+     - 0.673 / 0.681 / 0.691
      - 0.279 / 0.291 / 0.298
-     - 0.308 / 0.312 / 0.317
+     - 0.268 / 0.274 / 0.281
    * - ``clk``, sign-off mean arrival at the registers
      - 1.454
-     - 1.465
+     - 1.671
      - 0.642
-     - 0.658
+     - 0.696
    * - ``cfg_clk``, sign-off mean arrival at the registers
      - 0.719
-     - 0.764
+     - 0.685
      - 0.295
-     - 0.318
+     - 0.284
    * - ``clk``, skew over registers, SRAMs and clock gates
      - 0.597
-     - 0.436
+     - 0.444
      - 0.263
-     - 0.199
+     - 0.205
 
-The port figures of the Liberty views moved by up to 0.23 ns (``reg_rdata[0]`` clock to output at the slow corner,
-which is now later). The table gives the pins of "Port timing", the minimum period, the capacitance of ``clk``, and
-that of ``rst_n``, which is the only pin whose capacitance changed by more than 0.03 pF. Every margin under "Port
-timing" stays positive at both corners at the 6.25 ns period. The smallest setup margin is that of ``res_ready`` at
-the slow corner, 0.29 ns instead of 1.08 ns.
+The port figures of the Liberty views moved by up to 0.44 ns (``res_ready`` setup at the slow corner, which is now
+smaller). The table gives the pins of "Port timing", the minimum period, the capacitance of ``clk``, and those of
+``rst_n``, ``scan_en`` and ``test_mode``, the only pins whose capacitance changed by more than 0.03 pF. Every margin
+under "Port timing" stays positive at both corners at the 6.25 ns period. The smallest setup margin is that of
+``res_ready`` at the slow corner, 0.26 ns instead of 1.08 ns.
 
 .. list-table::
    :header-rows: 1
@@ -164,57 +170,69 @@ the slow corner, 0.29 ns instead of 1.08 ns.
    * - ``smp_data[0]``
      - setup / hold (ns)
      - -0.265 / 0.607
-     - -0.483 / 0.798
+     - -0.602 / 0.943
      - -0.103 / 0.242
-     - -0.201 / 0.330
+     - -0.246 / 0.383
    * - ``res_ready``
      - setup / hold (ns)
      - 0.545 / 0.602
-     - 0.317 / 0.491
+     - 0.107 / 0.870
      - 0.187 / 0.269
-     - 0.105 / 0.238
+     - 0.051 / 0.350
    * - ``reg_wdata[0]``
      - setup / hold (ns)
      - 0.051 / 0.193
-     - 0.043 / 0.210
+     - 0.156 / 0.093
      - 0.040 / 0.052
-     - 0.016 / 0.082
+     - 0.059 / 0.039
    * - ``drv_data[0]``
      - clock to output, late / early (ns)
      - 2.919 / 2.746
-     - 3.127 / 2.884
+     - 3.156 / 2.951
      - 1.146 / 1.073
-     - 1.199 / 1.102
+     - 1.208 / 1.120
    * - ``res_data[0]``
      - clock to output, late / early (ns)
      - 2.395 / 2.268
-     - 2.265 / 2.161
+     - 2.453 / 2.355
      - 0.954 / 0.900
-     - 0.902 / 0.855
+     - 0.976 / 0.932
    * - ``reg_rdata[0]``
      - clock to output, late / early (ns)
      - 1.294 / 1.241
-     - 1.526 / 1.456
+     - 1.382 / 1.320
      - 0.522 / 0.496
-     - 0.610 / 0.580
+     - 0.552 / 0.524
    * - ``clk``
      - minimum period (ns)
      - 6.647
-     - 6.165
+     - 6.104
      - 2.833
-     - 2.589
+     - 2.624
    * - ``clk``
      - pin capacitance (pF)
      - 0.124
-     - 0.116
+     - 0.122
      - 0.104
-     - 0.098
+     - 0.099
    * - ``rst_n``
      - pin capacitance (pF)
      - 0.055
-     - 0.008
+     - 0.014
      - 0.044
-     - 0.007
+     - 0.012
+   * - ``scan_en``
+     - pin capacitance (pF)
+     - 0.047
+     - 0.097
+     - 0.037
+     - 0.077
+   * - ``test_mode``
+     - pin capacitance (pF)
+     - 0.214
+     - 0.268
+     - 0.172
+     - 0.215
 
 The release-1.2 figures come from ``build/pwr1/integration/`` (``make pwr1-integration-figures`` and
 ``make pwr1-integration-liberty``), from the views in ``views/pwr1/``, from ``make pwr1-checks`` for the skew and from
@@ -405,6 +423,23 @@ removed. For the chip:
   the Liberty views moved by at most 24 ps.
 - Power and IR drop are now given for the streaming part of the workload, which is the figure a power budget needs
   ("Power"). Release 1.0's sign-off gave the average over the whole run (54.5 mW).
+
+Erratum of releases 1.0 to 1.2
+------------------------------
+
+In releases 1.0, 1.1 and 1.2 a reset of ``rst_n`` alone also clears the core's acknowledge and its request
+synchronizer, so a register request that is still high at the core when the reset ends is served again. A write can
+then land twice, once before the reset and once after it, and the second time against the registers' reset values. A
+``TABLE_DATA`` write lands again at quarter-wave entry 0, a ``CONTROL`` write with ``START`` starts a sweep, and a
+setting keeps the written value instead of its reset value. The directed test of ``doc/reset_transfer.rst`` finds it at
+137.5 MHz in 2,860 of its trials with the core reset alone: whenever the core's acknowledge is high and not yet seen by the
+host, at every reset length, and after the host has seen ``reg_ack`` when the host lowers ``reg_req`` late and the reset
+is short (573 trials). The host's wait stays bounded, and nothing lands after the resets when ``cfg_rst_n`` is asserted
+within 2 ``clk`` cycles of ``rst_n``.
+
+A chip with one of these releases must not assert ``rst_n`` alone from the rise of ``reg_req`` until ``reg_ack`` has
+fallen, or must assert ``cfg_rst_n`` within 2 ``clk`` cycles of it. Release 1.3 keeps the handshake through the core reset and has no such
+rule ("Changes in release 1.3").
 
 Outline and origin
 ------------------
@@ -626,8 +661,8 @@ outline and are reached from above through TopVia2, not by abutment.
      - 3.00 and 4.00
      - straps 38.90 to 2080.10 every 75.60, ring 14.00 and 2094.80
 
-The static IR drop of the sign-off run is 0.068% (0.82 mV) on ``VDD`` and 0.061% (0.73 mV) on ``VSS`` against the
-specification's 3% per rail, at the typical corner (1.20 V) with the streaming power given under "Power" (91.98 mW),
+The static IR drop of the sign-off run is 0.075% (0.895 mV) on ``VDD`` and 0.071% (0.856 mV) on ``VSS`` against the
+specification's 3% per rail, at the typical corner (1.20 V) with the streaming power given under "Power" (92.96 mW),
 as printed in ``build/signoff/s160/ir/VDD.log`` and ``VSS.log``. That analysis holds each
 TopMetal1 pin shape at the ideal supply voltage over its whole area, as if the chip fed each pin shape along its whole
 length with no resistance. The figure covers the block's own grid below its pins and nothing above them.
@@ -667,24 +702,24 @@ corner. The clock gates are not counted as sinks.
    * - ``clk``
      - registers
      - 11,873
-     - 1.366 / 1.426 / 1.466
-     - 0.550 / 0.578 / 0.606
+     - 1.603 / 1.662 / 1.733
+     - 0.613 / 0.652 / 0.683
    * - ``clk``
      - SRAM clock pins
      - 6
-     - 1.370 / 1.383 / 1.403
-     - 0.547 / 0.559 / 0.567
+     - 1.483 / 1.498 / 1.507
+     - 0.579 / 0.586 / 0.596
    * - ``cfg_clk``
      - registers
      - 122
-     - 0.761 / 0.766 / 0.775
-     - 0.308 / 0.312 / 0.317
+     - 0.673 / 0.681 / 0.691
+     - 0.268 / 0.274 / 0.281
 
 Slow is 1.08 V and 125 C with the slow SPEF, and fast is 1.32 V and -40 C with the fast SPEF. The sign-off command
-extracts its own parasitics and gives a mean clock arrival at the registers of 1.465 ns slow and
-0.658 ns fast for ``clk``, and 0.764 ns slow and 0.318 ns fast for ``cfg_clk``
-(``build/signoff/s160/report.json``). The skew of ``clk`` over its 11,873 register, 6 SRAM and 1,917 clock gate pins is
-0.436 ns slow and 0.199 ns fast against a limit of 0.6 ns (``make s160-checks``).
+extracts its own parasitics and gives a mean clock arrival at the registers of 1.671 ns slow and
+0.696 ns fast for ``clk``, and 0.685 ns slow and 0.284 ns fast for ``cfg_clk``
+(``build/signoff/s160/report.json``). The skew of ``clk`` over its 11,873 register, 6 SRAM and 1,952 clock gate pins is
+0.444 ns slow and 0.205 ns fast against a limit of 0.6 ns (``make s160-checks``).
 
 .. list-table::
    :header-rows: 1
@@ -694,13 +729,13 @@ extracts its own parasitics and gives a mean clock arrival at the registers of 1
      - capacitance, slow (fF)
      - capacitance, fast (fF)
    * - ``clk``
-     - one ``sg13g2_buf_16``
-     - 113.4 to 116.2
-     - 94.2 to 97.8
+     - one ``sg13g2_buf_8``
+     - 121.0 to 122.3
+     - 97.6 to 99.4
    * - ``cfg_clk``
-     - six buffers (``sg13g2_buf_1``, ``_4`` and ``_8``)
-     - 77.7 to 82.8
-     - 70.0 to 76.4
+     - one ``sg13g2_buf_4``, two ``sg13g2_slgcp_1`` and an antenna diode
+     - 82.5 to 86.5
+     - 68.9 to 74.0
 
 The capacitance is the pin and wire load of the clock net at the port (``make s160-integration-figures``). Most of the
 load on ``clk`` is the wire to its first buffer, which is placed near the centre of the block.
@@ -759,7 +794,7 @@ instantiates the Liberty cell once under the clocks, drivers and loads of ``cons
 derate. One pin stands for each interface.
 
 The margin is what is left beyond the budget when the chip's clock reaches the block's clock pin earlier than its own
-registers by the block's mean insertion delay ``L`` (1.426 ns slow and 0.578 ns fast for ``clk``, 0.766 ns and 0.312 ns
+registers by the block's mean insertion delay ``L`` (1.662 ns slow and 0.652 ns fast for ``clk``, 0.681 ns and 0.274 ns
 for ``cfg_clk``) and the chip applies the constraints' uncertainty (0.22 ns setup, 0.05 ns hold). The period is
 ``T`` (6.25 ns for ``clk``, 20 ns for ``cfg_clk``) and the budget ``B``.
 
@@ -780,51 +815,51 @@ for ``cfg_clk``) and the chip applies the constraints' uncertainty (0.22 ns setu
    * - ``smp_data[0]``
      - ``clk``
      - 3.3 in
-     - setup -0.483, hold 0.798
-     - setup -0.201, hold 0.330
-     - 1.79 / 2.35
-     - 0.58 / 0.20
+     - setup -0.602, hold 0.943
+     - setup -0.246, hold 0.383
+     - 1.67 / 2.32
+     - 0.67 / 0.22
    * - ``res_ready``
      - ``clk``
      - 4.0 in
-     - setup 0.317, hold 0.491
-     - setup 0.105, hold 0.238
-     - 0.29 / 1.35
-     - 0.89 / 0.29
+     - setup 0.107, hold 0.870
+     - setup 0.051, hold 0.350
+     - 0.26 / 1.33
+     - 0.74 / 0.25
    * - ``reg_wdata[0]``
      - ``cfg_clk``
      - 10 in
-     - setup 0.043, hold 0.210
-     - setup 0.016, hold 0.082
-     - 8.97 / 9.45
-     - 0.51 / 0.18
+     - setup 0.156, hold 0.093
+     - setup 0.059, hold 0.039
+     - 8.94 / 9.45
+     - 0.54 / 0.18
    * - ``drv_data[0]``
      - ``clk``
      - 2.9 out
-     - clock to output 3.127 late, 2.884 early
-     - clock to output 1.199 late, 1.102 early
-     - 1.43 / 2.51
-     - 1.41 / 0.47
+     - clock to output 3.156 late, 2.951 early
+     - clock to output 1.208 late, 1.120 early
+     - 1.64 / 2.57
+     - 1.24 / 0.42
    * - ``res_data[0]``
      - ``clk``
      - 4.0 out
-     - clock to output 2.265 late, 2.161 early
-     - clock to output 0.902 late, 0.855 early
-     - 1.19 / 1.71
-     - 0.69 / 0.23
+     - clock to output 2.453 late, 2.355 early
+     - clock to output 0.976 late, 0.932 early
+     - 1.24 / 1.71
+     - 0.64 / 0.23
    * - ``reg_rdata[0]``
      - ``cfg_clk``
      - 10 out
-     - clock to output 1.526 late, 1.456 early
-     - clock to output 0.610 late, 0.580 early
-     - 9.02 / 9.48
-     - 0.64 / 0.22
+     - clock to output 1.382 late, 1.320 early
+     - clock to output 0.552 late, 0.524 early
+     - 9.08 / 9.50
+     - 0.59 / 0.20
 
 All margins are positive, and the views meet the specification's budgets at these pins at both corners at the 6.25 ns
-period. The smallest setup margin is that of ``res_ready`` at the slow corner (0.29 ns), whose 4.0 ns budget leaves the
+period. The smallest setup margin is that of ``res_ready`` at the slow corner (0.26 ns), whose 4.0 ns budget leaves the
 block 2.25 ns of the period. The margins leave out the 5% derate that the chip applies to the view's arcs, which takes
 up to 0.16 ns from the slowest clock-to-output (``drv_data`` at the slow corner). The smallest hold margins (0.18 to
-0.29 ns at the fast corner) hold only while the chip's clock at the block's pin leads its own registers by the block's
+0.25 ns at the fast corner) hold only while the chip's clock at the block's pin leads its own registers by the block's
 mean insertion delay, as the budgets assume.
 
 Resets
@@ -894,7 +929,7 @@ state memories are reached only by the lanes, and their contents show only in th
 Power
 -----
 
-The sign-off power figure is 91.98 mW at the typical corner (1.20 V, 25 C) in ``func``, with all pins annotated
+The sign-off power figure is 92.96 mW at the typical corner (1.20 V, 25 C) in ``func``, with all pins annotated
 from the activity of the final netlist in the testbench's ``workload`` run, over the window in which frames stream
 (``build/signoff/s160/report.json``).
 
@@ -904,15 +939,15 @@ from the activity of the final netlist in the testbench's ``workload`` run, over
    * - part
      - power (mW)
    * - clock network
-     - 21.97
+     - 23.40
    * - sequential cells
-     - 29.06
+     - 29.20
    * - combinational cells
-     - 14.75
+     - 14.16
    * - SRAMs
      - 26.21
-   * - total (internal 70.68, switching 21.28, leakage 0.02)
-     - 91.98
+   * - total (internal 71.71, switching 21.23, leakage 0.02)
+     - 92.96
 
 The ``workload`` run (seed 1) runs ``clk`` at 6.25 ns and ``cfg_clk`` at 20 ns. It loads the tables and registers,
 then sends 116 frames without a gap at one frame every 128 cycles, the block's full rate and faster than the converters'
@@ -921,9 +956,8 @@ beat of the sweep's first frame to the first beat of the frame after the one at 
 113 frame periods, 14,464 ``clk`` cycles (84.554 us to 174.954 us, printed by the run as ``stream_start_ns`` and
 ``stream_end_ns`` and named in the ``[power]`` table of the sign-off configuration). Every pin toggles or holds a known
 value in that window. Reset, set-up and the end of the run, in which the lanes are idle and gated, fall outside it.
-Averaged over the whole run (30,476 cycles) the same netlist takes 50.16 mW
-(``make power-whole-run POWER_CONFIG=signoff/tfa_s160.toml``, report in ``build/power/tfa_s160_whole_run/``). The
-activity comes from a simulation without cell delays and leaves glitch power out.
+The average over the whole run (30,476 cycles, ``make power-whole-run POWER_CONFIG=signoff/tfa_s160.toml``) was not
+measured on this layout. The activity comes from a simulation without cell delays and leaves glitch power out.
 
 Estimates
 ---------
@@ -965,43 +999,43 @@ the block's 5% derates, and clock to output carries none, so the chip derates th
      - fast, Liberty / block (ns)
    * - ``smp_data[0]``
      - setup (``clk``)
-     - -0.4133 / -0.4127
-     - -0.1815 / -0.1807
+     - -0.5301 / -0.5304
+     - -0.2260 / -0.2257
    * - ``smp_data[0]``
      - hold (``clk``)
-     - 0.7196 / 0.7201
-     - 0.3072 / 0.3071
+     - 0.8598 / 0.8602
+     - 0.3598 / 0.3597
    * - ``res_ready``
      - setup (``clk``)
-     - 0.3816 / 0.3815
-     - 0.1224 / 0.1233
+     - 0.1785 / 0.1781
+     - 0.0713 / 0.0719
    * - ``res_ready``
      - hold (``clk``)
-     - 0.4188 / 0.4191
-     - 0.2177 / 0.2177
+     - 0.7908 / 0.7913
+     - 0.3277 / 0.3277
    * - ``reg_wdata[0]``
      - setup (``cfg_clk``)
-     - 0.1048 / 0.1043
-     - 0.0344 / 0.0311
+     - 0.2186 / 0.2241
+     - 0.0767 / 0.0786
    * - ``reg_wdata[0]``
      - hold (``cfg_clk``)
-     - 0.1382 / 0.1381
-     - 0.0587 / 0.0587
+     - 0.0205 / 0.0205
+     - 0.0165 / 0.0166
    * - ``drv_data[0]``
      - clock to output, late / early (``clk``)
-     - 3.0345 / 3.0324, 2.7926 / 2.7926
-     - 1.1732 / 1.1733, 1.0767 / 1.0768
+     - 3.0617 / 3.0600, 2.8575 / 2.8579
+     - 1.1807 / 1.1810, 1.0934 / 1.0937
    * - ``res_data[0]``
      - clock to output, late / early (``clk``)
-     - 2.1734 / 2.1714, 2.0703 / 2.0705
-     - 0.8763 / 0.8760, 0.8291 / 0.8291
+     - 2.3592 / 2.3562, 2.2614 / 2.2611
+     - 0.9490 / 0.9487, 0.9052 / 0.9053
    * - ``reg_rdata[0]``
      - clock to output, late / early (``cfg_clk``)
-     - 1.4478 / 1.4467, 1.3794 / 1.3789
-     - 0.5879 / 0.5871, 0.5589 / 0.5589
+     - 1.3181 / 1.3171, 1.2575 / 1.2579
+     - 0.5353 / 0.5348, 0.5082 / 0.5082
 
-The largest difference is 3.3 ps (``reg_wdata[0]`` setup at the fast corner). In ``func`` the views give ``scan_en``
+The largest difference is 5.5 ps (``reg_wdata[0]`` setup at the slow corner). In ``func`` the views give ``scan_en``
 and ``test_mode`` no arcs, because both are held at 0 by case analysis, and ``rst_n`` and ``cfg_rst_n`` setup arcs only.
-No view of the ``shift`` mode or of the typical corner is made. The slow view gives a minimum period of 6.17 ns for
-``clk``, 0.08 ns inside the 6.25 ns period. In the slow view ``test_mode`` presents 0.226 pF at its pin, ``clk``
-0.116 pF, ``cfg_clk`` 0.083 pF and ``scan_en`` 0.032 pF, and every other pin 0.012 pF or less.
+No view of the ``shift`` mode or of the typical corner is made. The slow view gives a minimum period of 6.10 ns for
+``clk``, 0.15 ns inside the 6.25 ns period. In the slow view ``test_mode`` presents 0.268 pF at its pin, ``clk``
+0.122 pF, ``scan_en`` 0.097 pF, ``cfg_clk`` 0.087 pF and ``rst_n`` 0.014 pF, and every other pin 0.006 pF or less.

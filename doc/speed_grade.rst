@@ -343,10 +343,14 @@ for 98% of the registers). Timing that layout with other sizes in place of two o
 Results
 -------
 
-The release-1.3 layout is trial 11 to the byte. It meets 6.25 ns with 0.086 ns of setup slack in the flow's final
-timing and 0.113 ns at sign-off, on the SRAM read data of the sweep table; hold is 0.063 ns at the fast corner.
-The skew with the gates' clock pins is 0.436 ns at the slow corner (registers and SRAMs 1.452 to 1.561 ns, gates 1.125
-to 1.350 ns) and 0.199 ns at the fast one, 0.164 ns inside the limit. Every group of the analysis closes:
+The release-1.3 layout is trial 17 (final DEF ``b4f863c4...``). It meets 6.25 ns with 0.146 ns of setup slack in the
+flow's final timing, on lane 2's ``control`` to ``operand_a``, and 0.195 ns at sign-off, on the SRAM read data of the
+sweep table. Hold is 0.048 ns at the fast corner in the flow and 0.045 ns at sign-off (``build/signoff/s160``, the
+sign-off run of the working build). The skew with the gates' clock pins is 0.444 ns at the slow corner (registers and
+SRAMs 1.572 to 1.835 ns, gates 1.391 to 1.646 ns) and 0.205 ns at the fast one (``make s160-checks``), 0.006 ns inside
+the 0.45 ns that the margin allows. With the slow parasitics of the sign-off run, the same script gives 0.266 ns on the
+worst path with logic (lane 2), so the 0.30 ns stated for paths with logic is not reached; the 0.10 ns on the SRAM read
+data is. Every group of the analysis closes:
 
 .. list-table:: Worst setup slack by group at 6.25 ns, slow corner, flow's final timing (``make s160-period-after``)
    :header-rows: 1
@@ -354,57 +358,63 @@ to 1.350 ns) and 0.199 ns at the fast one, 0.164 ns inside the limit. Every grou
    * - group
      - release 1.2 layout (ns)
      - release 1.3 layout (ns)
-   * - lane multipliers
-     - -0.396
-     - 0.331 (lane 0)
+   * - lanes, worst lane
+     - -0.396 (lane 0)
+     - 0.146 (lane 2)
    * - transfer
      - -0.393
-     - 0.229
+     - 0.180
    * - compressor
      - -0.369
-     - 0.492
+     - 0.319
    * - abort compare
      - -0.353
-     - 0.568
+     - 0.680
    * - dwell
      - -0.351
-     - 0.316
+     - 0.148
    * - sine source
      - -0.345
-     - 0.301
+     - 0.227
    * - abort cause
      - -0.306
-     - more than 0.5
+     - 0.433
    * - drive
      - -0.280
-     - 0.227
+     - 0.177
    * - SRAM read data
      - -0.204
-     - 0.086
+     - 0.177
    * - divider
      - -0.036
-     - more than 0.5
+     - 0.260
    * - ``res_ready`` input
      - 0.073
-     - 0.316
+     - 0.284
    * - lane enable
      - 0.791
-     - 1.490
+     - 1.392
    * - broadcast operands
      - 3.049
-     - 2.846
+     - 2.746
+
+The lane paths are no longer the multipliers' last stage. Lane 2's worst runs from its ``control`` register to
+``operand_a`` through 24 cells and 4 buffers, and lanes 0, 1 and 3 have 0.185, 0.380 and 0.445 ns. At sign-off the
+worst path is the SRAM read data of the sweep table (0.195 ns, 0.018 ns more than in the flow), so every path with logic
+has at least as much there. The SRAM inputs have 0.869 ns and the clock-gate enables 0.543 ns in the flow.
 
 Power
 ~~~~~
 
-The release-1.3 layout takes 91.98 mW in the streaming window at the typical corner, against the goal of at most
-96.55 mW (release 1.1's figure) and release 1.2's 78.44 mW at 137.5 MHz. The figure is that of the clean-checkout
-sign-off run (``runs/release-1.3.rst``); the bench prints the window as 84,554 to 174,954 ns, the same 14,464 cycles
-as release 1.2's 95,420 to 200,602 ns at the slower clock. The clock ratio alone gives 1.164 times release 1.2's
-power, 91.28 mW; the rest, 0.70 mW, comes with the 438 more standard cells of synthesis at the higher effort and of repair at
-the shorter period. Over the whole ``workload`` run (``make power-whole-run POWER_CONFIG=signoff/tfa_s160.toml``) the
-average is 50.16 mW against 43.22 mW. The tables come from ``make power-report`` on the power tables of both sign-off
-runs.
+The release-1.3 layout takes 92.96 mW in the streaming window at the typical corner, against the goal of at most
+96.55 mW (release 1.1's figure) and release 1.2's 78.44 mW at 137.5 MHz. The figure is that of the sign-off run of the
+working build (``build/signoff/s160``); the bench prints the window as 84,554 to 174,954 ns, the same 14,464 cycles as
+release 1.2's 95,420 to 200,602 ns at the slower clock. The clock ratio alone gives 1.164 times release 1.2's power,
+91.28 mW. Of the remaining 1.68 mW, 1.36 mW is in the clock tree ahead of the gates, which holds 665 cells instead of
+457. The combinational logic takes 0.27 mW less than the clock ratio gives, although synthesis at the higher effort made
+488 more standard cells (55,893 against 55,405). The average over the whole ``workload`` run was not measured on this
+layout. The tables come from ``make power-report`` on the power tables of the two sign-off runs
+(``build/power/s160.rst`` and ``build/power/pwr1.rst``).
 
 .. list-table:: Power by class in the streaming window (mW)
    :header-rows: 1
@@ -415,28 +425,28 @@ runs.
      - ratio
    * - clock tree ahead of the gates
      - 9.64
-     - 11.33
-     - 1.18
+     - 12.57
+     - 1.30
    * - clock tree behind the gates
      - 2.73
-     - 3.26
-     - 1.19
+     - 3.29
+     - 1.20
    * - clock gates
      - 6.36
-     - 7.38
-     - 1.16
+     - 7.54
+     - 1.19
    * - register clock pins (estimate)
      - 15.77
-     - 18.61
-     - 1.18
+     - 18.44
+     - 1.17
    * - register data (estimate)
      - 8.99
-     - 10.45
-     - 1.16
+     - 10.75
+     - 1.20
    * - combinational
      - 12.40
-     - 14.75
-     - 1.19
+     - 14.16
+     - 1.14
    * - state SRAMs, four
      - 22.52
      - 26.18
@@ -447,8 +457,8 @@ runs.
      - 
    * - total
      - 78.44
-     - 91.98
-     - 1.17
+     - 92.96
+     - 1.19
 
 .. list-table:: Power by unit in the streaming window (mW)
    :header-rows: 1
@@ -459,61 +469,61 @@ runs.
      - ratio
    * - lane 0
      - 14.74
-     - 17.30
+     - 17.22
      - 1.17
    * - lane 1
      - 14.86
-     - 17.51
+     - 17.55
      - 1.18
    * - lane 2
      - 14.68
-     - 17.17
-     - 1.17
+     - 17.42
+     - 1.19
    * - lane 3
      - 14.31
-     - 16.43
+     - 16.51
      - 1.15
    * - dwell
      - 9.42
-     - 11.14
-     - 1.18
+     - 11.61
+     - 1.23
    * - sine source
      - 1.76
-     - 2.32
-     - 1.31
+     - 2.24
+     - 1.27
    * - input
      - 1.84
-     - 1.99
-     - 1.08
+     - 2.09
+     - 1.13
    * - transfer
      - 1.54
      - 1.87
      - 1.21
    * - register file
      - 0.73
-     - 1.16
-     - 1.59
+     - 0.83
+     - 1.14
    * - drive
      - 0.81
-     - 0.91
-     - 1.11
+     - 0.92
+     - 1.14
    * - divider
      - 0.62
-     - 0.75
-     - 1.20
+     - 0.79
+     - 1.27
    * - abort cause
      - 0.31
-     - 0.39
-     - 1.26
+     - 0.44
+     - 1.43
    * - results
      - 0.40
-     - 0.40
-     - 1.01
+     - 0.47
+     - 1.19
    * - other units and unassigned
      - 2.41
-     - 2.65
-     - 1.10
+     - 3.00
+     - 1.25
 
-Every class and unit rises close to the clock ratio. The combinational logic and the clock gates rise a little more
-(1.19 and 1.16), with the restructured units and the larger cells that repair chose for the shorter period; the
-register file's clock tree rose from 0.42 to 0.80 mW with its new placement.
+Most classes and units rise close to the clock ratio. The clock tree ahead of the gates rises by 1.30 and the
+combinational logic by 1.14 only. The units that rise most (abort cause 1.43, sine source and divider 1.27, dwell 1.23)
+do so mainly in the clock nets that the layout assigns to them.
