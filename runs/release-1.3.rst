@@ -23,4 +23,70 @@ The sign-off run of release 1.3 was killed by the kernel for lack of memory 36 m
 ``make signoff`` ended with an error. ``make signoff-1.3 SIGNOFF_ARGS=--record`` then ran in the same build on its own,
 from 04:22 UTC: its layout and views were up to date, and it ran the own checks and the sign-off command again.
 
-The result of that run is not recorded here yet.
+It took 93 minutes, re-ran every own check (scan shift, skew 0.444 ns slow and 0.205 ns fast, top metals, four-state
+reset, hazard paths, LEF pins, floorplan and scan on the final DEF, lockstep seed 1, the six unit proofs with
+``tfa_regs`` differing in its four listed registers, the reset from a random start on 8 seeds; the reset-transfer runs
+on the RTL and both netlists were up to date from the first run, where all 24 passed) and gave:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS tfa_s160: 31 passed; not applicable: levels, faults, record
+
+The record in ``runs/signoff.csv`` was written by this run: setup 0.195 ns, hold 0.045 ns, 92.96 mW, 55,893 cells,
+3,376 excepted endpoints (the earlier layout's record had 3,416).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (``tfa_pwr1``), 7.2727 ns
+     - release 1.3 (``tfa_s160``), 6.25 ns
+   * - setup slack, slow corner
+     - 0.804 ns
+     - 0.195 ns
+   * - hold slack, fast corner
+     - 0.059 ns
+     - 0.045 ns
+   * - power while frames stream, typical corner
+     - 78.44 mW
+     - 92.96 mW (goal at most 96.55)
+   * - IR drop, worst rail
+     - 0.103%
+     - 0.075%
+   * - coverage, lines and branches
+     - 99.9%, 96.6%
+     - 99.9%, 96.2%
+   * - mutants, all and control logic
+     - 93%, 75%
+     - 90%, 75%
+   * - DRC (main and extra rules), LVS
+     - 0, clean
+     - 0, clean
+   * - synthesized standard cells
+     - 55,405
+     - 55,893
+
+The release run
+---------------
+
+The run script went on to ``make release`` when ``make signoff`` ended, so the release run ran on the same build from
+04:16 to 05:21 UTC, beside the run above and before it had written the record. It passed every release bar but the
+record, which still held the earlier layout's figures:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  goals        6 of 6 items passed
+   FAIL  record       20 of 21 items passed
+         fail excepted_endpoints: 3376, recorded as 3416 (within 0.02)
+   SIGNOFF FAIL tfa_s160 (not signed off): 31 passed; failed: record; not applicable: levels, faults
+
+``make release`` was not run again after the record was written, so release 1.3 has no release run that passed.

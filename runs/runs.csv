@@ -92,3 +92,4 @@ s160-t17,repair_place,0.161,0.000,-0.527,,,1622338,322999a-dirty
 s160-t17,clock_tree,0.187,0.000,0.100,,,1653072,322999a-dirty
 s160-t17,global_route,0.180,0.000,0.100,1,,1655237,322999a-dirty
 s160-t17,final,0.146,0.000,0.048,,0,1655248,322999a-dirty
+release-1.3,signoff,0.195,0.000,0.045,,0,1655248,5603266

@@ -62,16 +62,16 @@ tfa_s160,bench_cycles,30476
 tfa_s160,bench_frame_cycles,128
 tfa_s160,bench_stream_end_ns,174954
 tfa_s160,bench_stream_start_ns,84554
-tfa_s160,cell_area_um2,1.33309e+06
+tfa_s160,cell_area_um2,1.33295e+06
 tfa_s160,core_area_um2,2.85432e+06
 tfa_s160,die_area_um2,2.99386e+06
-tfa_s160,excepted_endpoints,3416
+tfa_s160,excepted_endpoints,3376
 tfa_s160,exceptions,14
-tfa_s160,hold_slack_ns,0.062585
+tfa_s160,hold_slack_ns,0.045037
 tfa_s160,max_delays_ns,46.25
 tfa_s160,period_ns,6.25
-tfa_s160,power_mw,91.9776
-tfa_s160,setup_slack_ns,0.112547
-tfa_s160,synth_cells,55843
-tfa_s160,timed_endpoints,55520
-tfa_s160,wire_length_um,4.17227e+06
+tfa_s160,power_mw,92.9623
+tfa_s160,setup_slack_ns,0.194682
+tfa_s160,synth_cells,55893
+tfa_s160,timed_endpoints,55582
+tfa_s160,wire_length_um,4.17246e+06
