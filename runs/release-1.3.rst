@@ -89,4 +89,19 @@ record, which still held the earlier layout's figures:
          fail excepted_endpoints: 3376, recorded as 3416 (within 0.02)
    SIGNOFF FAIL tfa_s160 (not signed off): 31 passed; failed: record; not applicable: levels, faults
 
-``make release`` was not run again after the record was written, so release 1.3 has no release run that passed.
+``make release`` then ran again on the same build, after the record had been written, from 06:07 to 07:04 UTC
+(56 minutes), with the DRC deck's main rules as the command does at a release (the extra rules had passed in the run
+before), and passed:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  drc          3 of 3 items passed
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  mutants      2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS tfa_s160: 32 passed; not applicable: levels, faults
+
+Every figure of the record matched the one written by ``make signoff-1.3 SIGNOFF_ARGS=--record``.
