@@ -53,6 +53,7 @@ include tools/tools.mk
 -include flow/eco.mk
 -include flow/pwr1.mk
 -include flow/s160.mk
+-include flow/area1.mk
 -include flow/lockstep.mk
 -include flow/power.mk
 -include flow/power_trace.mk
@@ -385,29 +386,34 @@ signoff-eco: eco
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(ECO) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
-# whole sign-off: the release-1.3 layout and its sign-off, the release-1.2 layout and its sign-off, and releases 1.0
-# and 1.1 rebuilt to GDS; every part runs, then the final DEFs of releases 1.0 to 1.2 are compared with the checksums
-# recorded when they were signed off, and the target fails if any part failed. Under make -j2 the release-1.3 and
-# release-1.2 sign-off runs go side by side. Releases 1.0 and 1.1 still sign off by name (signoff-1.0, signoff-eco).
-SIGNOFF_PARTS := signoff-1.3 signoff-1.2 rebuild-1.0-1.1
+# whole sign-off: the release-1.4 layout and its sign-off, the release-1.3 layout and its sign-off, and releases 1.0
+# to 1.2 rebuilt to GDS; every part runs, then the final DEFs of releases 1.0 to 1.3 are compared with the checksums
+# recorded when they were signed off, and the target fails if any part failed. Under make -j3 the parts go side by
+# side, but one sign-off run at a time (SIGNOFF_SERIAL), since two of them together can exhaust the machine's memory.
+# Releases 1.0 to 1.2 still sign off by name (signoff-1.0, signoff-eco, signoff-1.2).
+SIGNOFF_PARTS := signoff-1.4 signoff-1.3 rebuild-1.0-1.2
+SIGNOFF_SERIAL = flock $(BUILD)/signoff.lock
 RELEASED_DEFS := runs/final_def.sha256
 
-.PHONY: signoff release release-1.2 release-1.1 rebuild-1.0-1.1 check-released-defs
+.PHONY: signoff release release-1.3 release-1.2 release-1.1 rebuild-1.0-1.2 check-released-defs
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_PARTS) || status=1; \
 	$(MAKE) --no-print-directory check-released-defs || status=1; \
 	exit $$status
 
-rebuild-1.0-1.1:
+rebuild-1.0-1.2: $(PWR_SRC)/applied pwr1-layout
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory eco
+	$(pwr_make) gds
 
 # a missing DEF or a checksum that differs fails
 check-released-defs:
 	sha256sum --check --strict $(RELEASED_DEFS)
 
-release:
+release: release-1.4
+
+release-1.3:
 	signoff run $(S160_SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release-1.3 $(SIGNOFF_ARGS)
 
 release-1.2:

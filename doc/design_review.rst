@@ -463,3 +463,85 @@ passes in the simulator in runs ``reset_core`` seed 4 at 6.25 and 7.2727 ns and 
 seed 5 at 6.25 ns. In the sign-off build of the testbench it passes at 6.25 ns in ``reset_core`` seed 4 from three random
 start states, and in ``reset_both``, ``reset_cfg``, ``tables``, ``abort`` and ``workload`` from one, and at 7.2727 ns in
 ``reset_core`` seed 4.
+
+Compact outline of release 1.4
+------------------------------
+
+The plan of the compact outline (``doc/compact.rst``) was reviewed before the first layout against the requirements,
+the release-1.3 plan and its final layout. The review ran the floorplan script at the compact outline and read release
+1.3's final DEF for the wires that cross the table row and the cell area by region, and ran no placement or routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C-1
+     - The gap between the tables took the register channel's width, so it fell from 480 to 220 um between the halos.
+       Of release 1.3's 1,201 vertical wires across the table row, 656 pass in this gap, which at 220 um has 643
+       tracks after the 0.3 adjustment, so they would need 94 to 102% of it. Release 1.3's one gcell over capacity
+       after global routing is at this gap's north mouth.
+     - serious
+     - The gap is set on its own (``PLACE_TABLE_GAP``): 420 um between the tables, 400 um between the halos, the two
+       spine ends equal at 178 um. The gap then needs about 56% of its tracks and each end about 40%.
+     - global-route congestion of every trial (``runs/area1.rst``)
+   * - C-2
+     - The plan said the skew can only shrink with a shorter tree. Release 1.3's 0.444 ns is the latest register less
+       the earliest clock-gate pin, which a shorter tree moves together, and it met 0.45 ns by 6 ps after two trials.
+     - serious
+     - The claim is withdrawn. The own skew check runs on each trial's tree, and the measures kept ready if it reads
+       above 0.45 ns are named (sizing below the gates of the latest registers, a shorter split span).
+     - ``make area1-check-clock-skew`` on each trial and on the final layout
+   * - C-3
+     - The 0.30 ns target on paths with logic was missed by release 1.3 (0.266 ns) with the same RTL and settings, and
+       the plan changed nothing to gain it.
+     - minor
+     - The repair margin is raised from 0.1 to 0.2 ns (``SETUP_SLACK_MARGIN``).
+     - sign-off setup slack and the period paths by group on the final layout
+   * - C-4
+     - The power target named two ceilings, 96.55 and 92.96 mW.
+     - minor
+     - One target, the goal of 96.55 mW, with about 93 mW expected.
+     - sign-off power figure
+   * - C-5
+     - The SRAM straps were counted as one 2.0 um strap every 10 um (28% of Metal5), but VDD and VSS alternate every
+       5 um (about half of Metal5). The core straps take 3.2% of Metal5, not 1.6%.
+     - minor
+     - Figures corrected. The pitch of 75.6 um stands.
+     - document review
+   * - C-6
+     - A 316th row with the same 3,769 sites puts the die 2,702 um2 over the limit, not 240 um2 under it.
+     - minor
+     - Sentence restated. The chosen 315 rows are correct.
+     - floorplan check (die area at most 2,280,000 um2; its self-test at 2,270,000 fails)
+   * - C-7
+     - A placement density of 0.75 leaves no room for repair: cells grow by 12% after placement, so bins placed at 0.75
+       end near 0.84.
+     - minor
+     - The plan says so. Each trial's congestion map is read after global routing, and a lower density or cell
+       padding is kept ready for a crowded region.
+     - global-route congestion of every trial
+   * - C-8
+     - The clock pin is at x 941.76 um, not the centre, so the farthest sink is 2,132 um away. Release 1.3's lane enable
+       reached lanes 0 and 2 over 1,273 um, not 1,262.
+     - minor
+     - Figures corrected. No decision rests on them.
+     - document review
+   * - C-9
+     - ``flow/area1.mk`` named ``signoff/tfa_area1.toml``, which did not exist yet, so the bench check, the sign-off
+       and the release run of release 1.4 could not run.
+     - minor
+     - Configuration written: the locked limits, the release-1.3 sources and testbench, the release-1.4 layout,
+       ``[frozen]`` against release 1.3 keeping ports and pin order, the power goal, both modes and the crossings.
+     - ``signoff validate signoff/tfa_area1.toml``; ``make check-area1-rtl``
+
+No fault was found in the die and core on the site grid (1849.12 x 1230.70 um, 2,275,712 um2, 1.5025:1), the
+utilization (70.10% at the floorplan, about 77% at the end), the macro and pin placement (pin counts, layers and
+pitches, every pin in a free stretch and on the tracks), the register port's room in its channel, the hazard-path
+lengths, the IR-drop estimate (0.099%), the average routing demand (33.5%) or the targets against the requirements and
+the locked limits. The scan-enable tree, the fill rows and the hold buffers at the SRAM inputs were not checked beyond
+release 1.3's results.

@@ -176,6 +176,7 @@ def main():
     parser.add_argument("--inset", type=float, default=20.0)
     parser.add_argument("--halo", type=float, default=10.0)
     parser.add_argument("--min-channel", type=float, default=30.0)
+    parser.add_argument("--table-gap", type=float, default=0.0, help="um between the tables; 0 for the channel's width")
     parser.add_argument("--site", default="CoreSite")
     parser.add_argument("--track-x", type=float, default=0.48)
     parser.add_argument("--track-y", type=float, default=0.42)
@@ -284,11 +285,17 @@ def main():
         put("lane1", STATE_SRAM, lanes[1], on_x(core[2] - sram_w, "down"), core[1], "MX")
         put("lane2", STATE_SRAM, lanes[2], core[0], north_y, "R0")
         put("lane3", STATE_SRAM, lanes[3], on_x(core[2] - sram_w, "down"), north_y, "R0")
-        # tables in the spine, split by the register channel, pins south onto the sine source
-        gap = placed[3]["x"] - (core[0] + sram_w)
+        # tables in the spine, pins south onto the sine source, split by the register channel's width about the
+        # centre, or by a gap of their own with equal openings at both ends of the spine
         table_y = on_y(centre_y + args.halo, "up")
-        put("wave_table", WAVE_TABLE, wave, on_x(centre_x - gap / 2 - wave_w, "down"), table_y, "R0")
-        put("sweep_table", SWEEP_TABLE, sweep, on_x(centre_x + gap / 2, "up"), table_y, "R0")
+        if args.table_gap:
+            west_x = on_x(core[0] + (core_w - wave_w - args.table_gap - sweep_w) / 2, "down")
+            put("wave_table", WAVE_TABLE, wave, west_x, table_y, "R0")
+            put("sweep_table", SWEEP_TABLE, sweep, on_x(west_x + wave_w + args.table_gap, "up"), table_y, "R0")
+        else:
+            gap = placed[3]["x"] - (core[0] + sram_w)
+            put("wave_table", WAVE_TABLE, wave, on_x(centre_x - gap / 2 - wave_w, "down"), table_y, "R0")
+            put("sweep_table", SWEEP_TABLE, sweep, on_x(centre_x + gap / 2, "up"), table_y, "R0")
     else:
         plan = "fallback"
         put("lane0", STATE_SRAM, lanes[0], core[0], core[1], "MX")

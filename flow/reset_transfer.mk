@@ -8,17 +8,19 @@ RESET_TRANSFER_PLUSARGS :=
 RESET_TRANSFER_NETLIST_PLUSARGS :=
 
 # sources of each design, and the release label that the bench prints
-RESET_TRANSFER_DESIGNS := r12 first s160 synth final
+RESET_TRANSFER_DESIGNS := r12 first s160 synth final area1
 reset_transfer_label_r12 := 1.2
 reset_transfer_label_first := 1.3-first
 reset_transfer_label_s160 := 1.3
 reset_transfer_label_synth := 1.3-synth
 reset_transfer_label_final := 1.3-final
+reset_transfer_label_area1 := 1.4-final
 reset_transfer_rtl_r12 = $(PWR_SRC)/rtl
 reset_transfer_rtl_first = $(RESET_TRANSFER_FIRST)/s160/rtl
 reset_transfer_rtl_s160 = $(S160)/rtl
 reset_transfer_netlist_synth = $(S160_DIR)/synth/$(TOP).v
 reset_transfer_netlist_final = $(S160_DIR)/final/$(TOP).v
+reset_transfer_netlist_area1 = $(AREA1_DIR)/final/$(TOP).v
 
 $(RESET_TRANSFER_FIRST)/extracted:
 	rm -rf $(@D)
@@ -40,7 +42,7 @@ $(foreach design,r12 first s160,$(RESET_TRANSFER_DIR)/$(design)/files.f): $(RESE
 	mv $@.new $@
 
 # a netlist is never built from here, so a missing one fails
-$(foreach design,synth final,$(RESET_TRANSFER_DIR)/$(design)/files.f): $(RESET_TRANSFER_DIR)/%/files.f: FORCE
+$(foreach design,synth final area1,$(RESET_TRANSFER_DIR)/$(design)/files.f): $(RESET_TRANSFER_DIR)/%/files.f: FORCE
 	$(call check_inputs,$(reset_transfer_netlist_$*) $(KIT_CELL_MODELS) $(KIT_MODELS))
 	mkdir -p $(@D)
 	printf '%s\n' +define+RESET_TRANSFER_NETLIST tests/reset_transfer_tb.sv $(KIT_CELL_MODELS) $(KIT_MODELS) \
@@ -57,7 +59,7 @@ $(RESET_TRANSFER_DIR)/$(1)/$(2)/$(3)/$(4)/records.txt: $(RESET_TRANSFER_DIR)/$(1
 	mkdir -p $$(@D)
 	@status=0; $$(call simulate,$$<,reset_transfer_tb,+release=$$(reset_transfer_label_$(1)) +period_ns=$(2) \
 	    +cfg_phase_ns=$(3) +expect=$(4) $$(RESET_TRANSFER_PLUSARGS) \
-	    $$(if $$(filter synth final,$(1)),$$(RESET_TRANSFER_NETLIST_PLUSARGS))) > $$(@D)/sim.log 2>&1 || status=$$$$?; \
+	    $$(if $$(filter synth final area1,$(1)),$$(RESET_TRANSFER_NETLIST_PLUSARGS))) > $$(@D)/sim.log 2>&1 || status=$$$$?; \
 	grep -E '^(TRIAL|RESET_TRANSFER|ERROR)' $$(@D)/sim.log > $$@.new || true; \
 	if [ $$$$status -ne 0 ] || ! grep -q '^RESET_TRANSFER ' $$@.new; then \
 	    tail -n 20 $$(@D)/sim.log; echo "FAIL: run $(1) $(2) ns phase $(3) did not finish (exit $$$$status)"; exit 1; \
@@ -75,12 +77,17 @@ reset_transfer_records = $(foreach period,$(RESET_TRANSFER_PERIODS),$(foreach ph
 reset_transfer_pass = @for file in $(1); do grep -q '^RESET_TRANSFER PASS' $$file \
 	|| { echo "FAIL: $$file"; grep -v 'broken=none' $$file | grep -m5 '^TRIAL'; exit 1; }; done
 
-.PHONY: reset-transfer-r12 reset-transfer-first reset-transfer-s160 reset-transfer-netlists reset-transfer-table
+.PHONY: reset-transfer-r12 reset-transfer-first reset-transfer-s160 reset-transfer-netlists reset-transfer-area1 \
+	reset-transfer-table
 reset-transfer-r12: $(call reset_transfer_records,r12,none) $(call reset_transfer_records,r12,spec)
 reset-transfer-first: $(call reset_transfer_records,first,none) $(call reset_transfer_records,first,spec)
 reset-transfer-s160: $(call reset_transfer_records,s160,spec)
 	$(call reset_transfer_pass,$^)
 reset-transfer-netlists: $(call reset_transfer_records,synth,spec) $(call reset_transfer_records,final,spec)
+	$(call reset_transfer_pass,$^)
+
+# release 1.4's final netlist at its clock
+reset-transfer-area1: $(foreach phase,$(RESET_TRANSFER_PHASES),$(RESET_TRANSFER_DIR)/area1/6.25/$(phase)/spec/records.txt)
 	$(call reset_transfer_pass,$^)
 
 # outcome table by phase row and the offsets where release 1.2 and release 1.3 differ

@@ -148,18 +148,24 @@ CI_FLOW := s160-ci-flow
 s160-ci-flow: $(S160_SRC)/applied
 	$(s160_make) $(CI_TARGETS)
 
+# the release-1.3 layout, built once for its own sign-off and for release 1.4's, which holds its ports and pin order
+# to it
+.PHONY: s160-layout
+s160-layout: $(S160_SRC)/applied
+	$(s160_make) final
+
 # sign-off of release 1.3: the flow to GDS, the hand-off views, the project's own checks, the proofs and lockstep
 # against release 1.2, the transfers met by a core reset on the RTL and both netlists, the reset from a random start,
 # and the sign-off command, which holds the pins and outline to the release-1.2 layout
 .PHONY: signoff-1.3
-signoff-1.3: $(S160_SRC)/applied pwr1-layout
+signoff-1.3: $(S160_SRC)/applied pwr1-layout s160-layout
 	@status=0; \
 	$(s160_make) gds || status=1; \
 	$(s160_make) views || status=1; \
 	$(s160_make) checks || status=1; \
 	$(MAKE) --no-print-directory check-s160-lef s160-check-floorplan-final check-s160-lockstep s160-equiv-units \
 	    check-reset-transfer reset-transfer-netlists check-reset-start || status=1; \
-	signoff run $(S160_SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(S160) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF_SERIAL) signoff run $(S160_SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(S160) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # the release-1.3 abstract against release 1.2's: the same outline and pins

@@ -17,6 +17,8 @@ PLACE_ASPECT := 1.5
 PLACE_INSET := 20
 PLACE_HALO := 10
 PLACE_MIN_CHANNEL := 30
+# gap between the two tables; 0 gives them the width of the channel between the north SRAMs
+PLACE_TABLE_GAP := 0
 MIN_ROUTING_LAYER := Metal2
 MAX_ROUTING_LAYER := Metal5
 
@@ -44,13 +46,15 @@ sdc_matched = @! grep -E '$(PNR_SDC_UNMATCHED)' $(PLACE_DIR)/$(1).log
 # floorplan: geometry from the netlist, the LEFs and the synthesis area report
 floorplan_INPUTS = $(NETLIST) $(SYNTH_AREA) flow/floorplan.py flow/floorplan.tcl flow/views.tcl $(PLACE_LEFS) \
 	$(PLACE_LIBS)
-floorplan_WORDS = $(TOP) $(LANES) $(foreach name,$(PLACE_SETTINGS),$($(name))) $(PNR_FLOORPLAN)
+floorplan_WORDS = $(TOP) $(LANES) $(foreach name,$(PLACE_SETTINGS),$($(name))) $(PNR_FLOORPLAN) \
+	$(filter-out 0,$(PLACE_TABLE_GAP))
 
 $(PLACE_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sum
 	mkdir -p $(PLACE_DIR)/reports
 	$(PYTHON) flow/floorplan.py --netlist $(NETLIST) --top $(TOP) --lanes $(LANES) --area-report $(SYNTH_AREA) \
 	    $(addprefix --lef ,$(PLACE_LEFS)) --utilization $(PLACE_UTILIZATION) --aspect $(PLACE_ASPECT) \
 	    --inset $(PLACE_INSET) --halo $(PLACE_HALO) --min-channel $(PLACE_MIN_CHANNEL) \
+	    $(if $(filter-out 0,$(PLACE_TABLE_GAP)),--table-gap $(PLACE_TABLE_GAP)) \
 	    --core-width $(PLACE_CORE_WIDTH) --core-height $(PLACE_CORE_HEIGHT) \
 	    --json $(PLACE_DIR)/floorplan_geometry.json --tcl $(PLACE_DIR)/floorplan_geometry.tcl \
 	    | tee $(PLACE_DIR)/reports/1_floorplan.txt
@@ -120,8 +124,9 @@ $(PLACE_DIR)/floorplan_geometry.tcl: $(PLACE_DIR)/1_floorplan.odb ;
 floorplan: $(PLACE_DIR)/2_macros_pins.odb
 place: $(PLACE_DIR)/6_1_split_clock_gates.odb
 
-# floorplan and scan targets on the placed design
-CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py $(addprefix --lef ,$(PLACE_LEFS)) \
+# floorplan and scan targets on the placed design; FLOORPLAN_TARGETS replaces the outline's targets for a derivative
+FLOORPLAN_TARGETS :=
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py $(addprefix --lef ,$(PLACE_LEFS)) $(FLOORPLAN_TARGETS) \
 	$(foreach name,PLACE_UTILIZATION PLACE_ASPECT PLACE_INSET PLACE_HALO PLACE_MIN_CHANNEL MIN_ROUTING_LAYER \
 	    MAX_ROUTING_LAYER,--setting $(name)=$($(name))) --first-stage '$(SYNC_FIRST_STAGE)'
 FLOORPLAN_DEFS = --floorplan-def $(PLACE_DIR)/1_floorplan.def --placed-def $(PLACE_DIR)/6_1_split_clock_gates.def

@@ -233,7 +233,7 @@ def check_settings(settings):
             miss("settings", "%s is %s, the target is %s" % (key, settings[key], value))
 
 
-def check_utilization(design, masters, target):
+def check_utilization(design, masters, target, aspect_of="core", die_area_max=0.0):
     core = core_box(design)
     area = (core[2] - core[0]) * (core[3] - core[1])
     # the synthesized cells size the core; tie cells that the floorplan gives each load come on top
@@ -254,10 +254,14 @@ def check_utilization(design, masters, target):
     if abs(value - target) > UTILIZATION_TOLERANCE:
         miss("utilization", "%.2f%% at the floorplan, target %.0f%% within %.0f points"
              % (100 * value, 100 * target, 100 * UTILIZATION_TOLERANCE))
-    ratio = (core[2] - core[0]) / (core[3] - core[1])
-    if abs(ratio - 1.5) > 0.01:
-        miss("utilization", "core aspect %.3f, target 1.5 west-east" % ratio)
     die = design["die"]
+    box = die if aspect_of == "die" else core
+    ratio = (box[2] - box[0]) / (box[3] - box[1])
+    if abs(ratio - 1.5) > 0.01:
+        miss("utilization", "%s aspect %.3f, target 1.5 west-east" % (aspect_of, ratio))
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    if die_area_max and die_area > die_area_max:
+        miss("utilization", "die area %.0f um2, target at most %.0f um2" % (die_area, die_area_max))
     for side, inset in zip(("west", "south", "east", "north"),
                            (core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3])):
         if abs(inset - 20.0) > 1e-3:
@@ -604,9 +608,17 @@ def main():
     parser.add_argument("--placed-def", required=True, help="DEF after placement and scan stitching")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--setting", action="append", default=[], help="NAME=VALUE of the flow")
+    parser.add_argument("--target", action="append", default=[], help="NAME=VALUE replacing a target of the outline")
+    parser.add_argument("--aspect-of", choices=("core", "die"), default="core", help="box held to 1.5:1")
+    parser.add_argument("--die-area-max", type=float, default=0.0, help="largest die area in um2")
     parser.add_argument("--first-stage", default="*stage1*", help="instance pattern of synchronizer first stages")
     args = parser.parse_args()
 
+    for target in args.target:
+        key, value = target.split("=", 1)
+        if key not in TARGETS:
+            sys.exit("check_floorplan: no target named %s" % key)
+        TARGETS[key] = value
     settings = dict(s.split("=", 1) for s in args.setting)
     check_settings(settings)
     masters = read_lefs(args.lef)
@@ -619,7 +631,7 @@ def main():
         if not design["rows"] or "die" not in design:
             sys.exit("check_floorplan: %s has no rows or no die area" % path)
     target = float(settings.get("PLACE_UTILIZATION", TARGETS["PLACE_UTILIZATION"]))
-    core = check_utilization(floorplan, masters, target)
+    core = check_utilization(floorplan, masters, target, args.aspect_of, args.die_area_max)
     check_macros(placed, masters, core, float(TARGETS["PLACE_HALO"]), float(TARGETS["PLACE_MIN_CHANNEL"]))
     max_layer = settings.get("MAX_ROUTING_LAYER", TARGETS["MAX_ROUTING_LAYER"])
     check_pins(placed, max_layer if max_layer in LAYER_ORDER else "Metal5")
