@@ -5,8 +5,9 @@ AREA1_DIR := $(BUILD)/$(AREA1)
 AREA1_SIGNOFF_CONFIG := signoff/tfa_$(AREA1).toml
 
 # outline and placement of the compact die, derived in doc/compact.rst; the rest is release 1.3's
-AREA1_SETTINGS := $(filter-out SETUP_SLACK_MARGIN=%,$(S160_SETTINGS)) PLACE_UTILIZATION=0.70 PLACE_CORE_WIDTH=1809.12 PLACE_CORE_HEIGHT=1190.70 \
-	PLACE_TABLE_GAP=420 PLACE_DENSITY=0.75 SETUP_SLACK_MARGIN=0.2
+AREA1_SETTINGS := $(filter-out SETUP_SLACK_MARGIN=% GATE_BUFFER_RESIZE=%,$(S160_SETTINGS)) PLACE_UTILIZATION=0.70 \
+	PLACE_CORE_WIDTH=1809.12 PLACE_CORE_HEIGHT=1190.70 PLACE_TABLE_GAP=420 PLACE_DENSITY=0.75 SETUP_SLACK_MARGIN=0.2 \
+	GATE_BUFFER_RESIZE='sg13g2_buf_4:sg13g2_buf_8 sg13g2_buf_2:sg13g2_buf_8' CTS_REHOME_BLOCKED=1
 
 # the floorplan check holds the derivative to its own outline: utilization, the die's aspect and its area limit
 AREA1_FLOORPLAN_TARGETS := --target PLACE_UTILIZATION=0.70 --aspect-of die --die-area-max 2280000
@@ -89,3 +90,8 @@ signoff-1.4: $(S160_SRC)/applied s160-layout
 
 release-1.4:
 	signoff run $(AREA1_SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release-1.4 $(SIGNOFF_ARGS)
+
+# setup paths at 6.25 ns by group and cause on the release-1.4 layout, as for release 1.3
+.PHONY: area1-period
+area1-period:
+	$(call s160_period_paths,$(AREA1_DIR)/final,$(AREA1_DIR)/period)

@@ -13,8 +13,11 @@ report_cts -out_file $::env(STAGE_DIR)/reports/8_clock_tree.cts.rpt
 if {$::env(SRAM_CLOCK_ADVANCE)} {
   advance_sram_clocks
 }
-if {$::env(GATE_BUFFER_RESIZE) ne ""} {
-  resize_gate_buffers {*}[split $::env(GATE_BUFFER_RESIZE) :]
+foreach pair $::env(GATE_BUFFER_RESIZE) {
+  resize_gate_buffers {*}[split $pair :]
+}
+if {$::env(CTS_REHOME_BLOCKED)} {
+  rehome_blocked_sinks $::env(CTS_CLUSTER_SIZE)
 }
 
 # port budgets count from the mean arrival of the built tree, so the constraints are read again

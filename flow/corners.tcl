@@ -181,6 +181,100 @@ proc resize_gate_buffers {from to} {
   puts "buffers behind clock gates resized from $from to $to: $resized"
 }
 
+# leaf clock nets across a macro
+# A leaf cluster can take registers on both sides of a table, and its wire then runs round the table's corner,
+# which made these registers the latest of the tree. Each such register moves to the nearest leaf net on its own
+# side that has room below the fanout limit. Clock gates stay, since the tree balanced their branches below them.
+proc rehome_blocked_sinks {limit} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[string match clknet_leaf_* [$net getName]]} {
+      lappend leaves $net
+    }
+  }
+  set moved 0
+  foreach net $leaves {
+    lassign [leaf_driver $net] driver dx dy
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [string match $::env(CLOCK_GATE_CELL) [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] sx sy
+      if {![path_blocked $dx $dy $sx $sy $boxes]} {
+        continue
+      }
+      set best ""
+      set best_distance 0
+      foreach other $leaves {
+        if {$other eq $net || [llength [$other getITerms]] > $limit} {
+          continue
+        }
+        lassign [leaf_driver $other] unused ox oy
+        if {[path_blocked $ox $oy $sx $sy $boxes]} {
+          continue
+        }
+        set distance [expr {abs($ox - $sx) + abs($oy - $sy)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+      puts "[[$iterm getInst] getName]: [$net getName] -> [$best getName]"
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+    }
+  }
+  puts "leaf sinks moved off nets across a macro: $moved"
+}
+
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      return [concat [list $inst] [$inst getLocation]]
+    }
+  }
+  error "[$net getName] has no driver"
+}
+
+# both L-shaped routes between two points cross a macro
+proc path_blocked {x0 y0 x1 y1 boxes} {
+  set first [list [list $x0 $y0 $x1 $y0] [list $x1 $y0 $x1 $y1]]
+  set second [list [list $x0 $y0 $x0 $y1] [list $x0 $y1 $x1 $y1]]
+  foreach route [list $first $second] {
+    set crossed 0
+    foreach segment $route {
+      lassign $segment ax ay bx by
+      set left [expr {min($ax, $bx)}]
+      set right [expr {max($ax, $bx)}]
+      set bottom [expr {min($ay, $by)}]
+      set top [expr {max($ay, $by)}]
+      foreach box $boxes {
+        lassign $box mx0 my0 mx1 my1
+        if {$left < $mx1 && $right > $mx0 && $bottom < $my1 && $top > $my0} {
+          set crossed 1
+        }
+      }
+    }
+    if {!$crossed} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # clock arrival (midway between early and late) at flops, SRAMs and clock gates, and the slowest clock edge
 # at a flop or SRAM
 proc report_clock_sinks {file} {

@@ -93,3 +93,41 @@ s160-t17,clock_tree,0.187,0.000,0.100,,,1653072,322999a-dirty
 s160-t17,global_route,0.180,0.000,0.100,1,,1655237,322999a-dirty
 s160-t17,final,0.146,0.000,0.048,,0,1655248,322999a-dirty
 release-1.3,signoff,0.195,0.000,0.045,,0,1655248,5603266
+area1-t1,global_place,-0.180,-0.180,-0.640,,,,3fb6818
+area1-t1,repair_place,-0.242,-0.727,-0.614,,,1614551,3fb6818
+area1-t1,clock_tree,0.199,0.000,0.100,,,1644555,3fb6818
+area1-t1,global_route,0.174,0.000,0.100,25,,1649400,3fb6818
+area1-t1,final,0.186,0.000,0.057,,0,1649405,3fb6818
+area1-t2,global_place,-0.320,-0.410,-0.610,,,,3fb6818
+area1-t2,repair_place,-0.527,-2.456,-0.611,,,1616136,3fb6818
+area1-t2,clock_tree,0.218,0.000,0.100,,,1648872,3fb6818
+area1-t2,global_route,-0.249,-0.437,0.100,824,,1653077,3fb6818
+area1-t3,global_place,-0.180,-0.180,-0.640,,,,3fb6818-dirty
+area1-t3,repair_place,-0.242,-0.727,-0.614,,,1614551,3fb6818-dirty
+area1-t3,clock_tree,0.167,0.000,0.085,,,1662059,3fb6818-dirty
+area1-t3,global_route,0.150,0.000,0.100,24,,1667297,3fb6818-dirty
+area1-t3,final,0.145,0.000,0.052,,0,1667302,3fb6818-dirty
+area1-t4,global_place,0.160,0.000,-0.580,,,,3fb6818-dirty
+area1-t4,repair_place,-0.036,-0.036,-0.585,,,1613340,3fb6818-dirty
+area1-t4,clock_tree,0.192,0.000,0.097,,,1667620,3fb6818-dirty
+area1-t4,global_route,0.189,0.000,0.100,20,,1674322,3fb6818-dirty
+area1-t4,final,0.187,0.000,0.061,,0,1674328,3fb6818-dirty
+area1-t5,global_place,0.160,0.000,-0.580,,,,3fb6818-dirty
+area1-t5,repair_place,-0.254,-0.254,-0.604,,,1614710,3fb6818-dirty
+area1-t5,clock_tree,0.212,0.000,0.094,,,1662627,3fb6818-dirty
+area1-t5,global_route,0.225,0.000,0.100,29,,1667097,3fb6818-dirty
+area1-t5,final,0.225,0.000,0.038,,0,1667097,3fb6818-dirty
+area1-t6,global_place,0.160,0.000,-0.580,,,,3fb6818-dirty
+area1-t6,repair_place,0.129,0.000,-0.636,,,1615135,3fb6818-dirty
+area1-t6,clock_tree,0.164,0.000,0.094,,,1661730,3fb6818-dirty
+area1-t6,global_route,0.172,0.000,0.100,18,,1666442,3fb6818-dirty
+area1-t6,final,0.156,0.000,0.058,,0,1666448,3fb6818-dirty
+area1-t7,global_place,-0.180,-0.180,-0.640,,,,3fb6818-dirty
+area1-t7,final,0.162,0.000,0.060,,0,,3fb6818-dirty
+area1-t8,global_place,-0.180,-0.180,-0.640,,,,3fb6818-dirty
+area1-t8,final,0.147,0.000,0.057,,0,,3fb6818-dirty
+area1-t9,global_place,-0.180,-0.180,-0.640,,,,3fb6818-dirty
+area1-t9,repair_place,-0.242,-0.727,-0.614,,,1614551,3fb6818-dirty
+area1-t9,clock_tree,0.167,0.000,0.085,,,1662115,3fb6818-dirty
+area1-t9,global_route,0.148,0.000,0.100,24,,1666422,3fb6818-dirty
+area1-t9,final,0.141,0.000,0.073,,0,1666428,3fb6818-dirty
