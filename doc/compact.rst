@@ -187,6 +187,14 @@ registers and the earliest gates are read from it, and the measures kept ready a
 the gates where the latest registers hang (as ``GATE_BUFFER_RESIZE`` did in release 1.3) and a shorter split span for
 the gates farthest from the root.
 
+The trials (``runs/area1.rst``) found two causes and kept a measure for each. The latest registers of the first tree
+sat behind gates whose buffer was ``sg13g2_buf_2``, so the resize below the gates takes ``sg13g2_buf_2`` to
+``sg13g2_buf_8`` as well as ``sg13g2_buf_4``. The next latest sat on leaf nets whose cluster took registers on both
+sides of a table, so that the leaf wire ran round the table's corner. Right after the tree is built, each register
+whose leaf driver lies across a macro (both L-shaped routes between them cross one) moves to the nearest leaf net on
+its own side with room under the fanout limit (``CTS_REHOME_BLOCKED``). Clock gates stay where the tree put them,
+since their branches were balanced below them.
+
 Routing and placement density
 -----------------------------
 
