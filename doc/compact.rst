@@ -262,3 +262,75 @@ Every figure is set before the first layout, and the run record compares each tr
    * - final utilization
      - 58.0%
      - 78% or less, so that detailed routing finds room
+
+Results
+-------
+
+The release layout is trial 9 of ``runs/area1.rst``. Its figures come from the sign-off run of ``signoff/tfa_area1.toml``
+in the clean-checkout run of ``runs/release-1.4.rst`` (SIGNOFF PASS, 31 checks), the own checks of
+``make area1-checks`` and the setup paths by group of ``make area1-period``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+     - release 1.4
+     - release 1.3
+   * - die
+     - at most 2,280,000 um2, 1.5:1
+     - 1849.12 x 1230.70 um, 2,275,712 um2
+     - 2108.80 x 1419.70 um, 2,993,863 um2
+   * - utilization at the floorplan / after routing
+     - 70% / 78% or less
+     - 70.1% / 77.4%
+     - 52.9% / 58.0%
+   * - placed timing, slow corner
+     - WNS -0.31 ns or better
+     - -0.18 ns
+     - +0.16 ns
+   * - global-route overflow
+     - 0
+     - 24 gcell edges over the adjusted capacity by one to three tracks, all with free tracks
+     - 1
+   * - setup slack at sign-off, SRAM read paths
+     - 0.10 ns or more
+     - 0.145 ns (sweep table read data)
+     - 0.195 ns
+   * - setup slack, paths with logic (slow parasitics of the flow)
+     - 0.30 ns or more
+     - 0.162 ns (lane 0 multiplier), missed
+     - 0.266 ns, missed
+   * - hold slack at sign-off
+     - 0 or more at both corners
+     - 0.075 ns fast, 0.296 ns slow
+     - 0.045 ns fast, 0.290 ns slow
+   * - skew with the gates' clock pins
+     - 0.45 ns or less
+     - 0.435 ns slow, 0.179 ns fast
+     - 0.444 ns slow, 0.205 ns fast
+   * - wire length after detailed routing
+     - 4.0 m or less
+     - 3.73 m
+     - 4.17 m
+   * - power while frames stream, typical corner
+     - 96.55 mW or less (about 93 mW expected)
+     - 93.22 mW (clock network 23.72 mW)
+     - 92.96 mW (23.40 mW)
+   * - static IR drop, ``VDD`` / ``VSS``
+     - 3% or less (about 0.10% expected)
+     - 0.076% / 0.079%
+     - 0.075% / 0.071%
+
+Every requirement is met at 6.25 ns: setup at the slow corner, hold at both, both modes, port budgets, the lane enable,
+broadcast and abort paths with no exception (``doc/hazard_paths_area1.rst``), 128 cycles per frame, an abort latency
+of 6 cycles in two runs, signals on Metal2 to Metal5 with no TopMetal2 shape, DRC with no waiver, LVS, antennas, full
+scan with balanced chains, coverage and mutants. Three targets of this plan are missed. The paths with logic keep
+0.162 ns, not 0.30 ns. Their launch registers are clocked up to 0.19 ns after their capture registers, because the
+buffers below the gates were sized up after the tree had balanced them, which brings the gated registers in ahead of
+the rest. The repair margin of 0.2 ns did not make up for it. The global route ends over the adjusted capacity at the
+tables' corners, where gcells are partly covered by a table, but within the physical tracks, and the detailed route
+has no violation. The register-only skew that the sign-off command reports rose from 0.155 to 0.354 ns, because one of
+the three registers moved off a leaf net across a table, ``u_drive.step_size[20]``, went to a leaf net that the tree
+reaches 0.2 ns earlier than the rest. It is the earliest register of the tree (1.222 ns at the slow corner, against
+1.40 ns for every other), it is within the skew with the gates, and its paths meet setup and hold.

@@ -8,7 +8,8 @@ signals on Metal1 to Metal5 with its supply straps and pins on TopMetal1. TopMet
 register map and the reset rules are in ``doc/interface.rst``, and the function is in ``doc/plan.rst``.
 
 The layout described here is release 1.3, the 160 MHz speed grade of release 1.2 with the same function and pins
-(``doc/speed_grade.rst``). Its final layout is in ``build/s160/final/`` (``make s160-gds``). Pins, outline and straps
+(``doc/speed_grade.rst``). Release 1.4, the same design in a smaller outline, is described in "Compact outline of
+release 1.4" and differs from release 1.3 only where that section says so. Its final layout is in ``build/s160/final/`` (``make s160-gds``). Pins, outline and straps
 are read from ``build/s160/final/tfa_top.def`` by ``scripts/pin_table.py``, and the clock insertion delays by
 ``scripts/clock_insertion.tcl``. Both run under ``make s160-integration-figures``, and ``scripts/liberty_ports.tcl``
 runs under ``make s160-integration-liberty``. All three write to ``build/s160/integration/``. Power, IR drop and the
@@ -24,6 +25,235 @@ earlier layouts and must not be mixed with these. The constraints in ``constrain
 helper (``at_mean_arrival``) and read only where that command is installed. The functional constraints of this layout
 are ``constraints/func_s160.sdc``. The written-out copies in ``build/s160/views/`` give every delay as a number against
 a named reference pin and need no helper.
+
+Compact outline of release 1.4
+-------------------------------
+
+Release 1.4 is release 1.3 in a smaller die, for a chip whose slot for the 160 MHz speed grade is smaller. Its RTL,
+function, register map, clocks, modes, constraints and port budgets are those of release 1.3, and every signal pin
+keeps its edge, its order along the edge and its layer. The outline, the pin positions, the supply straps, the clock
+insertion delays and the port timing are new, and this section gives them. The rest of this manual describes release
+1.3 and holds for release 1.4 where this section says nothing else. The layout is built by ``make area1-gds`` in
+``build/area1/`` with the settings of ``flow/area1.mk`` (plan in ``doc/compact.rst``), its views by
+``make area1-views`` (the LEF and both Liberty views are committed in ``views/area1/``), and the figures below by
+``make area1-integration-figures`` and ``make area1-integration-liberty`` in ``build/area1/integration/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+     - release 1.4
+   * - die, layout coordinates (um)
+     - (0.16, 2.68) to (2108.96, 1422.38)
+     - (0.16, 2.68) to (1849.28, 1233.38)
+   * - die size (um), area
+     - 2108.80 x 1419.70, 2,993,863 um2
+     - 1849.12 x 1230.70, 2,275,712 um2
+   * - core (rows)
+     - 2068.80 x 1379.70, 365 row positions
+     - 1809.12 x 1190.70, 315 row positions
+   * - LEF
+     - ``SIZE 2108.8 BY 1419.7``, ``FOREIGN tfa_top 0.16 2.68``
+     - ``SIZE 1849.12 BY 1230.7``, ``FOREIGN tfa_top 0.16 2.68``
+
+The origin, the inset, the row and site grid, the tracks and the rule for placing the block on the chip's grid are
+those of release 1.3 ("Outline and origin"). ``make check-area1-lef`` compares the release-1.4 LEF with release 1.3's
+and finds all 291 pins with the same direction and use, each signal pin on the same edge, at the same rank along it
+and on the same layer.
+
+The signal pins are spread over the stretches of each edge that no state SRAM shadows. Positions are pin centres
+along the edge, from the die's west edge for the north and south edges and from its south edge for the west and east
+edges. Each pin is the 0.20 x 0.72 um rectangle of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins, in order
+     - first (um)
+     - last (um)
+     - pitch (um)
+   * - west
+     - Metal3
+     - ``smp_data[95:0]``, ``smp_slot[1:0]``, ``smp_valid``
+     - 100.64
+     - 1129.64
+     - 10.08 to 10.92
+   * - east
+     - Metal3
+     - ``drv_data[23:0]``, ``drv_valid``, ``drv_abort``, ``res_ready``, ``res_valid``, ``res_last``, ``res_data[63:0]``
+     - 93.50
+     - 1136.78
+     - 10.92 to 11.76
+   * - north
+     - Metal2
+     - ``reg_rdata[31:0]``, ``reg_ack``, ``reg_req``, ``cfg_rst_n``, ``cfg_clk``, ``reg_we``, ``reg_addr[7:0]``,
+       ``reg_wdata[31:0]``
+     - 814.88
+     - 1033.76
+     - 2.88
+   * - south
+     - Metal2
+     - ``scan_in[7:0]``, ``scan_en``, ``test_mode``, ``rst_n``, ``clk``, ``scan_out[7:0]``
+     - 814.88
+     - 1033.76
+     - 11.52
+
+The north pins stand six Metal2 tracks apart (2.88 um, against 6.24 um in release 1.3), so the chip's router reaches
+them on every other track at most. ``clk`` is at 941.60 um and ``cfg_clk`` at 915.68 um. The full list is printed in
+``build/area1/integration/pin_table.txt``.
+
+The supply grid has the form of release 1.3 ("Supply"): TopMetal1 straps of 3.0 um every 75.60 um per net, 24 per
+net (``VSS`` from 38.90 um, ``VDD`` from 76.70 um), each running from 6.00 to 1224.70 um, and the 4.0 um ring lines
+inside the inset (``VDD`` at 8.00 and 1841.12 um, ``VSS`` at 14.00 and 1835.12 um), all pins of the LEF. The
+Metal5 straps run every 75.60 um per net in the core and every 5 um, ``VDD`` and ``VSS`` in turn, over each SRAM.
+
+The clock insertion delays are measured as for release 1.3 ("Clocks"), on ``build/area1/final/tfa_top.def``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - count
+     - slow min / mean / max (ns)
+     - fast min / mean / max (ns)
+   * - ``clk``
+     - registers
+     - 11,873
+     - 1.149 / 1.431 / 1.495
+     - 0.454 / 0.578 / 0.600
+   * - ``clk``
+     - SRAM clock pins
+     - 6
+     - 1.250 / 1.267 / 1.288
+     - 0.497 / 0.507 / 0.521
+   * - ``cfg_clk``
+     - registers
+     - 122
+     - 0.557 / 0.580 / 0.604
+     - 0.230 / 0.239 / 0.250
+
+The mean insertion delay of ``clk`` is 231 ps shorter at the slow corner and 74 ps shorter at the fast one than in
+release 1.3, and that of ``cfg_clk`` 101 ps and 35 ps shorter. A chip that brings each clock to the block ahead of its
+own registers by the block's mean insertion delay must use these figures. The registers' earliest arrival, 1.149 ns
+slow, belongs to the few registers that the flow moved from a leaf clock net across a table to one on their own side
+(``doc/compact.rst``, "Clock tree"). The skew of ``clk`` over its 11,873 register, 6 SRAM and 1,826 clock-gate pins
+is 0.435 ns slow and 0.179 ns fast against the 0.6 ns limit (``make area1-checks``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - first cell
+     - capacitance, slow (fF)
+     - capacitance, fast (fF)
+   * - ``clk``
+     - one ``sg13g2_buf_16``
+     - 111.1 to 113.8
+     - 92.3 to 95.9
+   * - ``cfg_clk``
+     - one ``sg13g2_buf_4`` and two ``sg13g2_slgcp_1``
+     - 41.9 to 44.4
+     - 36.9 to 40.7
+
+The port figures below are read from ``views/area1`` by ``scripts/liberty_ports.tcl`` as for release 1.3 ("Port
+timing"), and the margins follow the same rules with the release-1.4 insertion delays ``L`` (1.431 ns slow and
+0.578 ns fast for ``clk``, 0.580 ns and 0.239 ns for ``cfg_clk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - clock
+     - budget (ns)
+     - Liberty, slow (ns)
+     - Liberty, fast (ns)
+     - margin setup, slow / fast (ns)
+     - margin hold, slow / fast (ns)
+   * - ``smp_data[0]``
+     - ``clk``
+     - 3.3 in
+     - setup -0.205, hold 0.545
+     - setup -0.092, hold 0.232
+     - 1.50 / 2.24
+     - 0.84 / 0.30
+   * - ``res_ready``
+     - ``clk``
+     - 4.0 in
+     - setup 0.343, hold 0.579
+     - setup 0.137, hold 0.243
+     - 0.26 / 1.32
+     - 0.80 / 0.28
+   * - ``reg_wdata[0]``
+     - ``cfg_clk``
+     - 10 in
+     - setup 0.132, hold 0.092
+     - setup 0.041, hold 0.047
+     - 9.07 / 9.50
+     - 0.44 / 0.14
+   * - ``drv_data[0]``
+     - ``clk``
+     - 2.9 out
+     - clock to output 2.771 late, 2.593 early
+     - clock to output 1.063 late, 0.986 early
+     - 1.79 / 2.65
+     - 1.11 / 0.36
+   * - ``res_data[0]``
+     - ``clk``
+     - 4.0 out
+     - clock to output 2.314 late, 2.203 early
+     - clock to output 0.921 late, 0.871 early
+     - 1.15 / 1.69
+     - 0.72 / 0.24
+   * - ``reg_rdata[0]``
+     - ``cfg_clk``
+     - 10 out
+     - clock to output 1.464 late, 1.376 early
+     - clock to output 0.567 late, 0.530 early
+     - 8.90 / 9.45
+     - 0.75 / 0.24
+
+All margins are positive at both corners. The smallest setup margin is again that of ``res_ready`` at the slow corner
+(0.26 ns), and the smallest hold margin that of ``reg_wdata`` at the fast corner (0.14 ns, against 0.18 ns in release
+1.3), which holds only while ``cfg_clk`` reaches the block's pin ahead of the chip's registers by the block's mean
+insertion delay.
+
+Power and IR drop are those of the sign-off run of this layout (``runs/release-1.4.rst``), while frames stream at the
+typical corner with ``clk`` at 160 MHz, with ideal supplies on the TopMetal1 pins as for release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - power while frames stream (mW)
+     - 92.96
+     - 93.22
+   * - clock network (mW)
+     - 23.40
+     - 23.72
+   * - sequential cells (mW)
+     - 29.20
+     - 29.07
+   * - combinational cells (mW)
+     - 14.16
+     - 14.22
+   * - SRAMs (mW)
+     - 26.21
+     - 26.21
+   * - static IR drop, ``VDD``
+     - 0.075% (0.895 mV)
+     - 0.076% (0.908 mV)
+   * - static IR drop, ``VSS``
+     - 0.071% (0.856 mV)
+     - 0.079% (0.942 mV)
+
+The power density is 1.32 times that of release 1.3, because the same power is drawn from 75% of the core area. The
+drop stays below 0.1% per rail, so nearly all of the 3% limit is left to the chip's own grid.
 
 Changes in release 1.3
 ----------------------

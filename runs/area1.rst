@@ -138,3 +138,50 @@ Global routing ends every trial with 18 to 31 gcell edges over the adjusted capa
 tables' corners beside the gap and the spine's ends, where a gcell is partly covered by the table. The router reports
 that all of them have free tracks (GRT-9010, the 0.3 adjustment being a reserve), and every detailed route ended with no
 violation. The plan's target of no overflow before detailed routing is not met.
+
+Sign-off of trial 9
+-------------------
+
+The clean-checkout run of ``runs/release-1.4.rst`` rebuilt trial 9 to the same final DEF (``329bdbe3``) and gave SIGNOFF
+PASS for ``tfa_area1`` with 31 checks:
+
+::
+
+    figures: bench_frame_cycles=128 ... die_area_um2=2.2757e+06 core_area_um2=2.1541e+06 cell_area_um2=1.3441e+06
+             wire_length_um=3.7306e+06 power_mw=93.219 period_ns=6.25 setup_slack_ns=0.145
+    SIGNOFF PASS tfa_area1: 31 passed; not applicable: levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial 9, sign-off
+     - release 1.3, sign-off
+   * - setup / hold fast / hold slow (ns)
+     - 0.145 / 0.075 / 0.296
+     - 0.195 / 0.045 / 0.290
+   * - standard-cell area (um2)
+     - 1,344,133
+     - 1,332,953
+   * - placed cells
+     - 67,842
+     - 68,553
+   * - wire length (m)
+     - 3.73
+     - 4.17
+   * - power while frames stream (mW)
+     - 93.22
+     - 92.96
+   * - IR drop ``VDD`` / ``VSS``
+     - 0.076% / 0.079%
+     - 0.075% / 0.071%
+   * - DRC, LVS, antennas, router
+     - 0, clean, 0, 0
+     - 0, clean, 0, 0
+
+The own checks on the same layout (``make area1-checks``) passed: scan shift through 8 chains (11,995 flops), skew with
+the gates 0.435 ns slow and 0.179 ns fast, no TopMetal2 shape, no control output unknown after reset, every hazard
+group positive at both corners. Each of their planted faults failed its check (``make area1-checks-selftest``,
+``make area1-views-selftest``, ``make area1-check-floorplan-final-selftest``), and the transfers met by a core reset
+passed on the final netlist at 6.25 ns in all four ``cfg_clk`` phases (``make reset-transfer-area1``, 3,742 trials
+each).
