@@ -35,7 +35,8 @@ area1-ci-flow: $(S160_SRC)/applied
 	$(area1_make) $(CI_TARGETS)
 	$(MAKE) --no-print-directory area1-check-floorplan-area-selftest
 
-# the floorplan check with a die-area limit below the die must fail on the die area
+# the floorplan check with a die-area limit below the die must fail on the die area, and with the aspect held on
+# the core, which is 1.519:1, on the aspect
 .PHONY: area1-check-floorplan-area-selftest
 area1-check-floorplan-area-selftest:
 	@if $(area1_make) check-floorplan \
@@ -44,6 +45,12 @@ area1-check-floorplan-area-selftest:
 	    echo "FAIL: the floorplan check passed a die over its area limit"; exit 1; \
 	fi; \
 	grep -m1 '^MISS utilization: die area' $(AREA1_DIR)/place/area_selftest.log
+	@if $(area1_make) check-floorplan \
+	    FLOORPLAN_TARGETS='--target PLACE_UTILIZATION=0.70 --aspect-of core --die-area-max 2280000' \
+	    > $(AREA1_DIR)/place/aspect_selftest.log 2>&1; then \
+	    echo "FAIL: the floorplan check passed a core of 1.519:1 held to 1.5:1"; exit 1; \
+	fi; \
+	grep -m1 '^MISS utilization: core aspect' $(AREA1_DIR)/place/aspect_selftest.log
 
 # the abstract of release 1.4 against release 1.3's: the same pins with the same direction and use, on the same
 # edges in the same order, in a smaller outline
