@@ -6,7 +6,7 @@ release 1.3's, byte for byte) to the final database, in a build folder of its ow
 global placement (slack at the slow corner with ideal clocks, against -0.31 ns), at global route (overflow and the
 tightest region of the congestion report) and on the final layout by the own skew check with the sign-off parasitics
 (``make area1-check-clock-skew``, slow corner, gates' clock pins included, against 0.45 ns). Rows ``area1-t1`` to
-``area1-t6`` of ``runs/runs.csv`` carry the stage figures.
+``area1-t10`` of ``runs/runs.csv`` carry the stage figures (trials 7 and 8 at placement and final timing only).
 
 .. list-table::
    :header-rows: 1

@@ -131,6 +131,10 @@ area1-t9,repair_place,-0.242,-0.727,-0.614,,,1614551,3fb6818-dirty
 area1-t9,clock_tree,0.167,0.000,0.085,,,1662115,3fb6818-dirty
 area1-t9,global_route,0.148,0.000,0.100,24,,1666422,3fb6818-dirty
 area1-t9,final,0.141,0.000,0.073,,0,1666428,3fb6818-dirty
+area1-t10,global_place,-0.180,-0.180,-0.640,,,,3fb6818-dirty
+area1-t10,clock_tree,0.180,0.000,0.100,,,1663193,3fb6818-dirty
+area1-t10,global_route,0.175,0.000,0.100,27,,1667861,3fb6818-dirty
+area1-t10,final,0.170,0.000,0.058,,0,1667861,3fb6818-dirty
 area1-t9,signoff_slack,0.145,0.000,0.075,,,,3fb6818-dirty
 release-1.4,signoff,0.145,0.000,0.075,,0,1666428,ec6f90e
 release-1.4-tfa_s160,signoff,0.195,0.000,0.045,,0,1655248,ec6f90e
