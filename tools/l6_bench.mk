@@ -1,0 +1,3 @@
+# a simulation whose top takes one parameter from the command line, for benches that follow the lane count
+# $(call simulate_parameter,FILE_LIST,TOP,NAME=VALUE,PLUSARGS)
+simulate_parameter = $(call simulate,$(1),$(2),-G $(3) $(4))
