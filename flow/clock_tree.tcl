@@ -16,8 +16,14 @@ if {$::env(SRAM_CLOCK_ADVANCE)} {
 foreach pair $::env(GATE_BUFFER_RESIZE) {
   resize_gate_buffers {*}[split $pair :]
 }
+if {$::env(GATE_BUFFER_BALANCE) ne "" || $::env(CTS_REHOME_TOLERANCE) > 0} {
+  estimate_parasitics -placement
+}
+if {$::env(GATE_BUFFER_BALANCE) ne ""} {
+  balance_gate_buffers $::env(GATE_BUFFER_BALANCE) $::env(CTS_MAX_SLEW)
+}
 if {$::env(CTS_REHOME_BLOCKED)} {
-  rehome_blocked_sinks $::env(CTS_CLUSTER_SIZE)
+  rehome_blocked_sinks $::env(CTS_CLUSTER_SIZE) $::env(CTS_REHOME_TOLERANCE)
 }
 
 # port budgets count from the mean arrival of the built tree, so the constraints are read again

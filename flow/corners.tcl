@@ -181,12 +181,126 @@ proc resize_gate_buffers {from to} {
   puts "buffers behind clock gates resized from $from to $to: $resized"
 }
 
+# buffers behind the clock gates balanced against the rest of the tree
+# The tree builder balances each gate's branch with the buffer that it chose, so a resize afterwards moves those
+# registers off the tree's balance point. Each buffer gets the size from the list that brings the mean arrival of
+# its registers nearest the mean of the registers that no such buffer drives, late arrival at the first scene. A size
+# whose slew at these registers exceeds the limit, and that of the size the buffer had, is passed over.
+proc balance_gate_buffers {masters max_slew} {
+  set buffers [gate_buffers $masters]
+  set behind {}
+  foreach inst $buffers {
+    foreach pin [driven_clock_pins $inst] {
+      dict set behind [get_full_name $pin] 1
+    }
+  }
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set arrivals {}
+    foreach pin [all_registers -clock $name -clock_pins] {
+      if {![dict exists $behind [get_full_name $pin]] && ![is_macro_pin $pin]} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+    if {$arrivals != {}} {
+      set target($name) [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      puts [format "%s: %d registers without a gate buffer, mean arrival %.3f ns" $name [llength $arrivals] \
+        $target($name)]
+    }
+  }
+
+  set db [ord::get_db]
+  set sized [dict create]
+  foreach inst $buffers {
+    set pins [driven_clock_pins $inst]
+    if {$pins == {}} {
+      continue
+    }
+    set clock [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]
+    if {![info exists target($clock)]} {
+      continue
+    }
+    set original [[$inst getMaster] getName]
+    set slew_limit [expr {max($max_slew, [worst_slew $pins])}]
+    set best $original
+    set best_error ""
+    foreach master $masters {
+      $inst swapMaster [$db findMaster $master]
+      if {[worst_slew $pins] > $slew_limit} {
+        continue
+      }
+      set arrivals {}
+      foreach pin $pins {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+      set error [expr {abs([tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $target($clock))}]
+      if {$best_error eq "" || $error < $best_error} {
+        set best $master
+        set best_error $error
+      }
+    }
+    $inst swapMaster [$db findMaster $best]
+    dict incr sized $best
+  }
+  puts "buffers behind clock gates balanced: [llength $buffers], sizes $sized"
+}
+
+# buffers of the given masters whose input a clock gate drives
+proc gate_buffers {masters} {
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match $::env(CLOCK_GATE_CELL) [[[$iterm getInst] getMaster] getName]]} {
+        lappend buffers $inst
+      }
+    }
+  }
+  return $buffers
+}
+
+proc driven_clock_pins {inst} {
+  set pins {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin ne "NULL" && $pin ne "" && [get_property $pin is_register_clock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc worst_slew {pins} {
+  set worst 0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+proc is_macro_pin {pin} {
+  return [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
+}
+
 # leaf clock nets across a macro
 # A leaf cluster can take registers on both sides of a table, and its wire then runs round the table's corner,
 # which made these registers the latest of the tree. Each such register moves to the nearest leaf net on its own
 # side that has room below the fanout limit. Clock gates stay, since the tree balanced their branches below them.
-proc rehome_blocked_sinks {limit} {
+# With a tolerance (ns), the register goes to the nearest such leaf net whose driver the clock reaches within that
+# time of the mean arrival of the tree's registers, and to the nearest of all only where none is, because the nearest
+# leaf can be one that the tree drives early for clock gates.
+proc rehome_blocked_sinks {limit {tolerance 0}} {
   set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
   set boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -198,6 +312,22 @@ proc rehome_blocked_sinks {limit} {
   foreach net [$block getNets] {
     if {[string match clknet_leaf_* [$net getName]]} {
       lappend leaves $net
+    }
+  }
+  if {$tolerance > 0} {
+    foreach net $leaves {
+      set arrival($net) [leaf_arrival $net]
+    }
+    foreach clock [all_clocks] {
+      set arrivals {}
+      foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
+        if {![is_macro_pin $pin]} {
+          lappend arrivals [get_property $pin arrival_max_rise]
+        }
+      }
+      if {$arrivals != {}} {
+        set target([get_name $clock]) [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      }
     }
   }
   set moved 0
@@ -213,6 +343,8 @@ proc rehome_blocked_sinks {limit} {
       }
       set best ""
       set best_distance 0
+      set timed ""
+      set timed_distance 0
       foreach other $leaves {
         if {$other eq $net || [llength [$other getITerms]] > $limit} {
           continue
@@ -226,11 +358,23 @@ proc rehome_blocked_sinks {limit} {
           set best $other
           set best_distance $distance
         }
+        if {$tolerance > 0 && ($timed eq "" || $distance < $timed_distance)
+            && abs([lindex $arrival($other) 1] - $target([lindex $arrival($net) 0])) <= $tolerance} {
+          set timed $other
+          set timed_distance $distance
+        }
       }
       if {$best eq ""} {
         continue
       }
-      puts "[[$iterm getInst] getName]: [$net getName] -> [$best getName]"
+      if {$timed ne ""} {
+        puts [format "%s: %s -> %s, %.0f um, arrival %.3f ns, tree mean %.3f ns, nearest leaf %.0f um" \
+          [[$iterm getInst] getName] [$net getName] [$timed getName] [expr {$timed_distance / $units}] \
+          [lindex $arrival($timed) 1] $target([lindex $arrival($net) 0]) [expr {$best_distance / $units}]]
+        set best $timed
+      } else {
+        puts "[[$iterm getInst] getName]: [$net getName] -> [$best getName]"
+      }
       $iterm disconnect
       $iterm connect $best
       incr moved
@@ -244,6 +388,17 @@ proc leaf_driver {net} {
     if {[$iterm isOutputSignal]} {
       set inst [$iterm getInst]
       return [concat [list $inst] [$inst getLocation]]
+    }
+  }
+  error "[$net getName] has no driver"
+}
+
+# clock and late arrival at the first scene at a leaf net's driver output
+proc leaf_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      return [list [get_name [lindex [get_property $pin clocks] 0]] [get_property $pin arrival_max_rise]]
     }
   }
   error "[$net getName] has no driver"

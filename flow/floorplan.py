@@ -177,6 +177,10 @@ def main():
     parser.add_argument("--halo", type=float, default=10.0)
     parser.add_argument("--min-channel", type=float, default=30.0)
     parser.add_argument("--table-gap", type=float, default=0.0, help="um between the tables; 0 for the channel's width")
+    parser.add_argument("--stack-offset", type=float, default=150.0,
+                        help="um from the west core edge to the state SRAMs of the spine, six lanes only")
+    parser.add_argument("--stack-end", default="0x0:100",
+                        help="WIDTHxMARGIN:DENSITY of the partial blockage about the east end of the spine's SRAMs, six lanes only")
     parser.add_argument("--site", default="CoreSite")
     parser.add_argument("--track-x", type=float, default=0.48)
     parser.add_argument("--track-y", type=float, default=0.42)
@@ -246,8 +250,8 @@ def main():
         lanes[index] = name
     if sorted(lanes) != list(range(args.lanes)):
         fail("state SRAMs found for lanes %s, expected 0 to %d" % (sorted(lanes), args.lanes - 1))
-    if args.lanes != 4:
-        fail("the floorplan is drawn for four lanes, the netlist has %d" % args.lanes)
+    if args.lanes not in (4, 6):
+        fail("the floorplan is drawn for four or six lanes, the netlist has %d" % args.lanes)
     for master in (WAVE_TABLE, SWEEP_TABLE):
         if len(found.get(master, [])) != 1:
             fail("expected one %s, found %d" % (master, len(found.get(master, []))))
@@ -276,10 +280,39 @@ def main():
         placed.append({"role": role, "master": master, "name": name, "x": x, "y": y, "orient": orient,
                        "box": (x, y, round(x + w, 4), round(y + h, 4))})
 
+    partial = []
     wave = found[WAVE_TABLE][0]
     sweep = found[SWEEP_TABLE][0]
     north_y = round(core[3] - sram_h, 4)
-    if core_w >= EDGE_PLAN_MIN_WIDTH:
+    if args.lanes == 6:
+        plan = "six_lanes"
+        put("lane0", STATE_SRAM, lanes[0], core[0], core[1], "MX")
+        put("lane1", STATE_SRAM, lanes[1], on_x(core[2] - sram_w, "down"), core[1], "MX")
+        put("lane2", STATE_SRAM, lanes[2], core[0], north_y, "R0")
+        put("lane3", STATE_SRAM, lanes[3], on_x(core[2] - sram_w, "down"), north_y, "R0")
+        # lanes 4 and 5 back to back in the west half of the spine, pins facing out, with a strip for the input
+        # stage between them and the west pins
+        stack_x = on_x(core[0] + args.stack_offset)
+        put("lane4", STATE_SRAM, lanes[4], stack_x, on_y(centre_y - args.halo - sram_h, "down"), "R0")
+        put("lane5", STATE_SRAM, lanes[5], stack_x, on_y(centre_y + args.halo, "up"), "MX")
+        # the tables stand in the edge channels between the corner SRAMs, pins facing the core: the quarter-wave
+        # table north beside the register port, the sweep table south
+        gap_west = core[0] + sram_w
+        gap_east = placed[1]["x"]
+        put("wave_table", WAVE_TABLE, wave, on_x((gap_west + gap_east - wave_w) / 2), round(core[3] - wave_h, 4), "R0")
+        put("sweep_table", SWEEP_TABLE, sweep, on_x((gap_west + gap_east - sweep_w) / 2), core[1], "MX")
+        # nets round the east end of the pair meet the pins of lanes 4 and 5 at its corners, so the cells about the
+        # end are thinned, beside it and over the last stretch of both pin rows
+        size_text, density = args.stack_end.split(":")
+        end_width, end_margin = [float(v) for v in size_text.split("x")]
+        if end_width > 0:
+            end_x = placed[4]["box"][2] + args.halo
+            partial.append({"box": (round(end_x - end_width / 2, 4),
+                                    round(placed[4]["box"][1] - args.halo - end_margin, 4),
+                                    round(end_x + end_width / 2, 4),
+                                    round(placed[5]["box"][3] + args.halo + end_margin, 4)),
+                            "density": float(density)})
+    elif core_w >= EDGE_PLAN_MIN_WIDTH:
         plan = "edges"
         put("lane0", STATE_SRAM, lanes[0], core[0], core[1], "MX")
         put("lane1", STATE_SRAM, lanes[1], on_x(core[2] - sram_w, "down"), core[1], "MX")
@@ -390,6 +423,7 @@ def main():
         "min_channel": args.min_channel,
         "macros": placed,
         "soft_blockages": blockages,
+        "partial_blockages": partial,
         "pins": pins,
     }
     with open(args.json, "w") as out:
@@ -409,6 +443,11 @@ def main():
         for box in blockages:
             out.write("  {%s}\n" % " ".join("%.4f" % v for v in box))
         out.write("}\n")
+        if partial:
+            out.write("set fp_partial {\n")
+            for item in partial:
+                out.write("  {{%s} %.1f}\n" % (" ".join("%.4f" % v for v in item["box"]), item["density"]))
+            out.write("}\n")
         out.write("set fp_pins {\n")
         for p in pins:
             out.write("  {{%s} %s %s %.4f %.4f}\n" % (p["name"], p["side"], p["layer"], p["x"], p["y"]))
@@ -421,6 +460,8 @@ def main():
         print("  %-12s %-32s %9.2f %9.2f %s  %s" % (m["role"], m["master"], m["x"], m["y"], m["orient"], m["name"]))
     for box in blockages:
         print("  soft blockage %s" % (box,))
+    for item in partial:
+        print("  partial blockage %s at %.0f%%" % (item["box"], item["density"]))
 
 
 if __name__ == "__main__":

@@ -54,6 +54,27 @@ if {$::env(PLACE_SRAM_CAPTURE)} {
   puts "SRAM read registers held at their pins: [llength $held]"
 }
 
+# cells that a wide bundle of register outputs converges on are padded, so that the bundle's wires spread
+if {$::env(PLACE_PAD_LOADS) ne ""} {
+  lassign [split $::env(PLACE_PAD_LOADS) :] pattern sites
+  set padded {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match $pattern [string map {\\ {}} [$net getName]]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ![[$inst getMaster] isSequential]} {
+        dict set padded [$inst getName] $inst
+      }
+    }
+  }
+  foreach inst [dict values $padded] {
+    set_placement_padding -instances $inst -left $sites -right $sites
+  }
+  puts "cells padded by $sites sites on loads of $pattern: [dict size $padded]"
+}
+
 set options [list -density $::env(PLACE_DENSITY) -routability_driven]
 if {$::env(PLACE_TIMING_DRIVEN)} {
   lappend options -timing_driven

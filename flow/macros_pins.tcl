@@ -62,6 +62,15 @@ foreach box $fp_blockages {
   $blockage setSoft
 }
 
+# partial keep-outs, where the plan thins the cells to leave tracks for nets passing by
+if {[info exists fp_partial]} {
+  foreach item $fp_partial {
+    lassign $item box density
+    set blockage [odb::dbBlockage_create $block {*}[to_dbu $box]]
+    $blockage setMaxDensity $density
+  }
+}
+
 # pins, in the order and on the edges of the plan
 foreach pin $fp_pins {
   lassign $pin name side layer x y

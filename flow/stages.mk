@@ -19,6 +19,10 @@ PLACE_HALO := 10
 PLACE_MIN_CHANNEL := 30
 # gap between the two tables; 0 gives them the width of the channel between the north SRAMs
 PLACE_TABLE_GAP := 0
+# six lanes: west core edge to the state SRAMs of the spine
+PLACE_STACK_OFFSET := 150
+# six lanes: width x margin : density of the partial keep-out about the east end of those SRAMs
+PLACE_STACK_END := 0x0:100
 MIN_ROUTING_LAYER := Metal2
 MAX_ROUTING_LAYER := Metal5
 
@@ -26,6 +30,8 @@ MAX_ROUTING_LAYER := Metal5
 PLACE_DENSITY := 0.60
 PLACE_TIMING_DRIVEN := 1
 PLACE_SRAM_CAPTURE := 0
+# NET_PATTERN:SITES, padding on the combinational loads of the matching nets; empty pads nothing
+PLACE_PAD_LOADS :=
 
 # scan
 SYNC_FIRST_STAGE := *stage1_q*
@@ -35,6 +41,7 @@ PLACE_SETTINGS := PLACE_UTILIZATION PLACE_CORE_WIDTH PLACE_CORE_HEIGHT PLACE_ASP
 PLACE_ENV = PLACE_DIR=$(PLACE_DIR) DESIGN_NAME=$(TOP) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FUNC) \
 	PLATFORM_DIR=$(PLATFORM_DIR) PLACE_LEFS='$(PLACE_LEFS)' PLACE_LIBS='$(PLACE_LIBS)' \
 	FLOORPLAN_TCL=$(PLACE_DIR)/floorplan_geometry.tcl POST_GLOBAL_PLACE_TCL=$(POST_GLOBAL_PLACE_TCL) \
+	PLACE_PAD_LOADS='$(PLACE_PAD_LOADS)' \
 	$(foreach name,$(PLACE_SETTINGS),$(name)='$($(name))')
 
 # $(call place_stage,COMMAND,STAGE)
@@ -47,7 +54,7 @@ sdc_matched = @! grep -E '$(PNR_SDC_UNMATCHED)' $(PLACE_DIR)/$(1).log
 floorplan_INPUTS = $(NETLIST) $(SYNTH_AREA) flow/floorplan.py flow/floorplan.tcl flow/views.tcl $(PLACE_LEFS) \
 	$(PLACE_LIBS)
 floorplan_WORDS = $(TOP) $(LANES) $(foreach name,$(PLACE_SETTINGS),$($(name))) $(PNR_FLOORPLAN) \
-	$(filter-out 0,$(PLACE_TABLE_GAP))
+	$(filter-out 0,$(PLACE_TABLE_GAP)) $(if $(filter 6,$(LANES)),$(PLACE_STACK_OFFSET) $(PLACE_STACK_END))
 
 $(PLACE_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sum
 	mkdir -p $(PLACE_DIR)/reports
@@ -55,6 +62,7 @@ $(PLACE_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sum
 	    $(addprefix --lef ,$(PLACE_LEFS)) --utilization $(PLACE_UTILIZATION) --aspect $(PLACE_ASPECT) \
 	    --inset $(PLACE_INSET) --halo $(PLACE_HALO) --min-channel $(PLACE_MIN_CHANNEL) \
 	    $(if $(filter-out 0,$(PLACE_TABLE_GAP)),--table-gap $(PLACE_TABLE_GAP)) \
+	    $(if $(filter 6,$(LANES)),--stack-offset $(PLACE_STACK_OFFSET) --stack-end $(PLACE_STACK_END)) \
 	    --core-width $(PLACE_CORE_WIDTH) --core-height $(PLACE_CORE_HEIGHT) \
 	    --json $(PLACE_DIR)/floorplan_geometry.json --tcl $(PLACE_DIR)/floorplan_geometry.tcl \
 	    | tee $(PLACE_DIR)/reports/1_floorplan.txt
@@ -85,7 +93,7 @@ $(PLACE_DIR)/4_power_grid.odb: $(STAMPS)/power_grid.sum
 # global placement and its timing at the slow corner
 global_place_INPUTS = $(PLACE_DIR)/4_power_grid.odb $(SDC_FUNC) flow/global_place.tcl $(POST_GLOBAL_PLACE_TCL)
 global_place_WORDS = $(PLACE_DENSITY) $(PLACE_TIMING_DRIVEN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
-	$(PNR_GLOBAL_PLACE)
+	$(PNR_GLOBAL_PLACE) $(PLACE_PAD_LOADS)
 
 $(PLACE_DIR)/5_global_place.odb: $(STAMPS)/global_place.sum
 	$(call place_stage,$(PNR_GLOBAL_PLACE),5_global_place)
@@ -198,11 +206,17 @@ CTS_CLUSTER_SIZE := 8
 CTS_MAX_SKEW := 0.25
 CTS_MAX_SLEW := 0.15
 CTS_REHOME_BLOCKED := 0
+# registers moved off a leaf net across a macro go to the nearest leaf whose arrival is within this many ns of the
+# tree's mean; 0 takes the nearest leaf
+CTS_REHOME_TOLERANCE := 0
 SETUP_SLACK_MARGIN := 0.0
 HOLD_SLACK_MARGIN := 0.1
 KEEP_SCAN_ENABLE_TREE := 0
 SRAM_CLOCK_ADVANCE := 0
 GATE_BUFFER_RESIZE :=
+# buffer sizes that the buffers behind the clock gates may take to meet the arrival of the registers without one,
+# after the resize; empty leaves the sizes as they are
+GATE_BUFFER_BALANCE :=
 
 # routing
 ROUTING_LAYER_ADJUSTMENT := 0.3
@@ -226,6 +240,7 @@ GDS_MAP := $(PLATFORM_DIR)/sg13g2.map
 
 BACKEND_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MAX_FANOUT TIE_MAX_FANOUT SLEW_MARGIN CAP_MARGIN \
 	CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_MAX_SLEW CTS_REHOME_BLOCKED SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN KEEP_SCAN_ENABLE_TREE SRAM_CLOCK_ADVANCE GATE_BUFFER_RESIZE \
+	GATE_BUFFER_BALANCE CTS_REHOME_TOLERANCE \
 	ROUTING_LAYER_ADJUSTMENT \
 	ROUTE_MIN_SLACK ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS DETAILED_ROUTE_ITERATIONS RC_SCALE_SLOW RC_SCALE_TYP \
 	RC_SCALE_FAST
@@ -385,7 +400,8 @@ check-scan-shift-selftest: check-scan-shift
 	    echo "fault $$fault: $$(grep -E '^ +3 .* FAIL' $$folder/check.log)"; \
 	done
 
-# clock skew over the core clock's registers, SRAMs and gates, and slew along every clock tree against the SDC
+# clock skew over the core clock's registers, SRAMs and gates against the limit, the skew over its registers alone
+# beside it, and slew along every clock tree against the SDC
 SKEW_LIMIT_NS := 0.6
 SKEW_MODES := func
 CLOCK_GATE_PATTERN := sg13g2_*lgcp_*
@@ -407,8 +423,8 @@ check-clock-skew:
 	        $(CHECK_OUT)/clock/$(corner).$(mode).log || true;)) \
 	exit $$status
 
-# a register clocked late through delay cells must fail the skew, and a clock-path slew limit of 10 ps added
-# to both SDCs must fail the slew
+# a register clocked late through delay cells must fail the skew and be the latest register of the register-only
+# skew, and a clock-path slew limit of 10 ps added to both SDCs must fail the slew
 check-clock-skew-selftest:
 	$(call check_inputs,$(CHECK_DEF))
 	@folder=$(CHECK_OUT)/selftest/late_clock; mkdir -p $$folder; \
@@ -423,7 +439,11 @@ check-clock-skew-selftest:
 	if [ $$(grep -cF "at $$planted/CLK" $$folder/check.log) -ne 2 ] || ! grep -qE '^  FAIL skew' $$folder/check.log; then \
 	    echo "clock skew failed without $$planted as the latest pin at both corners:"; cat $$folder/check.log; exit 1; \
 	fi; \
-	echo "fault late_clock: $$(grep -E '^  FAIL skew' $$folder/check.log | tr '\n' ' ')"
+	if [ $$(grep -F "latest register $$planted/CLK" $$folder/check.log | grep -c '^  register-only skew') -ne 2 ]; then \
+	    echo "register-only skew without $$planted as the latest register at both corners:"; cat $$folder/check.log; \
+	    exit 1; \
+	fi; \
+	echo "fault late_clock: $$(grep -E '^  (FAIL|register-only) skew' $$folder/check.log | sed 's/, earliest.*//' | tr '\n' ' ')"
 	@folder=$(CHECK_OUT)/selftest/slew_limit; mkdir -p $$folder; \
 	for mode in $(CHECK_MODES); do \
 	    sdc=$$folder/$$mode.sdc; \

@@ -233,7 +233,7 @@ def check_settings(settings):
             miss("settings", "%s is %s, the target is %s" % (key, settings[key], value))
 
 
-def check_utilization(design, masters, target, aspect_of="core", die_area_max=0.0):
+def check_utilization(design, masters, target, aspect_of="core", die_area_max=0.0, die_area_min=0.0):
     core = core_box(design)
     area = (core[2] - core[0]) * (core[3] - core[1])
     # the synthesized cells size the core; tie cells that the floorplan gives each load come on top
@@ -262,6 +262,8 @@ def check_utilization(design, masters, target, aspect_of="core", die_area_max=0.
     die_area = (die[2] - die[0]) * (die[3] - die[1])
     if die_area_max and die_area > die_area_max:
         miss("utilization", "die area %.0f um2, target at most %.0f um2" % (die_area, die_area_max))
+    if die_area_min and die_area < die_area_min:
+        miss("utilization", "die area %.0f um2, target at least %.0f um2" % (die_area, die_area_min))
     for side, inset in zip(("west", "south", "east", "north"),
                            (core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3])):
         if abs(inset - 20.0) > 1e-3:
@@ -323,11 +325,16 @@ def check_macros(design, masters, core, halo, min_channel):
             tables[comp["master"]] = name
         else:
             miss("orientation", "macro %s (%s) is not in the plan" % (plain(name), comp["master"]))
-    if sorted(lanes) != [0, 1, 2, 3] or len(tables) != 2:
-        miss("orientation", "expected state SRAMs of lanes 0 to 3 and both tables, found lanes %s and %s"
+    if sorted(lanes) == list(range(6)):
+        plan = "six_lanes"
+    if sorted(lanes) not in ([0, 1, 2, 3], list(range(6))) or len(tables) != 2:
+        miss("orientation", "expected state SRAMs of lanes 0 to 3 or 0 to 5 and both tables, found lanes %s and %s"
              % (sorted(k for k in lanes if k is not None), sorted(tables)))
         return plan
     expected = {
+        "six_lanes": {0: ("FS", "south", "north"), 1: ("FS", "south", "north"), 2: ("N", "north", "south"),
+                      3: ("N", "north", "south"), 4: ("N", None, "south"), 5: ("FS", None, "north"),
+                      WAVE_TABLE: ("N", "north", "south"), SWEEP_TABLE: ("FS", "south", "north")},
         "edges": {0: ("FS", "south", "north"), 1: ("FS", "south", "north"), 2: ("N", "north", "south"),
                   3: ("N", "north", "south"), WAVE_TABLE: ("N", None, "south"), SWEEP_TABLE: ("N", None, "south")},
         "fallback": {0: ("FS", "south", "north"), 2: ("N", "north", "south"), 1: ("N", None, "south"),
@@ -347,7 +354,20 @@ def check_macros(design, masters, core, halo, min_channel):
             miss("orientation", "%s is not flush with the south core edge" % plain(name))
         if box and edge == "north" and abs(core[3] - box[3]) > 1e-3:
             miss("orientation", "%s is not flush with the north core edge" % plain(name))
-    if plan == "edges":
+    if plan == "six_lanes":
+        for a, b in ((0, 1), (2, 3)):
+            if not boxes[lanes[a]][2] < boxes[lanes[b]][0]:
+                miss("orientation", "lane %d is not west of lane %d" % (a, b))
+        low, high = boxes[lanes[4]], boxes[lanes[5]]
+        middle = (core[1] + core[3]) / 2
+        if not (low[3] <= middle + 1e-3 <= high[1] + 2e-3 and abs(low[0] - high[0]) < 1e-3
+                and high[2] <= (core[0] + core[2]) / 2):
+            miss("orientation", "lanes 4 and 5 are not back to back across the centre line in the west half")
+        wave, sweep = boxes[tables[WAVE_TABLE]], boxes[tables[SWEEP_TABLE]]
+        if not (boxes[lanes[2]][2] < wave[0] and wave[2] < boxes[lanes[3]][0]
+                and boxes[lanes[0]][2] < sweep[0] and sweep[2] < boxes[lanes[1]][0]):
+            miss("orientation", "the tables are not between the corner SRAMs of their edges")
+    elif plan == "edges":
         for a, b in ((0, 1), (2, 3)):
             if not boxes[lanes[a]][2] < boxes[lanes[b]][0]:
                 miss("orientation", "lane %d is not west of lane %d" % (a, b))
@@ -611,6 +631,7 @@ def main():
     parser.add_argument("--target", action="append", default=[], help="NAME=VALUE replacing a target of the outline")
     parser.add_argument("--aspect-of", choices=("core", "die"), default="core", help="box held to 1.5:1")
     parser.add_argument("--die-area-max", type=float, default=0.0, help="largest die area in um2")
+    parser.add_argument("--die-area-min", type=float, default=0.0, help="smallest die area in um2")
     parser.add_argument("--first-stage", default="*stage1*", help="instance pattern of synchronizer first stages")
     args = parser.parse_args()
 
@@ -631,7 +652,8 @@ def main():
         if not design["rows"] or "die" not in design:
             sys.exit("check_floorplan: %s has no rows or no die area" % path)
     target = float(settings.get("PLACE_UTILIZATION", TARGETS["PLACE_UTILIZATION"]))
-    core = check_utilization(floorplan, masters, target, args.aspect_of, args.die_area_max)
+    core = check_utilization(floorplan, masters, target, args.aspect_of, args.die_area_max,
+                             args.die_area_min)
     check_macros(placed, masters, core, float(TARGETS["PLACE_HALO"]), float(TARGETS["PLACE_MIN_CHANNEL"]))
     max_layer = settings.get("MAX_ROUTING_LAYER", TARGETS["MAX_ROUTING_LAYER"])
     check_pins(placed, max_layer if max_layer in LAYER_ORDER else "Metal5")

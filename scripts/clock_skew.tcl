@@ -112,24 +112,28 @@ foreach clock [all_clocks] {
   set port [get_full_name [lindex [get_property $clock sources] 0]]
   lassign [clock_tree $port] tree($name) sinks gates
 
-  # skew over registers, SRAMs and clock gates of the core clock
+  # skew over registers, SRAMs and clock gates of the core clock, and over the registers alone
   if {$name == $skew_clock && $mode in $::env(SKEW_MODES)} {
-    set srams 0
+    set flops {}
     foreach pin $sinks {
-      if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-        incr srams
+      if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+        lappend flops $pin
       }
     }
     puts [format "skew %s %s %s: %d register, %d SRAM and %d gate clock pins" $corner $mode $name \
-      [expr {[llength $sinks] - $srams}] $srams [llength $gates]]
+      [llength $flops] [expr {[llength $sinks] - [llength $flops]}] [llength $gates]]
     set span {}
-    foreach {part pins} [list "registers and SRAMs" $sinks "clock gates" $gates "all" [concat $sinks $gates]] {
+    foreach {part pins} [list "registers" $flops "registers and SRAMs" $sinks "clock gates" $gates \
+        "all" [concat $sinks $gates]] {
       set span [arrival_span $pins]
       if {$span == {}} {
         continue
       }
       lassign $span earliest earliest_pin latest latest_pin
       puts [format "  %-19s %.3f to %.3f ns, spread %.3f ns" $part $earliest $latest [expr {$latest - $earliest}]]
+      if {$part == "registers"} {
+        set register_span $span
+      }
     }
     if {$span == {}} {
       puts "FAIL skew $corner $mode: no clock pins reached from $port"
@@ -144,6 +148,12 @@ foreach clock [all_clocks] {
     }
     puts [format "  earliest %.3f ns at %s" $earliest $earliest_pin]
     puts [format "  latest   %.3f ns at %s" $latest $latest_pin]
+    if {[info exists register_span]} {
+      lassign $register_span first first_pin last last_pin
+      puts [format "  register-only skew %s %s %s %.3f ns, earliest register %s, latest register %s" $corner $mode \
+        $name [expr {$last - $first}] $first_pin $last_pin]
+      unset register_span
+    }
     puts [format "  %s skew %s %s %s %.3f ns, limit %.3f ns" $verdict $corner $mode $name $skew $skew_limit]
   }
 }
