@@ -54,12 +54,16 @@ include tools/tools.mk
 -include flow/pwr1.mk
 -include flow/s160.mk
 -include flow/area1.mk
+-include flow/l6.mk
+-include flow/l6_budget.mk
+-include flow/l6_bench.mk
 -include flow/lockstep.mk
 -include flow/power.mk
 -include flow/power_trace.mk
 -include flow/reset_transfer.mk
 -include flow/reset_start.mk
 -include flow/dwell_schedule.mk
+-include flow/l6_tests.mk
 
 # synthesis
 synth_INPUTS = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(LIB_SLOW) $(SRAM_LIBS_SLOW) \
@@ -386,16 +390,16 @@ signoff-eco: eco
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(ECO) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
-# whole sign-off: the release-1.4 layout and its sign-off, the release-1.3 layout and its sign-off, and releases 1.0
-# to 1.2 rebuilt to GDS; every part runs, then the final DEFs of releases 1.0 to 1.3 are compared with the checksums
-# recorded when they were signed off, and the target fails if any part failed. Under make -j3 the parts go side by
-# side, but one sign-off run at a time (SIGNOFF_SERIAL), since two of them together can exhaust the machine's memory.
-# Releases 1.0 to 1.2 still sign off by name (signoff-1.0, signoff-eco, signoff-1.2).
-SIGNOFF_PARTS := signoff-1.4 signoff-1.3 rebuild-1.0-1.2
+# whole sign-off: the release-1.5 layout and its sign-off, and releases 1.0 to 1.4 rebuilt to GDS; every part runs,
+# then the final DEFs of releases 1.0 to 1.4 are compared with the checksums recorded when they were signed off, and the
+# target fails if any part failed. Under make -j3 the parts go side by side, but one sign-off run at a time
+# (SIGNOFF_SERIAL), since two of them together can exhaust the machine's memory. Releases 1.0 to 1.4 still sign off by
+# name (signoff-1.0, signoff-eco, signoff-1.2, signoff-1.3, signoff-1.4).
+SIGNOFF_PARTS := signoff-1.5 rebuild-1.0-1.2 rebuild-1.3-1.4
 SIGNOFF_SERIAL = flock $(BUILD)/signoff.lock
 RELEASED_DEFS := runs/final_def.sha256
 
-.PHONY: signoff release release-1.3 release-1.2 release-1.1 rebuild-1.0-1.2 check-released-defs
+.PHONY: signoff release release-1.3 release-1.2 release-1.1 rebuild-1.0-1.2 rebuild-1.3-1.4 check-released-defs
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_PARTS) || status=1; \
@@ -407,11 +411,15 @@ rebuild-1.0-1.2: $(PWR_SRC)/applied pwr1-layout
 	$(MAKE) --no-print-directory eco
 	$(pwr_make) gds
 
+rebuild-1.3-1.4: $(S160_SRC)/applied s160-layout
+	$(s160_make) gds
+	$(area1_make) gds
+
 # a missing DEF or a checksum that differs fails
 check-released-defs:
 	sha256sum --check --strict $(RELEASED_DEFS)
 
-release: release-1.4
+release: release-1.5
 
 release-1.3:
 	signoff run $(S160_SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release-1.3 $(SIGNOFF_ARGS)

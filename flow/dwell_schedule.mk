@@ -15,6 +15,12 @@ DWELL_SCHEDULE_TOP_FROM := 1000
 dwell_schedule_files = printf '%s\n' tests/dwell_schedule_tb.sv $(KIT_CELL_MODELS) $(KIT_MODELS) \
 	$(1)/tfa_dwell.sv $(1)/tfa_clock_gate.sv > $(2)
 
+# the same from a list of RTL files, with the lane count of the bench
+# $(call dwell_schedule_list,RTL_FILES,FILE_LIST,LANES)
+dwell_schedule_list = printf '%s\n' $(call list_parameter,Lanes=$(3)) tests/dwell_schedule_tb.sv $(KIT_CELL_MODELS) $(KIT_MODELS) \
+	$(filter %/tfa_dwell.sv %/tfa_clock_gate.sv,$(1)) > $(2) && \
+	test "$$(grep -c -E '/tfa_(dwell|clock_gate).sv$$' $(2))" = 2
+
 # one run for each seed, each ending in a line of results.txt; a run without its own pass line fails
 # $(call dwell_schedule_runs,FILE_LIST,OUT)
 dwell_schedule_runs = for seed in $(DWELL_SCHEDULE_SEEDS); do \

@@ -11,6 +11,11 @@ RESET_START_OUT = $(RESET_START_DIR)/s160
 reset_start_files = printf '%s\n' tests/reset_start_tb.sv $(KIT_CELL_MODELS) $(KIT_MODELS) > $(2) && \
 	ls $(1)/*.sv >> $(2) && grep -q '/tfa_top.sv$$' $(2)
 
+# the same from a list of RTL files
+# $(call reset_start_list,RTL_FILES,FILE_LIST)
+reset_start_list = printf '%s\n' tests/reset_start_tb.sv $(KIT_CELL_MODELS) $(KIT_MODELS) $(1) > $(2) && \
+	grep -q '/tfa_top.sv$$' $(2)
+
 # one run for each seed, each ending in a line of results.txt; a run without its own pass line fails
 # $(call reset_start_runs,FILE_LIST,OUT)
 reset_start_runs = for seed in $(RESET_START_SEEDS); do \

@@ -2,7 +2,7 @@
 
 module dwell_schedule_tb;
 
-  localparam int Lanes = 4;
+  parameter int Lanes = 4;
   localparam int Windows = (16 + Lanes - 1) / Lanes;
   localparam int FrameSteps = 32 * Windows;
   localparam int TopCount = 32'hFFFF;
@@ -398,8 +398,11 @@ module dwell_schedule_tb;
     logic [31:0]         part;
     int                  channel;
     for (int lane = 0; lane < Lanes; lane++) begin
-      channel = (window * Lanes + lane) % 16;
-      case (j)
+      channel = window * Lanes + lane;
+
+      // Slots past channel 15 carry random values, so that a test that takes one of them fails.
+      if (channel >= 16) part = draw(0);
+      else case (j)
         0: part = base_i[channel] + (frame.level ? level_step : 32'd0);
         1: part = base_q[channel] + (frame.level ? level_step : 32'd0);
         2: part = frame.harm_fail ? 32'h4000_0000 : 32'd0;
@@ -472,6 +475,7 @@ module dwell_schedule_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("frames=%d", frame_limit));
     void'($value$plusargs("top_from=%d", top_from));
+    if (Lanes != 4) $display("DWELL_SCHEDULE lanes %0d", Lanes);
     state = state ^ (32'(seed) * 32'h9E37_79B9);
     void'(draw(0));
     cycle_limit = longint'(FrameCycles) * (frame_limit + 2 * SteadyLength + ((top_from < frame_limit) ? TopCount : 0));

@@ -1,0 +1,97 @@
+include = "signoff/tfa_l6.limits.toml"
+design = "l6/tfa_l6.json"
+patience = 4
+
+# the bench is release 1.3's with the lane count and frame period as parameters; model and cases are release 1.3's,
+# copied by make s160-src; the layout is built by make l6-gds
+[files]
+synth = "build/l6/synth/tfa_top.v"
+def = "build/l6/final/tfa_top.def"
+gds = "build/l6/final/tfa_top.gds"
+
+# hand-off views of release 1.5, committed by make l6-views-commit and built again by make l6-views
+[[rebuilt]]
+committed = "views/l6/*.lef"
+built = "build/l6/views/*.lef"
+
+[[rebuilt]]
+committed = "views/l6/*.lib"
+built = "build/l6/views/*.lib"
+
+# power and IR drop while frames stream: the workload prints the bounds of its sweep's frames
+[power]
+workload = "test=workload"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
+
+[frozen]
+start = "build/s160/final/tfa_top.def"
+keep = ["ports", "pin_order"]
+reason = "release-1.3 final layout; release 1.5 is release 1.3 at six lanes, with the same ports in the same order on the same edges; the outline grows for two more lanes and state SRAMs and the pins move along their edges on purpose, and macros, placement, tree and routing are new"
+
+# streaming power at one frame every 96 cycles: the estimate by unit from release 1.3's power analysis, 134.8 mW,
+# and 5% for the longer wires of the larger die
+[[goal]]
+figure = "power_mw"
+max = 141.5
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func_s160.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after the floorplan and global placement"
+
+# the scan pins carry no data in functional use; they are timed against their chain's clock with a 1 ns budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# crossings between clk and cfg_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.xfer_req", "u_regs.xfer_ack"]
+reason = "request and acknowledge levels of the four-phase register handshake, each through a two-flop synchronizer; the request's synchronizer in clk and the acknowledge register have no core reset, so a core reset keeps the handshake's state and an acknowledged request is not served again"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.xfer_rdata"]
+to = ["u_reg_port.reg_rdata"]
+reason = "read data held in clk from before the acknowledge rises until the request falls; captured when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.xfer_addr", "u_reg_port.xfer_wdata", "u_reg_port.xfer_we"]
+reason = "address, write data and direction held in cfg_clk while the request is high; used only after the synchronized request rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.stage1_q", "u_cfg_reset_sync.stage2_q"]
+modes = ["func"]
+reason = "configuration reset pin, asserted asynchronously and released through its reset synchronizer"
