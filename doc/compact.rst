@@ -326,9 +326,10 @@ Every requirement is met at 6.25 ns: setup at the slow corner, hold at both, bot
 broadcast and abort paths with no exception (``doc/hazard_paths_area1.rst``), 128 cycles per frame, an abort latency
 of 6 cycles in two runs, signals on Metal2 to Metal5 with no TopMetal2 shape, DRC with no waiver, LVS, antennas, full
 scan with balanced chains, coverage and mutants. Three targets of this plan are missed. The paths with logic keep
-0.162 ns, not 0.30 ns. Their launch registers are clocked up to 0.19 ns after their capture registers, because the
-buffers below the gates were sized up after the tree had balanced them, which brings the gated registers in ahead of
-the rest. The repair margin of 0.2 ns did not make up for it. The global route ends over the adjusted capacity at the
+0.162 ns, not 0.30 ns. The worst of them spends about 1.43 ns in a chain of four ``sg13g2_buf_1`` cells that the
+timing repair put on it, and the repair margin of 0.2 ns did not remove them. Its launch and capture registers sit
+behind gates and arrive 14 ps apart, so the buffers sized up below the gates after the tree, which were first taken
+for the cause, move the gated registers by no more than 15 ps in the flow's estimate. The global route ends over the adjusted capacity at the
 tables' corners, where gcells are partly covered by a table, but within the physical tracks, and the detailed route
 has no violation. The register-only skew that the sign-off command reports rose from 0.155 to 0.354 ns, because one of
 the three registers moved off a leaf net across a table, ``u_drive.step_size[20]``, went to a leaf net that the tree

@@ -545,3 +545,97 @@ pitches, every pin in a free stretch and on the tracks), the register port's roo
 lengths, the IR-drop estimate (0.099%), the average routing demand (33.5%) or the targets against the requirements and
 the locked limits. The scan-enable tree, the fill rows and the hold buffers at the SRAM inputs were not checked beyond
 release 1.3's results.
+
+Six-lane derivative of release 1.5
+----------------------------------
+
+The plan of the six-lane derivative (``doc/six_lanes.rst``) was reviewed against the requirements, the specification,
+the RTL at six lanes and a trial layout of the plan, before the release layout. The review ran the twelve bench runs on
+the six-lane RTL in the simulator (with the release-1.3 bench, and with the derivative's bench), the release-1.3
+workload case with its frames 96 and 95 cycles apart, and a two-line elaboration test of a parameter override, and read
+the trial's placement, routing and check reports. It placed and routed nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L-1
+     - The plan set 96 cycles per frame as a target without saying how it is measured. The release-1.3 bench offers a
+       frame every 128 cycles, so at six lanes it prints ``FIGURE frame_cycles 128`` and the goal of 96 fails. With
+       the workload case replayed at 96 cycles the RTL keeps up, but that bench stops on its own check that the
+       streaming window is a whole number of 128-cycle frames. The power window is the same window.
+     - serious
+     - The plan names the derivative's bench (``l6/tb/tfa_tb.sv``), a copy of release 1.3's bench with the lane count
+       and frame period as parameters, and lists its differences. The locked bench is not changed.
+     - bench check of ``signoff/tfa_l6.toml`` (``FIGURE frame_cycles 96``, power window of 96-cycle frames); the
+       four-lane run of the derivative's bench on release 1.3's RTL (``runs/l6-bench.rst``)
+   * - L-2
+     - The derivative's bench instantiated ``tfa_top #(.LANES(LANES))``. The netlists have no parameter, so the bench
+       cannot elaborate on the synthesized or final netlist (``Parameter not found: 'LANES'``), and sign-off's netlist
+       simulations would fail.
+     - serious
+     - The bench instantiates ``tfa_top`` without an override. The RTL's default (6 in ``l6/rtl/tfa_top.sv``, 4 in
+       ``s160/rtl/tfa_top.sv``) sets the DUT, and the bench's own ``LANES`` only sets its expectations.
+     - gate-level simulation of sign-off on both netlists
+   * - L-3
+     - The abort, stall and reset runs send traffic 134 to 170 cycles apart, the settle case every 192 cycles and the
+       peaks case every 800, so no run holds an abort, a stall or a reset at the release rate of 96 cycles.
+     - minor
+     - The cycle budget gives the six-lane timing of a point's end (decision 126 to 128 cycles after the decided
+       frame's arrival, the compressor ready within 66 cycles of arrival f + 2). The probe runs of the budget hold
+       96-cycle frames through result stalls and short points.
+     - ``make check-l6-budget`` (runs h96, hmax1, hready); the derivative's bench runs ``abort`` and ``stall``
+   * - L-4
+     - The north channels are 125.28 and 125.44 um between the halos, not 135 and 125, and the south channels 35.52
+       and 35.36 um. At their pitches the pins reach into the macros' halos (5 north, 6 south, the two end pins
+       west), and the clock pin lies in the east channel, not the west.
+     - minor
+     - Figures corrected. Pins may lie in a halo, which keeps out cells, not wires, as in releases 1.0 to 1.4.
+     - floorplan check (pin sides and order); detailed route and DRC of the release layout
+   * - L-5
+     - The farthest sink is 2,879 um from the clock pin, not about 2,450 um. The trial's skew with the gates' clock pins
+       is 0.530 ns against the target of 0.45 ns.
+     - minor
+     - Distance corrected. The tree takes in release 1.4's findings (balancing after the resize below the gates,
+       rehoming by arrival), and both skews are reported.
+     - own skew check of each trial and of the release layout
+   * - L-6
+     - The trial's settings differ from the plan and are derived nowhere: placement density 0.55 against the 0.60
+       kept, and a partial blockage at the east end of lanes 4 and 5. The trial's placed WNS is -0.546 ns against
+       -0.31 ns, and its global route has an overflow at the corner of lane 4's SRAM.
+     - minor
+     - Every setting of ``flow/l6.mk`` is derived in the plan and in the run record, with the trial that decided it.
+     - run record of the release (``runs/l6.rst``)
+   * - L-7
+     - The wire-length target of 5.2 m does not follow from its own derivation, which gives 4.99 m.
+     - minor
+     - The derivation takes the wider die into account for the long nets, which gives 5.15 m, and the target stays
+       5.2 m.
+     - wire length of the release layout
+   * - L-8
+     - The hazard-path figures assume the frame controller and sine source at the core's centre, but the placer puts
+       ``lane_en`` at (1263, 484) and the broadcast register near (1600, 310), and one abort hop is about 690 um. The
+       trial's slacks are 1.135 ns for the lane enable and 1.632 ns for the broadcast, against about 1.2 and 2.5 ns
+       planned.
+     - minor
+     - The planned slacks are restated from the trial. Every hazard slack is positive with no exception, which is the
+       requirement, and the abort measures 6 cycles.
+     - hazard-path report of the release layout at both corners (``doc/hazard_paths_l6.rst``)
+   * - L-9
+     - The cycle-budget section was still missing when the review began.
+     - minor
+     - Section written from the RTL and from probe runs at six lanes.
+     - ``make check-l6-budget``
+
+No fault was found in the six-lane schedule (slot release at steps 25, 57, 58 and 89, the 48-word clear, the window-0
+tail of the previous frame, the last estimate at window 2), in the empty slots of lanes 4 and 5 (their estimates are
+dropped before the dwell controller's entries, and the abort compares see only the sixteen real channels), in a
+point's end at 96-cycle frames, or in the die and core (2316.64 x 1544.44 um, 3,577,932 um2, 52.95%), free area, track
+counts, path distances, power estimate and IR scaling. Ordinary frames at 96 cycles have no margin: at 95 cycles the
+lanes fall behind and frames are dropped, as the specification expects. The review did not build either bench in
+Verilator and ran no netlist simulation.

@@ -130,9 +130,14 @@ balanced with the buffers they keep; the spread of the registers grew and the sk
 Trial 9 is the release layout. The sign-off command's slack and electrical checks passed on it (setup 0.145 ns, hold
 0.075 ns at the fast corner). The setup paths by group (``make area1-period``) put the SRAM read data of the sweep
 table last at 0.142 ns and the first path with logic, in lane 0's multiplier, at 0.162 ns, below the 0.30 ns that the
-plan set. Its launch register is clocked 0.193 ns after its capture register: the buffers below the gates, sized up
-after the tree was balanced, bring the gated registers in ahead of the rest. Release 1.3 missed the same target at
-0.266 ns.
+plan set. Release 1.3 missed the same target at 0.266 ns. The path table showed its launch clock 0.193 ns after its
+capture clock, and this was first put down to the buffers below the gates, sized up after the tree was balanced. A
+later trace of the path (``operand_b[15]`` to ``u_mul.stage1_sum[16]``, with the slow parasitics of the final layout)
+does not bear that out. Both registers sit behind a gate and an ``sg13g2_buf_8``, and their late arrivals are 1.515
+and 1.501 ns, 14 ps apart. The 0.193 ns is the launch's late clock less the capture's early clock after the 5% derates,
+with 0.091 ns of reconvergence credit added back, which every path has. What the path spends is a chain of four
+``sg13g2_buf_1`` cells that the timing repair put on it, about 1.43 ns. In the flow's estimate the resize moves the
+mean arrival of the gated registers by 15 ps.
 
 Global routing ends every trial with 18 to 31 gcell edges over the adjusted capacity by one to three tracks, at the
 tables' corners beside the gap and the spine's ends, where a gcell is partly covered by the table. The router reports

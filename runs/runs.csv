@@ -138,3 +138,53 @@ area1-t10,final,0.170,0.000,0.058,,0,1667861,3fb6818-dirty
 area1-t9,signoff_slack,0.145,0.000,0.075,,,,3fb6818-dirty
 release-1.4,signoff,0.145,0.000,0.075,,0,1666428,ec6f90e
 release-1.4-tfa_s160,signoff,0.195,0.000,0.045,,0,1655248,ec6f90e
+l6-t1,global_place,0.100,0.000,-0.440,,,,f9148ab
+l6-t1,repair_place,-0.046,-0.052,-0.455,,,1948255,f9148ab
+l6-t1,clock_tree,0.207,0.000,0.100,,,1983693,f9148ab
+l6-t1,global_route,0.208,0.000,0.100,65,,1989418,f9148ab
+l6-t1,detail_route,,,,,0,,f9148ab
+l6-t2,global_place,0.010,0.000,-0.460,,,,f9148ab
+l6-t2,repair_place,-0.104,-0.193,-0.477,,,1947830,f9148ab
+l6-t2,clock_tree,0.215,0.000,0.100,,,1980128,f9148ab
+l6-t2,global_route,0.208,0.000,0.100,10,,1985718,f9148ab
+l6-t2,detail_route,,,,,0,,f9148ab
+l6-t3,global_place,-0.550,-2.610,-0.440,,,,f9148ab
+l6-t3,repair_place,-0.750,-4.129,-0.448,,,1951818,f9148ab
+l6-t3,clock_tree,0.212,0.000,0.100,,,1984182,f9148ab
+l6-t3,global_route,0.199,0.000,0.100,2,,1988471,f9148ab
+l6-t3,final,0.201,0.000,0.070,,0,1988476,f9148ab
+l6-t4a,global_place,0.110,0.000,-0.460,,,,f9148ab
+l6-t4a,repair_place,-0.235,-0.934,-0.471,,,1949162,f9148ab
+l6-t4a,clock_tree,0.133,0.000,0.100,,,1982402,f9148ab
+l6-t4a,global_route,0.127,0.000,0.100,40,,1989030,f9148ab
+l6-t4a,detail_route,,,,,0,,f9148ab
+l6-t4b,global_place,0.070,0.000,-0.430,,,,f9148ab
+l6-t4b,repair_place,-0.155,-0.155,-0.445,,,1951795,f9148ab
+l6-t4b,clock_tree,0.215,0.000,0.100,,,1983891,f9148ab
+l6-t4b,global_route,0.204,0.000,0.100,13,,1989636,f9148ab
+l6-t4b,detail_route,,,,,0,,f9148ab
+l6-t5,global_place,0.070,0.000,-0.440,,,,f9148ab
+l6-t5,repair_place,-0.136,-0.746,-0.439,,,1949468,f9148ab
+l6-t5,clock_tree,0.223,0.000,0.100,,,1982364,f9148ab
+l6-t5,global_route,0.228,0.000,0.100,9,,1987252,f9148ab
+l6-t5,detail_route,,,,,0,,f9148ab
+l6-t7,global_place,-1.100,-1.800,-0.410,,,,f9148ab
+l6-t7,repair_place,0.058,0.000,-0.442,,,1945880,f9148ab
+l6-t7,clock_tree,0.234,0.000,0.100,,,1978236,f9148ab
+l6-t7,global_route,0.225,0.000,0.100,1,,1983189,f9148ab
+l6-t7,detail_route,,,,,0,,f9148ab
+l6-t8a,global_place,-1.100,-1.800,-0.410,,,,f9148ab
+l6-t8a,repair_place,0.058,0.000,-0.442,,,1945880,f9148ab
+l6-t8a,clock_tree,0.203,0.000,0.097,,,1994306,f9148ab
+l6-t8a,global_route,0.200,0.000,0.100,2,,1999903,f9148ab
+l6-t8a,final,0.199,0.000,0.044,,0,1999909,f9148ab
+l6-t8b,global_place,-1.100,-1.800,-0.410,,,,f9148ab
+l6-t8b,repair_place,0.058,0.000,-0.442,,,1945880,f9148ab
+l6-t8b,clock_tree,0.234,0.000,0.100,,,1978236,f9148ab
+l6-t8b,global_route,0.225,0.000,0.100,1,,1983189,f9148ab
+l6-t8b,final,0.234,0.000,0.052,,0,1983195,f9148ab
+l6-t9,global_place,-1.100,-1.800,-0.410,,,,f9148ab
+l6-t9,repair_place,0.075,0.000,-0.435,,,1991782,f9148ab
+l6-t9,clock_tree,0.193,0.000,0.100,,,2019336,f9148ab
+l6-t9,global_route,0.190,0.000,0.100,2,,2024790,f9148ab
+l6-t9,final,0.165,0.000,0.063,,0,2024795,f9148ab
