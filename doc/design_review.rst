@@ -635,7 +635,7 @@ the trial's placement, routing and check reports. It placed and routed nothing.
 No fault was found in the six-lane schedule (slot release at steps 25, 57, 58 and 89, the 48-word clear, the window-0
 tail of the previous frame, the last estimate at window 2), in the empty slots of lanes 4 and 5 (their estimates are
 dropped before the dwell controller's entries, and the abort compares see only the sixteen real channels), in a
-point's end at 96-cycle frames, or in the die and core (2316.64 x 1544.44 um, 3,577,932 um2, 52.95%), free area, track
+point's end at 96-cycle frames, or in the die and core (2316.64 x 1544.44 um, 3,577,911 um2, 52.95%), free area, track
 counts, path distances, power estimate and IR scaling. Ordinary frames at 96 cycles have no margin: at 95 cycles the
 lanes fall behind and frames are dropped, as the specification expects. The review did not build either bench in
 Verilator and ran no netlist simulation.

@@ -538,7 +538,8 @@ after power-up. With ``test_mode`` high, the synchronizers are bypassed and the 
 
 A reset of ``rst_n`` alone returns every core register except the request synchronizer and the acknowledge of the
 register port, the sweep, the frame store, the abort state, the record FIFO and the result stream to their reset values,
-and then clears the filter states (64 cycles after release, during which frames are stored but not processed). The table
+and then clears the filter states (64 cycles after release at four lanes, 48 at six, during which frames are stored but
+not processed). The table
 contents are kept, except as given under "Reset during a register transfer" below. The configuration side keeps its
 state. Sample beats are taken from the third ``clk`` edge after ``rst_n`` rises, and the record stream has ``res_valid``
 low throughout the reset.

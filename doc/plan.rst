@@ -249,15 +249,16 @@ Frame store and frame tags
 
 The frame store holds two frames of four 96-bit slots. A frame is written into buffer ``wr`` and read by the lanes from buffer
 ``rd``. Each slot has a full flag: a beat sets it, and the lanes clear it in the step after the last mix that reads it
-(``x`` = 25 of the last window that uses one of its channels; step 121 at four lanes for slot 3). A beat that finds its slot full
-is an overrun. With the per-slot release the next frame can start arriving while the lanes finish the current one.
+(``x`` = 25 of the last window that uses one of its channels; step 121 at four lanes for slot 3). Where two slots end in
+the same window (slots 1 and 2 at six lanes), the later slot is released one step after the earlier, at step 58. A beat
+that finds its slot full is an overrun. With the per-slot release the next frame can start arriving while the lanes finish the current one.
 
 Each kept frame carries, beside its samples: the phase at its arrival, the coefficient of the point in effect at its arrival,
 the point generation (a 4-bit count of point changes, which tells frames of the current point from earlier ones), and its
 arrival number modulo 16. At the arrival the sine source computes the frame's eight references into the reference set of the
-frame's buffer, about 12 cycles after the arrival. The lanes start a frame at step 0 once its four slots are full, it has
-arrived, and its references are ready. At one frame every 128 cycles the lanes start each frame about 14 cycles after it arrives
-and never wait.
+frame's buffer, 15 cycles after the arrival pulse. The lanes start a frame at step 0 once its four slots are full, it has
+arrived, and its references are ready. At one frame every 128 cycles (96 at six lanes) the lanes start each frame 18 cycles
+after its arrival pulse, 20 cycles after its slot-3 beat at the pins, and never wait.
 
 Frame controller
 ----------------
@@ -268,7 +269,8 @@ frame is ready at step 0) and ``result_space`` from the dwell controller. It dri
 ``lane_en`` is low, every lane register, the step counter and the operand register hold, so a stall at any step resumes
 exactly where it stopped. The phase accumulator and the drive are not under ``lane_en``.
 
-After a core reset, the frame controller writes zero to all words of every state SRAM (64 cycles) before the lanes first run.
+After a core reset, the frame controller writes zero to the ``16 W`` words of every state SRAM that the lanes use (64 cycles
+at four lanes, 48 at six) before the lanes first run.
 
 Dwell controller
 ----------------

@@ -50,7 +50,492 @@ Each lane adds about 5,480 cells and 859 flip-flops. The rest of the design does
 the transfer-function unit and the result buffer hold one entry per channel, not per lane. The cell count stays below
 the locked ceiling of 80,000, and 67% above the planned 40,000, as the four-lane count stands above its plan.
 
-CYCLE_BUDGET
+Cycle budget at six lanes
+-------------------------
+
+At six lanes a frame takes ``W = ceil(16 / 6) = 3`` windows of 32 steps, so the lanes spend 96 cycles on every frame and the
+block keeps up with one frame every 96 cycles. Lane ``l`` processes channels ``l``, ``l + 6`` and ``l + 12``. In window 2,
+lanes 4 and 5 hold the slots of channels 16 and 17, which do not exist. The units that work once per frame or once per point
+are listed below with the cycles they take against the cycles they have. The RTL is the release-1.3 RTL with ``LANES = 6``,
+and it needs no change for six lanes.
+
+Figures marked as measured come from the runs under "Runs" and were read from the probe in ``tests/l6_budget_probe.sv``,
+which is bound into ``tfa_top``. Figures marked as derived come from the RTL line that is named and were not measured. Cycle
+counts start at the cycle in which the slot-3 beat of a frame is at the west pins, unless a row says otherwise.
+
+.. list-table:: Budget of one frame and one point at 96 cycles a frame
+   :header-rows: 1
+
+   * - unit
+     - work
+     - takes
+     - has
+     - margin
+     - source
+   * - lanes
+     - one frame, 3 windows
+     - 96 cycles with ``lane_en`` high
+     - 96 cycles between arrivals
+     - 0
+     - measured, h96 and h95
+   * - frame store
+     - reuse of a released slot
+     - last mix read of the slot
+     - earliest store write into it
+     - 2 cycles
+     - measured, runs fast23 to fast41
+   * - sine source
+     - reference series of a frame
+     - 15 cycles after the arrival pulse
+     - 96 cycles to the next series
+     - 81 cycles
+     - measured, h96
+   * - dwell controller
+     - reduction of one window, 2 cycles a lane
+     - 13 cycles from the Q estimate
+     - 28 cycles to the next window's I estimate
+     - 15 cycles
+     - measured, h96
+   * - dwell controller
+     - convergence differences of the last window
+     - ready 14 cycles before the test
+     -
+     - 14 cycles
+     - measured, h96
+   * - dwell controller
+     - harmonic-limit products, control channel in window 2
+     - 16 cycles
+     - up to the test
+     - 5 cycles
+     - measured, h96
+   * - dwell controller
+     - magnitude of harmonic 4, control channel in window 2
+     - loaded in the cycle before the test
+     -
+     - 1 cycle
+     - measured, h96
+   * - dwell controller
+     - test-frame remainder after a count change
+     - 19 cycles
+     - 96 cycles between first estimates
+     - 77 cycles
+     - measured, h96
+   * - dwell controller
+     - tests of frame f against the count of frame f + 1
+     - test at step 11
+     - count moves at step 17
+     - 6 cycles
+     - measured, every run
+   * - compressor
+     - next gain after a decision
+     - 40 cycles (44 with a shift of 17)
+     - 66 cycles from the decision to arrival f + 2
+     - 26 cycles (22)
+     - measured, h96 (derived, ``tfa_comp.sv`` state ``SCALE``)
+   * - transfer function
+     - 16 records through the shared divider
+     - 1,523 to 1,598 cycles
+     - 3,168 cycles (33 frames at the default dwell settings)
+     - 1,570 cycles
+     - measured, h96 and pre5_96 to pre9_101
+   * - transfer function
+     - as above, at the shortest point
+     - 1,523 to 1,598 cycles
+     - 192 cycles (2 frames with ``DWELL_MAX`` = 1)
+     - none, the lanes stall
+     - measured, hmax1
+   * - result stream
+     - 32 beats a point
+     - 2 beats every 94 to 96 cycles
+     - one beat a cycle while ``res_ready`` is high
+     - the record FIFO never fills
+     - measured, h96
+   * - frame controller
+     - lane stop when ``result_space`` falls
+     - lanes hold at step 14
+     - first estimate of the frame at step 16
+     - 2 steps
+     - measured, every stall run
+
+Input windows
+~~~~~~~~~~~~~
+
+Beats are stored as they arrive, so a frame's four beats take four cycles of the input stage and the frame store holds the
+frame that the lanes read and the next one. After the slot-3 beat, the events below follow. The latency does not depend on
+``LANES``: the four-lane run f128 gives the same figures.
+
+.. list-table:: Frame arrival to lane start
+   :header-rows: 1
+
+   * - event
+     - cycle
+     - source
+   * - ``arrival`` pulse
+     - 2
+     - measured, every run
+   * - ``refs_ready`` of the frame's buffer
+     - 17
+     - measured, every run
+   * - lanes at step 0 of the frame
+     - 20
+     - measured, every run with frames 96 or more cycles apart
+   * - step 0 after the next frame is ready
+     - 3
+     - measured, ``frame_ready`` and ``lane_en`` are registers
+
+Counted from the ``arrival`` pulse, the references take 15 cycles and the lane start 18, at either lane count. The
+specification gave about 12 and 14 and now gives these figures.
+
+Each slot is released in the step after the last mix that reads one of its channels, which is ``x = 25`` of the last window
+that uses the slot. Slots 1 and 2 both end in window 1 at six lanes, and the release port carries one slot a step, so slot 2
+is released one step later (``release_step`` in ``tfa_frame_ctrl.sv``), which the specification now states.
+
+.. list-table:: Slot release at six lanes
+   :header-rows: 1
+
+   * - slot
+     - channels
+     - last window
+     - last mix read
+     - release
+   * - 0
+     - 0 to 3
+     - 0
+     - step 24
+     - step 25
+   * - 1
+     - 4 to 7
+     - 1
+     - step 56
+     - step 57
+   * - 2
+     - 8 to 11
+     - 1
+     - step 56
+     - step 58
+   * - 3
+     - 12 to 15
+     - 2
+     - step 88
+     - step 89
+
+The release flag clears at the end of the release step, so a beat of a later frame can reach the slot at the earliest two
+cycles after the last mix read. That was measured with frames 23 to 41 cycles apart, where many frames are dropped and the
+kept ones are written as soon as a slot is free. A store write that lands at the same edge as the last read is still
+harmless, because the operand register takes the old word, so the release has two steps of slack (derived).
+
+At 96 cycles a frame no frame was dropped in 400, and at 95 cycles the lanes fell one cycle behind on every frame and 4 of 400
+frames were dropped. The four-lane RTL gives the same picture at 128 and 127 cycles.
+
+.. list-table:: Sustained frame rate
+   :header-rows: 1
+
+   * - lanes
+     - frame period
+     - frames
+     - dropped
+     - run
+   * - 6
+     - 96
+     - 400
+     - 0
+     - h96
+   * - 6
+     - 95
+     - 400
+     - 4
+     - h95
+   * - 6
+     - 97
+     - 400
+     - 0
+     - h97
+   * - 6
+     - 156
+     - 300
+     - 0
+     - h156
+   * - 4
+     - 128
+     - 400
+     - 0
+     - f128
+   * - 4
+     - 127
+     - 400
+     - 3
+     - f127
+
+Lane sequence
+~~~~~~~~~~~~~
+
+The step counter runs from 0 to 95 and ``window`` is ``step[7:5]``, 0 to 2. Every frame took exactly 96 cycles with
+``lane_en`` high in every run. The events of window 2 at ``x`` from 32 to 40 fall past step 95, in steps 0 to 8 of the next
+frame: the section issues at steps 1 and 3 take the previous frame's coefficient, and the last state write and the last
+estimate of the frame come at step 8 (measured). Four of the 24 estimates of each frame come out in this overlap.
+
+.. list-table:: Windows at six lanes
+   :header-rows: 1
+
+   * - window
+     - steps
+     - lanes 0 to 3
+     - lanes 4 and 5
+   * - 0
+     - 0 to 31
+     - channels 0 to 3
+     - channels 4 and 5
+   * - 1
+     - 32 to 63
+     - channels 6 to 9
+     - channels 10 and 11
+   * - 2
+     - 64 to 95
+     - channels 12 to 15
+     - empty
+
+In the empty slots the input stage gives a sample of 0 (``padded`` in ``tfa_input.sv``), so the states of those slots stay
+at the 0 written by the clear and their estimates are 0. The reduction engine still spends two cycles on each of them but
+writes no set entry (``SPARE`` in ``tfa_dwell.sv``). In run h96 the lanes read no nonzero sample and gave no nonzero estimate
+in 6,392 empty-slot estimates, and the engine skipped 800 writes, two per frame. Each lane uses 48 words of its 64-word state
+SRAM, and the clear after a core reset takes 48 cycles instead of 64 (measured in every run).
+
+Dwell tests
+~~~~~~~~~~~
+
+The tests of frame f run 3 cycles after its last estimate, which is at step 8 of frame f + 1, so they run at step 11 of frame
+f + 1 at every lane count. With frames 96 cycles apart that is 127 cycles after the slot-3 beat of frame f, and the
+``decide`` pulse follows a cycle later, 128 cycles after it (h96). The four-lane figure at 128 cycles a frame is 160 (f128).
+
+The reduction engine takes two cycles for each lane after a window's Q estimate at ``x = 20``, 12 cycles at six lanes
+against 8 at four. The next window's I estimate, which reloads the engine's input, comes at ``x = 48``. In the last window
+only lanes 0 to 3 hold channels, so the convergence differences of the frame are ready 14 cycles before the test at both
+lane counts. The harmonic-limit products take 16 cycles from the third cycle after the control channel's fundamental, and
+the magnitude of harmonic 4 is loaded in the cycle before the test. Those two margins apply when the control channel is in
+the last window (channel 15 in the runs) and do not depend on ``LANES``.
+
+The test of the next frame is prepared in the background one remainder bit a cycle, 17 cycles after each count change plus
+two cycles to start. It has the 96 cycles between the first estimates of two frames.
+
+Shared divider, compressor and transfer function
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compressor and the transfer function share one divider, and the compressor has priority. None of their counts depends on
+``LANES``.
+
+.. list-table:: Cycles per point
+   :header-rows: 1
+
+   * - step
+     - cycles
+     - source
+   * - compressor, decision to ``next_gain_done``, with a division
+     - 40
+     - measured, every run
+   * - compressor when the gain saturates
+     - 19
+     - measured, hshort and hmax1
+   * - compressor with a control-channel shift of 17
+     - 44
+     - derived, ``tfa_comp.sv`` state ``SCALE``
+   * - transfer function, reference pass
+     - 19
+     - derived, ``tfa_xfer.sv`` states ``REF_LOAD`` to ``REF_NORMAL``
+   * - record with two divisions
+     - 94 to 96
+     - measured, h96
+   * - divider request of one record (31 or 32 quotient bits, twice)
+     - 70 to 72
+     - measured, h96
+   * - record with a zero pair
+     - 20
+     - measured, hmax1
+   * - transfer function, one point
+     - 1,523 to 1,554
+     - measured, h96, hshort and hmax1
+   * - one point with the compressor holding the divider
+     - up to 1,598
+     - measured, pre5_96 to pre9_101
+
+Without stalls, frame f is decided 128 cycles after its slot-3 beat, the compressor ends 40 cycles later, and arrival f + 2
+is taken 194 cycles after the beat, so the next point always took effect at arrival f + 2 in h96 (12 of 12 points). The
+slack is 26 cycles, or 22 with the longest compressor run. At 95 cycles a frame the lanes fall behind, and 9 of 11 points
+took effect at arrival f + 3, which the plan allows for a late decision.
+
+The compressor takes the divider ahead of a waiting record division, and also from a running one, which then starts again.
+In the runs pre5_96 to pre9_101 a running record division was taken over 34 times, the compressor still took 40 cycles, and
+the point took up to 1,598 cycles. The transfer function therefore keeps up when the decisions are at least 1,598 cycles
+apart, which is 17 frames at 96 cycles (13 frames at 128 cycles with four lanes). The default dwell settings give 33 frames
+a point. Shorter points stall the lanes through ``result_space``, as the plan describes, and frames that arrive during the
+stall are dropped.
+
+.. list-table:: Points shorter than the transfer function
+   :header-rows: 1
+
+   * - settings
+     - frames a point
+     - cycles a point
+     - longest stall
+     - frames dropped
+     - run
+   * - ``DWELL_SETTLE`` = ``DWELL_SPACING`` = 16
+     - 33
+     - 3,168
+     - none
+     - 0 of 400
+     - h96
+   * - ``DWELL_SETTLE`` = 8, ``DWELL_SPACING`` = 1
+     - 10
+     - 960
+     - 593 cycles
+     - 130 of 400
+     - hpre
+   * - ``DWELL_SETTLE`` = ``DWELL_SPACING`` = 1
+     - 3
+     - 288
+     - 1,267 cycles
+     - 312 of 400
+     - hshort
+   * - ``DWELL_MAX`` = 1
+     - 2
+     - 192
+     - 1,363 cycles
+     - 336 of 400
+     - hmax1
+
+Result buffer
+~~~~~~~~~~~~~
+
+Each point gives 16 records of two beats, 32 beats, and every point of every run had 32. The record FIFO holds 4 beats
+(``DEPTH`` of ``tfa_results``), and the output register holds one more. While ``res_ready`` is high the transfer function
+pushes two beats every 94 to 96 cycles and the FIFO never fills. While it is low the FIFO fills and the transfer function
+holds in its header or data state. A decision that comes while the transfer function is still busy lowers ``result_space``,
+and the lanes hold at step 14 of the following frame, two steps before its first estimate. In run hready ``res_ready`` was
+low for 8,000 cycles: the transfer function held for 7,462 cycles, the lanes stood for 5,820 cycles, and 60 frames were
+dropped. Every stall in every run stopped the lanes at step 14.
+
+``lane_en`` is the register of ``frame_ready AND result_space``. ``frame_ready`` is high inside a frame, and at step 95 only
+once the next buffer has arrived and its references are ready.
+
+Counts that depend on the lane count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No RTL line holds 127, 128 or a four-lane constant. Every count below derives from ``LANES`` or ``WINDOWS`` and stays in
+range at six lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - file
+     - four lanes
+     - six lanes
+     - at six lanes
+   * - ``STEPS``, ``LAST``
+     - ``tfa_frame_ctrl.sv``, ``tfa_sine.sv``
+     - 128, 127
+     - 96, 95
+     - 8-bit step counter, ``window`` 0 to 2
+   * - slot release steps
+     - ``tfa_frame_ctrl.sv``
+     - 25, 57, 89, 121
+     - 25, 57, 58, 89
+     - slots 1 and 2 one step apart, so ``release_slot`` stays one-hot
+   * - state words, clear length
+     - ``tfa_frame_ctrl.sv``, ``tfa_lane.sv``
+     - 64
+     - 48
+     - address ``{window[1:0], section, j}``, one 64x64 macro a lane
+   * - previous window at window 0
+     - ``tfa_lane.sv``
+     - 3
+     - 2
+     - the tail accesses reach window 2
+   * - lane sample select
+     - ``tfa_input.sv``
+     - 384 bits
+     - 432 bits
+     - channels 16 and 17 read 0
+   * - engine lane and channel
+     - ``tfa_dwell.sv``
+     - 0 to 3, 0 to 15
+     - 0 to 5, 0 to 17
+     - 3-bit and 5-bit counters, channels 16 and 17 not written
+   * - control channel window and lane
+     - ``tfa_dwell.sv``
+     - ``c / 4``, ``c % 4``
+     - ``c / 6``, ``c % 6``
+     - lane 0 to 3 in window 2
+   * - last estimate of a frame
+     - ``tfa_dwell.sv``
+     - window 3, ``j`` = 7
+     - window 2, ``j`` = 7
+     - taken from lane 0, which holds a channel in every window
+
+RTL changes
+~~~~~~~~~~~
+
+Six lanes need no RTL change. The six-lane RTL passed the twelve bench runs of sign-off, the probe found no slot written
+while it was still read, no data in an empty slot, no first estimate during a result stall, and no dwell test that read a
+value before it was ready. The specification did not give the slot-2 release at step 58, the 48-cycle clear or the
+arrival-to-start latency exactly; ``doc/plan.rst`` and ``doc/interface.rst`` now state them, and none limits the frame
+rate.
+
+Runs
+~~~~
+
+All runs use the simulator with ``clk`` at 6.25 ns, and ``make check-l6-budget`` repeats h96, h95, h97, hmax1,
+hready, f128 and f127, each of which must end without a probe failure. The bench runs use the release-1.3 bench with its
+cases, unchanged, and the harness runs use the harness in ``tests/l6_budget_probe.sv``, with frames of four consecutive
+beats, sine samples on every channel, reference channel 0, control channel 15, ``CONV_TOL`` = 0xFFFF and ``COMP_EN`` = 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - lanes
+     - stimulus
+     - result
+   * - bench
+     - 6
+     - the twelve sign-off bench runs with their seeds, probe bound in
+     - BENCH PASS in all twelve, no probe failure
+   * - h96, h95, h97
+     - 6
+     - 400 frames, 96, 95 and 97 cycles apart
+     - no probe failure
+   * - h156
+     - 6
+     - 300 frames, 156 cycles apart
+     - no probe failure
+   * - hshort, hmax1, hpre
+     - 6
+     - 400 frames, 96 cycles apart, short points
+     - no probe failure
+   * - hready
+     - 6
+     - 400 frames, 96 cycles apart, ``res_ready`` low from cycle 40,000 for 8,000 cycles
+     - no probe failure
+   * - pre5_96 to pre9_101
+     - 6
+     - 300 frames, 96 and 101 cycles apart, ``DWELL_SETTLE`` 5, 6, 7 or 9, ``DWELL_SPACING`` 1
+     - no probe failure
+   * - fast23 to fast41
+     - 6
+     - 300 frames, 23, 25, 29, 31, 37 and 41 cycles apart
+     - no probe failure
+   * - f128, f127
+     - 4
+     - 400 frames, 128 and 127 cycles apart
+     - no probe failure
+
+The probe's checks were seen to fail on two altered copies of the RTL, outside the repository: with every slot released at
+``x = 22`` it found 18 to 30 mixes that read a slot already written by a later frame, and with the ``SPARE`` guard removed it
+found data in the empty slots.
+
+Not run for this budget: the bench in the sign-off configuration with the six-lane RTL, the unit bench of the dwell
+controller at six lanes, and any gate-level simulation. The frame-rate limit was measured only with four consecutive beats a
+frame.
 
 Die and core
 ------------
@@ -69,7 +554,7 @@ height. That gives a core height of 1,503.7 um, which is rounded up to 398 rows 
      - release 1.5
    * - die
      - 2108.80 x 1419.70 um, 2,993,860 um2, 1.485:1
-     - 2316.64 x 1544.44 um, 3,577,932 um2, 1.500:1
+     - 2316.64 x 1544.44 um, 3,577,911 um2, 1.500:1
    * - core
      - 2068.80 x 1379.70 um (4,310 sites, 365 rows)
      - 2276.64 x 1504.44 um (4,743 sites, 398 rows), 3,425,068 um2

@@ -9,7 +9,7 @@ L6_SIGNOFF_CONFIG := signoff/tfa_$(L6).toml
 
 # outline and placement of the six-lane die, derived in doc/six_lanes.rst; the rest is release 1.3's
 L6_SETTINGS := $(filter-out SETUP_SLACK_MARGIN=%,$(S160_SETTINGS)) PLACE_CORE_WIDTH=2276.64 PLACE_CORE_HEIGHT=1504.44 \
-	PLACE_STACK_OFFSET=145 PLACE_STACK_END=200x50:50 PLACE_PAD_LOADS='u_dwell.fund_*:2' SETUP_SLACK_MARGIN=0.2 \
+	PLACE_STACK_OFFSET=145 PLACE_STACK_END=200x50:50 PLACE_PAD_LOADS='u_dwell.fund_*:2' SETUP_SLACK_MARGIN=0.5 \
 	CTS_REHOME_BLOCKED=1 CTS_REHOME_TOLERANCE=0.05
 
 # the floorplan check holds the derivative to 53%, the die's aspect and the locked area band

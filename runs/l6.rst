@@ -83,7 +83,7 @@ detailed route ended with no violation.
      - 0.199 / 0.044
      - 5.05
    * - 8b
-     - trial 7 with rehoming by arrival only; the release layout
+     - trial 7 with rehoming by arrival only
      - -1.10, +0.06
      - 1 on 1
      - 0.465
@@ -96,6 +96,20 @@ detailed route ended with no violation.
      - 0.509
      - 0.165 / 0.063
      - 5.13
+   * - 10
+     - trial 8b with the repair aimed at 0.35 ns of setup slack
+     - -1.10, +0.06
+     - 3 on 3
+     - 0.467
+     - 0.233 / 0.061
+     - 5.05
+   * - 11
+     - trial 8b with the repair aimed at 0.5 ns; the release layout
+     - -1.10, +0.06
+     - 4 on 4
+     - 0.469
+     - 0.231 / 0.056
+     - 5.05
 
 Congestion at the pair's east end
 ---------------------------------
@@ -125,7 +139,8 @@ selection cells, along a row of supply-strap via stacks. A lower density (trials
 2 to 13 tracks over and cost placed timing in trial 3. The placer's option to take its congestion from global routes
 (trial 6) is already how it works (LPN-0012), so the trial was stopped. Padding the 298 combinational loads of those
 nets by 2 sites on each side (trial 7, ``PLACE_PAD_LOADS``) left one track over on one edge, in the east, which the
-detailed route takes with no violation. The target of no overflow before detailed routing is missed by that one track.
+detailed route takes with no violation. The target of no overflow before detailed routing is missed by that one
+track, and by four tracks on four edges in the release layout, whose repair aims higher (below).
 
 Placed timing
 -------------
@@ -153,17 +168,50 @@ layouts; the register-only skew was 0.28 to 0.35 ns. Three measures were tried a
   instead of 2,246 and gave 0.509 ns, with 0.345 ns between registers alone.
 
 The with-gates skew is the latest register less the earliest gate clock pin, and the gates lead their registers by the
-gate and the buffer below it, about 0.25 ns at the slow corner. Trial 8b is kept. On its final layout the own skew
-check (``make l6-checks``, sign-off parasitics) reads 0.500 ns with the gates and 0.195 ns between registers alone at the
-slow corner: within the limit of 0.6 ns, but 0.05 ns short of the 0.15 ns margin that the plan keeps.
+gate and the buffer below it, about 0.25 ns at the slow corner. Trial 8b's tree is kept. On trial 8b's final layout the
+own skew check (``make l6-checks``, sign-off parasitics) read 0.500 ns with the gates and 0.195 ns between registers
+alone at the slow corner: within the limit of 0.6 ns, but 0.05 ns short of the 0.15 ns margin that the plan keeps.
 
 A trace of release 1.4's worst path with logic on its final layout, made while the balancing was written, showed that
 its launch and capture clocks are 14 ps apart and that the path spends 1.43 ns in four ``sg13g2_buf_1`` cells of the
 timing repair. The resize below the gates was therefore not its cause, and ``runs/area1.rst`` is corrected.
 
+Setup margin of paths with logic
+--------------------------------
+
+The setup paths by group (``make l6-period``, slow parasitics of the final layout) put trial 8b's SRAM read data last
+at 0.234 ns, above the 0.10 ns planned, and its first path with logic in the drive unit at 0.269 ns, below the 0.30 ns
+planned (``u_drive.product_high[1]`` to ``u_drive.next_ramp[22]``, 29 cells of logic). The repair had aimed at 0.2 ns
+in the flow's estimate, which the final parasitics read about 0.07 ns lower on this path. With the aim at 0.35 ns
+(trial 10) the drive unit's worst path came to 0.294 ns, and at 0.5 ns (trial 11) every path with logic has 0.389 ns or
+more, the first being the abort compare across the die (``u_input.beat_data[48]`` to ``u_abort.compare_hit[2]``) and
+then the drive unit at 0.399 ns. The higher aim took no more area (1,982,594 um2 against 1,983,195 um2), kept the SRAM
+read data at 0.232 ns and the fast hold at 0.056 ns in the flow, and left 4 tracks over on 4 gcell edges after global
+routing instead of 1, all within the physical tracks. Trial 11 is kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair aim (ns)
+     - SRAM read data (ns)
+     - first path with logic (ns)
+     - global-route overflow
+   * - 0.2 (trial 8b)
+     - 0.234
+     - 0.269, drive unit
+     - 1
+   * - 0.35 (trial 10)
+     - 0.233
+     - 0.294, drive unit
+     - 3
+   * - 0.5 (trial 11)
+     - 0.232
+     - 0.389, abort compare
+     - 4
+
 Release layout
 --------------
 
-Trial 8b is the release layout (``build/l6/final``, DEF sha256 ``cec2738f``): setup 0.234 ns at the slow corner and hold
-0.052 ns at the fast corner in the flow's final timing, 1,983,195 um2 of cells and macros, 5.05 m of wire, one gcell
-edge one track over after global routing, no violation after detailed routing.
+Trial 11 is the release layout (``build/l6/final``): setup 0.231 ns at the slow corner and hold 0.056 ns at the fast
+corner in the flow's final timing, 1,982,594 um2 of cells and macros, 5.05 m of wire, four gcell edges one track over
+after global routing, no violation after detailed routing. No violation was left, so no ECO round was needed.

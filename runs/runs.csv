@@ -188,3 +188,13 @@ l6-t9,repair_place,0.075,0.000,-0.435,,,1991782,f9148ab
 l6-t9,clock_tree,0.193,0.000,0.100,,,2019336,f9148ab
 l6-t9,global_route,0.190,0.000,0.100,2,,2024790,f9148ab
 l6-t9,final,0.165,0.000,0.063,,0,2024795,f9148ab
+l6-t10,global_place,-1.100,-1.800,-0.410,,,,f9148ab
+l6-t10,repair_place,0.058,0.000,-0.442,,,1945880,f9148ab
+l6-t10,clock_tree,0.234,0.000,0.100,,,1977615,f9148ab
+l6-t10,global_route,0.225,0.000,0.100,3,,1981621,f9148ab
+l6-t10,final,0.233,0.000,0.061,,0,1981627,f9148ab
+l6-t11,global_place,-1.100,-1.800,-0.410,,,,f9148ab
+l6-t11,repair_place,0.058,0.000,-0.442,,,1945880,f9148ab
+l6-t11,clock_tree,0.234,0.000,0.100,,,1978101,f9148ab
+l6-t11,global_route,0.227,0.000,0.100,4,,1982589,f9148ab
+l6-t11,final,0.231,0.000,0.056,,0,1982594,f9148ab
