@@ -5,7 +5,9 @@ Aberaeron-TFA integration
 flip-flops and six SRAMs (four 64x64 state memories, the 256x32 quarter-wave table and the 256x48 sweep table). It runs
 on the core clock ``clk`` at 160 MHz and the unrelated configuration clock ``cfg_clk`` at 50 MHz, and routes its
 signals on Metal1 to Metal5 with its supply straps and pins on TopMetal1. TopMetal2 is left to the chip. The ports, the
-register map and the reset rules are in ``doc/interface.rst``, and the function is in ``doc/plan.rst``.
+register map and the reset rules are in ``doc/interface.rst``, and the function is in ``doc/plan.rst``. These counts
+are those of release 1.3. Release 1.5, the six-lane derivative with 13,712 flip-flops and eight SRAMs (six state
+memories and the two tables), is described in "Six-lane derivative of release 1.5", the first section below.
 
 The layout described here is release 1.3, the 160 MHz speed grade of release 1.2 with the same function and pins
 (``doc/speed_grade.rst``). Release 1.4, the same design in a smaller outline, is described in "Compact outline of
@@ -25,6 +27,341 @@ earlier layouts and must not be mixed with these. The constraints in ``constrain
 helper (``at_mean_arrival``) and read only where that command is installed. The functional constraints of this layout
 are ``constraints/func_s160.sdc``. The written-out copies in ``build/s160/views/`` give every delay as a number against
 a named reference pin and need no helper.
+
+Six-lane derivative of release 1.5
+----------------------------------
+
+Release 1.5 is release 1.3 with six demodulation lanes instead of four, for a chip whose converters sample faster. The
+lanes take one frame every 96 ``clk`` cycles instead of 128, so at 160 MHz the block keeps up with 1.67 MS/s per
+channel, against 1.25 MS/s in releases 1.3 and 1.4, and serves converters of up to 1.5 MS/s per channel (one frame
+about every 107 cycles). The converter interface is unchanged. A frame is still four beats in slot order, each with its
+slot tag on ``smp_slot``, and only the frames may come closer together. A frame whose slot of the frame store is still
+held by the lanes is dropped and counted in ``OVERRUN_COUNT``, as in release 1.3 (``doc/interface.rst``, "Sample
+beats").
+
+The RTL is that of release 1.3 with the lane count set to six (``doc/six_lanes.rst``). The function, register map,
+ports, clocks, modes, constraints and port budgets are those of release 1.3, and every signal pin keeps its edge, its
+order along the edge and its layer. The block contains 13,712 flip-flops and eight SRAMs (six 64x64 state memories and
+the two tables), so the outline, the pin positions, the supply straps, the clock insertion delays, the port timing and
+the scan chain lengths are new, and this section gives them. The rest of this manual describes release 1.3 and holds
+for release 1.5 where this section says nothing else. The layout is built by ``make l6-gds`` in ``build/l6/`` with the
+settings of ``flow/l6.mk`` (trials in ``runs/l6.rst``), its views by ``make l6-views`` (the LEF and both Liberty views
+are committed in ``views/l6/``), and the figures below by ``make l6-integration-figures`` and
+``make l6-integration-liberty`` in ``build/l6/integration/``. They are those of the release layout, whose final DEF
+has the sha256 ``0f55c24554e9bf6789efedd972aae3c29f7fe1ffee81016a14f202fcb763a055``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+     - release 1.4
+     - release 1.5
+   * - die, layout coordinates (um)
+     - (0.16, 2.68) to (2108.96, 1422.38)
+     - (0.16, 2.68) to (1849.28, 1233.38)
+     - (0.16, 2.68) to (2316.80, 1547.12)
+   * - die size (um), area
+     - 2108.80 x 1419.70, 2,993,863 um2
+     - 1849.12 x 1230.70, 2,275,712 um2
+     - 2316.64 x 1544.44, 3,577,911 um2
+   * - core (rows)
+     - 2068.80 x 1379.70, 365 row positions
+     - 1809.12 x 1190.70, 315 row positions
+     - 2276.64 x 1504.44, 398 row positions
+   * - LEF
+     - ``SIZE 2108.8 BY 1419.7``, ``FOREIGN tfa_top 0.16 2.68``
+     - ``SIZE 1849.12 BY 1230.7``, ``FOREIGN tfa_top 0.16 2.68``
+     - ``SIZE 2316.64 BY 1544.44``, ``FOREIGN tfa_top 0.16 2.68``
+
+The origin, the inset, the row and site grid, the tracks and the rule for placing the block on the chip's grid are those
+of release 1.3 ("Outline and origin"). The die has 1.20 times the area of release 1.3's and an aspect ratio of 1.5:1. In
+the 16 lowest row positions the only free stretches are the two south pin channels beside the sweep table, which no
+supply strap reaches, and the supply grid removes those rows. The core line of ``pin_table.txt`` therefore starts at y =
+83.16 um and gives a south inset of 80.48 um. ``make check-l6-lef`` compares the release-1.5 LEF with release 1.3's and
+finds all 291 pins with the same direction and use, each signal pin on the same edge, at the same rank along it and on
+the same layer.
+
+The signal pins are spread over the stretches of each edge that no macro shadows. On the west and east edges that is
+the edge between the corner SRAMs, as in release 1.3. The quarter-wave table now stands in the middle of the north edge
+and the sweep table in the middle of the south edge, so the pins of these edges are split into two stretches, one on
+each side of the table. Positions are pin centres along the edge as in release 1.3, and each pin is the same
+0.20 x 0.72 um rectangle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins, in order
+     - first (um)
+     - last (um)
+     - pitch (um)
+   * - west
+     - Metal3
+     - ``smp_data[95:0]``, ``smp_slot[1:0]``, ``smp_valid``
+     - 93.08
+     - 1451.36
+     - 13.86
+   * - east
+     - Metal3
+     - ``drv_data[23:0]``, ``drv_valid``, ``drv_abort``, ``res_ready``, ``res_valid``, ``res_last``, ``res_data[63:0]``
+     - 96.02
+     - 1448.42
+     - 14.70
+   * - north, west of the quarter-wave table
+     - Metal2
+     - ``reg_rdata[31:0]``, ``reg_ack``, ``reg_req``, ``cfg_rst_n``, ``cfg_clk``, ``reg_we``, ``reg_addr[0]``
+     - 820.16
+     - 944.48
+     - 3.36
+   * - north, east of the quarter-wave table
+     - Metal2
+     - ``reg_addr[7:1]``, ``reg_wdata[31:0]``
+     - 1368.32
+     - 1496.00
+     - 3.36
+   * - south, west of the sweep table
+     - Metal2
+     - ``scan_in[7:0]``, ``scan_en``, ``test_mode``
+     - 812.48
+     - 855.68
+     - 4.80
+   * - south, east of the sweep table
+     - Metal2
+     - ``rst_n``, ``clk``, ``scan_out[7:0]``
+     - 1460.96
+     - 1504.16
+     - 4.80
+
+The bus ``reg_addr`` is split by the quarter-wave table, with bit 0 west of it and bits 1 to 7 east of it. The north
+pins stand seven Metal2 tracks apart (3.36 um, against 6.24 um in release 1.3 and 2.88 um in release 1.4), and the
+south pins ten. ``clk`` is at 1465.76 um on the south edge and ``cfg_clk`` at 937.76 um on the north edge. The full
+list is printed in ``build/l6/integration/pin_table.txt``.
+
+The supply grid has the form of release 1.3 ("Supply"), with 19 Metal5 core straps per net and Metal5 straps every 5 um,
+``VDD`` and ``VSS`` in turn, over each SRAM. Each net has 30 TopMetal1 straps, where release 1.3 has 27 for ``VDD`` and
+28 for ``VSS``. In the two south pin channels the grid also feeds the rows between the sweep table and a corner SRAM
+through one short TopMetal1 shape per net, and these two shapes are pins of the LEF like the straps and the ring. All
+pin shapes are TopMetal1, and positions are centres from the die's west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - shapes
+     - width (um)
+     - centres (um)
+     - extent from the die's south edge (um)
+   * - ``VDD``
+     - 30 straps
+     - 3.00
+     - 76.70 to 2269.10, every 75.60
+     - 6.00 to 1538.44
+   * - ``VDD``
+     - 2 ring sides
+     - 4.00
+     - 8.00 and 2308.64
+     - 6.00 to 1538.44
+   * - ``VDD``
+     - 1 channel shape
+     - 3.00
+     - 1483.64
+     - 76.48 to 100.01
+   * - ``VSS``
+     - 30 straps
+     - 3.00
+     - 38.90 to 2231.30, every 75.60
+     - 6.00 to 1538.44
+   * - ``VSS``
+     - 2 ring sides
+     - 4.00
+     - 14.00 and 2302.64
+     - 12.00 to 1532.44
+   * - ``VSS``
+     - 1 channel shape
+     - 3.00
+     - 824.72
+     - 80.26 to 96.23
+
+The sign-off IR analysis holds every pin shape at the ideal supply voltage, the two channel shapes included. A chip
+that leaves them unconnected feeds the cells in those two channels through the block's own grid alone, which was not
+analysed, so the chip's TopMetal2 should reach them as it reaches the straps.
+
+The clock insertion delays are measured as for release 1.3 ("Clocks"), on ``build/l6/final/tfa_top.def``. The last
+two columns give the means of releases 1.3 and 1.4 for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - count
+     - slow min / mean / max (ns)
+     - fast min / mean / max (ns)
+     - release 1.3 mean, slow / fast (ns)
+     - release 1.4 mean, slow / fast (ns)
+   * - ``clk``
+     - registers
+     - 13,590
+     - 1.407 / 1.506 / 1.591
+     - 0.588 / 0.638 / 0.676
+     - 1.662 / 0.652
+     - 1.431 / 0.578
+   * - ``clk``
+     - SRAM clock pins
+     - 8
+     - 1.283 / 1.316 / 1.348
+     - 0.541 / 0.552 / 0.564
+     - 1.498 / 0.586
+     - 1.267 / 0.507
+   * - ``cfg_clk``
+     - registers
+     - 122
+     - 0.826 / 0.857 / 0.881
+     - 0.328 / 0.338 / 0.342
+     - 0.681 / 0.274
+     - 0.580 / 0.239
+
+The mean insertion delay of ``clk`` at the registers is 156 ps shorter at the slow corner and 14 ps shorter at the fast
+one than in release 1.3, and 75 ps and 60 ps longer than in release 1.4. That of ``cfg_clk`` is 176 ps and 64 ps longer
+than in release 1.3, and 277 ps and 99 ps longer than in release 1.4. A chip that brings each clock to the block
+ahead of its own registers by the block's mean insertion delay must use these figures. The clock gates are not counted
+as sinks above. The skew check of ``make l6-checks`` takes the late arrival at each pin and finds the 2,246 clock-gate
+pins of ``clk`` between 1.204 and 1.495 ns at the slow corner and between 0.515 and 0.658 ns at the fast one. Over the
+13,590 register, 8 SRAM and 2,246 clock-gate pins it finds a skew of 0.505 ns slow and 0.225 ns fast against the
+0.6 ns limit, and 0.199 ns and 0.099 ns between the registers alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - first cell
+     - capacitance, slow (fF)
+     - capacitance, fast (fF)
+   * - ``clk``
+     - one ``sg13g2_buf_8``
+     - 26.7 to 28.0
+     - 23.5 to 25.3
+   * - ``cfg_clk``
+     - one ``sg13g2_buf_4`` and one ``sg13g2_slgcp_1``
+     - 85.1 to 86.7
+     - 69.4 to 71.7
+
+The first buffer of the ``clk`` tree stands just north of the state SRAM of lane 1, about 0.19 mm of wire from the pin,
+so the pin presents less than a quarter of release 1.3's load. Besides the clock pins, only ``scan_en`` and
+``test_mode`` differ from release 1.3 by more than 0.03 pF in the Liberty views. ``scan_en`` presents 0.050 pF at the
+slow corner instead of 0.097 pF, and ``test_mode`` 0.318 pF instead of 0.268 pF, the largest load of any pin. The
+minimum period of ``clk`` in the views is 6.019 ns slow and 2.522 ns fast (6.104 ns and 2.624 ns in release 1.3).
+
+The port figures below are read from ``views/l6`` by ``scripts/liberty_ports.tcl`` as for release 1.3 ("Port
+timing"), and the margins follow the same rules with the release-1.5 insertion delays ``L`` (1.506 ns slow and
+0.638 ns fast for ``clk``, 0.857 ns and 0.338 ns for ``cfg_clk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - clock
+     - budget (ns)
+     - Liberty, slow (ns)
+     - Liberty, fast (ns)
+     - margin setup, slow / fast (ns)
+     - margin hold, slow / fast (ns)
+   * - ``smp_data[0]``
+     - ``clk``
+     - 3.3 in
+     - setup -0.177, hold 0.629
+     - setup -0.136, hold 0.327
+     - 1.40 / 2.23
+     - 0.83 / 0.26
+   * - ``res_ready``
+     - ``clk``
+     - 4.0 in
+     - setup -0.063, hold 0.781
+     - setup -0.036, hold 0.356
+     - 0.59 / 1.43
+     - 0.68 / 0.23
+   * - ``reg_wdata[0]``
+     - ``cfg_clk``
+     - 10 in
+     - setup -0.030, hold 0.300
+     - setup -0.010, hold 0.116
+     - 8.95 / 9.45
+     - 0.51 / 0.17
+   * - ``drv_data[0]``
+     - ``clk``
+     - 2.9 out
+     - clock to output 3.237 late, 2.975 early
+     - clock to output 1.274 late, 1.149 early
+     - 1.40 / 2.49
+     - 1.42 / 0.46
+   * - ``res_data[0]``
+     - ``clk``
+     - 4.0 out
+     - clock to output 2.604 late, 2.441 early
+     - clock to output 1.058 late, 0.974 early
+     - 0.93 / 1.61
+     - 0.88 / 0.29
+   * - ``reg_rdata[0]``
+     - ``cfg_clk``
+     - 10 out
+     - clock to output 1.609 late, 1.545 early
+     - clock to output 0.632 late, 0.606 early
+     - 9.03 / 9.49
+     - 0.64 / 0.22
+
+All margins are positive at both corners. The smallest setup margin is again that of ``res_ready`` at the slow corner,
+0.59 ns against 0.26 ns in releases 1.3 and 1.4. The smallest hold margin is that of ``reg_wdata`` at the fast corner
+(0.17 ns, against 0.18 ns in release 1.3 and 0.14 ns in release 1.4), which holds only while ``cfg_clk`` reaches the
+block's pin ahead of the chip's registers by the block's mean insertion delay.
+
+The scan chains keep their clocks and ports ("Scan and test") and grow with the lanes. The lengths below are counted in
+``build/l6/place/reports/6_scan_chains.txt``. The scan shift check of ``make l6-checks`` flushed a pattern through all
+eight chains of the final netlist in 3,964 shift cycles and passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flip-flops, release 1.3
+     - flip-flops, release 1.5
+   * - 0
+     - ``clk``
+     - 1,697
+     - 1,942
+   * - 1 and 2
+     - ``clk``
+     - 1,696 each
+     - 1,942 each
+   * - 3 to 6
+     - ``clk``
+     - 1,696 each
+     - 1,941 each
+   * - 7
+     - ``cfg_clk``
+     - 122
+     - 122
+
+A chip that moves from release 1.3 or 1.4 to release 1.5 changes the following.
+
+- The block's slot grows to the outline above, and every signal pin moves along its edge to the positions of the pin
+  table, so the routes to the block and the chip's TopMetal2 straps over it are laid out again.
+- The chip reads the release-1.5 LEF and Liberty views from ``views/l6/`` and the other hand-off views from
+  ``build/l6/views/`` (``make l6-views``). The antenna figures of the pins in the LEF are new with the wiring behind
+  them. The views of other releases must not be mixed with these.
+- The clock insertion delays and the port figures are new, and a chip that leads each clock by the block's mean
+  insertion delay takes its leads from the table above.
+- The supply current rises with the two added lanes and the more frequent frames. The sign-off run of release 1.5
+  (``build/signoff/l6/``) gives 124.58 mW while frames stream, against 92.96 mW for release 1.3 and 93.22 mW for release
+  1.4, and a static drop of 0.09% on VDD and 0.11% on VSS, at the typical corner with ideal supplies on the TopMetal1
+  pins as for release 1.3. Of the 124.58 mW, 38.94 mW are the SRAMs', 40.31 mW the registers', 24.78 mW the clock
+  network's and 20.54 mW the logic's.
+- The converters may deliver frames up to the rate given at the start of this section. The beats, the slot tags and the
+  overrun rule are unchanged.
+- The register map, the ports, the clocks, the modes, the constraints (``constraints/func_s160.sdc`` and
+  ``constraints/shift.sdc``) and the port budgets are those of release 1.3, and so are the reset rules.
 
 Compact outline of release 1.4
 -------------------------------

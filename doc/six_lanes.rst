@@ -46,8 +46,9 @@ the figures below against release 1.3's netlist.
      - met with 0.02 ns to spare
      - met with 0.001 ns to spare
 
-Each lane adds about 5,480 cells and 859 flip-flops. The rest of the design does not grow, because the dwell controller,
-the transfer-function unit and the result buffer hold one entry per channel, not per lane. The cell count stays below
+Each lane adds about 5,480 cells and 859 flip-flops. The rest of the design grows little, because the dwell controller,
+the transfer-function unit and the result buffer hold one entry per channel, not per lane. Only the dwell controller's
+registers of the lanes' estimates (49 bits a lane, for I and for Q) follow the lane count. The cell count stays below
 the locked ceiling of 80,000, and 67% above the planned 40,000, as the four-lane count stands above its plan.
 
 Cycle budget at six lanes
@@ -484,8 +485,10 @@ rate.
 Runs
 ~~~~
 
-All runs use the simulator with ``clk`` at 6.25 ns, and ``make check-l6-budget`` repeats h96, h95, h97, hmax1,
-hready, f128 and f127, each of which must end without a probe failure. The bench runs use the release-1.3 bench with its
+All runs use the simulator with ``clk`` at 6.25 ns. ``make check-l6-budget`` repeats h96, h95, h97, h156, hmax1,
+hshort, hpre, hready, pre5_96, pre9_101, fast23, fast41, f128 and f127, each of which must end without a probe failure,
+and ``make check-l6-budget-selftest`` shows the probe failing on slots released three steps early. The other fast and
+pre runs were made by hand with the same harness. The bench runs use the release-1.3 bench with its
 cases, unchanged, and the harness runs use the harness in ``tests/l6_budget_probe.sv``, with frames of four consecutive
 beats, sine samples on every channel, reference channel 0, control channel 15, ``CONV_TOL`` = 0xFFFF and ``COMP_EN`` = 1.
 
@@ -692,8 +695,9 @@ depth of six stages holds and the latency stays six cycles, within the limit of 
 The placer does not hold the units to these places. In the trials it put ``lane_en`` near (1263, 484) and the broadcast
 register near (1600, 310), south-east of the centre, drew lanes 1 and 3 toward the centre, and made one abort hop about
 690 um long. The planned slacks above rest on the centre and are not targets: the requirement is a positive slack with
-no exception, at both corners. The release layout has 1.604 ns on the lane enable, 2.334 ns on the broadcast and
-0.665 ns on the abort compare at the slow corner (``doc/hazard_paths_l6.rst``).
+no exception, at both corners. The release layout has 1.227 ns on the lane enable, 2.387 ns on the broadcast and
+0.389 ns on the abort compare at the slow corner, and 0.139 ns of hold or more at the fast corner
+(``doc/hazard_paths_l6.rst``).
 
 Pins
 ----
@@ -901,3 +905,77 @@ Every figure is set before the first layout, and the run record compares each tr
    * - cycles per frame in the sustained workload
      - 128
      - 96
+
+Results
+-------
+
+Release 1.5 signs off: the clean-checkout run of ``runs/release-1.5.rst`` gave SIGNOFF PASS for ``tfa_l6`` with every
+requirement at 6.25 ns. The table holds the targets set above against the release layout, trial 11 of ``runs/l6.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - plan
+     - release 1.5
+   * - placed timing after the placement's repair, slow corner
+     - -0.31 ns or better
+     - +0.058 ns
+   * - setup, SRAM read paths / paths with logic (``make l6-period``)
+     - 0.10 ns / 0.30 ns
+     - 0.232 ns / 0.389 ns, met; 0.257 ns at sign-off
+   * - hold at sign-off
+     - 0 or more at both corners
+     - 0.063 ns fast, 0.285 ns slow, met
+   * - skew with the gates' clock pins / registers alone, slow corner
+     - 0.45 ns / 0.45 ns
+     - 0.505 ns, missed by 0.055 ns (limit 0.6 ns met) / 0.199 ns, met
+   * - global route overflow
+     - none
+     - 4 tracks on 4 gcell edges, missed; no violation after detailed routing
+   * - wire length
+     - 5.2 m or less
+     - 5.05 m, met
+   * - power while frames stream
+     - 141.5 mW or less, 134.8 mW estimated
+     - 124.58 mW, met
+   * - static IR drop per rail
+     - 3% or less, about 0.12% expected
+     - 0.09% VDD, 0.11% VSS, met
+   * - abort latency, cycles per frame
+     - 6 cycles fixed, 96
+     - 6 cycles in every abort of the runs ``abort`` and ``stall``, 96, met
+
+The estimate of the streaming power by unit and the sign-off run's figures (``make power-report`` on the run's power
+table) compare as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - estimate (mW)
+     - measured (mW)
+   * - lanes, six
+     - 103.05
+     - 99.80 (lanes 0 to 3: 16.26 to 17.32 each; lanes 4 and 5: 15.84 and 15.99)
+   * - ``u_dwell``
+     - 15.48
+     - 12.45
+   * - ``u_sine``, ``u_input``, ``u_xfer``, ``u_div``, ``u_results``, ``u_comp``, ``u_sweep``
+     - 10.60
+     - 8.24
+   * - ``u_drive``, ``u_regs``, ``u_abort_cause``, ``u_frame_ctrl``, ``u_reg_port``, ``u_abort``, reset
+       synchronizers
+     - 2.84
+     - 2.69
+   * - unassigned, mostly clock root buffers
+     - 2.80
+     - 1.42
+   * - total
+     - 134.8
+     - 124.58
+
+Lanes 4 and 5 draw less than the others, because their window-2 slots carry no samples. The dwell controller and the
+units that work once per frame were scaled by the frame rate, but more than half of their power is in their clock
+network, gates and register clock pins, which switch in every cycle at either rate.
+

@@ -198,3 +198,4 @@ l6-t11,repair_place,0.058,0.000,-0.442,,,1945880,f9148ab
 l6-t11,clock_tree,0.234,0.000,0.100,,,1978101,f9148ab
 l6-t11,global_route,0.227,0.000,0.100,4,,1982589,f9148ab
 l6-t11,final,0.231,0.000,0.056,,0,1982594,f9148ab
+release-1.5,signoff,0.257,0.000,0.063,,0,1982594,350eefc
