@@ -601,8 +601,9 @@ the trial's placement, routing and check reports. It placed and routed nothing.
      - The farthest sink is 2,879 um from the clock pin, not about 2,450 um. The trial's skew with the gates' clock pins
        is 0.530 ns against the target of 0.45 ns.
      - minor
-     - Distance corrected. The tree takes in release 1.4's findings (balancing after the resize below the gates,
-       rehoming by arrival), and both skews are reported.
+     - Distance corrected. The flow gains balancing after the resize below the gates and rehoming by arrival; the
+       balancing was tried and not kept, and both skews are reported. The skew with the gates stays at 0.505 ns, over
+       the 0.45 ns target and within the limit, a listed miss.
      - own skew check of each trial and of the release layout
    * - L-6
      - The trial's settings differ from the plan and are derived nowhere: placement density 0.55 against the 0.60
