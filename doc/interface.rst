@@ -172,7 +172,8 @@ sample instant, in slot order 0, 1, 2, 3, and it arrives with its slot-3 beat. B
 At the converters' 1.024 MS/s a frame arrives about every 134.3 cycles, and the block keeps up with one frame every 128 cycles.
 
 The input stage expects the slots in order. A beat whose slot differs from the expected one sets ``STATUS.SLOT_ERROR``, and the
-frame that it belongs to is dropped without counting an overrun. The expected slot then follows the beat that was received.
+frame that it belongs to is dropped without counting an overrun. An unexpected beat, slot 0 included, belongs to the frame
+being assembled, which ends at the next slot-3 beat. The expected slot then follows the beat that was received.
 
 A beat is an overrun when its slot of the frame store is still held by the lanes. The whole frame is then dropped: later beats of
 it are not stored, and on its slot-3 beat ``OVERRUN_COUNT`` counts one and ``STATUS.OVERRUN`` is set. At 0xFFFF the count
@@ -193,8 +194,10 @@ the abort takes effect 6 cycles after the cycle in which that beat is at the wes
 stall or sweep state: ``drv_abort`` rises, ``drv_valid`` pulses and ``drv_data`` holds the first ramp sample. The ramp moves the
 last output sample toward zero by ``RAMP_STEP`` (a value within ``RAMP_STEP`` of zero becomes 0). The later steps follow every
 ``RAMP_PERIOD`` cycles of ``clk``, each with a ``drv_valid`` pulse, until a step gives 0; then the output holds 0 with no further
-pulses. Because the pacing counts ``clk`` cycles, the same ``RAMP_PERIOD`` gives 6.25 us between steps per 1,000 cycles on
-the 160 MHz release 1.3 and 7.27 us on the 137.5 MHz releases; a host that keeps the ramp's time must scale it. While ``drv_abort`` is high, frame arrivals give no drive samples.
+pulses. A new ``RAMP_STEP`` applies to the steps at the pins from the fourth cycle after the write's cycle, and a new
+``RAMP_PERIOD`` from the next step's count. Because the pacing counts ``clk`` cycles, the same ``RAMP_PERIOD`` gives
+6.25 us between steps per 1,000 cycles on the 160 MHz release 1.3 and 7.27 us on the 137.5 MHz releases; a host that
+keeps the ramp's time must scale it. While ``drv_abort`` is high, frame arrivals give no drive samples.
 
 An abort also stops the sweep: the current point is discarded with no records, no later point is marked valid, and the gain is set
 to zero. Records of a point captured before the abort are still sent. Writing ``CONTROL.ABORT_CLEAR`` lowers ``drv_abort``; frame
@@ -295,8 +298,9 @@ Register port
 Transfers use a four-phase handshake on ``cfg_clk``. The host sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises
 ``reg_req``, and holds all four until ``reg_ack`` is high. After a read, ``reg_rdata`` is valid while ``reg_ack`` is high. The
 host then lowers ``reg_req`` and waits for ``reg_ack`` to fall before the next request. The request is synchronized into ``clk``,
-the access is made in the core, and the acknowledge returns through a synchronizer. A transfer takes about 6 ``cfg_clk`` cycles
-plus 3 ``clk`` cycles, longer for a table access that waits for the tables.
+the access is made in the core, and the acknowledge returns through a synchronizer. From the rise of ``reg_req`` to the rise
+of ``reg_ack``, and from its fall to the fall of ``reg_ack``, each takes at most 7 ``cfg_clk`` cycles plus 5 ``clk`` cycles,
+longer for a table access that waits for the tables.
 
 Registers are 32 bits wide at word addresses. Unused bits read 0 and ignore writes. Addresses not listed read 0 and ignore writes.
 
@@ -460,7 +464,8 @@ Sweep control
 
 ``START`` loads point ``START_POINT`` from the sweep table. The point takes effect at the next frame arrival: from that arrival on,
 frames carry the point's coefficient, the drive uses ``GAIN_START``, and the phase advances by the point's frequency word.
-``RUNNING`` is set. ``START`` while a sweep runs restarts it at ``START_POINT`` and discards the current point.
+``RUNNING`` is set. ``START`` takes ``START_POINT`` at the write, and the first point's gain is ``GAIN_START`` at the
+arrival. ``START`` while a sweep runs restarts it at ``START_POINT`` and discards the current point.
 
 The dwell controller tests each point as the plan describes. When a point is decided (captured valid, or ended by
 ``DWELL_MAX``), its 16 records are queued, and the next point (index plus one, 255 wraps to 0) takes effect at the second frame
@@ -468,11 +473,11 @@ arrival after the decided frame's arrival. If the decided point has its end-of-s
 arrival the gain becomes zero, ``RUNNING`` clears and ``DONE`` is set. ``STOP`` ends the sweep at the next arrival in the same way,
 without setting ``DONE`` and without records for the current point.
 
-``POINT``, ``GAIN`` and ``RUNNING`` change at the arrival at which a point takes effect or the sweep ends. After the end of a
-sweep, a ``STOP`` or an abort, ``POINT`` keeps the last index, ``GAIN`` reads 0, and the frequency word and coefficient stay
-those of the last point, so the phase keeps advancing by the last frequency word and the lanes keep filtering every frame.
-A frame's tests run once all its estimates have left the lanes, which for the last lane window happens in the first steps of
-the next frame.
+``POINT``, ``GAIN`` and ``RUNNING`` change at the arrival at which a point takes effect or the sweep ends. An abort clears
+``RUNNING`` and ``GAIN`` one cycle after ``drv_abort`` rises. After the end of a sweep, a ``STOP`` or an abort, ``POINT``
+keeps the last index, ``GAIN`` reads 0, and the frequency word and coefficient stay those of the last point, so the phase
+keeps advancing by the last frequency word and the lanes keep filtering every frame. A frame's tests run once all its
+estimates have left the lanes, which for the last lane window happens in the first steps of the next frame.
 
 Where requests meet
 -------------------
@@ -494,7 +499,7 @@ The cycle of a register write, here and under "Drive output", is the ``clk`` cyc
      - ignored; ``START`` in the same write as ``ABORT_CLEAR`` is taken after the clear
    * - ``START`` or ``STOP`` while a decided point's records are being sent
      - the records are completed
-   * - an over-limit beat during a point change
+   * - an over-limit beat at the west pins up to the slot-3 beat of the arrival at which a new point would take effect
      - the abort wins: the new point does not take effect and the gain is zero
    * - an over-limit beat in the cycle of a ``START`` write
      - the abort wins and the sweep does not start
@@ -513,11 +518,15 @@ The cycle of a register write, here and under "Drive output", is the ``clk`` cyc
        ``VALID`` set. For a beat 3 cycles before the write with an abort in force, ``drv_abort`` stays high, and the
        registers load at the edge at which the clear would have lowered it
    * - register write to ``GAIN_START``, ``DWELL_*``, ``CONV_TOL``, ``HARM_LIMIT*`` or ``CHANNELS`` during a sweep
-     - used from the next cycle on; a test already in progress uses whichever value it read, so the order is free
+     - used from the next cycle on. A write between a frame's arrival and the end of its test applies to that test or
+       only from the next one, and the test uses one value of each setting, except that each channel's convergence
+       compare reads ``CONV_TOL`` as that channel's estimate arrives. A point's 16 records use the reference channel in
+       force when the first of them is formed
    * - table write or read while a sweep runs
-     - the sine source and the sweep sequencer have priority and the access waits a few cycles; reference values computed
-       during a quarter-wave write use the old or the new entry, so the order is free. A sweep word read at a point change
-       after the write's acknowledge sees the new word
+     - the sine source and the sweep sequencer have priority and the access waits a few cycles; reference values and
+       drive samples computed during a quarter-wave write use the old or the new entry, so the order is free. The
+       sequencer reads the next point's word at the decision, and a START's word at the START write. A write
+       acknowledged before that read is used, and one made after it only when the entry is read again
    * - ``LIMIT`` write while beats arrive
      - a beat is compared with the old or the new limit, so the order is free
    * - ``GAIN_MAX``, ``COMP_TARGET`` or ``COMP_EN`` written around a decision
@@ -542,7 +551,7 @@ and then clears the filter states (64 cycles after release at four lanes, 48 at 
 not processed). The table
 contents are kept, except as given under "Reset during a register transfer" below. The configuration side keeps its
 state. Sample beats are taken from the third ``clk`` edge after ``rst_n`` rises, and the record stream has ``res_valid``
-low throughout the reset.
+low throughout the reset. ``drv_data``, ``drv_valid`` and ``drv_abort`` are 0 during the reset.
 
 A reset of ``cfg_rst_n`` alone returns the configuration side's request and acknowledge levels and its synchronizers to
 reset; the core keeps every register and goes on. While it is low ``reg_ack`` is 0 and requests are ignored.

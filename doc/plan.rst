@@ -123,7 +123,8 @@ The index is ``i = m[27:20]`` and the fraction ``f = m[19:10]``. With the table 
 full-scale entry plus its difference from reaching 0x20000, which would read as -1.0.
 
 Drive sample at an arrival with phase ``P`` and gain ``G``: ``rne(sine(P) * G, 10)``, which always fits 24 bits. The phase then
-becomes ``P + F`` modulo 2^30, with ``F`` the current point's frequency word (0 after reset).
+becomes ``P + F`` modulo 2^30, with ``F`` the current point's frequency word. The phase, ``F`` and the coefficient that
+frames carry are 0 after a core reset.
 
 References of a frame with stored phase ``P``, for harmonic ``h`` = 1 to 4 and ``ph = h * P`` modulo 2^30:
 ``ref[2(h-1)] = sine(ph + 2^28)`` (cosine) and ``ref[2(h-1)+1] = -sine(ph)``. The index ``j`` = 0 to 7 of a reference is also the
@@ -251,7 +252,8 @@ The frame store holds two frames of four 96-bit slots. A frame is written into b
 ``rd``. Each slot has a full flag: a beat sets it, and the lanes clear it in the step after the last mix that reads it
 (``x`` = 25 of the last window that uses one of its channels; step 121 at four lanes for slot 3). Where two slots end in
 the same window (slots 1 and 2 at six lanes), the later slot is released one step after the earlier, at step 58. A beat
-that finds its slot full is an overrun. With the per-slot release the next frame can start arriving while the lanes finish the current one.
+that finds its slot full is an overrun. A beat in the cycle of its slot's release may find the slot full or free. With the
+per-slot release the next frame can start arriving while the lanes finish the current one.
 
 Each kept frame carries, beside its samples: the phase at its arrival, the coefficient of the point in effect at its arrival,
 the point generation (a 4-bit count of point changes, which tells frames of the current point from earlier ones), and its
@@ -290,7 +292,9 @@ stream when ``k >= DWELL_SETTLE`` and ``(k - DWELL_SETTLE)`` is a multiple of ``
 
 A point is captured valid at the first test where both hold. It ends unconverged (``VALID`` = 0, ``TIMEOUT`` = 1) at the end of
 its frame whose arrival number is ``DWELL_MAX - 1`` counted from the point's first arrival (0), or of the first later processed
-frame of the point if that one was dropped. A valid capture in the same frame wins. Waiting ``DWELL_SETTLE`` frames after every
+frame of the point if that one was dropped. A valid capture in the same frame wins. Each frame carries the ``DWELL_MAX``
+in force at its arrival, so if ``DWELL_MAX`` is lowered below the point's arrival count, the point ends at the first of
+its processed frames that arrives after the write. Waiting ``DWELL_SETTLE`` frames after every
 frequency and gain change, and comparing estimates ``DWELL_SPACING`` frames apart, keep a new point from passing on the previous
 point's settled estimates: after a step of size D at the input, two cascaded sections move the output by only ``a^2 D`` in the
 first frame, far below a useful tolerance.
@@ -315,7 +319,7 @@ For channel ``c`` with reduced pair ``(a, b, rY)`` and the reference channel's `
   ``RE = rne(NRE 2^k / D)`` and ``IM = rne(NIM 2^k / D)``, each clamped to plus or minus ``2^31 - 1``, and
   ``EXP = rY - rR - k``, which always lies between -111 and 50.
 
-The reference channel's own record is ``RE = 2^30``, ``IM = 0``, ``EXP = -30``.
+The reference channel's own record is ``RE = 2^30``, ``IM = 0``, ``EXP = -30``, unless ``D = 0``.
 
 Compressor
 ----------
