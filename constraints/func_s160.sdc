@@ -61,6 +61,9 @@ set release 6.25
 set_max_delay -ignore_clock_latency $release -from $resets
 # a reset pin changes at any time, so hold against either clock means nothing
 set_false_path -hold -from $resets
+# rst_n also reaches the D pin of a two-flop synchronizer, which is an endpoint only with a start clock on the pin; the
+# maximum delay above still sets its requirement
+set_input_delay 0.0 -clock clk [get_ports rst_n]
 
 # scan ports, still in functional use
 # chains 0 to 6 are clocked by clk and chain 7 by cfg_clk; the pins carry no data here, so they get a

@@ -190,7 +190,7 @@ diff -ruN a/rtl/tfa_drive.sv b/rtl/tfa_drive.sv
 diff -ruN a/rtl/tfa_regs.sv b/rtl/tfa_regs.sv
 --- a/rtl/tfa_regs.sv
 +++ b/rtl/tfa_regs.sv
-@@ -20,6 +20,9 @@
+@@ -21,6 +21,9 @@
    input  logic         overrun_pulse,
    input  logic         slot_error_pulse,
    input  logic         timeout_pulse,
@@ -200,7 +200,7 @@ diff -ruN a/rtl/tfa_regs.sv b/rtl/tfa_regs.sv
  
    // control
    output logic         start,
-@@ -157,6 +160,7 @@
+@@ -160,6 +163,7 @@
    logic [FIELD_BITS-1:0] field_q;
    logic [31:0]           field_read [FIELDS];
    logic [31:0]           read_value;
@@ -208,7 +208,7 @@ diff -ruN a/rtl/tfa_regs.sv b/rtl/tfa_regs.sv
    logic [31:0]           table_wdata_q;
    logic                  table_we_q;
    logic                  table_select_q;
-@@ -387,6 +391,20 @@
+@@ -405,6 +409,20 @@
        read_value = read_value | field_read[field];
    end
  
@@ -229,7 +229,7 @@ diff -ruN a/rtl/tfa_regs.sv b/rtl/tfa_regs.sv
    // held read data, no reset
    assign rdata_load = (read_access & ~table_access) | table_read_done;
  
-@@ -399,9 +417,9 @@
+@@ -417,9 +435,9 @@
  
    always_ff @(posedge rdata_clk) begin
      if (table_read_done)
@@ -244,7 +244,7 @@ diff -ruN a/rtl/tfa_regs.sv b/rtl/tfa_regs.sv
 diff -ruN a/rtl/tfa_top.sv b/rtl/tfa_top.sv
 --- a/rtl/tfa_top.sv
 +++ b/rtl/tfa_top.sv
-@@ -97,6 +97,11 @@
+@@ -98,6 +98,11 @@
    logic limit_pending;
    logic aborted;
    logic abort_event;
@@ -256,7 +256,7 @@ diff -ruN a/rtl/tfa_top.sv b/rtl/tfa_top.sv
  
    // frame controller
    logic        lane_en;
-@@ -243,6 +248,9 @@
+@@ -247,6 +252,9 @@
      .overrun_pulse    (overrun_pulse),
      .slot_error_pulse (slot_error_pulse),
      .timeout_pulse    (timeout_pulse),
@@ -266,7 +266,7 @@ diff -ruN a/rtl/tfa_top.sv b/rtl/tfa_top.sv
      .start            (start),
      .stop             (stop),
      .abort_clear      (abort_clear),
-@@ -313,7 +321,23 @@
+@@ -318,7 +326,23 @@
      .beat_valid (beat_valid),
      .limits        (limits),
      .trip          (trip),
@@ -291,7 +291,7 @@ diff -ruN a/rtl/tfa_top.sv b/rtl/tfa_top.sv
    );
  
    // frame controller
-@@ -575,7 +599,8 @@
+@@ -582,7 +606,8 @@
      .drv_valid   (drv_valid),
      .drv_abort   (drv_abort),
      .aborted     (aborted),

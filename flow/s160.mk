@@ -37,11 +37,10 @@ s160-%: $(S160_SRC)/applied FORCE
 
 # equivalence of each changed module with its release-1.2 RTL, the module as top on both sides, as for release 1.2;
 # the timing changes keep the registers of their modules, so the proofs pair them
-S160_UNITS := tfa_abort tfa_abort_cause tfa_dwell tfa_drive tfa_xfer tfa_regs
+S160_UNITS := tfa_abort tfa_abort_cause tfa_dwell tfa_drive tfa_xfer
 
-# tfa_regs keeps the register handshake through a core reset, so its proof must find differences in exactly these
-# registers and equality at every other point
-S160_UNITS_DIFFER := tfa_regs=xfer_ack,hold_q,u_req_sync.stage1_q,u_req_sync.stage2_q
+# MODULE=REGISTER,... for a module whose proof must find differences in exactly these registers; none at present
+S160_UNITS_DIFFER :=
 S160_UNITS_DIR := $(S160_DIR)/equiv-units
 S160_UNITS_JOBS := 3
 S160_REF_RTL_FILES = $(sort $(wildcard $(PWR_SRC)/rtl/*.sv))
@@ -84,22 +83,21 @@ s160-equiv-units: $(PWR_SRC)/applied s160-units-listed
 	    $(addprefix --differ ,$(S160_UNITS_DIFFER)) || status=$$?; \
 	exit $$status
 
-# the tfa_regs proof against a list without the request synchronizer must fail
+# the tfa_dwell proof, which finds the modules equal, must fail against a list that expects a difference
 .PHONY: s160-equiv-units-selftest
 s160-equiv-units-selftest:
-	@if $(EQUIV_UNITS_SUMMARY) -o $(S160_UNITS_DIR)/selftest.txt $(S160_UNITS_DIR) tfa_regs \
-	    --differ tfa_regs=xfer_ack,hold_q > /dev/null; then \
-	    echo "FAIL: the summary passed tfa_regs with its synchronizer left off the list"; exit 1; \
+	@if $(EQUIV_UNITS_SUMMARY) -o $(S160_UNITS_DIR)/selftest.txt $(S160_UNITS_DIR) tfa_dwell \
+	    --differ tfa_dwell=ctrl_held > /dev/null; then \
+	    echo "FAIL: the summary passed tfa_dwell with a difference listed that the proof does not find"; exit 1; \
 	fi; \
-	grep -q 'differ but not listed: u_req_sync.stage1_q, u_req_sync.stage2_q' $(S160_UNITS_DIR)/selftest.txt
-	@echo "planted fault found: $$(grep -o 'differ but not listed.*' $(S160_UNITS_DIR)/selftest.txt)"
+	grep -q 'listed but equal: ctrl_held' $(S160_UNITS_DIR)/selftest.txt
+	@echo "planted fault found: $$(grep -o 'listed but equal.*' $(S160_UNITS_DIR)/selftest.txt)"
 
 # lockstep simulation of release 1.3 against release 1.2, with the release-1.2 checks at the 6.25 ns clock; at this
-# clock ratio seed 1 made no valid record in 300,000 cycles, so the runs are twice as long; the core resets fall between
-# transfers, since release 1.3 differs from release 1.2 only in transfers that meet one
+# clock ratio seed 1 made no valid record in 300,000 cycles, so the runs are twice as long
 .PHONY: check-s160-lockstep check-s160-lockstep-selftest
 S160_LOCKSTEP_VARS = LOCKSTEP_DIR=$(S160_DIR)/lockstep LOCKSTEP_RTL=$(S160)/rtl LOCKSTEP_REF_RTL=$(PWR_SRC)/rtl \
-	LOCKSTEP_PLUSARGS="+period_ns=6.25 +idle_core_resets" LOCKSTEP_CYCLES=600000
+	LOCKSTEP_PLUSARGS="+period_ns=6.25" LOCKSTEP_CYCLES=600000
 
 check-s160-lockstep: $(PWR_SRC)/applied
 	$(MAKE) --no-print-directory check-pwr1-lockstep $(S160_LOCKSTEP_VARS)

@@ -56,6 +56,8 @@ module tfa_dwell #(
     logic                frame_last;
     logic                first_event;
     logic [3:0]          first_gen;
+    logic [3:0]          ctrl_held;
+    logic [3:0]          ctrl_frame;
     logic [2:0]          last_stage;
     logic [3:0]          last_gen;
     logic [7:0]          last_arrno;
@@ -174,6 +176,7 @@ module tfa_dwell #(
     always_ff @(posedge clk) begin
         if (frame_first) begin
             first_gen <= est_gen;
+            ctrl_held <= ctrl_channel;
         end
         if (frame_last) begin
             last_gen <= est_gen;
@@ -181,6 +184,10 @@ module tfa_dwell #(
             last_expired <= est_expired;
         end
     end
+
+    // the control channel is taken once per frame, at its first estimate, so that a CHANNELS write while the
+    // estimates stream cannot give one test the fundamental of one channel and the harmonics of another
+    assign ctrl_frame = frame_first ? ctrl_channel : ctrl_held;
 
     // fundamental pairs of one window
     tfa_clock_gate u_fund_i_gate (
@@ -299,7 +306,7 @@ module tfa_dwell #(
     // control channel pair for the compressor
     tfa_clock_gate u_ctrl_gate (
         .clk         (clk),
-        .enable      (engine_write & (engine_channel[3:0] == ctrl_channel)),
+        .enable      (engine_write & (engine_channel[3:0] == ctrl_held)),
         .test_enable (scan_en),
         .gated_clk   (ctrl_clk)
     );
@@ -344,7 +351,7 @@ module tfa_dwell #(
         ctrl_window = 3'd0;
         ctrl_lane = 3'd0;
         for (int c = 0; c < 16; c++) begin
-            if (ctrl_channel == 4'(c)) begin
+            if (ctrl_frame == 4'(c)) begin
                 ctrl_window = 3'(c / LANES);
                 ctrl_lane = 3'(c % LANES);
             end

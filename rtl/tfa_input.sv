@@ -3,6 +3,7 @@ module tfa_input #(
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
+    input  logic                  srst_n,
     input  logic                  scan_en,
     input  logic [95:0]           smp_data,
     input  logic [1:0]            smp_slot,
@@ -74,12 +75,10 @@ module tfa_input #(
             drop_error <= 1'b0;
             drop_overrun <= 1'b0;
             slot_error_pulse <= 1'b0;
-            arrival <= 1'b0;
             arrival_kept <= 1'b0;
             overrun_pulse <= 1'b0;
         end else begin
             slot_error_pulse <= beat_valid & slot_mismatch;
-            arrival <= last_beat;
             arrival_kept <= keep;
             overrun_pulse <= last_beat & frame_overrun & !frame_error;
             if (beat_valid) begin
@@ -87,6 +86,15 @@ module tfa_input #(
                 drop_error <= frame_error & !last_beat;
                 drop_overrun <= frame_overrun & !last_beat;
             end
+        end
+    end
+
+    // the arrival selects the quarter-wave table's address, so it is reset at clock edges
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            arrival <= 1'b0;
+        end else begin
+            arrival <= last_beat;
         end
     end
 

@@ -1,6 +1,7 @@
 module tfa_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         srst_n,
   input  logic         scan_en,
 
   // transfer from the configuration side
@@ -144,7 +145,9 @@ module tfa_regs (
   logic                  table_busy;
   logic                  table_ack;
   logic                  abandoned_q;
-  logic                  stale_q;
+  logic                  hold_q;
+  logic                  read_held_q;
+  logic [1:0]            start_clear_q;
   logic                  access;
   logic                  write_access;
   logic                  read_access;
@@ -171,9 +174,11 @@ module tfa_regs (
   logic                  write_status;
 
   // request from the configuration side
+  // The synchronizer and the acknowledge below are kept through a core reset, so that after the reset the acknowledge
+  // still tells a served request from a new one. Both follow the request, which cfg_rst_n clears.
   tfa_sync u_req_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (xfer_req),
     .sync_out (req_sync)
   );
@@ -181,7 +186,7 @@ module tfa_regs (
   // access strobes
   // xfer_we, xfer_addr and xfer_wdata are held by the configuration side and used only under access.
   assign table_busy = sine_tbl_req | sweep_tbl_req;
-  assign access = req_sync & ~xfer_ack & ~table_busy & ~stale_q;
+  assign access = req_sync & ~xfer_ack & ~table_busy & ~hold_q & ~read_held_q;
   assign write_access = access & xfer_we;
   assign read_access = access & ~xfer_we;
   assign table_access = access & (xfer_addr == ADDR_TABLE_DATA);
@@ -192,21 +197,15 @@ module tfa_regs (
   // acknowledge
   // A request that falls while a table access is pending is abandoned: the access still completes, but it is not
   // acknowledged, because the next request may already be on its way.
-  // A request already high when the core reset ends is stale: it is acknowledged without an access, so that a
-  // transfer met by a core reset lands once or not at all and the host never waits for ever.
+  // No access is made in reset or in the first cycle after both resets have ended.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      xfer_ack <= 1'b0;
       abandoned_q <= 1'b0;
-      stale_q <= 1'b1;
+      hold_q <= 1'b1;
+      read_held_q <= 1'b0;
     end else begin
-      if (!req_sync)
-        xfer_ack <= 1'b0;
-      else if ((access & ~table_access) | table_done | stale_q)
-        xfer_ack <= 1'b1;
-
-      if (!req_sync)
-        stale_q <= 1'b0;
+      hold_q <= ~srst_n;
+      read_held_q <= read_access & ~table_access;
 
       if (!table_busy)
         abandoned_q <= 1'b0;
@@ -215,9 +214,24 @@ module tfa_regs (
     end
   end
 
+  // set only by an access, cleared only by the request falling
+  // A register read is acknowledged in the cycle after its data is held, and not if a core reset came in between,
+  // because the reset clears the read registers asynchronously and may have caught them changing at the capture.
+  // A core reset asserted near a clock edge can catch the acknowledge changing. Either value is a legal outcome of a
+  // transfer met by the reset, and hold_q masks the register until the reset has ended.
+  always_ff @(posedge clk) begin
+    if (!req_sync)
+      xfer_ack <= 1'b0;
+    else if ((write_access & ~table_access) | (read_held_q & ~hold_q) | table_done)
+      xfer_ack <= 1'b1;
+  end
+
   // table requests
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The table SRAMs' enables and address come from these registers, so they change only at clock edges: their reset
+  // is srst_n, asserted and released at an edge. An asynchronous clear could reach the SRAM inside its setup window
+  // with a part-cleared address and write another entry.
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       sine_tbl_req <= 1'b0;
       sweep_tbl_req <= 1'b0;
     end else begin
@@ -253,9 +267,9 @@ module tfa_regs (
   assign sweep_tbl_index = table_index_q;
   assign sweep_tbl_wdata = {table_data_hi_q, table_wdata_q};
 
-  // table address and upper data
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // table address and upper data, reset at clock edges as the table requests
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       table_select_q <= 1'b0;
       table_index_q <= 8'h00;
       table_data_hi_q <= 16'h0000;
@@ -278,14 +292,18 @@ module tfa_regs (
   assign write_control = write_access & (xfer_addr == ADDR_CONTROL);
 
   // START acts in the write that clears an abort, and STOP wins over START.
+  // START with ABORT_CLEAR is issued two cycles late, in the cycle in which the clear lowers drv_abort, so that an
+  // abort that the same write ends cannot cancel it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start <= 1'b0;
+      start_clear_q <= 2'b00;
       stop <= 1'b0;
       abort_clear <= 1'b0;
       comp_en <= 1'b0;
     end else begin
-      start <= write_control & xfer_wdata[0] & ~xfer_wdata[1] & (~aborted | xfer_wdata[2]);
+      start <= (write_control & xfer_wdata[0] & ~xfer_wdata[1] & ~xfer_wdata[2] & ~aborted) | start_clear_q[1];
+      start_clear_q <= {start_clear_q[0], write_control & xfer_wdata[0] & ~xfer_wdata[1] & xfer_wdata[2]};
       stop <= write_control & xfer_wdata[1];
       abort_clear <= write_control & xfer_wdata[2];
       if (write_control)

@@ -3,6 +3,7 @@ module tfa_sine #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        srst_n,
     input  logic        scan_en,
     input  logic        arrival,
     input  logic        arrival_kept,
@@ -127,16 +128,18 @@ module tfa_sine #(
     logic [17:0] refs [16];
 
     // phase accumulator
-    // the gate also opens during reset, so that the reset reaches these flops in simulation from any start
+    // The drive address comes from the phase, so it is reset at clock edges by srst_n, as every register that forms
+    // the table's enables and address. The gate also opens during reset, so that the reset reaches these flops in
+    // simulation from any start.
     tfa_clock_gate u_arrival_gate (
         .clk         (clk),
-        .enable      (arrival | ~rst_n),
+        .enable      (arrival | ~srst_n),
         .test_enable (scan_en),
         .gated_clk   (arrival_clk)
     );
 
-    always_ff @(posedge arrival_clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge arrival_clk) begin
+        if (!srst_n) begin
             phase <= 30'd0;
         end else begin
             phase <= phase + freq;
@@ -232,8 +235,8 @@ module tfa_sine #(
 
     assign ref_point = locate(ref_phase);
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
             lookup_valid <= 1'b0;
         end else if (lookup_load) begin
             lookup_valid <= 1'b1;
@@ -255,11 +258,15 @@ module tfa_sine #(
     // table port
     assign table_pending = tbl_req & !table_busy & !table_done;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
             table_busy <= 1'b0;
             table_done <= 1'b0;
+            access_table <= 1'b0;
+            tbl_ack <= 1'b0;
         end else begin
+            access_table <= sram_table;
+            tbl_ack <= access_table;
             if (sram_table) begin
                 table_busy <= 1'b1;
             end else if (tbl_ack) begin
@@ -306,11 +313,9 @@ module tfa_sine #(
         if (!rst_n) begin
             access_drive <= 1'b0;
             access_ref <= 1'b0;
-            access_table <= 1'b0;
             access_read <= 1'b0;
             data_drive <= 1'b0;
             data_ref <= 1'b0;
-            tbl_ack <= 1'b0;
             product_drive <= 1'b0;
             product_ref <= 1'b0;
             level_drive <= 1'b0;
@@ -318,11 +323,9 @@ module tfa_sine #(
         end else begin
             access_drive <= sram_drive;
             access_ref <= sram_ref;
-            access_table <= sram_table;
             access_read <= sram_drive | sram_ref | (sram_table & !tbl_we);
             data_drive <= access_drive;
             data_ref <= access_ref;
-            tbl_ack <= access_table;
             product_drive <= data_drive;
             product_ref <= data_ref;
             level_drive <= product_drive;

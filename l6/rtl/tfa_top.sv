@@ -34,6 +34,7 @@ module tfa_top #(
 
   // resets
   logic rst_sync_n;
+  logic rst_clocked_n;
   logic cfg_rst_sync_n;
 
   // register transfer
@@ -198,17 +199,19 @@ module tfa_top #(
 
   // reset synchronizers
   tfa_reset_sync u_core_reset_sync (
-    .clk         (clk),
-    .reset_n_in  (rst_n),
-    .test_mode   (test_mode),
-    .reset_n_out (rst_sync_n)
+    .clk             (clk),
+    .reset_n_in      (rst_n),
+    .test_mode       (test_mode),
+    .reset_n_out     (rst_sync_n),
+    .reset_n_clocked (rst_clocked_n)
   );
 
   tfa_reset_sync u_cfg_reset_sync (
-    .clk         (cfg_clk),
-    .reset_n_in  (cfg_rst_n),
-    .test_mode   (test_mode),
-    .reset_n_out (cfg_rst_sync_n)
+    .clk             (cfg_clk),
+    .reset_n_in      (cfg_rst_n),
+    .test_mode       (test_mode),
+    .reset_n_out     (cfg_rst_sync_n),
+    .reset_n_clocked ()
   );
 
   // register port and register file
@@ -233,6 +236,7 @@ module tfa_top #(
   tfa_regs u_regs (
     .clk              (clk),
     .rst_n            (rst_sync_n),
+    .srst_n           (rst_clocked_n),
     .scan_en          (scan_en),
     .xfer_req         (xfer_req),
     .xfer_we          (xfer_we),
@@ -291,6 +295,7 @@ module tfa_top #(
   ) u_input (
     .clk              (clk),
     .rst_n            (rst_sync_n),
+    .srst_n           (rst_clocked_n),
     .scan_en          (scan_en),
     .smp_data         (smp_data),
     .smp_slot         (smp_slot),
@@ -378,6 +383,7 @@ module tfa_top #(
   ) u_sine (
     .clk           (clk),
     .rst_n         (rst_sync_n),
+    .srst_n        (rst_clocked_n),
     .scan_en       (scan_en),
     .arrival       (arrival),
     .arrival_kept  (arrival_kept),
@@ -413,6 +419,7 @@ module tfa_top #(
   tfa_sweep u_sweep (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .srst_n         (rst_clocked_n),
     .scan_en        (scan_en),
     .start          (start),
     .stop           (stop),

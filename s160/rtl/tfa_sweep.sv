@@ -1,6 +1,7 @@
 module tfa_sweep (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        srst_n,
     input  logic        scan_en,
     input  logic        start,
     input  logic        stop,
@@ -257,21 +258,29 @@ module tfa_sweep (
     end
 
     // word read for a start or the next point
+    // the read request selects the table's address, so it is reset at clock edges
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            word_req <= 1'b0;
+        end else if (abort_event) begin
+            word_req <= 1'b0;
+        end else begin
+            word_req <= new_word;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            word_req <= 1'b0;
             word_issued <= 1'b0;
             word_returned <= 1'b0;
             word_ok <= 1'b0;
             gain_ok <= 1'b0;
         end else if (abort_event) begin
-            word_req <= 1'b0;
             word_issued <= 1'b0;
             word_returned <= 1'b0;
             word_ok <= 1'b0;
             gain_ok <= 1'b0;
         end else begin
-            word_req <= new_word;
             word_issued <= word_req & !new_word;
             word_returned <= word_issued & !new_word;
             if (new_word) begin
@@ -335,8 +344,9 @@ module tfa_sweep (
     assign table_pending = tbl_req & !table_busy & !table_done;
     assign table_grant = table_pending & !word_req;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // reset at clock edges, as the table's enables and address come from here
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
             table_busy <= 1'b0;
             table_done <= 1'b0;
             access_table <= 1'b0;
