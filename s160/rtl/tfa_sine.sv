@@ -289,9 +289,11 @@ module tfa_sine #(
             table_busy <= 1'b0;
             table_done <= 1'b0;
             access_table <= 1'b0;
+            access_read <= 1'b0;
             tbl_ack <= 1'b0;
         end else begin
             access_table <= sram_table;
+            access_read <= sram_drive | sram_ref | (sram_table & !tbl_we);
             tbl_ack <= access_table;
             if (sram_table) begin
                 table_busy <= 1'b1;
@@ -339,7 +341,6 @@ module tfa_sine #(
         if (!rst_n) begin
             access_drive <= 1'b0;
             access_ref <= 1'b0;
-            access_read <= 1'b0;
             data_drive <= 1'b0;
             data_ref <= 1'b0;
             product_drive <= 1'b0;
@@ -349,7 +350,6 @@ module tfa_sine #(
         end else begin
             access_drive <= sram_drive;
             access_ref <= sram_ref;
-            access_read <= sram_drive | sram_ref | (sram_table & !tbl_we);
             data_drive <= access_drive;
             data_ref <= access_ref;
             product_drive <= data_drive;
