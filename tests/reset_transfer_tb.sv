@@ -545,9 +545,9 @@ module reset_transfer_tb;
       endcase
     end
 
-    // transfer time under "Register port" (6 cfg_clk cycles and 3 clk cycles, rounded up to 8 cfg_clk cycles
-    // for the phase of both synchronizers), the reset with its synchronizer, and a table wait
-    bound = 8 * CfgPeriod + (3 + reset_length + 2 + table_wait_cycles) * clk_period;
+    // transfer time under "Register port" (7 cfg_clk cycles and 5 clk cycles), the reset with its synchronizer,
+    // and a table wait
+    bound = 7 * CfgPeriod + (5 + reset_length + 2 + table_wait_cycles) * clk_period;
     late = hang || (trial_ack_seen && trial_ack_time - raise_time > bound)
         || (trial_completed && trial_ack_low_time - trial_ack_time - lower_delay * CfgPeriod > bound);
 
@@ -571,7 +571,9 @@ module reset_transfer_tb;
       if (landings_late != 0) broken = {broken, ",acknowledged_again"};
       if (raised_in_reset && landings != 1) broken = {broken, ",raised_in_reset_not_once"};
       if (landings == 0 || !trial_completed) broken = {broken, ",not_landed_or_incomplete"};
-      if (landings == 2 && row != RowTableWait) broken = {broken, ",twice_outside_table_wait"};
+      // a register read held but not yet acknowledged at the reset is made again after it
+      if (landings == 2 && row != RowTableWait && !((kind == ReadId || kind == ReadSetting) && landings_after == 1))
+        broken = {broken, ",twice_outside_table_wait"};
       if (landings > 2) broken = {broken, ",more_than_twice"};
     end
     if (!read_ok) broken = {broken, ",read_wrong"};
