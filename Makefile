@@ -64,6 +64,10 @@ include tools/tools.mk
 -include flow/reset_start.mk
 -include flow/dwell_schedule.mk
 -include flow/l6_tests.mk
+-include flow/start_clear.mk
+-include flow/ctrl_channel.mk
+-include flow/table_reset.mk
+-include flow/read_reset.mk
 
 # synthesis
 synth_INPUTS = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(LIB_SLOW) $(SRAM_LIBS_SLOW) \
@@ -228,12 +232,18 @@ check-model:
 # flow/stages.mk adds its stages to CI_TARGETS.
 CI_TARGETS += synth equiv equiv-fault
 
-# The bench check is listed first, because its testbench build is the longest job. With make -j2 it runs beside the
-# flow, whose stages then go one at a time with their own threads, and the model check, the transfers met by a core
-# reset, the reset from a random start and the dwell schedule follow the flow.
+# The bench check is listed first, because its testbench build is the longest job. With make -j3 it runs beside the
+# flow, whose stages then go one at a time with their own threads, and beside the model check, the transfers met by a
+# core reset, the reset from a random start, the dwell schedule and the directed tests of the ports (CI_PORT_TESTS).
 .PHONY: ci
-ci: $(CI_BENCH) $(CI_FLOW) check-model check-reset-transfer check-reset-start check-dwell-schedule
+ci: $(CI_BENCH) $(CI_FLOW) check-model check-reset-transfer check-reset-start check-dwell-schedule $(CI_PORT_TESTS) \
+	ci-table-fanin
 	@test -n '$(CI_BENCH)' -a -n '$(CI_FLOW)' || { echo "no design under work for CI"; exit 1; }
+
+# the netlist check of the table SRAMs' fan-in reads the design's synthesis, which the flow makes
+.PHONY: ci-table-fanin
+ci-table-fanin: $(CI_FLOW)
+	$(MAKE) --no-print-directory $(CI_TABLE_FANIN)
 
 .PHONY: clean-synth
 clean-synth:
@@ -296,7 +306,7 @@ integration-liberty:
 	    cat $(INTEGRATION_DIR)/liberty_ports.$$corner.txt; \
 	done
 
-# ECO layout: hand-off views, own checks and sign-off
+# ECO layout of release 1.1 up to commit 01779ba: hand-off views, own checks and sign-off, no longer part of the build
 # The views and checks of release 1.0 run again on the ECO's final layout, in folders of its own. The ECO's final
 # files are given as old to the sub-make, so that it never rebuilds them with the release-1.0 stages.
 ECO_FINAL := $(ECO_DIR)/final
@@ -394,8 +404,13 @@ signoff-eco: eco
 # then the final DEFs of releases 1.0 to 1.4 are compared with the checksums recorded when they were signed off, and the
 # target fails if any part failed. Under make -j3 the parts go side by side, but one sign-off run at a time
 # (SIGNOFF_SERIAL), since two of them together can exhaust the machine's memory. Releases 1.0 to 1.4 still sign off by
-# name (signoff-1.0, signoff-eco, signoff-1.2, signoff-1.3, signoff-1.4).
+# name (signoff-1.0, signoff-1.1, signoff-1.2, signoff-1.3, signoff-1.4).
 SIGNOFF_PARTS := signoff-1.5 rebuild-1.0-1.2 rebuild-1.3-1.4
+
+# directed tests of the ports' rules on START with ABORT_CLEAR, CHANNELS writes, table pins and register reads under a
+# core reset, run by each release's sign-off target; release 1.4 shares release 1.3's RTL for the first two
+port_tests = $(if $(filter 1.4,$(1)),,start-clear-$(1) ctrl-channel-$(1)) table-reset-$(1) read-reset-$(1) \
+	check-table-fanin-$(1) check-table-fanin-final-$(1)
 SIGNOFF_SERIAL = flock $(BUILD)/signoff.lock
 RELEASED_DEFS := runs/final_def.sha256
 
@@ -408,7 +423,7 @@ signoff:
 
 rebuild-1.0-1.2: $(PWR_SRC)/applied pwr1-layout
 	$(MAKE) --no-print-directory gds
-	$(MAKE) --no-print-directory eco
+	$(eco1_make) gds
 	$(pwr_make) gds
 
 rebuild-1.3-1.4: $(S160_SRC)/applied s160-layout

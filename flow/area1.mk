@@ -92,6 +92,7 @@ signoff-1.4: $(S160_SRC)/applied s160-layout
 	$(area1_make) views || status=1; \
 	$(area1_make) checks || status=1; \
 	$(MAKE) --no-print-directory check-area1-lef area1-check-floorplan-final reset-transfer-area1 || status=1; \
+	$(MAKE) --no-print-directory -k $(call port_tests,1.4) || status=1; \
 	$(SIGNOFF_SERIAL) signoff run $(AREA1_SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(AREA1) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 

@@ -186,3 +186,34 @@ clean-eco:
 	rm -rf $(ECO_CONES_TCL) $(ECO_DIR)/or_synth $(ECO_DIR)/*.odb $(ECO_DIR)/*.def $(ECO_DIR)/*.log $(ECO_DIR)/*.txt $(ECO_DIR)/reports \
 	    $(ECO_FINAL_DIR) $(foreach stage,eco_or_synth eco_cones eco_edit eco_place eco_scan eco_clocks eco_repair eco_route \
 	    eco_finish eco_gds,$(STAMPS)/$(stage).sum)
+
+# release 1.1 laid out anew from the patched copy by the release-1.0 stages, in the ECO's build folder
+# The ECO stages above built release 1.1 on the release-1.0 layout up to commit 01779ba. They stay for reference and
+# are no longer part of the build or CI: they write the same final folder and are tuned to that release-1.0 tree.
+ECO_LAYOUT_VARS = BUILD=$(ECO_DIR) RTL_FILES='$(ECO_RTL_FILES)' SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) \
+	VIEWS_COMMITTED=views/$(ECO) HAZARD_RST=doc/hazard_paths_$(ECO).rst LAYOUT_PICTURE=doc/layout_$(ECO).png
+eco1_make = $(MAKE) --no-print-directory $(ECO_LAYOUT_VARS)
+
+# any target of the release-1.0 flow, for example eco1-gds, eco1-views, eco1-checks
+eco1-%: $(ECO_SRC)/applied FORCE
+	$(eco1_make) $*
+
+# the release-1.1 layout, which release 1.2 holds its pins and outline to
+.PHONY: eco1-layout signoff-1.1
+eco1-layout: $(ECO_SRC)/applied
+	$(eco1_make) final
+
+signoff-1.1: $(ECO_SRC)/applied
+	@status=0; \
+	$(eco1_make) gds || status=1; \
+	$(eco1_make) views || status=1; \
+	$(eco1_make) checks || status=1; \
+	$(MAKE) --no-print-directory check-eco1-lef || status=1; \
+	$(MAKE) --no-print-directory -k $(call port_tests,1.1) reset-transfer-1.1 || status=1; \
+	$(SIGNOFF_SERIAL) signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(ECO) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+# the release-1.1 abstract against release 1.0's: the same outline and pins
+.PHONY: check-eco1-lef
+check-eco1-lef:
+	$(PYTHON) scripts/compare_lef_pins.py views/$(TOP).lef $(ECO_DIR)/views/$(TOP).lef

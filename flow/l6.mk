@@ -32,6 +32,8 @@ check-l6-rtl: $(S160_SRC)/applied
 # continuous integration: the bench check, and the flow targets of CI in the release-1.5 build
 CI_BENCH := check-l6-rtl
 CI_FLOW := l6-ci-flow
+CI_PORT_TESTS := start-clear-1.5 ctrl-channel-1.5 table-reset-1.5 read-reset-1.5
+CI_TABLE_FANIN := check-table-fanin-1.5
 
 .PHONY: l6-ci-flow
 l6-ci-flow: $(S160_SRC)/applied
@@ -103,6 +105,7 @@ signoff-1.5: $(S160_SRC)/applied s160-layout
 	$(l6_make) checks || status=1; \
 	$(MAKE) --no-print-directory -k $(L6_OWN_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory reset-transfer-l6-netlist L6_TESTS_NETLIST=$(L6_DIR)/final/$(TOP).v || status=1; \
+	$(MAKE) --no-print-directory -k $(call port_tests,1.5) || status=1; \
 	$(SIGNOFF_SERIAL) signoff run $(L6_SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(L6) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 

@@ -56,12 +56,13 @@ pwr1-layout: $(PWR_SRC)/applied
 	$(pwr_make) final
 
 .PHONY: signoff-1.2
-signoff-1.2: $(PWR_SRC)/applied eco pwr1-layout
+signoff-1.2: $(PWR_SRC)/applied eco1-layout pwr1-layout
 	@status=0; \
 	$(pwr_make) gds || status=1; \
 	$(pwr_make) views || status=1; \
 	$(pwr_make) checks || status=1; \
 	$(MAKE) --no-print-directory check-pwr1-lef check-pwr1-lockstep || status=1; \
+	$(MAKE) --no-print-directory -k $(call port_tests,1.2) reset-transfer-1.2 || status=1; \
 	signoff run $(PWR_SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(PWR) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 

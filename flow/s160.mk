@@ -163,6 +163,7 @@ signoff-1.3: $(S160_SRC)/applied pwr1-layout s160-layout
 	$(s160_make) checks || status=1; \
 	$(MAKE) --no-print-directory check-s160-lef s160-check-floorplan-final check-s160-lockstep s160-equiv-units \
 	    check-reset-transfer reset-transfer-netlists check-reset-start || status=1; \
+	$(MAKE) --no-print-directory -k $(call port_tests,1.3) || status=1; \
 	$(SIGNOFF_SERIAL) signoff run $(S160_SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(S160) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 

@@ -593,6 +593,7 @@ signoff-1.0: gds
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory -k $(call port_tests,1.0) reset-transfer-1.0 || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 

@@ -83,8 +83,7 @@ reason = "address, write data and direction held in cfg_clk while the request is
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q", "u_core_reset_sync.clocked_stage1_q",
-  "u_core_reset_sync.clocked_stage2_q"]
+to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q", "u_core_reset_sync.clocked_stage1_q"]
 modes = ["func"]
 reason = "core reset pin, asserted asynchronously and released through its reset synchronizer, and also taken through a two-flop synchronizer of its own for the registers that form the table SRAMs' enables and address, whose reset must change only at clock edges"
 
