@@ -410,7 +410,7 @@ SIGNOFF_PARTS := signoff-1.5 rebuild-1.0-1.2 rebuild-1.3-1.4
 # directed tests of the ports' rules on START with ABORT_CLEAR, CHANNELS writes, table pins and register reads under a
 # core reset, run by each release's sign-off target; release 1.4 shares release 1.3's RTL for the first two
 port_tests = $(if $(filter 1.4,$(1)),,start-clear-$(1) ctrl-channel-$(1)) table-reset-$(1) read-reset-$(1) \
-	check-table-fanin-$(1) check-table-fanin-final-$(1)
+	check-table-fanin-$(1) check-table-fanin-final-$(1) check-reset-sync
 SIGNOFF_SERIAL = flock $(BUILD)/signoff.lock
 RELEASED_DEFS := runs/final_def.sha256
 

@@ -32,7 +32,7 @@ check-l6-rtl: $(S160_SRC)/applied
 # continuous integration: the bench check, and the flow targets of CI in the release-1.5 build
 CI_BENCH := check-l6-rtl
 CI_FLOW := l6-ci-flow
-CI_PORT_TESTS := start-clear-1.5 ctrl-channel-1.5 table-reset-1.5 read-reset-1.5
+CI_PORT_TESTS := start-clear-1.5 ctrl-channel-1.5 table-reset-1.5 read-reset-1.5 check-reset-sync
 CI_TABLE_FANIN := check-table-fanin-1.5
 
 .PHONY: l6-ci-flow

@@ -187,3 +187,37 @@ check-table-fanin-selftest:
 	    || { echo "FAIL: the check failed for another reason"; tail -n 5 $(TABLE_FANIN_OUT)/selftest/check.txt; exit 1; }; \
 	echo "planted clear found: $$(grep -m1 -F "ASYNC $$register " $(TABLE_FANIN_OUT)/selftest/check.txt | cut -c1-160)"; \
 	grep '^TABLE_FANIN ' $(TABLE_FANIN_OUT)/selftest/check.txt
+
+# the core's reset synchronizers alone: the clocked reset of the table registers falls and rises at the second clk edge
+# after the pin, and follows the pin in test mode; release 1.0's file serves releases 1.0 to 1.2, release 1.3's the rest
+RESET_SYNC_DIR := $(TABLE_RESET_DIR)/resetsync
+RESET_SYNC_SOURCES := rtl/tfa_reset_sync.sv $(S160)/rtl/tfa_reset_sync.sv
+
+# $(call reset_sync_run,FOLDER,SOURCE)
+define reset_sync_run
+	rm -rf $(1)
+	mkdir -p $(1)
+	printf '%s\n' tests/reset_sync_tb.sv $(2) > $(1)/files.f
+	@status=0; $(let CHECK_THREADS,1,$(call simulate,$(1)/files.f,reset_sync_tb,)) > $(1)/sim.log 2>&1 || status=$$?; \
+	grep -E '^(RESET_SYNC|ERROR)' $(1)/sim.log; \
+	if [ $$status -ne 0 ] || ! grep -q -E '^RESET_SYNC (PASS|FAIL) ' $(1)/sim.log; then \
+	    tail -n 20 $(1)/sim.log; echo "FAIL: $(2) did not finish (exit $$status)"; exit 1; \
+	fi
+endef
+
+.PHONY: check-reset-sync check-reset-sync-selftest
+check-reset-sync:
+	$(call reset_sync_run,$(RESET_SYNC_DIR)/rtl,rtl/tfa_reset_sync.sv)
+	$(call reset_sync_run,$(RESET_SYNC_DIR)/s160,$(S160)/rtl/tfa_reset_sync.sv)
+	@for run in rtl s160; do grep -q '^RESET_SYNC PASS ' $(RESET_SYNC_DIR)/$$run/sim.log || \
+	    { echo "FAIL: check-reset-sync $$run"; exit 1; }; done
+
+# the clocked reset taken straight from the pin, as with test_mode stuck at 1 in its multiplexer, must fail
+check-reset-sync-selftest:
+	mkdir -p $(RESET_SYNC_DIR)/fault
+	sed 's/assign reset_n_clocked = test_mode ? reset_n_in : clocked_stage2_q;/assign reset_n_clocked = reset_n_in;/' \
+	    $(S160)/rtl/tfa_reset_sync.sv > $(RESET_SYNC_DIR)/fault/tfa_reset_sync.sv
+	! cmp -s $(S160)/rtl/tfa_reset_sync.sv $(RESET_SYNC_DIR)/fault/tfa_reset_sync.sv
+	$(call reset_sync_run,$(RESET_SYNC_DIR)/fault/run,$(RESET_SYNC_DIR)/fault/tfa_reset_sync.sv)
+	@grep -q '^RESET_SYNC FAIL ' $(RESET_SYNC_DIR)/fault/run/sim.log || { echo "FAIL: the fault was not found"; exit 1; }
+	@echo "fault found: $$(grep -m1 '^ERROR' $(RESET_SYNC_DIR)/fault/run/sim.log)"
