@@ -1,23 +1,23 @@
 name,figure,value
 tfa,abort_cycles_spread,0
 tfa,bench_abort_cycles,6
-tfa,bench_cycles,30046
+tfa,bench_cycles,30060
 tfa,bench_frame_cycles,128
-tfa,bench_stream_end_ns,200602
-tfa,bench_stream_start_ns,95420
-tfa,cell_area_um2,1.32589e+06
+tfa,bench_stream_end_ns,200660
+tfa,bench_stream_start_ns,95478
+tfa,cell_area_um2,1.31921e+06
 tfa,core_area_um2,2.85432e+06
 tfa,die_area_um2,2.99386e+06
-tfa,excepted_endpoints,3404
+tfa,excepted_endpoints,3424
 tfa,exceptions,14
-tfa,hold_slack_ns,0.061213
+tfa,hold_slack_ns,0.031284
 tfa,max_delays_ns,47.2727
 tfa,period_ns,7.2727
-tfa,power_mw,95.2648
-tfa,setup_slack_ns,0.886556
-tfa,synth_cells,55704
-tfa,timed_endpoints,54488
-tfa,wire_length_um,3.86957e+06
+tfa,power_mw,94.2001
+tfa,setup_slack_ns,0.976875
+tfa,synth_cells,55708
+tfa,timed_endpoints,54131
+tfa,wire_length_um,3.82592e+06
 tfa_area1,abort_cycles_spread,0
 tfa_area1,bench_abort_cycles,6
 tfa_area1,bench_cycles,30476
@@ -96,20 +96,20 @@ tfa_pwr1,timed_endpoints,55542
 tfa_pwr1,wire_length_um,3.91677e+06
 tfa_s160,abort_cycles_spread,0
 tfa_s160,bench_abort_cycles,6
-tfa_s160,bench_cycles,30476
+tfa_s160,bench_cycles,30537
 tfa_s160,bench_frame_cycles,128
-tfa_s160,bench_stream_end_ns,174954
-tfa_s160,bench_stream_start_ns,84554
-tfa_s160,cell_area_um2,1.33295e+06
+tfa_s160,bench_stream_end_ns,175216
+tfa_s160,bench_stream_start_ns,84816
+tfa_s160,cell_area_um2,1.33366e+06
 tfa_s160,core_area_um2,2.85432e+06
 tfa_s160,die_area_um2,2.99386e+06
-tfa_s160,excepted_endpoints,3376
+tfa_s160,excepted_endpoints,3432
 tfa_s160,exceptions,14
-tfa_s160,hold_slack_ns,0.045037
+tfa_s160,hold_slack_ns,0.052252
 tfa_s160,max_delays_ns,46.25
 tfa_s160,period_ns,6.25
-tfa_s160,power_mw,92.9623
-tfa_s160,setup_slack_ns,0.194682
-tfa_s160,synth_cells,55893
-tfa_s160,timed_endpoints,55582
-tfa_s160,wire_length_um,4.17246e+06
+tfa_s160,power_mw,92.3873
+tfa_s160,setup_slack_ns,0.231532
+tfa_s160,synth_cells,55892
+tfa_s160,timed_endpoints,55569
+tfa_s160,wire_length_um,4.16879e+06
