@@ -58,23 +58,23 @@ tfa_eco1,timed_endpoints,55736
 tfa_eco1,wire_length_um,4.02148e+06
 tfa_l6,abort_cycles_spread,0
 tfa_l6,bench_abort_cycles,6
-tfa_l6,bench_cycles,26924
+tfa_l6,bench_cycles,26985
 tfa_l6,bench_frame_cycles,96
-tfa_l6,bench_stream_end_ns,152354
-tfa_l6,bench_stream_start_ns,84554
-tfa_l6,cell_area_um2,1.55932e+06
+tfa_l6,bench_stream_end_ns,152616
+tfa_l6,bench_stream_start_ns,84816
+tfa_l6,cell_area_um2,1.55979e+06
 tfa_l6,core_area_um2,3.28738e+06
 tfa_l6,die_area_um2,3.57791e+06
-tfa_l6,excepted_endpoints,3440
+tfa_l6,excepted_endpoints,3452
 tfa_l6,exceptions,14
-tfa_l6,hold_slack_ns,0.062636
+tfa_l6,hold_slack_ns,0.064487
 tfa_l6,max_delays_ns,46.25
 tfa_l6,period_ns,6.25
-tfa_l6,power_mw,124.58
-tfa_l6,setup_slack_ns,0.256518
-tfa_l6,synth_cells,66847
-tfa_l6,timed_endpoints,63412
-tfa_l6,wire_length_um,5.05006e+06
+tfa_l6,power_mw,124.513
+tfa_l6,setup_slack_ns,0.237072
+tfa_l6,synth_cells,67046
+tfa_l6,timed_endpoints,63251
+tfa_l6,wire_length_um,5.00291e+06
 tfa_pwr1,abort_cycles_spread,0
 tfa_pwr1,bench_abort_cycles,6
 tfa_pwr1,bench_cycles,30046
