@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of a netlist with one gate changed into another of the same pins, as a bad input for the proof.
+"""Copy of a netlist with one gate changed into another of the same inputs, as a bad input for the proof.
 
 The gate is the driver of the data pin of the flip-flop behind an output port, so that the change shows at
 the port within a few cycles of the inputs.
@@ -16,6 +16,12 @@ for first, second in [
 ]:
     SWAPS["sg13g2_" + first] = "sg13g2_" + second
     SWAPS["sg13g2_" + second] = "sg13g2_" + first
+
+# the kit's nand2b inverts A_N and its nor2b B_N, so the pins are renamed with the swap
+RENAMES = {}
+for size in ("1", "2"):
+    RENAMES["sg13g2_nand2b_" + size] = {"A_N": "B_N", "B": "A"}
+    RENAMES["sg13g2_nor2b_" + size] = {"B_N": "A_N", "A": "B"}
 
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
@@ -46,8 +52,12 @@ def main():
         sys.exit(f"{gate[0].group(2)} is a {cell}, which has no twin of the same pins")
 
     start = gate[0].start(1)
+    end = gate[0].end()
+    instance = SWAPS[cell] + text[start + len(cell):end]
+    renames = RENAMES.get(cell, {})
+    instance = PIN.sub(lambda pin: f".{renames.get(pin.group(1), pin.group(1))}({pin.group(2)})", instance)
     sys.stderr.write(f"{gate[0].group(2)} ({cell}), driving {flop[0].group(2)}, changed into {SWAPS[cell]}\n")
-    sys.stdout.write(text[:start] + SWAPS[cell] + text[start + len(cell):])
+    sys.stdout.write(text[:start] + instance + text[end:])
 
 
 if __name__ == "__main__":
