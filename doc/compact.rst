@@ -266,6 +266,9 @@ Every figure is set before the first layout, and the run record compares each tr
 Results
 -------
 
+These are the figures of the first sign-off of release 1.4, at commit ``ec6f90e``. The layout with the port mends
+replaced it, and its sign-off figures are in the README ("Releases").
+
 The release layout is trial 9 of ``runs/area1.rst``. Its figures come from the sign-off run of ``signoff/tfa_area1.toml``
 in the clean-checkout run of ``runs/release-1.4.rst`` (SIGNOFF PASS, 31 checks), the own checks of
 ``make area1-checks`` and the setup paths by group of ``make area1-period``.

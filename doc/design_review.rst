@@ -371,9 +371,10 @@ synchronizers and a model of the quarter-wave table port (3,850 trials a run, re
      - The new handshake of ``tfa_regs``. ``u_req_sync`` takes ``rst_n`` tied high, ``xfer_ack`` has no reset and is set
        only by an access and cleared only while ``req_sync`` is low, and ``hold_q`` blocks the access in reset and in the
        first cycle after it. With it the handshake bench shows no acknowledged write landing again at either period, any
-       ``cfg_clk`` phase or host delay. Release 1.2 keeps the fault, although its table claims no second access.
+       ``cfg_clk`` phase or host delay. Releases 1.0 to 1.2 have the same handshake (row M-5).
      - locked testbench run ``reset_core`` seed 4 at 6.25 ns; directed test of transfers met by a core reset
-       (``tests/reset_transfer_tb.sv``, ``make check-reset-transfer reset-transfer-netlists``)
+       (``tests/reset_transfer_tb.sv``, ``make check-reset-transfer reset-transfer-netlists``, and
+       ``make reset-transfer-1.0``, ``reset-transfer-1.1`` and ``reset-transfer-1.2``)
    * - T-2
      - A ``TABLE_DATA`` transfer that meets a core reset before its acknowledge is made again after the reset, and
        ``TABLE_ADDR`` is then 0, so it writes or reads entry 0 of the quarter-wave table whatever entry it was meant for.
@@ -403,10 +404,13 @@ synchronizers and a model of the quarter-wave table port (3,850 trials a run, re
        Writes stay correct, because a table write is acknowledged 2 cycles after it lands and a register write is
        cleared by the reset either way.
      - minor
-     - Specification, in the row "core has acted, acknowledge not yet seen by the host": "A read acknowledged at the
-       ``clk`` edge at which the core's reset is asserted can return undefined data." Sign-off does not judge
-       reset-domain crossings, so the specification has to give the outcome.
-     - review only; zero-delay simulation cannot place the reset inside the setup window
+     - Mended in every release (row M-4). A register read is acknowledged one cycle after the edge that holds its data
+       (``read_held_q``), and not if a core reset came in between, so an acknowledged read carries data held before
+       the reset was asserted, and the read is made again after the reset. The specification gives the rule under
+       "Resets" and a row for a read whose data is held but not yet acknowledged, and no longer allows undefined read
+       data.
+     - ``make read-reset`` (``tests/read_reset_tb.sv``, a core reset at offsets of up to 1.5 ns on either side of each
+       ``clk`` edge of a read); a reset inside a flop's setup window is not modelled
    * - T-4
      - The restated text rests on both resets being asserted together at power-up, but the reset paragraph requires only
        ``rst_n`` then. The acknowledge and the request synchronizer now leave an unknown state only through the request,
@@ -427,10 +431,9 @@ synchronizers and a model of the quarter-wave table port (3,850 trials a run, re
        Without ``tfa_regs`` on ``S160_UNITS``, ``make s160-units-listed`` fails on it, and a plain proof against release
        1.2 cannot pass. Neither target was run in this review.
      - serious
-     - ``tfa_regs`` goes on ``S160_UNITS`` with its proof expected to differ in ``xfer_ack``, ``hold_q`` and the two
-       stages of ``u_req_sync`` alone (``S160_UNITS_DIFFER``, now in ``flow/s160.mk``). ``doc/speed_grade.rst`` and the
-       comment above ``S160_UNITS`` name ``tfa_regs`` as the one module whose behaviour changes, for the handshake across
-       a core reset, with the reason. The lockstep comparison keeps its core resets between transfers.
+     - ``tfa_regs`` is the same in releases 1.2 and 1.3 (row M-5), so it is not on ``S160_UNITS``, whose proofs must
+       find every module equal (``S160_UNITS_DIFFER`` is empty), and the lockstep comparison puts core resets inside
+       transfers as well as between them.
      - ``make s160-units-listed``; ``make s160-equiv-units``; ``make check-s160-lockstep``
    * - T-6
      - The reset paragraph says that a reset of ``rst_n`` alone returns every core register to its reset value, which the
@@ -640,3 +643,83 @@ point's end at 96-cycle frames, or in the die and core (2316.64 x 1544.44 um, 3,
 counts, path distances, power estimate and IR scaling. Ordinary frames at 96 cycles have no margin: at 95 cycles the
 lanes fall behind and frames are dropped, as the specification expects. The review did not build either bench in
 Verilator and ran no netlist simulation.
+
+Port mends of releases 1.0 to 1.5
+---------------------------------
+
+The rows below are faults at the ports of releases 1.0 to 1.5 as signed off, each mended in the RTL of every release.
+Their ids take the letter M. Rows M-1 to M-3 are faults of every release, M-4 is the read hazard of row T-3, and M-5
+gives releases 1.0 to 1.2 the register handshake of release 1.3 (rows T-1 to T-7). The tests are named by their make
+targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M-1
+     - ``START`` in the same ``CONTROL`` write as ``ABORT_CLEAR`` was issued in cycle w+1 of a write in cycle w. An
+       over-limit beat 5 or 4 cycles before the write, with no abort in force, starts an abort in w+1 or w+2 that the
+       same write ends in w+3. The abort's first cycle cancelled the ``START`` or stopped the sweep it had just begun,
+       so after the write the drive ran at zero gain with ``RUNNING`` low and no abort in force.
+     - serious
+     - ``START`` with ``ABORT_CLEAR`` passes two flops (``start_clear_q``) and is issued in w+3, the cycle in which the
+       clear lowers ``drv_abort``. A beat from w-3 on starts a new abort, which wins over it as over any new point. The
+       interface gives both in "Where requests meet".
+     - ``make start-clear`` (``tests/start_clear_tb.sv``, a beat from 12 cycles before the write to 2 after it, on the
+       RTL of each release)
+   * - M-2
+     - ``tfa_dwell`` used ``ctrl_channel`` as it stood in each cycle: for the harmonic select as the estimates streamed
+       and for the compressor's pair at each write of the reduction engine. A ``CHANNELS`` write while a frame's
+       estimates streamed could give its harmonic test the fundamental of one channel and the harmonics of another, and
+       the compressor a pair of another channel than the test's.
+     - serious
+     - The control channel is taken once per frame, at the frame's first estimate (``ctrl_held``), and the harmonic
+       select and the compressor's pair both use it. The interface row on settings written during a sweep states it.
+     - ``make ctrl-channel`` (``tests/ctrl_channel_tb.sv``, ``CHANNELS`` written in every cycle of a range around the
+       estimates of the tested frame; each point's records must equal those of the old or the new control channel
+       alone)
+   * - M-3
+     - The registers that form the table SRAMs' enables and address (table requests, index and select, the table
+       ports' busy, done and acknowledge stages, lookup valid, the arrival, the phase accumulator and the sweep word
+       request) had the asynchronous core reset. A reset asserted during a table access could reach an SRAM inside its
+       setup window with a part-cleared address and write the held data into another entry.
+     - serious
+     - These registers are reset synchronously by ``rst_n`` taken through a two-flop synchronizer of their own
+       (``u_core_reset_sync.clocked_stage1_q`` and ``clocked_stage2_q``, output ``reset_n_clocked``, net
+       ``rst_clocked_n``, port ``srst_n`` of ``tfa_regs``, ``tfa_input``, ``tfa_sine`` and ``tfa_sweep``), which test
+       mode bypasses, so the SRAM pins change only at clock edges. No register access is made until that reset has
+       ended as well (``hold_q``). The functional constraints give ``rst_n`` an input delay of 0 against ``clk``, so
+       the synchronizer's D pin is timed under the pin's unchanged maximum delay, and the sign-off configurations list
+       its first stage under the core reset's crossing.
+     - ``make check-table-fanin-*`` (``scripts/check_table_fanin.py``: no register in the combinational fan-in of a
+       table SRAM's enables, address or masks has an active asynchronous clear or set, in each release's netlists);
+       ``make table-reset`` (``tests/table_reset_tb.sv``, the table SRAM pins and contents through core resets on
+       the RTL of each release)
+   * - M-4
+     - ``xfer_ack`` rose at the edge at which a register read's data was held (row T-3). A core
+       reset asserted at that edge could set it while the held data took a mixture of old and cleared bits, and the
+       host took that data as a valid read.
+     - minor
+     - A register read is acknowledged one cycle after its data is held (``read_held_q``), and not if a core reset
+       came in between, because the reset clears ``read_held_q`` and sets ``hold_q``. The request, still high, is then
+       served after the reset.
+     - ``make read-reset`` (``tests/read_reset_tb.sv``, a core reset at offsets of up to 1.5 ns on either side of each
+       ``clk`` edge of a read, on every release)
+   * - M-5
+     - Releases 1.0 to 1.2 cleared the request synchronizer and the acknowledge with the core reset. A request still
+       high at the core after a reset of ``rst_n`` alone was served again, and a write acknowledged before the reset
+       could land again after it, against the registers' reset values (row T-1). The integration manual carried this
+       as an erratum, with a rule that kept ``rst_n`` away from register transfers.
+     - serious
+     - Releases 1.0 to 1.2 take the handshake of release 1.3 (``u_req_sync`` with its reset tied off, ``xfer_ack``
+       without reset and set only by an access, ``hold_q``), so ``tfa_regs`` is the same in releases 1.2 and 1.3. The
+       erratum and its rule are withdrawn, and every release behaves as the table "Reset during a register transfer"
+       states.
+     - ``make reset-transfer-1.0``, ``reset-transfer-1.1`` and ``reset-transfer-1.2`` (``flow/reset_transfer.mk``: the
+       directed test of ``doc/reset_transfer.rst`` on the RTL of each release, and a ``GAIN_START`` write met by a
+       3-cycle core reset while the host still holds ``reg_req``)

@@ -2,8 +2,10 @@ Abort-cause ECO
 ===============
 
 Release 1.1 adds two read-only registers that tell the host which channels started the current abort and by how much. The
-change is made as an ECO on the signed-off release-1.0 layout: the release-1.0 RTL, testbench, model and flow scripts stay
-as they are, and the changes are patches in ``eco/`` that the build applies to a copy.
+change was made as an ECO on the signed-off release-1.0 layout: the release-1.0 RTL, testbench, model and flow scripts
+stay as they are, and the changes are patches in ``eco/`` that the build applies to a copy. The ECO stages built release
+1.1 up to commit ``01779ba``. With the port mends, release 1.0 has a new layout, and release 1.1 is laid out anew from
+the patched copy by the release-1.0 stages (``make eco1-gds``); this document describes the ECO as it was made.
 
 Registers
 ---------

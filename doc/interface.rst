@@ -298,9 +298,11 @@ Register port
 Transfers use a four-phase handshake on ``cfg_clk``. The host sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises
 ``reg_req``, and holds all four until ``reg_ack`` is high. After a read, ``reg_rdata`` is valid while ``reg_ack`` is high. The
 host then lowers ``reg_req`` and waits for ``reg_ack`` to fall before the next request. The request is synchronized into ``clk``,
-the access is made in the core, and the acknowledge returns through a synchronizer. From the rise of ``reg_req`` to the rise
-of ``reg_ack``, and from its fall to the fall of ``reg_ack``, each takes at most 7 ``cfg_clk`` cycles plus 5 ``clk`` cycles,
-longer for a table access that waits for the tables.
+the access is made in the core, and the acknowledge returns through a synchronizer. The core acknowledges a write at its
+access, a register read one ``clk`` cycle after the access at which it holds the read data, and a ``TABLE_DATA`` access
+once its table has answered. From the rise of ``reg_req`` to the rise of ``reg_ack``, and from its fall to the fall of
+``reg_ack``, each takes at most 7 ``cfg_clk`` cycles plus 5 ``clk`` cycles, longer for a table access that waits for the
+tables.
 
 Registers are 32 bits wide at word addresses. Unused bits read 0 and ignore writes. Addresses not listed read 0 and ignore writes.
 
@@ -464,8 +466,9 @@ Sweep control
 
 ``START`` loads point ``START_POINT`` from the sweep table. The point takes effect at the next frame arrival: from that arrival on,
 frames carry the point's coefficient, the drive uses ``GAIN_START``, and the phase advances by the point's frequency word.
-``RUNNING`` is set. ``START`` takes ``START_POINT`` at the write, and the first point's gain is ``GAIN_START`` at the
-arrival. ``START`` while a sweep runs restarts it at ``START_POINT`` and discards the current point.
+``RUNNING`` is set. ``START`` takes ``START_POINT`` when it acts, which for ``START`` with ``ABORT_CLEAR`` is later than
+the write ("Where requests meet"), and the first point's gain is ``GAIN_START`` at the arrival. ``START`` while a sweep
+runs restarts it at ``START_POINT`` and discards the current point.
 
 The dwell controller tests each point as the plan describes. When a point is decided (captured valid, or ended by
 ``DWELL_MAX``), its 16 records are queued, and the next point (index plus one, 255 wraps to 0) takes effect at the second frame
@@ -496,7 +499,11 @@ The cycle of a register write, here and under "Drive output", is the ``clk`` cyc
    * - ``START`` and ``STOP`` in one write
      - ``STOP`` wins
    * - ``START`` while an abort is active
-     - ignored; ``START`` in the same write as ``ABORT_CLEAR`` is taken after the clear
+     - ignored
+   * - ``START`` in the same write as ``ABORT_CLEAR``
+     - ``START`` acts in cycle ``w + 3``, in which the clear lowers ``drv_abort`` ("Drive output"), also when no abort
+       is in force at the write. An over-limit beat at the west pins in ``w - 3`` or later starts a new abort, which
+       wins over that ``START`` as over any new point (rows below)
    * - ``START`` or ``STOP`` while a decided point's records are being sent
      - the records are completed
    * - an over-limit beat at the west pins up to the slot-3 beat of the arrival at which a new point would take effect
@@ -520,12 +527,13 @@ The cycle of a register write, here and under "Drive output", is the ``clk`` cyc
    * - register write to ``GAIN_START``, ``DWELL_*``, ``CONV_TOL``, ``HARM_LIMIT*`` or ``CHANNELS`` during a sweep
      - used from the next cycle on. A write between a frame's arrival and the end of its test applies to that test or
        only from the next one, and the test uses one value of each setting, except that each channel's convergence
-       compare reads ``CONV_TOL`` as that channel's estimate arrives. A point's 16 records use the reference channel in
-       force when the first of them is formed
+       compare reads ``CONV_TOL`` as that channel's estimate arrives. The control channel is taken once per frame, at
+       the frame's first estimate, and serves both the frame's harmonic test and the compressor's pair when that frame
+       is decided. A point's 16 records use the reference channel in force when the first of them is formed
    * - table write or read while a sweep runs
      - the sine source and the sweep sequencer have priority and the access waits a few cycles; reference values and
        drive samples computed during a quarter-wave write use the old or the new entry, so the order is free. The
-       sequencer reads the next point's word at the decision, and a START's word at the START write. A write
+       sequencer reads the next point's word at the decision, and a START's word when the START acts. A write
        acknowledged before that read is used, and one made after it only when the entry is read again
    * - ``LIMIT`` write while beats arrive
      - a beat is compared with the old or the new limit, so the order is free
@@ -541,17 +549,20 @@ The cycle of a register write, here and under "Drive output", is the ``clk`` cyc
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a two-flop reset synchronizer of their own clock. The minimum
-assertion length is 3 cycles of the domain's clock, with that clock running; ``rst_n`` must also be held for 3 cycles of ``clk``
-after power-up. With ``test_mode`` high, the synchronizers are bypassed and the tester owns both resets.
+Both resets are asserted asynchronously and released through a two-flop reset synchronizer of their own clock. The
+minimum assertion length is 3 cycles of the domain's clock, with that clock running; ``rst_n`` must also be held for 3
+cycles of ``clk`` after power-up. The registers that drive the table SRAMs' enables and address take ``rst_n`` through a
+second two-flop synchronizer instead, so that they are reset at ``clk`` edges only, from the third or fourth ``clk``
+edge after ``rst_n`` falls, and released with the rest of the core. With ``test_mode`` high, the synchronizers are
+bypassed and the tester owns both resets.
 
 A reset of ``rst_n`` alone returns every core register except the request synchronizer and the acknowledge of the
 register port, the sweep, the frame store, the abort state, the record FIFO and the result stream to their reset values,
 and then clears the filter states (64 cycles after release at four lanes, 48 at six, during which frames are stored but
-not processed). The table
-contents are kept, except as given under "Reset during a register transfer" below. The configuration side keeps its
-state. Sample beats are taken from the third ``clk`` edge after ``rst_n`` rises, and the record stream has ``res_valid``
-low throughout the reset. ``drv_data``, ``drv_valid`` and ``drv_abort`` are 0 during the reset.
+not processed). The table contents are kept, except as given under "Reset during a register transfer" below. The
+configuration side keeps its state. Sample beats are taken from the third ``clk`` edge after ``rst_n`` rises, and the
+record stream has ``res_valid`` low throughout the reset. ``drv_data``, ``drv_valid`` and ``drv_abort`` are 0 during the
+reset.
 
 A reset of ``cfg_rst_n`` alone returns the configuration side's request and acknowledge levels and its synchronizers to
 reset; the core keeps every register and goes on. While it is low ``reg_ack`` is 0 and requests are ignored.
@@ -568,16 +579,19 @@ A reset of ``rst_n`` alone during an abort clears ``ABORT_CAUSE`` and ``ABORT_LE
    * - request not yet seen by the core, or raised while ``rst_n`` is low
      - the transfer is lost; no write lands
      - the core makes the access once after its reset and acknowledges it
+   * - register read whose data the core holds, not yet acknowledged by the core (the ``clk`` cycle after the access)
+     - the read is lost, as in the first row
+     - the read is not acknowledged; the core makes it again after its reset and acknowledges it
    * - ``TABLE_DATA`` access not yet acknowledged by the core (waiting for its table, or in the 2 ``clk`` cycles from
        its table access to the acknowledge)
      - the table access completes without an acknowledge; the write lands once
-     - the reset ends the table access, which may or may not have written the entry; the core makes the access again after
-       its reset and acknowledges it
+     - a table access whose acknowledge comes before the table port takes the reset is acknowledged and is not made
+       again. Otherwise the reset ends the table access, which may or may not have written the entry, and the core
+       makes the access again after its reset and acknowledges it
    * - core has acted, acknowledge not yet seen by the host
      - the write has landed once; the core drops its acknowledge when it sees the request low
      - the core keeps its acknowledge through the reset and there is no second access; the reset clears the write's effect
-       on the registers (a table entry written stays written). A read acknowledged at the ``clk`` edge at which the core's
-       reset is asserted can return undefined data
+       on the registers (a table entry written stays written)
    * - acknowledge seen by the host, request not yet low at the core
      - nothing more lands; the next request waits until the core's acknowledge is low
      - nothing more lands; the core keeps its acknowledge until it sees the request low
@@ -586,18 +600,23 @@ An access made after the core's reset uses the registers' reset values. A ``TABL
 reset, or is raised during one, is therefore made after the reset at entry 0 of the quarter-wave table, since
 ``TABLE_ADDR`` returns to 0. After such a reset, software must write quarter-wave entry 0 and the entry that the
 transfer was meant for again. In every row an acknowledged write never lands again, a request raised during the reset
-lands once, and the host's wait for ``reg_ack`` ends within the transfer time given under "Register port", plus the
-core's reset and a table wait. This holds for any ``clk`` from 137.5 to 160 MHz with the asynchronous 50 MHz
-``cfg_clk``, for any reset length from the minimum, and however long the host takes to lower ``reg_req``. Software must
-set the core's registers again after a core reset in any case, since they return to their reset values.
+lands once, an acknowledged read returns data that the core held before its reset was asserted, and the host's wait
+for ``reg_ack`` ends within the transfer time given under "Register port", plus the core's reset and a table wait. This
+holds for any ``clk`` from 137.5 to 160 MHz with the asynchronous 50 MHz ``cfg_clk``, for any reset length from the
+minimum, and however long the host takes to lower ``reg_req``. Software must set the core's registers again after a
+core reset in any case, since they return to their reset values.
+
+A register read is not acknowledged if a core reset is asserted between the access that holds its data and the
+acknowledge ("Register port"). The read data register has no reset, but the registers it loads from do, and a reset
+asserted at the capture edge can leave it with a mixture of old and cleared bits. The core makes such a read again after
+its reset.
 
 The request level alone cannot tell the core whether a request that is high after its reset has already been
 acknowledged, so the core keeps the state of the handshake across its reset. The request synchronizer in ``clk`` and the
 core's acknowledge register have no connection to ``rst_n``. The acknowledge is set only by an access and cleared only when
 the synchronized request is low, so after the reset it still shows whether the request has been served. No access is made
-while ``rst_n`` is low inside the core, nor in the first ``clk`` cycle after it rises. A request that is still high at the
-core after its reset is therefore served exactly when its acknowledge is low. Releases 1.0 to 1.2 clear both with the core
-reset and can serve such a request twice (``doc/integration.rst``, "Erratum of releases 1.0 to 1.2").
+while either synchronized form of ``rst_n`` is low inside the core, nor in the first ``clk`` cycle after both have risen. A
+request that is still high at the core after its reset is therefore served exactly when its acknowledge is low.
 
 Both registers take their first values from the request, which ``cfg_rst_n`` clears at once. The synchronizer passes the
 low level in 2 ``clk`` cycles and the acknowledge falls in the third, within the minimum length of ``rst_n``. At
@@ -609,8 +628,8 @@ may serve the request after its own reset, and the write lands once.
 
 The first access after a core reset is not delayed. A request raised after the reset has ended is served in the usual
 number of cycles, and one that was high through the reset is served at the fourth ``clk`` edge after ``rst_n`` rises at the
-pin (2 edges in the reset synchronizer, 1 cycle without access, then the access). In test mode, where the reset
-synchronizer is bypassed, it is served at the second edge.
+pin (2 edges in the reset synchronizers, 1 cycle without access, then the access). In test mode, where the
+synchronizers are bypassed, it is served at the second edge.
 
 The address, write data and direction are held in ``cfg_clk`` registers without reset, and the read data in ``clk`` registers
 without reset, so neither reset can turn a transfer into a write of cleared or changing data. After either reset the host may

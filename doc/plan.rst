@@ -281,6 +281,9 @@ The lanes hand every section-2 result to the dwell controller, tagged with windo
 channel, the fundamental pair ``(I, Q) = (s2[0], s2[1])`` is reduced as it arrives: ``r`` is the smallest shift from 0 to 17
 for which both ``I >> r`` and ``Q >> r`` fit 32 signed bits, and the reduced pair is ``(I >> r, Q >> r, r)``. The current set
 holds the reduced pairs of the frame being streamed. The control channel's harmonics 2 to 4 are kept too, as ``X >> 17``.
+The control channel is taken from ``CHANNELS`` once per frame, at the frame's first estimate, and that one channel gives
+both the frame's harmonic test and the pair that the compressor uses at its decision. A ``CHANNELS`` write while the
+estimates stream therefore cannot pair the fundamental of one channel with the harmonics of another.
 
 A point's frames are the processed frames with its generation. ``k`` counts them, from 1. The tests run at the end of a frame's
 stream when ``k >= DWELL_SETTLE`` and ``(k - DWELL_SETTLE)`` is a multiple of ``DWELL_SPACING``:
@@ -330,6 +333,21 @@ After every decision that does not end the sweep, with the control channel's red
 amplitude ``A`` sample LSBs gives ``|Y| = A * 2^24``, so ``COMP_TARGET`` is the control channel's amplitude in sample LSBs. The division runs on the shared
 divider ahead of the records and ends within 64 cycles of the decision.
 
+Register file
+-------------
+
+The core side of the register port (``tfa_regs``) synchronizes the request level into ``clk``, makes one access per
+request and holds the read data for the configuration side. The request synchronizer and the acknowledge register have
+no core reset. The acknowledge is set only by an access and cleared only while the synchronized request is low, so after
+a core reset it still tells a request already served from a new one. No access is made while either form of the core
+reset below is asserted, nor in the first cycle after both have ended (``hold_q``). A write is acknowledged at its
+access. A register read is acknowledged only after its data is held, and not if a core reset came in between, because
+the registers that it reads are cleared asynchronously and a reset at the capture edge could have caught them changing.
+The read is then made again after the reset (interface, "Resets"). A ``TABLE_DATA`` access is passed to the table's port
+and acknowledged when the table answers. ``START`` in the same ``CONTROL`` write as ``ABORT_CLEAR`` is delayed by two
+cycles (``start_clear_q``) and issued in the cycle in which the clear lowers ``drv_abort``, so that an abort that the
+same write ends cannot cancel it.
+
 Clocks and resets
 -----------------
 
@@ -339,10 +357,16 @@ acknowledge level (two-flop synchronizer into ``cfg_clk``), and held data qualif
 into ``clk``; read data into ``cfg_clk``). The held registers load only while the other side cannot sample them, and they
 have no reset.
 
-Each reset is asserted asynchronously and released through a reset synchronizer of its own clock. ``test_mode`` bypasses both
-synchronizers so that the tester owns the resets. Register groups with a common enable are clock-gated through
-``tfa_clock_gate`` (``sg13g2_slgcp_1``): each lane's stages, the frame store, the sine source's reference generator, the east
-units while idle and the register file. ``scan_en`` drives every gate's test enable.
+Each reset is asserted asynchronously and released through a reset synchronizer of its own clock. The registers that
+form the table SRAMs' enables and address (the register file's table requests, index and select, each table port's busy,
+done and acknowledge stages, the sine source's lookup valid and phase accumulator, the input stage's arrival and the
+sequencer's word request) instead take ``rst_n`` through a two-flop synchronizer of their own as a synchronous reset
+(``reset_n_clocked`` of ``u_core_reset_sync``), so that the SRAM pins change only at clock edges. An asynchronous clear
+could reach an SRAM inside its setup window with a part-cleared address and write the held data into another entry.
+``test_mode`` bypasses the reset synchronizers, this one included, so that the tester owns the resets. Register groups
+with a common enable are clock-gated through ``tfa_clock_gate`` (``sg13g2_slgcp_1``): each lane's stages, the frame
+store, the sine source's reference generator, the east units while idle and the register file. ``scan_en`` drives every
+gate's test enable.
 
 Scan
 ----

@@ -351,6 +351,9 @@ in over 90 % of cycles.
 Results
 -------
 
+These are the figures of the first sign-off of release 1.2, at commit ``3124984``. The layout with the port mends
+replaced it, and its sign-off figures are in the README ("Releases").
+
 The release-1.2 layout takes 78.44 mW in the streaming window, 18.11 mW (18.8 %) below release 1.1 and 6.6 mW inside
 the target of 85.0 mW. The figure comes from the sign-off run of ``make signoff`` in a clean checkout (``runs/release-1.2.rst``),
 with the same bench run and the same window: the bench prints the same bounds, 95,420 to 200,602 ns, for both releases,

@@ -4,6 +4,7 @@ Register transfers met by a core reset
 The testbench ``tests/reset_transfer_tb.sv`` places a reset of ``rst_n`` at every ``clk`` cycle of a register transfer and
 compares the outcome with the table "Reset during a register transfer" under "Resets" in the interface manual. It drives
 ``tfa_top`` alone, with its own four-phase host on ``cfg_clk`` (20 ns), and runs the RTL or a netlist of any release.
+Releases 1.0 to 1.5 share one register handshake, so every release must show the same outcomes.
 
 Test
 ----
@@ -75,16 +76,21 @@ The phase row is taken at the edge at which ``rst_n`` falls, from the host and f
    * - ``after``
      - the host has seen ``reg_ack`` and the request is low at the core
 
-The bound on the host's wait is 8 ``cfg_clk`` cycles (the transfer time under "Register port", with 2 cycles for the phase
-of both synchronizers) plus 3 + L + 2 + 32 ``clk`` cycles for a reset of L cycles, its synchronizer and a table wait. It
+The bound on the host's wait is the transfer time under "Register port", 7 ``cfg_clk`` cycles plus 5 ``clk`` cycles, plus
+L + 2 + 32 ``clk`` cycles for a reset of L cycles, its synchronizer and a table wait. It
 applies to the wait for ``reg_ack`` high and, less the host's own delay, for ``reg_ack`` low. A wait of 400 ``cfg_clk``
 cycles ends the transfer as never acknowledged.
 
-With ``+expect=spec`` the bench fails a trial with ``rst_n`` alone where an acknowledged write lands after the host has
-seen ``reg_ack``, a request raised during the reset does not land exactly once, a transfer does not land or does not
-complete, a transfer lands twice outside ``table_wait`` or more than twice, and a trial with both resets where anything
-lands after the resets. Read data outside the legal values and a wait past the bound fail in every trial. The last line is
-``RESET_TRANSFER PASS`` or ``RESET_TRANSFER FAIL`` with the counts, or ``RESET_TRANSFER DONE`` with ``+expect=none``.
+Every release must show the following in each trial. With ``rst_n`` alone, an acknowledged write never lands after the
+host has seen ``reg_ack``, a request raised during the reset lands exactly once, and every transfer lands and completes.
+A transfer is made twice only in ``table_wait``, where the reset may end a table access that is then made again, or
+as a register read whose data the core held but had not acknowledged when the reset came, which the core reads again
+after it. No transfer is made more than twice. With both resets and ``cfg_rst_n`` at most 2 ``clk`` cycles after
+``rst_n``, nothing lands after the resets. In every trial the read data is legal and the wait stays within the bound.
+
+With ``+expect=spec`` the bench fails a trial that breaks one of these rules. A register read made once before the reset
+and once after it is allowed in any row. The last line is ``RESET_TRANSFER PASS`` or ``RESET_TRANSFER FAIL``
+with the counts, or ``RESET_TRANSFER DONE`` with ``+expect=none``.
 
 Running
 -------
@@ -94,22 +100,32 @@ Running
 
    * - target
      - runs
-   * - ``reset-transfer-r12``
-     - release 1.2 RTL (``build/pwr1/src/rtl``), both periods, four phases, ``+expect=none`` and ``+expect=spec``
-   * - ``reset-transfer-first``
-     - ``s160/rtl`` of commit f06dc36, the same runs
+   * - ``reset-transfer-1.0``, ``reset-transfer-1.1``, ``reset-transfer-1.2``
+     - the RTL of release 1.0 (``rtl``), 1.1 (``build/eco1/src/rtl``) and 1.2 (``build/pwr1/src/rtl``), both periods,
+       four phases, ``+expect=spec``, and the ``GAIN_START`` case of the read-reset bench (``tests/read_reset_tb.sv``):
+       a write met by a 3-cycle reset of ``rst_n`` alone from the cycle after the access, with the host still holding
+       ``reg_req``, after which ``GAIN_START`` must read its reset value. Every run must pass
    * - ``reset-transfer-s160``
      - ``s160/rtl``, both periods, four phases, ``+expect=spec``; every run must pass. ``check-reset-transfer`` runs it,
        and ``make ci`` and ``signoff-1.3`` run ``check-reset-transfer``
    * - ``reset-transfer-netlists``
      - ``build/s160/synth/tfa_top.v`` and ``build/s160/final/tfa_top.v`` with the kit's cell and SRAM models, as for
        ``reset-transfer-s160``; ``signoff-1.3`` runs it. A netlist is never built by these targets
+   * - ``reset-transfer-area1``
+     - the final netlist of release 1.4 at 6.25 ns, four phases, ``+expect=spec``
+   * - ``reset-transfer-r12``, ``reset-transfer-first``
+     - release 1.2 RTL, and ``s160/rtl`` of commit f06dc36 (release 1.3 with the handshake that clears its
+       acknowledge with the core reset), both periods, four phases, ``+expect=none`` and ``+expect=spec``
    * - ``reset-transfer-table``
-     - the outcome table, the trials in which release 1.2 and release 1.3 give another phase row or another outcome, in
-       ``build/resetxfer/table.txt``
+     - the outcome table by phase row, and the trials in which release 1.2 or commit f06dc36 gives another phase row or
+       another outcome than release 1.3, in ``build/resetxfer/table.txt``
    * - ``check-reset-transfer-selftest``
      - ``s160/rtl`` with the request synchronizer given back its core reset, and commit f06dc36 at 6.25 ns, must both fail
        on a write acknowledged before the reset that lands again
+   * - ``reset-transfer-signed-selftest``
+     - the sources of releases 1.0 to 1.2 as signed off (commit 01779ba), whose handshake clears the acknowledge with
+       the core reset; every transfer run must fail on an acknowledged write landing again, and every ``GAIN_START``
+       run must fail
 
 An RTL run takes about 15 s with 4 threads, and a netlist run about 1 minute. In a netlist the access strobe and the core's
 synchronized reset have no name, so a landing is counted as a rise of ``u_regs.xfer_ack``, sampled at the falling edge of
@@ -119,188 +135,69 @@ synchronized reset have no name, so a landing is counted as a rise of ``u_regs.x
 Results
 -------
 
-The runs below were made from the sources of this commit on Sun Dec 27 2026, with ``make -j4 reset-transfer-s160
-reset-transfer-r12 reset-transfer-first`` (started 01:00:02 UTC, 2 min 42 s), ``make reset-transfer-table`` and ``make
-check-reset-transfer-selftest``. A run at 6.25 ns holds 3,742 trials and one at 7.2727 ns 3,448. Counts are summed over
-the four phases, for ``rst_n`` alone.
+The runs below were made on Mon Dec 28 2026 from the sources of commit ``31d145f``, in the working build. A run at 6.25 ns
+holds 3,742 trials and one at 7.2727 ns 3,448.
 
-.. list-table:: Landings with a reset of rst_n alone
+.. list-table:: Runs with ``+expect=spec``
    :header-rows: 1
 
-   * - release
-     - period (ns)
+   * - target
+     - design
+     - runs passed
+   * - ``reset-transfer-1.0``, ``-1.1``, ``-1.2``
+     - RTL of releases 1.0, 1.1 and 1.2, both periods, four phases, and the ``GAIN_START`` case
+     - 8 of 8 each, and the case at every edge of its repeat
+   * - ``reset-transfer-s160``
+     - RTL of release 1.3
+     - 8 of 8
+   * - ``reset-transfer-netlists``
+     - synthesized and final netlists of release 1.3
+     - 16 of 16
+   * - ``reset-transfer-area1``
+     - final netlist of release 1.4, 6.25 ns
+     - 4 of 4
+   * - ``reset-transfer-l6``, ``reset-transfer-l6-netlist``
+     - RTL and final netlist of release 1.5, 6.25 ns
+     - 4 of 4 each
+
+No trial broke a rule. Releases 1.0 and 1.3 give the same outcome in every phase row, summed over the four phases for
+``rst_n`` alone:
+
+.. list-table:: Landings with a reset of rst_n alone, releases 1.0 and 1.3
+   :header-rows: 1
+
+   * - period (ns)
      - ``not_seen``
      - ``table_wait``
      - ``acted``
      - ``ack_seen``
      - ``after``
-     - rules broken
-   * - 1.2
-     - 6.25
-     - 6,760 once
-     - 240 once, 432 twice
-     - 1,014 once, 2,316 twice
-     - 1,936 once, 1,034 twice
-     - 588 once
-     - 3,350 trials
-   * - 1.2
-     - 7.2727
-     - 6,580 once
-     - 96 once, 288 twice
-     - 914 once, 2,026 twice
-     - 1,950 once, 834 twice
-     - 552 once
-     - 2,860 trials
-   * - 1.3
-     - 6.25
-     - 6,760 once
-     - 240 once, 432 twice
-     - 3,330 once
-     - 2,970 once
-     - 588 once
-     - none
-   * - 1.3
-     - 7.2727
-     - 6,580 once
-     - 96 once, 288 twice
-     - 2,940 once
+   * - 6.25
+     - 6,760 once, 96 twice
+     - 288 once, 384 twice
+     - 3,570 once
+     - 2,946 once
+     - 276 once
+   * - 7.2727
+     - 6,580 once, 96 twice
+     - 288 once, 96 twice
+     - 3,060 once
      - 2,784 once
-     - 552 once
-     - none
+     - 336 once
 
-Release 1.3 passes all 8 runs with ``+expect=spec``. A ``TABLE_DATA`` access cut by the reset in ``table_wait`` writes the
-entry or not, and is then made again at entry 0, as the table allows. Release 1.3 as first landed (commit f06dc36) gives
-the same record as release 1.2 in every trial of the 8 runs with ``+expect=none``, because its register handshake is that
-of release 1.2. With ``+expect=spec`` both fail every run, on two rules: a transfer landed twice outside ``table_wait``
-(3,350 trials at 6.25 ns, 2,860 at 7.2727 ns), and an acknowledged write landed again (664 trials at 6.25 ns, 573 at
-7.2727 ns). No trial of any release landed no write, returned wrong read data or waited past the bound. With both resets
-and ``cfg_rst_n`` 0, 1 or 2 cycles after ``rst_n``, nothing landed after the resets in any release (1,200 trials each), and
-a write landed once or not at all before them.
+The transfers made twice in ``not_seen`` are register reads whose data the core held when the reset came; the core read
+them again after it. A ``TABLE_DATA`` access cut by the reset in ``table_wait`` wrote the entry or not, and was then made
+again at entry 0, as the table allows. No trial landed no write, returned wrong read data or waited past the bound.
 
-``check-reset-transfer-selftest`` found both faults:
-
-.. code-block:: text
-
-   fault found: RESET_TRANSFER FAIL release=fault period=6.2500 cfg_phase=0.0 trials=797 broken=160 errors=0
-   fault found: RESET_TRANSFER FAIL release=1.3-first period=6.2500 cfg_phase=0.0 trials=3742 broken=820 errors=0
-
-Every trial has the same phase row in release 1.2 and release 1.3, and the two differ only in the rows ``acted`` and
-``ack_seen``, whose ``rst_n`` column the restatement changed, and there only in the trials that release 1.2 lands twice.
-The first row also changed in the restatement (from no landing to one), but release 1.2 already lands such a request once
-after the reset, so no trial differs there.
-
-.. list-table:: Trials that differ between release 1.2 and release 1.3
-   :header-rows: 1
-
-   * - period (ns)
-     - row
-     - trials
-     - change
-   * - 6.25
-     - ``acted``
-     - 2,316
-     - twice in release 1.2, once in release 1.3
-   * - 6.25
-     - ``ack_seen``
-     - 1,034
-     - twice in release 1.2, once in release 1.3
-   * - 7.2727
-     - ``acted``
-     - 2,026
-     - twice in release 1.2, once in release 1.3
-   * - 7.2727
-     - ``ack_seen``
-     - 834
-     - twice in release 1.2, once in release 1.3
-
-In the earlier runs, at 7.2727 ns, 172 trials with ``rst_n`` alone and 8 with both resets had another phase row in the two
-designs, and 14 ``table_wait`` trials and 3 with both resets had another outcome in the same row. The clock then ran at
-7.272 ns and slipped against ``cfg_clk`` through the run. A trial that ended at another time in the two designs therefore
-moved every later trial to another clock relation, and with it the sweep started before the request. With the edges placed
-from the start of the run and the sweep started at a fixed cycle, these trials are gone.
-
-.. list-table:: Trials at 7.2727 ns that differ between release 1.2 and release 1.3, before and after
-   :header-rows: 1
-
-   * - difference
-     - earlier runs
-     - these runs
-   * - another phase row
-     - 172 (and 8 with both resets)
-     - none
-   * - another outcome in ``table_wait``
-     - 14 (and 3 with both resets)
-     - none
-   * - another outcome in ``acted`` and ``ack_seen``
-     - 2,693
-     - 2,860
-
-Release 1.2 at 7.2727 ns
-------------------------
-
-Release 1.2 lands a write twice at 7.2727 ns. Of the 2,280 write trials (``GAIN_START`` and ``TABLE_DATA``) with ``rst_n``
-alone whose reset falls in ``acted`` or ``ack_seen``, 1,156 landed twice.
-
-.. list-table:: Writes landed twice by release 1.2 at 7.2727 ns, all four phases
-   :header-rows: 1
-
-   * - row
-     - reset length
-     - host delay
-     - offsets
-   * - ``acted``
-     - 3 and 4
-     - 0 and 4
-     - 8 to 21 for ``GAIN_START``, 11 to 32 for ``TABLE_DATA``
-   * - ``acted``
-     - 40
-     - 0 and 4
-     - 8 to 10 for ``GAIN_START``, 11 to 15 and 19 to 21 for ``TABLE_DATA``
-   * - ``ack_seen``
-     - 3 and 4
-     - 4 ``cfg_clk`` cycles
-     - 19 to 32 for ``GAIN_START``, 22 to 41 for ``TABLE_DATA``
-
-With a host that lowers ``reg_req`` at the next edge, no write landed twice in ``ack_seen``. In every case the write landed
-before the reset and again after it, and the second landing came after the host had seen ``reg_ack`` in 573 trials. The
-host never waited past the bound, and every transfer completed. A request met in ``not_seen`` landed once after the reset,
-where the table of release 1.2 gave no landing.
-
-Netlists
---------
-
-``make -j4 reset-transfer-netlists`` passed all 16 runs, on ``build/s160/synth/tfa_top.v`` (SHA-256 41b6e0be...6e12f) and
-on ``build/s160/final/tfa_top.v`` of the release-1.3 layout (SHA-256 4940ec8a...7aa6), on Sun Dec 27 2026 from 01:03 and
-01:20 UTC.
-
-Each netlist gives the same phase row as ``s160/rtl`` in every trial, and the same outcome in every trial but 528. These are
-``TABLE_DATA`` reads cut in ``table_wait``, which the RTL counts as two accesses and the netlist as one, because the access
-cut by the reset raises no acknowledge.
-
-.. list-table:: Netlist runs, both periods and four phases each
-   :header-rows: 1
-
-   * - netlist
-     - runs passed
-     - trials
-     - other row than the RTL
-     - other outcome than the RTL
-   * - synthesis
-     - 8 of 8
-     - 28,760
-     - none
-     - 528 (reads in ``table_wait``)
-   * - final layout
-     - 8 of 8
-     - 28,760
-     - none
-     - 528 (reads in ``table_wait``)
+``reset-transfer-signed-selftest`` ran the same test on the sources of releases 1.0 to 1.2 of commit ``01779ba``: each
+release broke the rules in 3,794 of 28,760 trials, 1,237 of them with an acknowledged write landing again, and its
+``GAIN_START`` case failed at every edge. ``check-reset-transfer-selftest`` found its planted fault.
 
 Not run
 -------
 
-The bench asserts ``rst_n`` at a falling edge of ``clk`` only, so a read acknowledged at the edge at which the core's reset
-is asserted, which can return undefined data, is not exercised, and any such read would fail as wrong read data. A reset of
-``cfg_rst_n`` alone is not run, nor both resets with ``cfg_rst_n`` later than 2 cycles after ``rst_n``. Only the two ends
-of the ``clk`` range, four ``cfg_clk`` phases and reset lengths of 3, 4 and 40 cycles are run. In the netlists a landing
-is taken from the acknowledge and the core's reset from a model, not from the design's own strobe and reset.
+The bench asserts ``rst_n`` at a falling edge of ``clk`` only. A reset near the edge at which a register read's data is
+held is the subject of ``make read-reset`` (``tests/read_reset_tb.sv``). A reset of ``cfg_rst_n`` alone is not run, nor
+both resets with ``cfg_rst_n`` later than 2 cycles after ``rst_n``. Only the two ends of the ``clk`` range, four
+``cfg_clk`` phases and reset lengths of 3, 4 and 40 cycles are run. In the netlists a landing is taken from the
+acknowledge and the core's reset from a model, not from the design's own strobe and reset.

@@ -909,6 +909,9 @@ Every figure is set before the first layout, and the run record compares each tr
 Results
 -------
 
+These are the figures of the first sign-off of release 1.5, at commit ``350eefc``. The layout with the port mends
+replaced it, and its sign-off figures are in the README ("Releases").
+
 Release 1.5 signs off: the clean-checkout run of ``runs/release-1.5.rst`` gave SIGNOFF PASS for ``tfa_l6`` with every
 requirement at 6.25 ns. The table holds the targets set above against the release layout, trial 11 of ``runs/l6.rst``.
 

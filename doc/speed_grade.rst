@@ -220,19 +220,17 @@ final timing (0.804 against 0.626 ns).
      - the scan-enable tree built after placement is kept through the later repairs (``KEEP_SCAN_ENABLE_TREE = 1``)
      - no net over 8 loads
 
-Every RTL change made for timing keeps each register, reset value and clock gate, so that each changed module is
-proved against its release-1.2 form with the equivalence tool, and the abort path keeps its six stages with no
-exception. One later change is not for timing and changes behaviour. In ``tfa_regs`` the request synchronizer and the
-acknowledge of the register port no longer take the core reset, and the flag that blocked the first cycle after the
-reset no longer waits for the request to fall, so that a write acknowledged ahead of a short core reset is not made
-again after it (``doc/interface.rst``, "Resets"). Its proof against release 1.2 must differ in those four registers
-alone (``S160_UNITS_DIFFER``), and the lockstep comparison keeps its core resets between transfers. No multicycle or
-false path is added, and the lane enable and broadcast operands keep one driver each, because they close with margin.
-The margin aimed at is 0.05 ns of setup slack in the flow's final timing, 0.03 ns of hold at the fast corner, and
-0.15 ns of skew. At sign-off the plan first aimed at 0.15 ns of setup slack, on the gain of 0.18 ns from the flow's
-final timing that release 1.2 showed. The review found that the SRAM read paths gain only 0.03 ns there, because they
-hold no cells, and the plan now states 0.10 ns at sign-off on the SRAM read paths and 0.30 ns on every other path
-(rows S-1 to S-5 of ``doc/design_review.rst``).
+Every RTL change made for timing keeps each register, reset value and clock gate, so that each changed module is proved
+against its release-1.2 form with the equivalence tool, and the abort path keeps its six stages with no exception.
+``tfa_regs``, with the register port's handshake across a core reset (``doc/interface.rst``, "Resets"), is the same in
+releases 1.2 and 1.3, so it is not on the list of changed modules (``S160_UNITS``), every proof expects equality, and the
+lockstep comparison puts core resets inside register transfers as well. No multicycle or false path is added, and the
+lane enable and broadcast operands keep one driver each, because they close with margin. The margin aimed at is 0.05 ns
+of setup slack in the flow's final timing, 0.03 ns of hold at the fast corner, and 0.15 ns of skew. At sign-off the plan
+first aimed at 0.15 ns of setup slack, on the gain of 0.18 ns from the flow's final timing that release 1.2 showed. The
+review found that the SRAM read paths gain only 0.03 ns there, because they hold no cells, and the plan now states
+0.10 ns at sign-off on the SRAM read paths and 0.30 ns on every other path (rows S-1 to S-5 of
+``doc/design_review.rst``).
 
 Streaming power scales with the clock: release 1.2's 78.44 mW at 137.5 MHz becomes about 91.3 mW at 160 MHz, to which
 the repair cells add. The goal in ``signoff/tfa_s160.toml`` is release 1.1's 96.55 mW.
@@ -342,6 +340,9 @@ for 98% of the registers). Timing that layout with other sizes in place of two o
 
 Results
 -------
+
+These are the figures of the first sign-off of release 1.3, at commit ``5603266``. The layout with the port mends
+replaced it, and its sign-off figures are in the README ("Releases").
 
 The release-1.3 layout is trial 17 (final DEF ``b4f863c4...``). It meets 6.25 ns with 0.146 ns of setup slack in the
 flow's final timing, on lane 2's ``control`` to ``operand_a``, and 0.195 ns at sign-off, on the SRAM read data of the

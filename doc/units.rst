@@ -4,7 +4,10 @@ Aberaeron-TFA unit interfaces
 The signals between the units of ``tfa_top``. Every unit runs on ``clk`` with the synchronized core reset ``rst_n``
 (active low, asynchronous assertion) unless noted. ``LANES`` is the top parameter (default 4, legal 3 to 6),
 ``W = ceil(16 / LANES)`` is the number of windows in a frame, and ``STEPS = 32 W``. A "pulse" is high for one cycle.
-Control registers have an asynchronous reset; datapath registers qualified by a control flag have none.
+Control registers have an asynchronous reset; datapath registers qualified by a control flag have none. The registers
+that form the table SRAMs' enables and address, in ``tfa_regs``, ``tfa_input``, ``tfa_sine`` and ``tfa_sweep``, are
+reset synchronously by ``srst_n`` instead, the core reset from a second synchronizer (``doc/plan.rst``, "Clocks and
+resets").
 
 Cycle numbering: an event "in cycle c" means the signal is high during cycle c, that is, between the edges c and c+1. A
 sample beat at the pins in cycle c is in the input register in cycle c+1.
@@ -14,6 +17,8 @@ Common inputs
 
 Every unit with a clock gate receives ``scan_en`` for the gate's test enable. ``tfa_clock_gate`` has ports ``clk``,
 ``enable``, ``test_enable``, ``gated_clk`` and instantiates ``sg13g2_slgcp_1`` (``CLK``, ``GATE``, ``SCE``, ``GCLK``).
+``tfa_regs``, ``tfa_input``, ``tfa_sine`` and ``tfa_sweep`` also receive ``srst_n``, the output ``reset_n_clocked`` of
+``u_core_reset_sync``, which falls and rises at ``clk`` edges only (``rst_n`` itself in test mode).
 
 tfa_input
 ---------
@@ -291,7 +296,8 @@ tfa_dwell
    * - settings
      - in
      -
-     - ``dwell_settle``, ``dwell_spacing``, ``conv_tol``, ``harm_limit2..4``, ``ctrl_channel``
+     - ``dwell_settle``, ``dwell_spacing``, ``conv_tol``, ``harm_limit2..4``, ``ctrl_channel`` (taken once per frame,
+       at its first estimate, into ``ctrl_held``)
    * - ``result_space``
      - out
      - 1
@@ -331,9 +337,13 @@ outputs ``aborted`` and ``abort_event`` to ``tfa_sweep`` and ``tfa_regs``, takes
 tfa_regs and tfa_reg_port
 -------------------------
 
-``tfa_reg_port`` runs on ``cfg_clk`` with ``cfg_rst_n``. It registers the ``reg_*`` inputs, loads the held address, write data
-and direction (no reset) when a new request starts, drives ``xfer_req`` (a reset level), and synchronizes ``xfer_ack`` with
-``tfa_sync``. When the synchronized acknowledge rises it captures ``xfer_rdata`` into the ``reg_rdata`` register and then raises
-``reg_ack``. ``tfa_regs`` synchronizes ``xfer_req``, performs the access (a table access waits for ``tbl_ack``), holds
-``xfer_rdata`` (no reset) and raises ``xfer_ack`` (a reset level), which it lowers when the synchronized request falls. It holds
-every register of the map, the status bits and the overrun counter, and sends pulses and settings to the units.
+``tfa_reg_port`` runs on ``cfg_clk`` with ``cfg_rst_n``. It registers the ``reg_*`` inputs, loads the held address, write
+data and direction (no reset) when a new request starts, drives ``xfer_req`` (a reset level), and synchronizes ``xfer_ack``
+with ``tfa_sync``. When the synchronized acknowledge rises it captures ``xfer_rdata`` into the ``reg_rdata`` register and
+then raises ``reg_ack``. ``tfa_regs`` synchronizes ``xfer_req`` with a synchronizer that has no reset, performs the access
+(a table access waits for ``tbl_ack``), holds ``xfer_rdata`` (no reset) and raises ``xfer_ack``, which has no reset either
+and which it lowers when the synchronized request falls. A register read raises ``xfer_ack`` one cycle later than a write
+(``read_held_q``), and not if a core reset came in between. ``hold_q`` blocks every access until ``rst_n`` and ``srst_n``
+are both high and for one cycle after. It holds every register of the map, the status bits and the overrun counter, and sends
+pulses and settings to the units. For a ``CONTROL`` write with ``START`` in cycle w, ``start`` is high in cycle w+1, or in
+w+3 when the write also sets ``ABORT_CLEAR`` (``start_clear_q``).
