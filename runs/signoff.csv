@@ -39,23 +39,23 @@ tfa_area1,timed_endpoints,55330
 tfa_area1,wire_length_um,3.73056e+06
 tfa_eco1,abort_cycles_spread,0
 tfa_eco1,bench_abort_cycles,6
-tfa_eco1,bench_cycles,30046
+tfa_eco1,bench_cycles,30060
 tfa_eco1,bench_frame_cycles,128
-tfa_eco1,bench_stream_end_ns,200602
-tfa_eco1,bench_stream_start_ns,95420
-tfa_eco1,cell_area_um2,1.35318e+06
+tfa_eco1,bench_stream_end_ns,200660
+tfa_eco1,bench_stream_start_ns,95478
+tfa_eco1,cell_area_um2,1.34662e+06
 tfa_eco1,core_area_um2,2.85432e+06
 tfa_eco1,die_area_um2,2.99386e+06
-tfa_eco1,excepted_endpoints,3408
+tfa_eco1,excepted_endpoints,3420
 tfa_eco1,exceptions,14
-tfa_eco1,hold_slack_ns,0.061938
+tfa_eco1,hold_slack_ns,0.030947
 tfa_eco1,max_delays_ns,47.2727
 tfa_eco1,period_ns,7.2727
-tfa_eco1,power_mw,96.5511
-tfa_eco1,setup_slack_ns,0.416787
-tfa_eco1,synth_cells,56809
-tfa_eco1,timed_endpoints,55736
-tfa_eco1,wire_length_um,4.02148e+06
+tfa_eco1,power_mw,95.5384
+tfa_eco1,setup_slack_ns,0.980654
+tfa_eco1,synth_cells,56664
+tfa_eco1,timed_endpoints,55599
+tfa_eco1,wire_length_um,3.88269e+06
 tfa_l6,abort_cycles_spread,0
 tfa_l6,bench_abort_cycles,6
 tfa_l6,bench_cycles,26985
