@@ -1,12 +1,12 @@
 Aberaeron-TFA integration
 =========================
 
-``tfa_top`` is one flat hard macro in IHP SG13G2 with a single supply pair, ``VDD`` and ``VSS``. It contains 11,995
+``tfa_top`` is one flat hard macro in IHP SG13G2 with a single supply pair, ``VDD`` and ``VSS``. It contains 12,004
 flip-flops and six SRAMs (four 64x64 state memories, the 256x32 quarter-wave table and the 256x48 sweep table). It runs
 on the core clock ``clk`` at 160 MHz and the unrelated configuration clock ``cfg_clk`` at 50 MHz, and routes its
 signals on Metal1 to Metal5 with its supply straps and pins on TopMetal1. TopMetal2 is left to the chip. The ports, the
 register map and the reset rules are in ``doc/interface.rst``, and the function is in ``doc/plan.rst``. These counts
-are those of release 1.3. Release 1.5, the six-lane derivative with 13,712 flip-flops and eight SRAMs (six state
+are those of release 1.3. Release 1.5, the six-lane derivative with 13,721 flip-flops and eight SRAMs (six state
 memories and the two tables), is described in "Six-lane derivative of release 1.5", the first section below.
 
 The layout described here is release 1.3, the 160 MHz speed grade of release 1.2 with the same function and pins
@@ -16,7 +16,9 @@ are read from ``build/s160/final/tfa_top.def`` by ``scripts/pin_table.py``, and 
 ``scripts/clock_insertion.tcl``. Both run under ``make s160-integration-figures``, and ``scripts/liberty_ports.tcl``
 runs under ``make s160-integration-liberty``. All three write to ``build/s160/integration/``. Power, IR drop and the
 sign-off clock figures are those of the sign-off run of this layout with ``signoff/tfa_s160.toml``
-(``build/signoff/s160/``), and the clock skew and scan figures those of ``make s160-checks``.
+(``build/signoff/s160/``), and the clock skew and scan figures those of ``make s160-checks``. Every figure in this
+manual, in every release, is that of the layout built from the sources of commit ``31d145f``, which carry the port mends
+of ``runs/port-mends.rst``.
 
 ``make s160-views`` writes the hand-off views of the final layout to ``build/s160/views/`` and reads each back with the
 tool that consumes it: the GDS (with the SRAM layouts merged), the LEF, the Liberty views of the slow and the fast
@@ -41,14 +43,13 @@ beats").
 
 The RTL is that of release 1.3 with the lane count set to six (``doc/six_lanes.rst``). The function, register map,
 ports, clocks, modes, constraints and port budgets are those of release 1.3, and every signal pin keeps its edge, its
-order along the edge and its layer. The block contains 13,712 flip-flops and eight SRAMs (six 64x64 state memories and
+order along the edge and its layer. The block contains 13,721 flip-flops and eight SRAMs (six 64x64 state memories and
 the two tables), so the outline, the pin positions, the supply straps, the clock insertion delays, the port timing and
 the scan chain lengths are new, and this section gives them. The rest of this manual describes release 1.3 and holds
 for release 1.5 where this section says nothing else. The layout is built by ``make l6-gds`` in ``build/l6/`` with the
 settings of ``flow/l6.mk`` (trials in ``runs/l6.rst``), its views by ``make l6-views`` (the LEF and both Liberty views
 are committed in ``views/l6/``), and the figures below by ``make l6-integration-figures`` and
-``make l6-integration-liberty`` in ``build/l6/integration/``. They are those of the release layout, whose final DEF
-has the sha256 ``0f55c24554e9bf6789efedd972aae3c29f7fe1ffee81016a14f202fcb763a055``.
+``make l6-integration-liberty`` in ``build/l6/integration/``.
 
 .. list-table::
    :header-rows: 1
@@ -203,34 +204,34 @@ two columns give the means of releases 1.3 and 1.4 for comparison.
      - release 1.4 mean, slow / fast (ns)
    * - ``clk``
      - registers
-     - 13,590
-     - 1.407 / 1.506 / 1.591
-     - 0.588 / 0.638 / 0.676
-     - 1.662 / 0.652
-     - 1.431 / 0.578
+     - 13,599
+     - 1.296 / 1.372 / 1.451
+     - 0.550 / 0.587 / 0.625
+     - 1.527 / 0.607
+     - 1.242 / 0.528
    * - ``clk``
      - SRAM clock pins
      - 8
-     - 1.283 / 1.316 / 1.348
-     - 0.541 / 0.552 / 0.564
-     - 1.498 / 0.586
-     - 1.267 / 0.507
+     - 1.176 / 1.197 / 1.212
+     - 0.502 / 0.512 / 0.532
+     - 1.352 / 0.532
+     - 1.066 / 0.453
    * - ``cfg_clk``
      - registers
      - 122
-     - 0.826 / 0.857 / 0.881
-     - 0.328 / 0.338 / 0.342
-     - 0.681 / 0.274
-     - 0.580 / 0.239
+     - 0.955 / 0.962 / 0.972
+     - 0.405 / 0.412 / 0.417
+     - 0.737 / 0.292
+     - 0.567 / 0.228
 
-The mean insertion delay of ``clk`` at the registers is 156 ps shorter at the slow corner and 14 ps shorter at the fast
-one than in release 1.3, and 75 ps and 60 ps longer than in release 1.4. That of ``cfg_clk`` is 176 ps and 64 ps longer
-than in release 1.3, and 277 ps and 99 ps longer than in release 1.4. A chip that brings each clock to the block
+The mean insertion delay of ``clk`` at the registers is 155 ps shorter at the slow corner and 20 ps shorter at the fast
+one than in release 1.3, and 130 ps and 59 ps longer than in release 1.4. That of ``cfg_clk`` is 225 ps and 120 ps
+longer than in release 1.3, and 395 ps and 184 ps longer than in release 1.4. A chip that brings each clock to the block
 ahead of its own registers by the block's mean insertion delay must use these figures. The clock gates are not counted
-as sinks above. The skew check of ``make l6-checks`` takes the late arrival at each pin and finds the 2,246 clock-gate
-pins of ``clk`` between 1.204 and 1.495 ns at the slow corner and between 0.515 and 0.658 ns at the fast one. Over the
-13,590 register, 8 SRAM and 2,246 clock-gate pins it finds a skew of 0.505 ns slow and 0.225 ns fast against the
-0.6 ns limit, and 0.199 ns and 0.099 ns between the registers alone.
+as sinks above. The skew check of ``make l6-checks`` takes the late arrival at each pin and finds the 2,213 clock-gate
+pins of ``clk`` between 1.066 and 1.318 ns at the slow corner and between 0.461 and 0.581 ns at the fast one. Over the
+13,599 register, 8 SRAM and 2,213 clock-gate pins it finds a skew of 0.491 ns slow and 0.218 ns fast against the
+0.6 ns limit, and 0.167 ns and 0.085 ns between the registers alone.
 
 .. list-table::
    :header-rows: 1
@@ -240,23 +241,25 @@ pins of ``clk`` between 1.204 and 1.495 ns at the slow corner and between 0.515 
      - capacitance, slow (fF)
      - capacitance, fast (fF)
    * - ``clk``
-     - one ``sg13g2_buf_8``
-     - 26.7 to 28.0
-     - 23.5 to 25.3
+     - one ``sg13g2_buf_16``
+     - 25.6 to 28.4
+     - 25.2 to 28.8
    * - ``cfg_clk``
-     - one ``sg13g2_buf_4`` and one ``sg13g2_slgcp_1``
-     - 85.1 to 86.7
-     - 69.4 to 71.7
+     - one ``sg13g2_buf_16``
+     - 17.6 to 20.4
+     - 18.9 to 22.5
 
-The first buffer of the ``clk`` tree stands just north of the state SRAM of lane 1, about 0.19 mm of wire from the pin,
-so the pin presents less than a quarter of release 1.3's load. Besides the clock pins, only ``scan_en`` and
-``test_mode`` differ from release 1.3 by more than 0.03 pF in the Liberty views. ``scan_en`` presents 0.050 pF at the
-slow corner instead of 0.097 pF, and ``test_mode`` 0.318 pF instead of 0.268 pF, the largest load of any pin. The
-minimum period of ``clk`` in the views is 6.019 ns slow and 2.522 ns fast (6.104 ns and 2.624 ns in release 1.3).
+The first buffer of the ``clk`` tree stands in the south pin channel between the sweep table and the state SRAM of
+lane 1, about 0.11 mm of wire from the pin. The pin therefore presents 0.026 to 0.028 pF at the slow corner, against
+0.104 to 0.105 pF in release 1.3, whose first buffer is placed near the centre of the block. ``cfg_clk`` feeds a single
+buffer, about 0.03 mm of wire from its pin. Besides the clock pins, only ``scan_en`` and ``test_mode`` differ from
+release 1.3 by more than 0.03 pF in the Liberty views. ``scan_en`` presents 0.091 pF at the slow corner instead of
+0.044 pF, and ``test_mode`` 0.205 pF instead of 0.252 pF, the largest load of any pin. The minimum period of ``clk`` in
+the views is 6.066 ns slow and 2.543 ns fast (6.067 ns and 2.596 ns in release 1.3).
 
 The port figures below are read from ``views/l6`` by ``scripts/liberty_ports.tcl`` as for release 1.3 ("Port
-timing"), and the margins follow the same rules with the release-1.5 insertion delays ``L`` (1.506 ns slow and
-0.638 ns fast for ``clk``, 0.857 ns and 0.338 ns for ``cfg_clk``).
+timing"), and the margins follow the same rules with the release-1.5 insertion delays ``L`` (1.372 ns slow and
+0.587 ns fast for ``clk``, 0.962 ns and 0.412 ns for ``cfg_clk``).
 
 .. list-table::
    :header-rows: 1
@@ -271,54 +274,57 @@ timing"), and the margins follow the same rules with the release-1.5 insertion d
    * - ``smp_data[0]``
      - ``clk``
      - 3.3 in
-     - setup -0.177, hold 0.629
-     - setup -0.136, hold 0.327
-     - 1.40 / 2.23
-     - 0.83 / 0.26
+     - setup -0.008, hold 0.476
+     - setup -0.110, hold 0.310
+     - 1.37 / 2.25
+     - 0.85 / 0.23
    * - ``res_ready``
      - ``clk``
      - 4.0 in
-     - setup -0.063, hold 0.781
-     - setup -0.036, hold 0.356
-     - 0.59 / 1.43
-     - 0.68 / 0.23
+     - setup 0.148, hold 0.616
+     - setup 0.045, hold 0.289
+     - 0.51 / 1.40
+     - 0.71 / 0.25
    * - ``reg_wdata[0]``
      - ``cfg_clk``
      - 10 in
-     - setup -0.030, hold 0.300
-     - setup -0.010, hold 0.116
-     - 8.95 / 9.45
-     - 0.51 / 0.17
+     - setup 0.346, hold 0.045
+     - setup 0.046, hold 0.110
+     - 8.47 / 9.32
+     - 0.87 / 0.25
    * - ``drv_data[0]``
      - ``clk``
      - 2.9 out
-     - clock to output 3.237 late, 2.975 early
-     - clock to output 1.274 late, 1.149 early
-     - 1.40 / 2.49
-     - 1.42 / 0.46
+     - clock to output 2.465 late, 2.312 early
+     - clock to output 0.996 late, 0.921 early
+     - 2.04 / 2.72
+     - 0.89 / 0.28
    * - ``res_data[0]``
      - ``clk``
      - 4.0 out
-     - clock to output 2.604 late, 2.441 early
-     - clock to output 1.058 late, 0.974 early
-     - 0.93 / 1.61
-     - 0.88 / 0.29
+     - clock to output 2.106 late, 2.007 early
+     - clock to output 0.885 late, 0.826 early
+     - 1.30 / 1.73
+     - 0.59 / 0.19
    * - ``reg_rdata[0]``
      - ``cfg_clk``
      - 10 out
-     - clock to output 1.609 late, 1.545 early
-     - clock to output 0.632 late, 0.606 early
-     - 9.03 / 9.49
-     - 0.64 / 0.22
+     - clock to output 2.607 late, 2.441 early
+     - clock to output 0.996 late, 0.932 early
+     - 8.13 / 9.20
+     - 1.43 / 0.47
 
 All margins are positive at both corners. The smallest setup margin is again that of ``res_ready`` at the slow corner,
-0.59 ns against 0.26 ns in releases 1.3 and 1.4. The smallest hold margin is that of ``reg_wdata`` at the fast corner
-(0.17 ns, against 0.18 ns in release 1.3 and 0.14 ns in release 1.4), which holds only while ``cfg_clk`` reaches the
-block's pin ahead of the chip's registers by the block's mean insertion delay.
+0.51 ns against 0.40 ns in releases 1.3 and 1.4. The smallest hold margin is that of ``res_data`` at the fast corner
+(0.19 ns, where the smallest in releases 1.3 and 1.4 is that of ``reg_wdata`` at the fast corner, 0.18 ns and
+0.17 ns), which holds only while ``clk``
+reaches the block's pin ahead of the chip's registers by the block's mean insertion delay. The clock to output of
+``reg_rdata`` is about 1 ns later than in release 1.3 at the slow corner (2.607 ns against 1.454 ns) and still leaves
+8.13 ns of margin against its 10 ns budget.
 
 The scan chains keep their clocks and ports ("Scan and test") and grow with the lanes. The lengths below are counted in
 ``build/l6/place/reports/6_scan_chains.txt``. The scan shift check of ``make l6-checks`` flushed a pattern through all
-eight chains of the final netlist in 3,964 shift cycles and passed.
+eight chains of the final netlist in 3,966 shift cycles and passed.
 
 .. list-table::
    :header-rows: 1
@@ -327,18 +333,18 @@ eight chains of the final netlist in 3,964 shift cycles and passed.
      - clock
      - flip-flops, release 1.3
      - flip-flops, release 1.5
-   * - 0
+   * - 0 to 2
      - ``clk``
-     - 1,697
-     - 1,942
-   * - 1 and 2
+     - 1,698 each
+     - 1,943 each
+   * - 3 and 4
      - ``clk``
-     - 1,696 each
+     - 1,697 each
+     - 1,943 each
+   * - 5 and 6
+     - ``clk``
+     - 1,697 each
      - 1,942 each
-   * - 3 to 6
-     - ``clk``
-     - 1,696 each
-     - 1,941 each
    * - 7
      - ``cfg_clk``
      - 122
@@ -354,10 +360,10 @@ A chip that moves from release 1.3 or 1.4 to release 1.5 changes the following.
 - The clock insertion delays and the port figures are new, and a chip that leads each clock by the block's mean
   insertion delay takes its leads from the table above.
 - The supply current rises with the two added lanes and the more frequent frames. The sign-off run of release 1.5
-  (``build/signoff/l6/``) gives 124.58 mW while frames stream, against 92.96 mW for release 1.3 and 93.22 mW for release
-  1.4, and a static drop of 0.09% on VDD and 0.11% on VSS, at the typical corner with ideal supplies on the TopMetal1
-  pins as for release 1.3. Of the 124.58 mW, 38.94 mW are the SRAMs', 40.31 mW the registers', 24.78 mW the clock
-  network's and 20.54 mW the logic's.
+  (``build/signoff/l6/``) gives 124.51 mW while frames stream, against 92.39 mW for release 1.3 and 91.30 mW for release
+  1.4, and a static drop of 0.063% on VDD and 0.077% on VSS, at the typical corner with ideal supplies on the TopMetal1
+  pins as for release 1.3. Of the 124.51 mW, 38.94 mW are the SRAMs', 40.29 mW the registers', 24.57 mW the clock
+  network's and 20.71 mW the logic's.
 - The converters may deliver frames up to the rate given at the start of this section. The beats, the slot tags and the
   overrun rule are unchanged.
 - The register map, the ports, the clocks, the modes, the constraints (``constraints/func_s160.sdc`` and
@@ -459,26 +465,25 @@ The clock insertion delays are measured as for release 1.3 ("Clocks"), on ``buil
      - fast min / mean / max (ns)
    * - ``clk``
      - registers
-     - 11,873
-     - 1.149 / 1.431 / 1.495
-     - 0.454 / 0.578 / 0.600
+     - 11,882
+     - 1.185 / 1.242 / 1.324
+     - 0.497 / 0.528 / 0.566
    * - ``clk``
      - SRAM clock pins
      - 6
-     - 1.250 / 1.267 / 1.288
-     - 0.497 / 0.507 / 0.521
+     - 1.048 / 1.066 / 1.081
+     - 0.441 / 0.453 / 0.471
    * - ``cfg_clk``
      - registers
      - 122
-     - 0.557 / 0.580 / 0.604
-     - 0.230 / 0.239 / 0.250
+     - 0.560 / 0.567 / 0.576
+     - 0.225 / 0.228 / 0.232
 
-The mean insertion delay of ``clk`` is 231 ps shorter at the slow corner and 74 ps shorter at the fast one than in
-release 1.3, and that of ``cfg_clk`` 101 ps and 35 ps shorter. A chip that brings each clock to the block ahead of its
-own registers by the block's mean insertion delay must use these figures. The registers' earliest arrival, 1.149 ns
-slow, belongs to the few registers that the flow moved from a leaf clock net across a table to one on their own side
-(``doc/compact.rst``, "Clock tree"). The skew of ``clk`` over its 11,873 register, 6 SRAM and 1,826 clock-gate pins
-is 0.435 ns slow and 0.179 ns fast against the 0.6 ns limit (``make area1-checks``).
+The mean insertion delay of ``clk`` is 285 ps shorter at the slow corner and 79 ps shorter at the fast one than in
+release 1.3, and that of ``cfg_clk`` 170 ps and 64 ps shorter. A chip that brings each clock to the block ahead of its
+own registers by the block's mean insertion delay must use these figures. The skew of ``clk`` over its 11,882
+register, 6 SRAM and 1,889 clock-gate pins is 0.474 ns slow and 0.212 ns fast against the 0.6 ns limit
+(``make area1-checks``).
 
 .. list-table::
    :header-rows: 1
@@ -489,16 +494,16 @@ is 0.435 ns slow and 0.179 ns fast against the 0.6 ns limit (``make area1-checks
      - capacitance, fast (fF)
    * - ``clk``
      - one ``sg13g2_buf_16``
-     - 111.1 to 113.8
-     - 92.3 to 95.9
+     - 20.1 to 22.9
+     - 20.9 to 24.5
    * - ``cfg_clk``
-     - one ``sg13g2_buf_4`` and two ``sg13g2_slgcp_1``
-     - 41.9 to 44.4
-     - 36.9 to 40.7
+     - one ``sg13g2_buf_2`` and two ``sg13g2_slgcp_1``
+     - 41.2 to 43.5
+     - 35.9 to 39.7
 
 The port figures below are read from ``views/area1`` by ``scripts/liberty_ports.tcl`` as for release 1.3 ("Port
-timing"), and the margins follow the same rules with the release-1.4 insertion delays ``L`` (1.431 ns slow and
-0.578 ns fast for ``clk``, 0.580 ns and 0.239 ns for ``cfg_clk``).
+timing"), and the margins follow the same rules with the release-1.4 insertion delays ``L`` (1.242 ns slow and
+0.528 ns fast for ``clk``, 0.567 ns and 0.228 ns for ``cfg_clk``).
 
 .. list-table::
    :header-rows: 1
@@ -513,52 +518,52 @@ timing"), and the margins follow the same rules with the release-1.4 insertion d
    * - ``smp_data[0]``
      - ``clk``
      - 3.3 in
-     - setup -0.205, hold 0.545
-     - setup -0.092, hold 0.232
-     - 1.50 / 2.24
-     - 0.84 / 0.30
+     - setup -0.148, hold 0.514
+     - setup -0.104, hold 0.257
+     - 1.64 / 2.31
+     - 0.68 / 0.22
    * - ``res_ready``
      - ``clk``
      - 4.0 in
-     - setup 0.343, hold 0.579
-     - setup 0.137, hold 0.243
-     - 0.26 / 1.32
-     - 0.80 / 0.28
+     - setup 0.383, hold 0.442
+     - setup 0.139, hold 0.208
+     - 0.40 / 1.36
+     - 0.75 / 0.27
    * - ``reg_wdata[0]``
      - ``cfg_clk``
      - 10 in
-     - setup 0.132, hold 0.092
-     - setup 0.041, hold 0.047
-     - 9.07 / 9.50
-     - 0.44 / 0.14
+     - setup 0.209, hold 0.030
+     - setup 0.085, hold 0.008
+     - 9.00 / 9.47
+     - 0.49 / 0.17
    * - ``drv_data[0]``
      - ``clk``
      - 2.9 out
-     - clock to output 2.771 late, 2.593 early
-     - clock to output 1.063 late, 0.986 early
-     - 1.79 / 2.65
-     - 1.11 / 0.36
+     - clock to output 2.938 late, 2.704 early
+     - clock to output 1.147 late, 1.044 early
+     - 1.43 / 2.51
+     - 1.41 / 0.47
    * - ``res_data[0]``
      - ``clk``
      - 4.0 out
-     - clock to output 2.314 late, 2.203 early
-     - clock to output 0.921 late, 0.871 early
-     - 1.15 / 1.69
-     - 0.72 / 0.24
+     - clock to output 2.322 late, 2.170 early
+     - clock to output 0.940 late, 0.869 early
+     - 0.95 / 1.62
+     - 0.88 / 0.29
    * - ``reg_rdata[0]``
      - ``cfg_clk``
      - 10 out
-     - clock to output 1.464 late, 1.376 early
-     - clock to output 0.567 late, 0.530 early
-     - 8.90 / 9.45
-     - 0.75 / 0.24
+     - clock to output 1.399 late, 1.323 early
+     - clock to output 0.538 late, 0.507 early
+     - 8.95 / 9.47
+     - 0.71 / 0.23
 
 All margins are positive at both corners. The smallest setup margin is again that of ``res_ready`` at the slow corner
-(0.26 ns), and the smallest hold margin that of ``reg_wdata`` at the fast corner (0.14 ns, against 0.18 ns in release
-1.3), which holds only while ``cfg_clk`` reaches the block's pin ahead of the chip's registers by the block's mean
-insertion delay.
+(0.40 ns, as in release 1.3), and the smallest hold margin that of ``reg_wdata`` at the fast corner (0.17 ns, against
+0.18 ns in release 1.3), which holds only while ``cfg_clk`` reaches the block's pin ahead of the chip's registers by
+the block's mean insertion delay.
 
-Power and IR drop are those of the sign-off run of this layout (``runs/release-1.4.rst``), while frames stream at the
+Power and IR drop are those of the sign-off run of this layout (``build/signoff/area1/``), while frames stream at the
 typical corner with ``clk`` at 160 MHz, with ideal supplies on the TopMetal1 pins as for release 1.3.
 
 .. list-table::
@@ -568,28 +573,28 @@ typical corner with ``clk`` at 160 MHz, with ideal supplies on the TopMetal1 pin
      - release 1.3
      - release 1.4
    * - power while frames stream (mW)
-     - 92.96
-     - 93.22
+     - 92.39
+     - 91.30
    * - clock network (mW)
-     - 23.40
-     - 23.72
+     - 22.74
+     - 21.95
    * - sequential cells (mW)
-     - 29.20
-     - 29.07
+     - 29.14
+     - 29.12
    * - combinational cells (mW)
-     - 14.16
-     - 14.22
+     - 14.31
+     - 14.03
    * - SRAMs (mW)
      - 26.21
      - 26.21
    * - static IR drop, ``VDD``
-     - 0.075% (0.895 mV)
-     - 0.076% (0.908 mV)
+     - 0.059% (0.711 mV)
+     - 0.075% (0.896 mV)
    * - static IR drop, ``VSS``
-     - 0.071% (0.856 mV)
-     - 0.079% (0.942 mV)
+     - 0.063% (0.754 mV)
+     - 0.087% (1.050 mV)
 
-The power density is 1.32 times that of release 1.3, because the same power is drawn from 75% of the core area. The
+The power density is 1.31 times that of release 1.3, because the same power is drawn from 75% of the core area. The
 drop stays below 0.1% per rail, so nearly all of the 3% limit is left to the chip's own grid.
 
 Changes in release 1.3
@@ -605,7 +610,7 @@ chip:
 - ``clk`` runs at 160 MHz (6.25 ns). ``cfg_clk`` stays at 50 MHz, and both clocks stay at 25 MHz in ``shift``. The
   port budgets are the same absolute times as in release 1.2: 3.3 ns for the sample inputs, 2.9 ns for the drive
   outputs, 4.0 ns each way on the result stream and 10 ns each way on the register port. Each ``clk`` port therefore
-  leaves the block 1.02 ns less of the cycle ("Port timing"). The bound from each reset pin to its synchronizer is
+  leaves the block 1.02 ns less of the cycle ("Port timing"). The bound from each reset pin to its synchronizers is
   6.25 ns.
 - The outline, the origin, every signal pin, the supply pins and straps, the obstructions and TopMetal2 are unchanged.
   ``make check-s160-lef`` compares ``build/s160/views/tfa_top.lef`` with ``views/pwr1/tfa_top.lef`` in size,
@@ -616,36 +621,28 @@ chip:
 - The antenna figures of the pins in the LEF differ, because the wiring behind each pin is new. The chip's antenna
   check must read the release-1.3 LEF.
 - The ports and the register map are unchanged, and every port and register address keeps its release-1.2 value in
-  every cycle, except in register transfers that meet a core reset (below). A lockstep simulation of the two RTL
-  versions at the 6.25 ns clock, with its core resets between transfers (``make check-s160-lockstep``, four seeds of
-  600,000 ``clk`` cycles), found every output port equal. ``make s160-equiv-units`` proved each of the five units
-  changed for timing equivalent to its release-1.2 form, and found ``tfa_regs`` different in its request synchronizer,
-  acknowledge and first-cycle flag only.
+  every cycle. ``make check-s160-lockstep`` compares the two RTL versions at the 6.25 ns clock over four seeds of
+  600,000 ``clk`` cycles, with core resets also inside register transfers, and found every output port equal;
+  ``make s160-equiv-units`` proved each of the five units changed for timing equivalent to its release-1.2 form.
+  ``tfa_regs`` is the same in both releases.
 - Settings that count ``clk`` cycles take less time at 160 MHz. ``RAMP_PERIOD`` paces the abort ramp in ``clk`` cycles,
   so a host that keeps the ramp's duration must raise it by the ratio 160/137.5 (1,000 cycles are 6.25 us instead of
   7.27 us).
-- The register port keeps its handshake through a core reset. In releases 1.0 to 1.2 a core reset cleared the
-  core's acknowledge and request synchronizer, so a request still high at the core after the reset was served again,
-  even when the host had already seen ``reg_ack``. In release 1.3 the acknowledge stays until the request falls, an
-  acknowledged write never lands again, and a request raised during the reset lands once (``doc/interface.rst``,
-  "Resets"). The chip no longer needs to keep ``rst_n`` away from register transfers. It must assert ``cfg_rst_n`` no
-  later than ``rst_n`` rises at power-up and after a scan test, so that the acknowledge starts low. After a core reset
-  that met a ``TABLE_DATA`` transfer, software writes quarter-wave entry 0 and the intended entry again, since the
-  transfer is made after the reset at entry 0. The first access after a core reset is not delayed.
-- The block has 11,995 flip-flops, as in release 1.2. The scan chains were stitched anew along the new placement and
+- The block has 12,004 flip-flops, as in release 1.2. The scan chains were stitched anew along the new placement and
   keep their lengths ("Scan and test").
-- The first buffer of the ``clk`` tree is now an ``sg13g2_buf_8``, again placed near the centre of the block, about
-  0.95 mm of wire from the pin. The ``clk`` pin presents 0.121 to 0.122 pF at the slow corner, against 0.121 to
-  0.124 pF. ``cfg_clk`` now feeds one ``sg13g2_buf_4``, the two clock gates of the register port and an antenna diode,
-  and presents 0.083 to 0.087 pF instead of 0.066 to 0.072 pF.
-- The mean insertion delay of ``clk`` at the registers rose by 238 ps at the slow corner and 75 ps at the fast one, and
-  its SRAM clock pins are reached 243 ps and 84 ps later. The mean insertion delay of ``cfg_clk`` fell by 43 ps and
-  17 ps. A chip that brings each clock to the block's pin ahead of its own registers by the block's mean insertion
+- The first buffer of the ``clk`` tree is an ``sg13g2_buf_8`` placed near the centre of the block, about 0.84 mm of
+  wire from the pin, where release 1.2's, also an ``sg13g2_buf_8``, stands at the south edge of the core about 0.17 mm
+  from it. The ``clk`` pin therefore presents 0.104 to 0.105 pF at the slow corner instead of 0.025 to 0.026 pF.
+  ``cfg_clk`` feeds three clock buffers (one each of ``sg13g2_buf_1``, ``sg13g2_buf_2`` and ``sg13g2_buf_8``) and
+  presents 0.053 to 0.055 pF instead of 0.059 to 0.062 pF.
+- The mean insertion delay of ``clk`` at the registers fell by 97 ps at the slow corner and 69 ps at the fast one, and
+  its SRAM clock pins are reached 147 ps and 88 ps earlier. The mean insertion delay of ``cfg_clk`` rose by 11 ps and
+  5 ps. A chip that brings each clock to the block's pin ahead of its own registers by the block's mean insertion
   delay, as the port budgets assume ("Port timing"), must use the new figures.
 
 Power, IR drop and flip-flops are compared below. The power is that of the sign-off run while frames stream, at the
 typical corner, with ``clk`` at each release's own frequency. The sign-off configuration sets a goal of at most
-96.55 mW for release 1.3, which is release 1.1's figure.
+96.55 mW for release 1.3, the figure of release 1.1's first sign-off (``runs/release-1.1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -654,29 +651,29 @@ typical corner, with ``clk`` at each release's own frequency. The sign-off confi
      - release 1.2, 137.5 MHz
      - release 1.3, 160 MHz
    * - power while frames stream (mW)
-     - 78.44
-     - 92.96
+     - not signed off
+     - 92.39
    * - clock network (mW)
-     - 18.73
-     - 23.40
+     - not signed off
+     - 22.74
    * - sequential cells (mW)
-     - 24.76
-     - 29.20
+     - not signed off
+     - 29.14
    * - combinational cells (mW)
-     - 12.40
-     - 14.16
+     - not signed off
+     - 14.31
    * - SRAMs (mW)
-     - 22.55
+     - not signed off
      - 26.21
    * - static IR drop, ``VDD``
-     - 0.051% (0.61 mV)
-     - 0.075% (0.895 mV)
+     - not signed off
+     - 0.059% (0.711 mV)
    * - static IR drop, ``VSS``
-     - 0.103% (1.24 mV)
-     - 0.071% (0.856 mV)
+     - not signed off
+     - 0.063% (0.754 mV)
    * - flip-flops
-     - 11,995
-     - 11,995
+     - not signed off
+     - 12,004
 
 The clock figures below are defined under "Clocks". The insertion delays are given as minimum, mean and maximum.
 
@@ -689,41 +686,41 @@ The clock figures below are defined under "Clocks". The insertion delays are giv
      - fast, release 1.2 (ns)
      - fast, release 1.3 (ns)
    * - ``clk``, registers
-     - 1.344 / 1.424 / 1.512
-     - 1.603 / 1.662 / 1.733
-     - 0.539 / 0.577 / 0.631
-     - 0.613 / 0.652 / 0.683
+     - 1.539 / 1.624 / 1.699
+     - 1.462 / 1.527 / 1.600
+     - 0.630 / 0.676 / 0.718
+     - 0.577 / 0.607 / 0.645
    * - ``clk``, SRAM clock pins
-     - 1.223 / 1.255 / 1.337
-     - 1.483 / 1.498 / 1.507
-     - 0.490 / 0.502 / 0.543
-     - 0.579 / 0.586 / 0.596
+     - 1.463 / 1.499 / 1.520
+     - 1.337 / 1.352 / 1.374
+     - 0.606 / 0.620 / 0.639
+     - 0.521 / 0.532 / 0.540
    * - ``cfg_clk``, registers
-     - 0.711 / 0.724 / 0.749
-     - 0.673 / 0.681 / 0.691
-     - 0.279 / 0.291 / 0.298
-     - 0.268 / 0.274 / 0.281
+     - 0.717 / 0.726 / 0.745
+     - 0.729 / 0.737 / 0.748
+     - 0.275 / 0.287 / 0.295
+     - 0.282 / 0.292 / 0.302
    * - ``clk``, sign-off mean arrival at the registers
-     - 1.454
-     - 1.671
-     - 0.642
-     - 0.696
+     - not signed off
+     - 1.542
+     - not signed off
+     - 0.649
    * - ``cfg_clk``, sign-off mean arrival at the registers
-     - 0.719
-     - 0.685
-     - 0.295
-     - 0.284
+     - not signed off
+     - 0.734
+     - not signed off
+     - 0.297
    * - ``clk``, skew over registers, SRAMs and clock gates
-     - 0.597
-     - 0.444
-     - 0.263
-     - 0.205
+     - 0.505
+     - 0.449
+     - 0.226
+     - 0.202
 
-The port figures of the Liberty views moved by up to 0.44 ns (``res_ready`` setup at the slow corner, which is now
-smaller). The table gives the pins of "Port timing", the minimum period, the capacitance of ``clk``, and those of
-``rst_n``, ``scan_en`` and ``test_mode``, the only pins whose capacitance changed by more than 0.03 pF. Every margin
-under "Port timing" stays positive at both corners at the 6.25 ns period. The smallest setup margin is that of
-``res_ready`` at the slow corner, 0.26 ns instead of 1.08 ns.
+The port figures of the Liberty views moved by up to 0.42 ns (``drv_data[0]`` clock to output at the slow corner,
+which is now earlier). The table gives the pins of "Port timing", the minimum period, and the capacitance of ``clk``
+and ``test_mode``, the only pins whose capacitance changed by more than 0.03 pF. Every margin under "Port timing" stays
+positive at both corners at the 6.25 ns period. The smallest setup margin is that of ``res_ready`` at the slow corner,
+0.40 ns instead of 1.23 ns.
 
 .. list-table::
    :header-rows: 1
@@ -736,74 +733,62 @@ under "Port timing" stays positive at both corners at the 6.25 ns period. The sm
      - fast, release 1.3
    * - ``smp_data[0]``
      - setup / hold (ns)
-     - -0.265 / 0.607
-     - -0.602 / 0.943
-     - -0.103 / 0.242
-     - -0.246 / 0.383
+     - -0.459 / 0.853
+     - -0.317 / 0.726
+     - -0.195 / 0.365
+     - -0.180 / 0.340
    * - ``res_ready``
      - setup / hold (ns)
-     - 0.545 / 0.602
-     - 0.107 / 0.870
-     - 0.187 / 0.269
-     - 0.051 / 0.350
+     - 0.198 / 1.085
+     - 0.101 / 0.805
+     - 0.058 / 0.460
+     - 0.038 / 0.330
    * - ``reg_wdata[0]``
      - setup / hold (ns)
-     - 0.051 / 0.193
-     - 0.156 / 0.093
-     - 0.040 / 0.052
-     - 0.059 / 0.039
+     - 0.062 / 0.196
+     - 0.039 / 0.216
+     - 0.037 / 0.063
+     - 0.030 / 0.067
    * - ``drv_data[0]``
      - clock to output, late / early (ns)
-     - 2.919 / 2.746
-     - 3.156 / 2.951
-     - 1.146 / 1.073
-     - 1.208 / 1.120
+     - 3.536 / 3.296
+     - 3.119 / 2.903
+     - 1.356 / 1.256
+     - 1.184 / 1.095
    * - ``res_data[0]``
      - clock to output, late / early (ns)
-     - 2.395 / 2.268
-     - 2.453 / 2.355
-     - 0.954 / 0.900
-     - 0.976 / 0.932
+     - 2.710 / 2.565
+     - 2.433 / 2.317
+     - 1.085 / 1.016
+     - 0.962 / 0.910
    * - ``reg_rdata[0]``
      - clock to output, late / early (ns)
-     - 1.294 / 1.241
-     - 1.382 / 1.320
-     - 0.522 / 0.496
-     - 0.552 / 0.524
+     - 1.431 / 1.377
+     - 1.454 / 1.397
+     - 0.567 / 0.542
+     - 0.577 / 0.551
    * - ``clk``
      - minimum period (ns)
-     - 6.647
-     - 6.104
-     - 2.833
-     - 2.624
+     - 6.459
+     - 6.067
+     - 2.788
+     - 2.596
    * - ``clk``
      - pin capacitance (pF)
-     - 0.124
-     - 0.122
-     - 0.104
-     - 0.099
-   * - ``rst_n``
-     - pin capacitance (pF)
-     - 0.055
-     - 0.014
-     - 0.044
-     - 0.012
-   * - ``scan_en``
-     - pin capacitance (pF)
-     - 0.047
-     - 0.097
-     - 0.037
-     - 0.077
+     - 0.026
+     - 0.105
+     - 0.024
+     - 0.086
    * - ``test_mode``
      - pin capacitance (pF)
-     - 0.214
-     - 0.268
-     - 0.172
-     - 0.215
+     - 0.006
+     - 0.252
+     - 0.006
+     - 0.204
 
 The release-1.2 figures come from ``build/pwr1/integration/`` (``make pwr1-integration-figures`` and
 ``make pwr1-integration-liberty``), from the views in ``views/pwr1/``, from ``make pwr1-checks`` for the skew and from
-the sign-off run of ``runs/release-1.2.rst`` for power, IR drop and the sign-off clock arrivals.
+the sign-off run in ``build/signoff/pwr1/`` for power, IR drop and the sign-off clock arrivals.
 
 Changes in release 1.2
 ----------------------
@@ -816,25 +801,26 @@ and settings, so the placement, the trees and the routing are all new. For the c
 - The outline, the origin, every signal pin, the supply pins and straps, the obstructions and TopMetal2 are unchanged.
   ``make check-pwr1-lef`` compares ``build/pwr1/views/tfa_top.lef`` with ``views/eco1/tfa_top.lef`` in size,
   ``FOREIGN`` offset and every pin's direction, use and shapes, and found all 291 pins equal. The sign-off command's
-  ``frozen`` check found the ports, pins, pin order and outline of the final DEF unchanged against the final DEF of
-  release 1.1. The pin and strap report of ``make pwr1-integration-figures`` equals release 1.1's line for line, and
+  ``frozen`` check, not yet run on this layout, holds the ports, pins, pin order and outline of the final DEF to the
+  final DEF of release 1.1. The pin and strap report of ``make pwr1-integration-figures`` equals release 1.1's line for line, and
   the LEF's obstructions are identical.
 - The antenna figures of the pins in the LEF differ, because the wiring behind each pin is new. The chip's antenna
   check must read the release-1.2 LEF.
 - The ports and the register map are unchanged, and every port and register address must keep its release-1.1 value in
-  every cycle. A lockstep simulation of the two RTL versions (``make check-pwr1-lockstep``, four seeds of 300,000
-  ``clk`` cycles) found every output port equal. ``doc/power.rst`` ("Equivalence") describes it and the proof.
-- The block has 11,995 flip-flops instead of 12,291. The scan chains were stitched anew along the new placement, and
+  every cycle. A lockstep simulation of the two RTL versions (``make check-pwr1-lockstep``, seed 1, 300,000 ``clk``
+  cycles) found every output port equal. ``doc/power.rst`` ("Equivalence") describes it and the proof.
+- The block has 12,004 flip-flops instead of 12,300. The scan chains were stitched anew along the new placement, and
   their lengths are given under "Scan and test".
-- The first buffer of the ``clk`` tree, an ``sg13g2_buf_16``, is placed near the centre of the block, about 0.9 mm of
-  wire from the pin. The ``clk`` pin therefore presents 0.121 to 0.124 pF at the slow corner instead of 0.015 to 0.016 pF.
-- The mean insertion delay of ``clk`` rose by 137 ps at the slow corner and 42 ps at the fast one, and that of
-  ``cfg_clk`` fell by 34 ps and 13 ps. A chip that brings each clock to the block's pin ahead of its own registers by the
+- The first buffer of the ``clk`` tree, an ``sg13g2_buf_8``, stands at the south edge of the core, about 0.17 mm of
+  wire from the pin, where release 1.1 has an ``sg13g2_inv_16`` near the centre of the block, about 0.68 mm from it.
+  The ``clk`` pin therefore presents 0.025 to 0.026 pF at the slow corner instead of 0.113 to 0.131 pF.
+- The mean insertion delay of ``clk`` rose by 233 ps at the slow corner and 113 ps at the fast one, and that of
+  ``cfg_clk`` by 25 ps and 8 ps. A chip that brings each clock to the block's pin ahead of its own registers by the
   block's mean insertion delay, as the port budgets assume ("Port timing"), must use the new figures.
 
 Power, IR drop and flip-flops are compared below. The power is that of the sign-off run while frames stream, at the
-typical corner, and the sign-off configuration sets a goal of at most 85.0 mW for it. The worst drop on ``VSS`` rose
-with the new placement and stays far below the 3% per rail.
+typical corner, and the sign-off configuration sets a goal of at most 85.0 mW for it. The sign-off run of the
+release-1.2 layout of the port mends has not ended yet, so its column gives no figures.
 
 .. list-table::
    :header-rows: 1
@@ -843,29 +829,29 @@ with the new placement and stays far below the 3% per rail.
      - release 1.1
      - release 1.2
    * - power while frames stream (mW)
-     - 96.55
-     - 78.44
+     - 95.54
+     - not signed off
    * - clock network (mW)
-     - 18.91
-     - 18.73
+     - 18.12
+     - not signed off
    * - sequential cells (mW)
-     - 40.26
-     - 24.76
+     - 40.21
+     - not signed off
    * - combinational cells (mW)
-     - 14.17
-     - 12.40
+     - 14.00
+     - not signed off
    * - SRAMs (mW)
      - 23.21
-     - 22.55
+     - not signed off
    * - static IR drop, ``VDD``
-     - 0.062% (0.74 mV)
-     - 0.051% (0.61 mV)
+     - 0.061% (0.737 mV)
+     - not signed off
    * - static IR drop, ``VSS``
-     - 0.065% (0.78 mV)
-     - 0.103% (1.24 mV)
+     - 0.062% (0.749 mV)
+     - not signed off
    * - flip-flops
-     - 12,291
-     - 11,995
+     - 12,300
+     - not signed off
 
 The clock figures below are defined under "Clocks". The insertion delays are given as minimum, mean and maximum.
 
@@ -878,39 +864,39 @@ The clock figures below are defined under "Clocks". The insertion delays are giv
      - fast, release 1.1 (ns)
      - fast, release 1.2 (ns)
    * - ``clk``, registers
-     - 1.170 / 1.287 / 1.369
-     - 1.344 / 1.424 / 1.512
-     - 0.489 / 0.535 / 0.590
-     - 0.539 / 0.577 / 0.631
+     - 1.262 / 1.391 / 1.470
+     - 1.539 / 1.624 / 1.699
+     - 0.498 / 0.563 / 0.597
+     - 0.630 / 0.676 / 0.718
    * - ``clk``, SRAM clock pins
-     - 1.098 / 1.122 / 1.150
-     - 1.223 / 1.255 / 1.337
-     - 0.448 / 0.458 / 0.475
-     - 0.490 / 0.502 / 0.543
+     - 1.317 / 1.338 / 1.355
+     - 1.463 / 1.499 / 1.520
+     - 0.531 / 0.536 / 0.541
+     - 0.606 / 0.620 / 0.639
    * - ``cfg_clk``, registers
-     - 0.743 / 0.758 / 0.767
-     - 0.711 / 0.724 / 0.749
-     - 0.295 / 0.304 / 0.309
-     - 0.279 / 0.291 / 0.298
+     - 0.695 / 0.701 / 0.709
+     - 0.717 / 0.726 / 0.745
+     - 0.270 / 0.279 / 0.288
+     - 0.275 / 0.287 / 0.295
    * - ``clk``, sign-off mean arrival at the registers
-     - 1.319
-     - 1.454
-     - 0.591
-     - 0.642
+     - 1.410
+     - not signed off
+     - 0.618
+     - not signed off
    * - ``cfg_clk``, sign-off mean arrival at the registers
-     - 0.754
-     - 0.719
-     - 0.309
-     - 0.295
+     - 0.697
+     - not signed off
+     - 0.283
+     - not signed off
    * - ``clk``, skew over registers, SRAMs and clock gates
-     - 0.496
-     - 0.597
-     - 0.242
-     - 0.263
+     - 0.504
+     - 0.505
+     - 0.212
+     - 0.226
 
-The port figures of the Liberty views moved by up to 0.36 ns (``drv_data[0]`` clock to output at the slow corner, which
-is now earlier). The table gives the pins of "Port timing", the minimum period, and the capacitance of ``rst_n``, which
-is the only pin besides ``clk`` whose capacitance changed by more than 0.03 pF. Every margin under "Port timing" stays
+The port figures of the Liberty views moved by up to 0.62 ns (``res_ready`` hold at the slow corner, which is now
+larger). The table gives the pins of "Port timing", the minimum period, and the capacitance of ``clk``, ``scan_en`` and
+``test_mode``, the only pins whose capacitance changed by more than 0.03 pF. Every margin under "Port timing" stays
 positive at both corners.
 
 .. list-table::
@@ -924,89 +910,94 @@ positive at both corners.
      - fast, release 1.2
    * - ``smp_data[0]``
      - setup / hold (ns)
-     - -0.365 / 0.712
-     - -0.265 / 0.607
-     - -0.179 / 0.326
-     - -0.103 / 0.242
+     - -0.222 / 0.593
+     - -0.459 / 0.853
+     - -0.083 / 0.243
+     - -0.195 / 0.365
    * - ``res_ready``
      - setup / hold (ns)
-     - 0.364 / 0.713
-     - 0.545 / 0.602
-     - 0.145 / 0.307
-     - 0.187 / 0.269
+     - 0.605 / 0.467
+     - 0.198 / 1.085
+     - 0.242 / 0.220
+     - 0.058 / 0.460
    * - ``reg_wdata[0]``
      - setup / hold (ns)
-     - 0.074 / 0.158
-     - 0.051 / 0.193
-     - 0.025 / 0.064
-     - 0.040 / 0.052
+     - 0.085 / 0.163
+     - 0.062 / 0.196
+     - 0.046 / 0.049
+     - 0.037 / 0.063
    * - ``drv_data[0]``
      - clock to output, late / early (ns)
-     - 3.282 / 3.020
-     - 2.919 / 2.746
-     - 1.244 / 1.134
-     - 1.146 / 1.073
+     - 3.021 / 2.793
+     - 3.536 / 3.296
+     - 1.149 / 1.050
+     - 1.356 / 1.256
    * - ``res_data[0]``
      - clock to output, late / early (ns)
-     - 2.273 / 2.141
-     - 2.395 / 2.268
-     - 0.907 / 0.843
-     - 0.954 / 0.900
+     - 2.290 / 2.143
+     - 2.710 / 2.565
+     - 0.915 / 0.842
+     - 1.085 / 1.016
    * - ``reg_rdata[0]``
      - clock to output, late / early (ns)
-     - 1.367 / 1.318
-     - 1.294 / 1.241
-     - 0.549 / 0.525
-     - 0.522 / 0.496
+     - 1.316 / 1.273
+     - 1.431 / 1.377
+     - 0.532 / 0.509
+     - 0.567 / 0.542
    * - ``clk``
      - minimum period (ns)
-     - 7.143
-     - 6.647
-     - 2.982
-     - 2.833
-   * - ``rst_n``
+     - 6.489
+     - 6.459
+     - 2.830
+     - 2.788
+   * - ``clk``
+     - pin capacitance (pF)
+     - 0.131
+     - 0.026
+     - 0.123
+     - 0.024
+   * - ``scan_en``
      - pin capacitance (pF)
      - 0.005
-     - 0.055
+     - 0.049
      - 0.005
-     - 0.044
+     - 0.040
+   * - ``test_mode``
+     - pin capacitance (pF)
+     - 0.216
+     - 0.006
+     - 0.173
+     - 0.006
 
 The release-1.1 figures come from ``build/eco1/integration/`` (``make eco-integration-figures`` and
-``make eco-integration-liberty``), from the views in ``views/eco1/``, from ``make eco-checks`` for the skew and from the
-sign-off run of ``runs/release-1.1.rst`` for power, IR drop and the sign-off clock arrivals.
+``make eco-integration-liberty``), from the views in ``views/eco1/``, from ``make eco1-checks`` for the skew and from
+the sign-off run in ``build/signoff/eco1/`` for power, IR drop and the sign-off clock arrivals.
 
 Changes in release 1.1
 ----------------------
 
 Release 1.1 adds two read-only registers, ``ABORT_CAUSE`` (0x17) and ``ABORT_LEVEL`` (0x18), which give the channels that
-started the current abort and their largest magnitude (``doc/interface.rst``). They were added as an ECO on the signed-off
-release-1.0 layout (``doc/eco_abort_cause.rst``, ``runs/eco1.rst``): 1,453 cells were added and no release cell was moved or
-removed. For the chip:
+started the current abort and their largest magnitude (``doc/interface.rst``). They were first added as an ECO on the
+release-1.0 layout (``doc/eco_abort_cause.rst``, ``runs/eco1.rst``). The release-1.1 layout is synthesized and laid out
+from its own RTL with the stages and settings of release 1.0 (``make eco1-gds`` in ``build/eco1/``), so the placement,
+the trees and the routing are all new. For the chip:
 
-- The outline, the origin, every signal pin, the supply pins and straps, and TopMetal2 are unchanged. The LEF of
-  release 1.1 equals release 1.0's but for its first comment line.
+- The outline, the origin, every signal pin, the supply pins and straps, the obstructions and TopMetal2 are unchanged.
+  ``make check-eco1-lef`` compares ``build/eco1/views/tfa_top.lef`` with ``views/tfa_top.lef`` and finds all 291 pins
+  equal, and the pin and strap report of ``make eco-integration-figures`` equals release 1.0's line for line.
+- The antenna figures of the pins in the LEF differ, because the wiring behind each pin is new. The chip's antenna
+  check must read the release-1.1 LEF.
 - The ports are unchanged. Reads of 0x17 and 0x18, which returned 0 in release 1.0, return the new registers.
-- The mean insertion delay of ``clk`` rose by 8 ps at the slow corner and 3 ps at the fast one, and the port figures of
-  the Liberty views moved by at most 24 ps.
-- Power and IR drop are now given for the streaming part of the workload, which is the figure a power budget needs
-  ("Power"). Release 1.0's sign-off gave the average over the whole run (54.5 mW).
-
-Erratum of releases 1.0 to 1.2
-------------------------------
-
-In releases 1.0, 1.1 and 1.2 a reset of ``rst_n`` alone also clears the core's acknowledge and its request
-synchronizer, so a register request that is still high at the core when the reset ends is served again. A write can
-then land twice, once before the reset and once after it, and the second time against the registers' reset values. A
-``TABLE_DATA`` write lands again at quarter-wave entry 0, a ``CONTROL`` write with ``START`` starts a sweep, and a
-setting keeps the written value instead of its reset value. The directed test of ``doc/reset_transfer.rst`` finds it at
-137.5 MHz in 2,860 of its trials with the core reset alone: whenever the core's acknowledge is high and not yet seen by the
-host, at every reset length, and after the host has seen ``reg_ack`` when the host lowers ``reg_req`` late and the reset
-is short (573 trials). The host's wait stays bounded, and nothing lands after the resets when ``cfg_rst_n`` is asserted
-within 2 ``clk`` cycles of ``rst_n``.
-
-A chip with one of these releases must not assert ``rst_n`` alone from the rise of ``reg_req`` until ``reg_ack`` has
-fallen, or must assert ``cfg_rst_n`` within 2 ``clk`` cycles of it. Release 1.3 keeps the handshake through the core reset and has no such
-rule ("Changes in release 1.3").
+- The block has 12,300 flip-flops instead of 12,070. Chains 0 to 6 hold 1,739 or 1,740 flip-flops each instead of
+  1,706 or 1,707, and chain 7 keeps its 122.
+- The first cell of the ``clk`` tree is an ``sg13g2_inv_16`` near the centre of the block, about 0.68 mm of wire from
+  the pin, where release 1.0 has an ``sg13g2_buf_8`` at the south edge of the core, about 0.15 mm from it. The ``clk``
+  pin therefore presents 0.113 to 0.131 pF at the slow corner instead of 0.023 to 0.024 pF. In the slow Liberty view
+  ``test_mode`` presents 0.216 pF instead of 0.006 pF, and ``scan_en`` 0.005 pF instead of 0.053 pF.
+- The mean insertion delay of ``clk`` at the registers fell by 80 ps at the slow corner and 63 ps at the fast one, and
+  that of ``cfg_clk`` rose by 100 ps and 36 ps. The port figures of the Liberty views moved by up to 0.32 ns
+  (``res_data[0]`` clock to output at the slow corner, which is now earlier), and every margin under "Port timing"
+  stays positive at both corners at the 7.2727 ns period.
 
 Outline and origin
 ------------------
@@ -1228,8 +1219,8 @@ outline and are reached from above through TopVia2, not by abutment.
      - 3.00 and 4.00
      - straps 38.90 to 2080.10 every 75.60, ring 14.00 and 2094.80
 
-The static IR drop of the sign-off run is 0.075% (0.895 mV) on ``VDD`` and 0.071% (0.856 mV) on ``VSS`` against the
-specification's 3% per rail, at the typical corner (1.20 V) with the streaming power given under "Power" (92.96 mW),
+The static IR drop of the sign-off run is 0.059% (0.711 mV) on ``VDD`` and 0.063% (0.754 mV) on ``VSS`` against the
+specification's 3% per rail, at the typical corner (1.20 V) with the streaming power given under "Power" (92.39 mW),
 as printed in ``build/signoff/s160/ir/VDD.log`` and ``VSS.log``. That analysis holds each
 TopMetal1 pin shape at the ideal supply voltage over its whole area, as if the chip fed each pin shape along its whole
 length with no resistance. The figure covers the block's own grid below its pins and nothing above them.
@@ -1268,25 +1259,25 @@ corner. The clock gates are not counted as sinks.
      - fast min / mean / max (ns)
    * - ``clk``
      - registers
-     - 11,873
-     - 1.603 / 1.662 / 1.733
-     - 0.613 / 0.652 / 0.683
+     - 11,882
+     - 1.462 / 1.527 / 1.600
+     - 0.577 / 0.607 / 0.645
    * - ``clk``
      - SRAM clock pins
      - 6
-     - 1.483 / 1.498 / 1.507
-     - 0.579 / 0.586 / 0.596
+     - 1.337 / 1.352 / 1.374
+     - 0.521 / 0.532 / 0.540
    * - ``cfg_clk``
      - registers
      - 122
-     - 0.673 / 0.681 / 0.691
-     - 0.268 / 0.274 / 0.281
+     - 0.729 / 0.737 / 0.748
+     - 0.282 / 0.292 / 0.302
 
 Slow is 1.08 V and 125 C with the slow SPEF, and fast is 1.32 V and -40 C with the fast SPEF. The sign-off command
-extracts its own parasitics and gives a mean clock arrival at the registers of 1.671 ns slow and
-0.696 ns fast for ``clk``, and 0.685 ns slow and 0.284 ns fast for ``cfg_clk``
-(``build/signoff/s160/report.json``). The skew of ``clk`` over its 11,873 register, 6 SRAM and 1,952 clock gate pins is
-0.444 ns slow and 0.205 ns fast against a limit of 0.6 ns (``make s160-checks``).
+extracts its own parasitics and gives a mean clock arrival at the registers of 1.542 ns slow and
+0.649 ns fast for ``clk``, and 0.734 ns slow and 0.297 ns fast for ``cfg_clk``
+(``build/signoff/s160/report.json``). The skew of ``clk`` over its 11,882 register, 6 SRAM and 1,993 clock gate pins is
+0.449 ns slow and 0.202 ns fast against a limit of 0.6 ns (``make s160-checks``).
 
 .. list-table::
    :header-rows: 1
@@ -1297,12 +1288,12 @@ extracts its own parasitics and gives a mean clock arrival at the registers of 1
      - capacitance, fast (fF)
    * - ``clk``
      - one ``sg13g2_buf_8``
-     - 121.0 to 122.3
-     - 97.6 to 99.4
+     - 104.0 to 105.3
+     - 84.2 to 86.0
    * - ``cfg_clk``
-     - one ``sg13g2_buf_4``, two ``sg13g2_slgcp_1`` and an antenna diode
-     - 82.5 to 86.5
-     - 68.9 to 74.0
+     - one each of ``sg13g2_buf_1``, ``sg13g2_buf_2`` and ``sg13g2_buf_8``
+     - 52.9 to 55.0
+     - 45.6 to 48.3
 
 The capacitance is the pin and wire load of the clock net at the port (``make s160-integration-figures``). Most of the
 load on ``clk`` is the wire to its first buffer, which is placed near the centre of the block.
@@ -1343,7 +1334,11 @@ mean insertion delay (table above). In ``func`` the outputs carry 10 fF, the res
      - chain's clock (chain 7 ``cfg_clk``, the others ``clk``)
      - 1.0 ns each way
      - 5.25 ns of 6.25 ns, 19 ns of 20 ns for chain 7
-   * - ``rst_n``, ``cfg_rst_n``
+   * - ``rst_n``
+     - ``clk``, input delay 0
+     - none, no hold check
+     - 6.25 ns from the pin to its two synchronizers
+   * - ``cfg_rst_n``
      - none
      - none, no hold check
      - 6.25 ns from the pin to its reset synchronizer
@@ -1361,7 +1356,7 @@ instantiates the Liberty cell once under the clocks, drivers and loads of ``cons
 derate. One pin stands for each interface.
 
 The margin is what is left beyond the budget when the chip's clock reaches the block's clock pin earlier than its own
-registers by the block's mean insertion delay ``L`` (1.662 ns slow and 0.652 ns fast for ``clk``, 0.681 ns and 0.274 ns
+registers by the block's mean insertion delay ``L`` (1.527 ns slow and 0.607 ns fast for ``clk``, 0.737 ns and 0.292 ns
 for ``cfg_clk``) and the chip applies the constraints' uncertainty (0.22 ns setup, 0.05 ns hold). The period is
 ``T`` (6.25 ns for ``clk``, 20 ns for ``cfg_clk``) and the budget ``B``.
 
@@ -1382,48 +1377,48 @@ for ``cfg_clk``) and the chip applies the constraints' uncertainty (0.22 ns setu
    * - ``smp_data[0]``
      - ``clk``
      - 3.3 in
-     - setup -0.602, hold 0.943
-     - setup -0.246, hold 0.383
-     - 1.67 / 2.32
-     - 0.67 / 0.22
+     - setup -0.317, hold 0.726
+     - setup -0.180, hold 0.340
+     - 1.52 / 2.30
+     - 0.75 / 0.22
    * - ``res_ready``
      - ``clk``
      - 4.0 in
-     - setup 0.107, hold 0.870
-     - setup 0.051, hold 0.350
-     - 0.26 / 1.33
-     - 0.74 / 0.25
+     - setup 0.101, hold 0.805
+     - setup 0.038, hold 0.330
+     - 0.40 / 1.38
+     - 0.67 / 0.23
    * - ``reg_wdata[0]``
      - ``cfg_clk``
      - 10 in
-     - setup 0.156, hold 0.093
-     - setup 0.059, hold 0.039
-     - 8.94 / 9.45
-     - 0.54 / 0.18
+     - setup 0.039, hold 0.216
+     - setup 0.030, hold 0.067
+     - 9.00 / 9.46
+     - 0.47 / 0.18
    * - ``drv_data[0]``
      - ``clk``
      - 2.9 out
-     - clock to output 3.156 late, 2.951 early
-     - clock to output 1.208 late, 1.120 early
-     - 1.64 / 2.57
-     - 1.24 / 0.42
+     - clock to output 3.119 late, 2.903 early
+     - clock to output 1.184 late, 1.095 early
+     - 1.54 / 2.55
+     - 1.33 / 0.44
    * - ``res_data[0]``
      - ``clk``
      - 4.0 out
-     - clock to output 2.453 late, 2.355 early
-     - clock to output 0.976 late, 0.932 early
-     - 1.24 / 1.71
-     - 0.64 / 0.23
+     - clock to output 2.433 late, 2.317 early
+     - clock to output 0.962 late, 0.910 early
+     - 1.12 / 1.68
+     - 0.74 / 0.25
    * - ``reg_rdata[0]``
      - ``cfg_clk``
      - 10 out
-     - clock to output 1.382 late, 1.320 early
-     - clock to output 0.552 late, 0.524 early
-     - 9.08 / 9.50
-     - 0.59 / 0.20
+     - clock to output 1.454 late, 1.397 early
+     - clock to output 0.577 late, 0.551 early
+     - 9.06 / 9.49
+     - 0.61 / 0.21
 
 All margins are positive, and the views meet the specification's budgets at these pins at both corners at the 6.25 ns
-period. The smallest setup margin is that of ``res_ready`` at the slow corner (0.26 ns), whose 4.0 ns budget leaves the
+period. The smallest setup margin is that of ``res_ready`` at the slow corner (0.40 ns), whose 4.0 ns budget leaves the
 block 2.25 ns of the period. The margins leave out the 5% derate that the chip applies to the view's arcs, which takes
 up to 0.16 ns from the slowest clock-to-output (``drv_data`` at the slow corner). The smallest hold margins (0.18 to
 0.25 ns at the fast corner) hold only while the chip's clock at the block's pin leads its own registers by the block's
@@ -1434,7 +1429,19 @@ Resets
 
 The reset rules are given in ``doc/interface.rst`` ("Resets"), including the minimum assertion length, the power-up hold
 of ``rst_n`` and the behaviour of a reset during a register transfer. Because each reset is synchronized inside the
-block, the chip may assert and release both without reference to either clock, in either order.
+block, the chip may assert and release both without reference to either clock. ``rst_n`` may be asserted at any time,
+also during a register transfer and while the tables are accessed, in every release. The one rule of order is that at
+power-up and after a scan test ``cfg_rst_n`` must fall no later than ``rst_n`` rises at the pin, so that the core's
+acknowledge starts low. After a core reset that met a ``TABLE_DATA`` transfer, software writes quarter-wave entry 0 and
+the intended entry again, since the transfer may be made after the reset at entry 0.
+
+``rst_n`` drives two synchronizers in ``clk``: the reset synchronizer of the core and a two-flop synchronizer whose
+output resets the registers that drive the table SRAMs at clock edges (``u_core_reset_sync.clocked_stage1_q`` and
+``clocked_stage2_q``). The pin reaches the D pin of the second synchronizer's first flop, which is a timing endpoint
+only when the pin has a clock, so the functional constraints give ``rst_n`` an input delay of 0 against ``clk``. The
+pin's requirement is still the maximum delay under "Port timing", with no hold check. A chip's crossing check should
+treat the two flops of the reset synchronizer and the first flop of the other as the ends of the ``rst_n`` crossing, as
+the block's sign-off does.
 
 After power-up the chip holds both resets for the interface's minimum, releases them, and then loads both tables and the
 registers over the register port before the first sweep (``doc/interface.rst``, "Register port").
@@ -1444,7 +1451,7 @@ Scan and test
 
 Every flip-flop is a scan flip-flop, stitched by location into eight chains. ``scan_en`` selects shift in the scan
 flip-flops and opens the test enable of the clock gates, which keeps the gated clocks running while shifting.
-``test_mode`` bypasses both reset synchronizers. Both must be 0 in functional use, and both are 1 in the ``shift`` mode,
+``test_mode`` bypasses the reset synchronizers of both resets. Both must be 0 in functional use, and both are 1 in the ``shift`` mode,
 in which both clocks run at 25 MHz. The chain lengths below are counted in
 ``build/s160/place/reports/6_scan_chains.txt``, which lists each chain in order from ``scan_in`` to ``scan_out``. The
 ``scan_out`` pins follow the last flip-flop of their chain and toggle in functional use as well.
@@ -1456,21 +1463,21 @@ in which both clocks run at 25 MHz. The chain lengths below are counted in
      - clock
      - flip-flops
      - ports
-   * - 0
+   * - 0 to 2
      - ``clk``
-     - 1,697
-     - ``scan_in[0]``, ``scan_out[0]``
-   * - 1 to 6
+     - 1,698 each
+     - ``scan_in[n]``, ``scan_out[n]``
+   * - 3 to 6
      - ``clk``
-     - 1,696 each
+     - 1,697 each
      - ``scan_in[n]``, ``scan_out[n]``
    * - 7
      - ``cfg_clk``
      - 122
      - ``scan_in[7]``, ``scan_out[7]``
 
-The scan shift check of ``make s160-checks`` flushed a pattern through all eight chains of the final netlist (11,995
-flip-flops, 3,474 shift cycles) and passed. No test patterns were generated and no fault coverage is
+The scan shift check of ``make s160-checks`` flushed a pattern through all eight chains of the final netlist (12,004
+flip-flops, 3,476 shift cycles) and passed. No test patterns were generated and no fault coverage is
 known. Capture with ``test_mode`` high and ``scan_en`` low is in neither constraint mode and was not timed.
 
 The SRAMs have no test access from the block's pins. The wrappers (``s160/rtl/tfa_sram_64x64.sv``,
@@ -1496,7 +1503,7 @@ state memories are reached only by the lanes, and their contents show only in th
 Power
 -----
 
-The sign-off power figure is 92.96 mW at the typical corner (1.20 V, 25 C) in ``func``, with all pins annotated
+The sign-off power figure is 92.39 mW at the typical corner (1.20 V, 25 C) in ``func``, with all pins annotated
 from the activity of the final netlist in the testbench's ``workload`` run, over the window in which frames stream
 (``build/signoff/s160/report.json``).
 
@@ -1506,24 +1513,24 @@ from the activity of the final netlist in the testbench's ``workload`` run, over
    * - part
      - power (mW)
    * - clock network
-     - 23.40
+     - 22.74
    * - sequential cells
-     - 29.20
+     - 29.14
    * - combinational cells
-     - 14.16
+     - 14.31
    * - SRAMs
      - 26.21
-   * - total (internal 71.71, switching 21.23, leakage 0.02)
-     - 92.96
+   * - total (internal 71.13, switching 21.24, leakage 0.02)
+     - 92.39
 
 The ``workload`` run (seed 1) runs ``clk`` at 6.25 ns and ``cfg_clk`` at 20 ns. It loads the tables and registers,
 then sends 116 frames without a gap at one frame every 128 cycles, the block's full rate and faster than the converters'
 one frame every 156.25 cycles at 160 MHz, and ends with 4 valid points and 64 records. The window runs from the first
 beat of the sweep's first frame to the first beat of the frame after the one at whose arrival the sweep ends:
-113 frame periods, 14,464 ``clk`` cycles (84.554 us to 174.954 us, printed by the run as ``stream_start_ns`` and
+113 frame periods, 14,464 ``clk`` cycles (84.816 us to 175.216 us, printed by the run as ``stream_start_ns`` and
 ``stream_end_ns`` and named in the ``[power]`` table of the sign-off configuration). Every pin toggles or holds a known
 value in that window. Reset, set-up and the end of the run, in which the lanes are idle and gated, fall outside it.
-The average over the whole run (30,476 cycles, ``make power-whole-run POWER_CONFIG=signoff/tfa_s160.toml``) was not
+The average over the whole run (30,537 cycles, ``make power-whole-run POWER_CONFIG=signoff/tfa_s160.toml``) was not
 measured on this layout. The activity comes from a simulation without cell delays and leaves glitch power out.
 
 Estimates
@@ -1566,43 +1573,44 @@ the block's 5% derates, and clock to output carries none, so the chip derates th
      - fast, Liberty / block (ns)
    * - ``smp_data[0]``
      - setup (``clk``)
-     - -0.5301 / -0.5304
-     - -0.2260 / -0.2257
+     - -0.2547 / -0.2552
+     - -0.1615 / -0.1614
    * - ``smp_data[0]``
      - hold (``clk``)
-     - 0.8598 / 0.8602
-     - 0.3598 / 0.3597
+     - 0.6490 / 0.6483
+     - 0.3175 / 0.3176
    * - ``res_ready``
      - setup (``clk``)
-     - 0.1785 / 0.1781
-     - 0.0713 / 0.0719
+     - 0.1619 / 0.1612
+     - 0.0557 / 0.0550
    * - ``res_ready``
      - hold (``clk``)
-     - 0.7908 / 0.7913
-     - 0.3277 / 0.3277
+     - 0.7378 / 0.7367
+     - 0.3110 / 0.3110
    * - ``reg_wdata[0]``
      - setup (``cfg_clk``)
-     - 0.2186 / 0.2241
-     - 0.0767 / 0.0786
+     - 0.0736 / 0.0711
+     - 0.0377 / 0.0437
    * - ``reg_wdata[0]``
      - hold (``cfg_clk``)
-     - 0.0205 / 0.0205
-     - 0.0165 / 0.0166
+     - 0.1757 / 0.1757
+     - 0.0572 / 0.0573
    * - ``drv_data[0]``
      - clock to output, late / early (``clk``)
-     - 3.0617 / 3.0600, 2.8575 / 2.8579
-     - 1.1807 / 1.1810, 1.0934 / 1.0937
+     - 3.0318 / 3.0305, 2.8160 / 2.8158
+     - 1.1593 / 1.1590, 1.0702 / 1.0705
    * - ``res_data[0]``
      - clock to output, late / early (``clk``)
-     - 2.3592 / 2.3562, 2.2614 / 2.2611
-     - 0.9490 / 0.9487, 0.9052 / 0.9053
+     - 2.3459 / 2.3438, 2.2307 / 2.2305
+     - 0.9373 / 0.9370, 0.8856 / 0.8856
    * - ``reg_rdata[0]``
      - clock to output, late / early (``cfg_clk``)
-     - 1.3181 / 1.3171, 1.2575 / 1.2579
-     - 0.5353 / 0.5348, 0.5082 / 0.5082
+     - 1.3933 / 1.3924, 1.3376 / 1.3379
+     - 0.5617 / 0.5610, 0.5360 / 0.5361
 
-The largest difference is 5.5 ps (``reg_wdata[0]`` setup at the slow corner). In ``func`` the views give ``scan_en``
+The largest difference is 6.0 ps (``reg_wdata[0]`` setup at the fast corner). In ``func`` the views give ``scan_en``
 and ``test_mode`` no arcs, because both are held at 0 by case analysis, and ``rst_n`` and ``cfg_rst_n`` setup arcs only.
-No view of the ``shift`` mode or of the typical corner is made. The slow view gives a minimum period of 6.10 ns for
-``clk``, 0.15 ns inside the 6.25 ns period. In the slow view ``test_mode`` presents 0.268 pF at its pin, ``clk``
-0.122 pF, ``scan_en`` 0.097 pF, ``cfg_clk`` 0.087 pF and ``rst_n`` 0.014 pF, and every other pin 0.006 pF or less.
+No view of the ``shift`` mode or of the typical corner is made. The slow view gives a minimum period of 6.07 ns for
+``clk``, 0.18 ns inside the 6.25 ns period. In the slow view ``test_mode`` presents 0.252 pF at its pin, ``clk``
+0.105 pF, ``cfg_clk`` 0.055 pF, ``scan_en`` 0.044 pF and ``res_ready`` 0.012 pF, and every other pin 0.006 pF or
+less.

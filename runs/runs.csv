@@ -199,3 +199,14 @@ l6-t11,clock_tree,0.234,0.000,0.100,,,1978101,f9148ab
 l6-t11,global_route,0.227,0.000,0.100,4,,1982589,f9148ab
 l6-t11,final,0.231,0.000,0.056,,0,1982594,f9148ab
 release-1.5,signoff,0.257,0.000,0.063,,0,1982594,350eefc
+mend-1.0,final,0.844,0.000,0.040,5,0,1641505,31d145f
+mend-1.1,final,0.793,0.000,0.026,1,0,1668915,31d145f
+mend-1.2,final,0.814,0.000,0.054,1,0,1652388,31d145f
+mend-1.3,final,0.183,0.000,0.066,2,0,1655957,31d145f
+mend-1.4,final,0.178,0.000,0.046,8,0,1668992,31d145f
+mend-1.5,final,0.185,0.000,0.052,2,0,1983068,31d145f
+mend-1.0,signoff,0.977,0.000,0.031,,0,,8870d6f
+mend-1.1,signoff,0.981,0.000,0.031,,0,,8870d6f
+mend-1.3,signoff,0.232,0.000,0.052,,0,,8870d6f
+mend-1.4,signoff,0.210,0.000,0.062,,0,,8870d6f
+mend-1.5,signoff,0.237,0.000,0.064,,0,,8870d6f

@@ -20,23 +20,23 @@ tfa,timed_endpoints,54131
 tfa,wire_length_um,3.82592e+06
 tfa_area1,abort_cycles_spread,0
 tfa_area1,bench_abort_cycles,6
-tfa_area1,bench_cycles,30476
+tfa_area1,bench_cycles,30537
 tfa_area1,bench_frame_cycles,128
-tfa_area1,bench_stream_end_ns,174954
-tfa_area1,bench_stream_start_ns,84554
-tfa_area1,cell_area_um2,1.34413e+06
+tfa_area1,bench_stream_end_ns,175216
+tfa_area1,bench_stream_start_ns,84816
+tfa_area1,cell_area_um2,1.3467e+06
 tfa_area1,core_area_um2,2.15412e+06
 tfa_area1,die_area_um2,2.27571e+06
-tfa_area1,excepted_endpoints,3420
+tfa_area1,excepted_endpoints,3436
 tfa_area1,exceptions,14
-tfa_area1,hold_slack_ns,0.074975
+tfa_area1,hold_slack_ns,0.062415
 tfa_area1,max_delays_ns,46.25
 tfa_area1,period_ns,6.25
-tfa_area1,power_mw,93.2193
-tfa_area1,setup_slack_ns,0.145278
-tfa_area1,synth_cells,55893
-tfa_area1,timed_endpoints,55330
-tfa_area1,wire_length_um,3.73056e+06
+tfa_area1,power_mw,91.2966
+tfa_area1,setup_slack_ns,0.209605
+tfa_area1,synth_cells,55892
+tfa_area1,timed_endpoints,55361
+tfa_area1,wire_length_um,3.6465e+06
 tfa_eco1,abort_cycles_spread,0
 tfa_eco1,bench_abort_cycles,6
 tfa_eco1,bench_cycles,30060
