@@ -651,28 +651,28 @@ typical corner, with ``clk`` at each release's own frequency. The sign-off confi
      - release 1.2, 137.5 MHz
      - release 1.3, 160 MHz
    * - power while frames stream (mW)
-     - not signed off
+     - 76.72
      - 92.39
    * - clock network (mW)
-     - not signed off
+     - 16.76
      - 22.74
    * - sequential cells (mW)
-     - not signed off
+     - 25.00
      - 29.14
    * - combinational cells (mW)
-     - not signed off
+     - 12.43
      - 14.31
    * - SRAMs (mW)
-     - not signed off
+     - 22.53
      - 26.21
    * - static IR drop, ``VDD``
-     - not signed off
+     - 0.060% (0.722 mV)
      - 0.059% (0.711 mV)
    * - static IR drop, ``VSS``
-     - not signed off
+     - 0.063% (0.751 mV)
      - 0.063% (0.754 mV)
    * - flip-flops
-     - not signed off
+     - 12,004
      - 12,004
 
 The clock figures below are defined under "Clocks". The insertion delays are given as minimum, mean and maximum.
@@ -701,14 +701,14 @@ The clock figures below are defined under "Clocks". The insertion delays are giv
      - 0.275 / 0.287 / 0.295
      - 0.282 / 0.292 / 0.302
    * - ``clk``, sign-off mean arrival at the registers
-     - not signed off
+     - 1.688
      - 1.542
-     - not signed off
+     - 0.758
      - 0.649
    * - ``cfg_clk``, sign-off mean arrival at the registers
-     - not signed off
+     - 0.719
      - 0.734
-     - not signed off
+     - 0.290
      - 0.297
    * - ``clk``, skew over registers, SRAMs and clock gates
      - 0.505
@@ -801,8 +801,8 @@ and settings, so the placement, the trees and the routing are all new. For the c
 - The outline, the origin, every signal pin, the supply pins and straps, the obstructions and TopMetal2 are unchanged.
   ``make check-pwr1-lef`` compares ``build/pwr1/views/tfa_top.lef`` with ``views/eco1/tfa_top.lef`` in size,
   ``FOREIGN`` offset and every pin's direction, use and shapes, and found all 291 pins equal. The sign-off command's
-  ``frozen`` check, not yet run on this layout, holds the ports, pins, pin order and outline of the final DEF to the
-  final DEF of release 1.1. The pin and strap report of ``make pwr1-integration-figures`` equals release 1.1's line for line, and
+  ``frozen`` check found the ports, pins, pin order and outline of the final DEF unchanged against the final DEF of
+  release 1.1. The pin and strap report of ``make pwr1-integration-figures`` equals release 1.1's line for line, and
   the LEF's obstructions are identical.
 - The antenna figures of the pins in the LEF differ, because the wiring behind each pin is new. The chip's antenna
   check must read the release-1.2 LEF.
@@ -819,8 +819,7 @@ and settings, so the placement, the trees and the routing are all new. For the c
   block's mean insertion delay, as the port budgets assume ("Port timing"), must use the new figures.
 
 Power, IR drop and flip-flops are compared below. The power is that of the sign-off run while frames stream, at the
-typical corner, and the sign-off configuration sets a goal of at most 85.0 mW for it. The sign-off run of the
-release-1.2 layout of the port mends has not ended yet, so its column gives no figures.
+typical corner, and the sign-off configuration sets a goal of at most 85.0 mW for it.
 
 .. list-table::
    :header-rows: 1
@@ -830,28 +829,28 @@ release-1.2 layout of the port mends has not ended yet, so its column gives no f
      - release 1.2
    * - power while frames stream (mW)
      - 95.54
-     - not signed off
+     - 76.72
    * - clock network (mW)
      - 18.12
-     - not signed off
+     - 16.76
    * - sequential cells (mW)
      - 40.21
-     - not signed off
+     - 25.00
    * - combinational cells (mW)
      - 14.00
-     - not signed off
+     - 12.43
    * - SRAMs (mW)
      - 23.21
-     - not signed off
+     - 22.53
    * - static IR drop, ``VDD``
      - 0.061% (0.737 mV)
-     - not signed off
+     - 0.060% (0.722 mV)
    * - static IR drop, ``VSS``
      - 0.062% (0.749 mV)
-     - not signed off
+     - 0.063% (0.751 mV)
    * - flip-flops
      - 12,300
-     - not signed off
+     - 12,004
 
 The clock figures below are defined under "Clocks". The insertion delays are given as minimum, mean and maximum.
 
@@ -880,14 +879,14 @@ The clock figures below are defined under "Clocks". The insertion delays are giv
      - 0.275 / 0.287 / 0.295
    * - ``clk``, sign-off mean arrival at the registers
      - 1.410
-     - not signed off
+     - 1.688
      - 0.618
-     - not signed off
+     - 0.758
    * - ``cfg_clk``, sign-off mean arrival at the registers
      - 0.697
-     - not signed off
+     - 0.719
      - 0.283
-     - not signed off
+     - 0.290
    * - ``clk``, skew over registers, SRAMs and clock gates
      - 0.504
      - 0.505

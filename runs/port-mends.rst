@@ -161,7 +161,7 @@ Sign-off
 --------
 
 Each configuration was run once with ``signoff run signoff/NAME.toml --out build/signoff/NAME --record``, at most two
-side by side, from 03:45 to 08:40 UTC on Mon Dec 28 2026; the views they compare were committed after each passed.
+side by side, from 03:45 to 09:53 UTC on Mon Dec 28 2026; the views they compare were committed after each passed.
 
 .. list-table::
    :header-rows: 1
@@ -189,11 +189,11 @@ side by side, from 03:45 to 08:40 UTC on Mon Dec 28 2026; the views they compare
      - 90 / 85
    * - 1.2
      - ``signoff/tfa_pwr1.toml``
-     - killed by the kernel for lack of memory, open
-     - -
-     - -
-     - -
-     - -
+     - PASS, 31 checks (not applicable: levels, faults, record)
+     - 1.057 / 0.063
+     - 76.72
+     - 99.9 / 96.4
+     - 90 / 80
    * - 1.3
      - ``signoff/tfa_s160.toml``
      - PASS, 31 checks (not applicable: levels, faults, record)
@@ -217,5 +217,5 @@ side by side, from 03:45 to 08:40 UTC on Mon Dec 28 2026; the views they compare
      - 87 / 85
 
 No run had a failing check. The run of release 1.2 was killed by the kernel for lack of memory beside release 1.4's,
-after its first checks had passed, and was started again alone. The release run (``make release``, the record included) was not made for the new layouts,
+after its first 20 checks had passed, and was started again alone at 08:44; that run passed. The release run (``make release``, the record included) was not made for the new layouts,
 and no clean-checkout ``make signoff`` was run.

@@ -210,3 +210,4 @@ mend-1.1,signoff,0.981,0.000,0.031,,0,,8870d6f
 mend-1.3,signoff,0.232,0.000,0.052,,0,,8870d6f
 mend-1.4,signoff,0.210,0.000,0.062,,0,,8870d6f
 mend-1.5,signoff,0.237,0.000,0.064,,0,,8870d6f
+mend-1.2,signoff,1.057,0.000,0.063,,0,,8870d6f

@@ -77,23 +77,23 @@ tfa_l6,timed_endpoints,63251
 tfa_l6,wire_length_um,5.00291e+06
 tfa_pwr1,abort_cycles_spread,0
 tfa_pwr1,bench_abort_cycles,6
-tfa_pwr1,bench_cycles,30046
+tfa_pwr1,bench_cycles,30060
 tfa_pwr1,bench_frame_cycles,128
-tfa_pwr1,bench_stream_end_ns,200602
-tfa_pwr1,bench_stream_start_ns,95420
-tfa_pwr1,cell_area_um2,1.32635e+06
+tfa_pwr1,bench_stream_end_ns,200660
+tfa_pwr1,bench_stream_start_ns,95478
+tfa_pwr1,cell_area_um2,1.33009e+06
 tfa_pwr1,core_area_um2,2.85432e+06
 tfa_pwr1,die_area_um2,2.99386e+06
-tfa_pwr1,excepted_endpoints,3404
+tfa_pwr1,excepted_endpoints,3408
 tfa_pwr1,exceptions,14
-tfa_pwr1,hold_slack_ns,0.058908
+tfa_pwr1,hold_slack_ns,0.062546
 tfa_pwr1,max_delays_ns,47.2727
 tfa_pwr1,period_ns,7.2727
-tfa_pwr1,power_mw,78.4434
-tfa_pwr1,setup_slack_ns,0.804481
-tfa_pwr1,synth_cells,55405
-tfa_pwr1,timed_endpoints,55542
-tfa_pwr1,wire_length_um,3.91677e+06
+tfa_pwr1,power_mw,76.721
+tfa_pwr1,setup_slack_ns,1.05699
+tfa_pwr1,synth_cells,55499
+tfa_pwr1,timed_endpoints,55459
+tfa_pwr1,wire_length_um,4.06872e+06
 tfa_s160,abort_cycles_spread,0
 tfa_s160,bench_abort_cycles,6
 tfa_s160,bench_cycles,30537
